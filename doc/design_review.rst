@@ -1,0 +1,144 @@
+CALTRG design review
+====================
+
+Before design work started, the plan of the block was given, together with
+the requirements, to reviewers who had no part in writing it. Each reviewer
+looked for one kind of failure across the whole design (normal operation,
+limits and mode changes, budgets) and worked concrete cases through the plan
+step by step. Only faults that could be shown with a failing case were
+reported. Rows DR-1 to DR-9 come from the first review of the plan, and rows
+SR-1 to SR-5 from a second review of the corrected plan. The plan was fixed
+after each review. Later changes to the architecture are reviewed the same
+way, and their findings are added to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - high
+     - With the AXI gate enabled only by request valids, the gate closed as
+       soon as the master dropped its valids after a write. ``bvalid_o``
+       then never cleared, a read response never rose, and counters on
+       ``axi_clk`` missed events while the bus was idle.
+     - The AXI gate is also enabled by ``bvalid_o``, ``rvalid_o`` and a
+       registered table-access-pending term. The counters count on ``clk``.
+     - ``test=axi``
+   * - DR-2
+     - high
+     - Table access is allowed only while halted, when every lane gate is
+       closed, so the calibration SRAMs received no clock and no table could
+       be written or read back.
+     - Each calibration SRAM, with its input and capture registers, has its
+       own gate, also enabled by a registered table request held through the
+       access.
+     - ``test=tables``, and the same run on the netlist
+   * - DR-3
+     - high
+     - An asynchronous reset assertion could change ``CTRL.RUN`` and the
+       thresholds inside the other domain's capture window, or change an SRAM
+       address inside its hold window during a table write, so a word that
+       was never addressed was written.
+     - Flip-flops that drive an SRAM input or are read by the other domain
+       use the synchronized reset as a synchronous clear. Completed by SR-1.
+     - ``test=reset_table``, timing sign-off of the reset paths
+   * - DR-4
+     - medium
+     - A single copy of the thresholds was reloaded by the next event while
+       the previous one still used it, so a register write during an event
+       changed that event's result.
+     - Every event takes its own copy at its first beat and carries it to
+       the stages that use it.
+     - ``test=config``
+   * - DR-5
+     - medium
+     - The trigger word fields added up to 31 bits, so bit 31 was a constant
+       output.
+     - The containment field has one bit per view, and all 32 bits are
+       defined.
+     - scoreboard of every run, structure check of sign-off
+   * - DR-6
+     - medium
+     - The stream has no framing marker, so a compute reset in the middle of
+       an event made the block take the front end's next beat as beat 0, and
+       every later event straddled two real ones.
+     - The front-end link receivers share ``rst_ni`` and restart at beat 0
+       when it is asserted, as the integration notes require.
+     - ``test=reset_compute``
+   * - DR-7
+     - medium
+     - The outline applied the 53% utilization to the cell area after scan
+       and repair, which gives about 45% at first synthesis instead of 53%.
+     - The core is sized from the first synthesized cell area plus the SRAM
+       area at 53%, ending near 62%.
+     - floorplan check in CI, outline goal at RTL freeze
+   * - DR-8
+     - medium
+     - The channel between the readout SRAMs was both a placement blockage
+       and the home of the readout logic. With the logic pushed outside,
+       the SRAM outputs ran about 420 µm and the read stage had almost no
+       slack.
+     - The readout channel is about 90 µm wide, kept free of blockages, and
+       holds the readout logic with the capture flip-flops at the pins.
+     - placed timing of the readout SRAM reads at the slow corner, in the
+       first placement run record
+   * - DR-9
+     - medium
+     - One fit-sum stage had to multiply, scale by the layer index and
+       accumulate 36 bits in a single cycle.
+     - The fit sums take three stages, and the trigger word is registered
+       at edge 53, still inside its budget.
+     - placed timing of the fit unit, latency figure of ``test=workload``
+   * - SR-1
+     - high
+     - An asynchronous reset assertion still reached SRAM inputs, clock gates
+       and the other domain without being timed.
+     - The synchronizers sample each reset pin with two flip-flops without
+       asynchronous clear, so assertion and release both happen at clock
+       edges. The synchronized resets are used only as synchronous clears and
+       to open the gates.
+     - ``test=reset_table``, ``test=reset_both``, timing sign-off of the
+       reset paths as synchronous paths
+   * - SR-2
+     - high
+     - The plan allowed no skew between the two clock pins, which the chip
+       cannot deliver, so paths between the domains could fail setup or hold
+       in the chip.
+     - The pins must be within 100 ps at every corner. The SDC adds this to
+       the uncertainty between the domains for setup and hold in both
+       directions, and the integration notes state it as a chip-level
+       constraint.
+     - timing sign-off
+   * - SR-3
+     - medium
+     - An AXI reset alone could clear the thresholds while ``fe_ready_o``
+       was still high, so an event could be admitted with the cleared
+       thresholds.
+     - The AXI reset clears ``RUN`` one ``axi_clk`` edge before the
+       thresholds and limits, so ``fe_ready_o`` has already fallen when they
+       change.
+     - ``test=reset_axi``
+   * - SR-4
+     - medium
+     - Setting ``RUN`` while a table read was in progress let the first event
+       reach a calibration SRAM in the same cycle as the table access.
+     - ``fe_ready_o`` stays low while an accepted table access is pending.
+     - ``test=tables``
+   * - SR-5
+     - medium
+     - A compute reset during readout left the event builder holding part of
+       an event, and it joined that part to the next event.
+     - The event builder must observe ``rst_ni`` and discard its partial
+       event, as the interface and the integration notes state. The bench's
+       readout model does the same.
+     - ``test=reset_compute``
+
+The reviewers also recomputed and found sound the lane arithmetic widths, the
+register-file schedule at every depth from 2 to 6, the readout buffer of 24
+addresses per event and 10 events, the table map, the SRAM read stage, the
+port budgets, the pin counts per edge and both latency budgets.

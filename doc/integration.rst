@@ -1,0 +1,146 @@
+CALTRG integration notes
+========================
+
+CALTRG is delivered as a hard block for the tower ASIC, hardened flat on IHP
+SG13G2 with six SRAMs inside. It connects to the front-end link receivers on
+its west edge, to the event builder and the trigger logic on its east edge,
+and to the AXI4-Lite interconnect, the clock generator, the reset controller
+and the tester on its north edge. Its behaviour at the ports is specified in
+*Interface of CALTRG*, and its internal design in *CALTRG design
+specification*. These notes list what the chip must provide and what it
+receives.
+
+Ports and pin sides
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 46 22
+
+   * - Interface
+     - Side
+     - Ports
+     - Budget in the SDC
+   * - front-end stream
+     - west
+     - ``fe_data_i``, ``fe_valid_i``, ``fe_ready_o``
+     - 3.3 ns in and out
+   * - readout stream
+     - east
+     - ``rd_data_o``, ``rd_last_o``, ``rd_valid_o``, ``rd_ready_i``
+     - 2.9 ns in and out
+   * - trigger
+     - east
+     - ``trig_energy_o``, ``trig_energy_valid_o``, ``trig_word_o``,
+       ``trig_word_valid_o``
+     - 4.0 ns out
+   * - AXI4-Lite slave
+     - north
+     - ``s_axil_*``
+     - 7.3 ns in and out
+   * - clocks, resets, test
+     - north
+     - ``clk_i``, ``axi_clk_i``, ``rst_ni``, ``axi_rst_ni``, ``scan_en_i``,
+       ``test_mode_i``, ``scan_in_i``, ``scan_out_o``
+     - 40% of the clock period
+
+A budget is the time that the block leaves to the chip outside its pins,
+counted from the mean clock arrival at the block's registers. Every output
+comes straight from a flip-flop. The readout pins sit above the readout SRAMs
+on the east edge and the trigger pins above them. The trigger outputs have
+no backpressure, and the trigger word gets the larger budget because it
+crosses the die. The south edge has no pins.
+
+Clocks
+------
+
+``clk_i`` takes the compute clock and ``axi_clk_i`` the AXI4-Lite clock,
+which the clock generator must divide by two from the same source. Their
+rising edges must coincide at every second ``clk_i`` edge, because the block
+times every path between the two domains as a synchronous path and has no
+synchronizers between them.
+
+The chip must deliver the two clock pins within 100 ps of each other at
+every corner, including on-chip variation in the chip's own clock tree. This
+is a chip-level timing constraint. The block's SDC already adds this skew to
+the uncertainty between the domains, so any larger skew at the pins reduces
+the block's setup and hold margins directly.
+
+Both clocks must run while a reset pin is low, since the resets act only at
+clock edges. In scan shift the tester drives both clock pins at 25 MHz.
+
+Resets
+------
+
+``rst_ni`` resets the compute domain and ``axi_rst_ni`` the AXI4-Lite
+domain. Both are active low and asynchronous at the pins, so they can be
+asserted and released at any time and in either order. Each must stay low for
+at least its minimum length, given in section Resets of the interface, with
+its clock running. A pulse shorter than that may or may not reset the
+domain, so the reset lines must be free of glitches. The same section says
+what each reset clears and keeps when it is asserted alone.
+
+The front-end stream has no framing marker, and the block counts beats from
+the end of the compute reset. The front-end link receivers must therefore
+share ``rst_ni`` with the block and restart at beat 0 of an event whenever it
+is asserted. A receiver that kept its place in an event would have its next
+beat taken as beat 0, and every later event would straddle two real events.
+
+The event builder must observe ``rst_ni`` as well. A compute reset loses the
+events that wait in the readout buffer and cuts the event that is being read.
+When ``rst_ni`` is asserted the builder must discard the partial event that it
+holds, that is, every word received since the last ``rd_last_o``. Otherwise
+it joins the start of that event to the rest of the next one. The trigger
+outputs of the events still in the pipeline are lost as well.
+
+Test mode
+---------
+
+In functional use ``test_mode_i`` and ``scan_en_i`` are tied to 0. With
+``test_mode_i`` at 1 the reset synchronizers are bypassed and the tester
+drives both resets directly as synchronous resets. ``scan_en_i`` selects
+shift on all eight chains and holds every clock gate open. Chains 0 to 6 are
+clocked by ``clk_i`` and chain 7 by ``axi_clk_i``, on ``scan_in_i`` and
+``scan_out_o`` of the same index.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Contents
+   * - GDS
+     - full layout of the block, SRAMs included
+   * - LEF
+     - abstract with the outline, the pins and the blockages of Metal1 to
+       TopMetal1
+   * - Liberty
+     - timing model of the block at the slow and the fast corner
+   * - netlist
+     - Verilog of the routed block, with the SRAMs as instances
+   * - SDC
+     - the functional-mode constraints and the scan-shift constraints
+   * - SPEF
+     - parasitics extracted from the routed block
+
+The Makefile builds every view from a clean checkout. It synthesizes the RTL
+and runs the flow through placement, clock tree and routing to the final
+database, writes the GDS, LEF and netlist from it, extracts the SPEF, and
+characterizes the Liberty models with OpenSTA on the routed block and its
+parasitics at both corners. The SDC of each mode is written out by OpenSTA
+after the block's constraints are read, so it is plain SDC that needs none of
+the project's scripts. The kit characterizes the SRAM's fast view at
+−55 °C, and that view is used at the fast corner.
+
+The block's supply pins (``VDD`` and ``VSS``) are its vertical TopMetal1
+straps, which the chip's grid must connect from above. The block uses nothing on TopMetal2, which is
+left to the chip for its grid and for routing over the block.
+
+The specification allows a static IR drop of 2.5% per rail, and the drops of
+the chip's grid and the block's grid add. The limit is therefore shared
+between the two levels. Sign-off measures the block's own drop from its
+TopMetal1 pins to its cells (to be measured), and the chip grid may drop no
+more than the rest of the 2.5% to those pins.

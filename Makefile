@@ -5,7 +5,7 @@ PYTHON ?= python3
 NUM_CORES ?= 8
 SIGNOFF_CONFIG := signoff/caltrg.toml
 
-.PHONY: all model cases cases-check function ci signoff clean
+.PHONY: all model cases cases-check function mutants ci signoff clean
 
 all: function
 
@@ -16,14 +16,22 @@ model:
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-cases-check:
-	$(PYTHON) tests/gen_cases.py --check
+# The committed cases must be what the generator writes, and agree with the model
+cases-check: cases
+	git diff --exit-code -- tests/cases
+	$(PYTHON) model/caltrg_model.py --check tests/cases/random tests/cases/corners tests/cases/config
 
 # RTL, bench and mutants on the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/function
 
--include flow/flow.mk
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/mutants
+
+include flow/flow.mk
+
+# Landing checks
+ci: model cases-check mutants ci-place
 
 clean:
 	rm -rf build/*

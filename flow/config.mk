@@ -1,0 +1,73 @@
+# CALTRG on IHP SG13G2, design configuration for OpenROAD-flow-scripts
+
+CALTRG_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CALTRG_FLOW := $(CALTRG_ROOT)/flow
+
+export DESIGN_NAME = caltrg
+export DESIGN_NICKNAME = caltrg
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= $(CALTRG_ROOT)/build/flow
+export NUM_CORES ?= 4
+
+# Sources
+export VERILOG_FILES ?= $(addprefix $(CALTRG_ROOT)/,$(shell python3 -c \
+  "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
+  $(CALTRG_ROOT)/design.json))
+export SDC_FILE ?= $(CALTRG_ROOT)/constraints/caltrg_func.sdc
+
+# SRAM views, from the PDK
+PDK_ROOT ?= /opt/pdk
+SRAM_NAME = RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Corners
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_SCRIPT = $(CALTRG_FLOW)/synth.tcl
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7272.7
+export CALTRG_KEEP_MODULES = caltrg_input caltrg_lane caltrg_regfile caltrg_layer_sum \
+  caltrg_moment caltrg_fit caltrg_trigger caltrg_readout caltrg_axil
+export CALTRG_GATE_MIN_FLOPS = 4
+
+# Floorplan, fixed from the first synthesis (flow/outline.py)
+export DIE_AREA = 0 0 1567.20 990.36
+export CORE_AREA = 10.08 11.34 1557.12 979.02
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(CALTRG_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(CALTRG_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(CALTRG_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(CALTRG_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(CALTRG_FLOW)/fence.tcl
+export TAPCELL_TCL = $(CALTRG_FLOW)/rows.tcl
+export PDN_TCL = $(CALTRG_FLOW)/pdn.tcl
+export CALTRG_FENCE_DENSITY = 0.55
+export CALTRG_FENCE_MAX_SHARE = 0.14
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(CALTRG_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CALTRG_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(CALTRG_FLOW)/group_buffers.tcl
+export CALTRG_SCAN_CHAINS = 8
+export CALTRG_ASYNC_PORTS = rst_ni axi_rst_ni
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

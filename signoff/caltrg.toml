@@ -1,0 +1,53 @@
+include = "signoff/caltrg.limits.toml"
+design = "design.json"
+
+# Equivalence and gate simulation at this size run past the default time-outs
+patience = 2
+
+# axi_clk_i is clk_i divided by two in the chip, with coinciding rising edges
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/caltrg/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/caltrg/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/caltrg/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/caltrg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/caltrg_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en_i = 0, test_mode_i = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops after floorplan and stitches the eight chains after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_ni"]
+modes = ["func"]
+reason = "asynchronous reset pin, sampled by a two-stage synchronizer on clk without an asynchronous clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["axi_rst_ni"]
+modes = ["func"]
+reason = "asynchronous reset pin, sampled by a two-stage synchronizer on axi_clk without an asynchronous clear"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ni", "axi_rst_ni"]
+modes = ["shift"]
+reason = "test_mode_i bypasses both synchronizers, and the tester drives the reset pins in step with the clocks"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -392,7 +392,11 @@ well as its release, happens at a clock edge of its own domain.
      - ``fe_ready_o``, ``rd_valid_o`` and the strobes 0
      - ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` 0
 
-No port accepts a transfer while the logic behind it is in reset. Notes on
+No port accepts a transfer while the logic behind it is in reset. A ready
+may be loaded with 1 at the last edge in reset, so that a transfer can be
+accepted at the first edge out of reset. ``HALTED`` is a ``clk`` flip-flop
+that the AXI side samples, so a table access accepted at the first edge of a
+compute reset may still see it at 1, in which case it is performed. Notes on
 each reset alone:
 
 * ``rst_ni`` alone: the compute side starts again at beat 0 with ``RUN`` as

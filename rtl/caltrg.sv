@@ -1,6 +1,6 @@
 // Calorimeter energy-sum and shower-topology trigger of one tower.
 module caltrg #(
-  parameter int LAYERS_HELD = 4
+  parameter int LAYERS_HELD = 2
 ) (
   // Clocks, resets, test
   input  logic         clk_i,

@@ -38,7 +38,6 @@ module caltrg_fit
 
   // Phase p is the cycle that ends at edge 19 + p, edge 18 being the one that adds the
   // event's last layer. The outputs therefore load at edge 52.
-  localparam logic [5:0] PHASE_DIGIT_LAST = 6'd12;
   localparam logic [5:0] PHASE_MAC_LAST = 6'd13;
   localparam logic [5:0] PHASE_MAGNITUDE_FIRST = 6'd14;
   localparam logic [5:0] PHASE_DIVIDE_FIRST = 6'd18;
@@ -48,13 +47,21 @@ module caltrg_fit
 
   // Layer terms
   // Taken from the divider registers of the moment unit in the cycle after its last step. A
-  // layer below LAYER_THRESHOLD adds nothing, and its w*x is 256*M less the remainder.
+  // layer below LAYER_THRESHOLD adds nothing, and its w*x is 256*M less the remainder. The
+  // selects and multiples that the sums need are decoded here from the layer index, a cycle
+  // ahead of the additions.
   logic                   layer_valid;
   logic [2:0]             layer_z;
   logic                   layer_weighted;
   logic                   layer_counted;
   logic [LAYER_SUM_W-1:0] weight;
   logic [31:0]            weighted_centroid;
+  logic                   layer_first;
+  logic                   layer_shift;
+  logic                   layer_y;
+  logic [2:0]             zk_major;
+  logic [2:0]             zk_minor;
+  logic [1:0]             z_bits;
 
   always_ff @(posedge clk) begin
     if (centroid_valid) begin
@@ -64,26 +71,78 @@ module caltrg_fit
       weight <= centroid_counted ? centroid_w : '0;
       weighted_centroid <= centroid_counted ? {centroid_moment, 8'b0} - 32'(centroid_remainder)
                            : '0;
+      layer_first <= (centroid_z[2:1] == 2'd0);
+      layer_shift <= (centroid_z == 3'd1) || (centroid_z == 3'd2);
+      layer_y <= centroid_z[0] && (centroid_z[2:1] != 2'd0);
     end
   end
 
-  logic       view;
-  logic [1:0] depth;
+  // These equal other flags bit for bit and are kept apart to split the loads.
+  (* keep *) always_ff @(posedge clk) begin
+    if (centroid_valid) begin
+      zk_major[0] <= (centroid_z[2:1] == 2'd1);
+      zk_major[1] <= (centroid_z[2:1] == 2'd2);
+      zk_major[2] <= (centroid_z[2:1] == 2'd3);
+      zk_minor[0] <= (centroid_z == 3'd3);
+      zk_minor[1] <= (centroid_z == 3'd5) || (centroid_z == 3'd6);
+      zk_minor[2] <= (centroid_z == 3'd7);
+      z_bits <= centroid_z[2:1];
+    end
+  end
 
-  assign view = layer_z[0];
-  assign depth = layer_z[2:1];
+  // Copies of the wide selects
+  // The second layer of a view starts its sums from the parked first layer. This select and the
+  // depth bits reach every bit of a sum, so each sum gets its own copy. The keep attribute stops
+  // Yosys from merging the copies.
+  localparam int SUM_S = 0;
+  localparam int SUM_K = 1;
+  localparam int SUM_ZK = 2;
+  localparam int SUM_Z = 3;
+  localparam int SUM_X_LOW = 4;
+  localparam int SUM_X_HIGH = 5;
+  localparam int SUM_KX_LOW = 6;
+  localparam int SUM_KX_HIGH = 7;
+  localparam int HALF_X = SX_W / 2;
+
+  logic [7:0] second;
+  logic [1:0] depth_one;
+  logic [1:0] depth_two;
+
+  for (genvar i = 0; i < 8; i++) begin : second_copies
+    (* keep *) always_ff @(posedge clk) begin
+      if (centroid_valid) begin
+        second[i] <= (centroid_z[2:1] == 2'd1);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : depth_copies
+    (* keep *) always_ff @(posedge clk) begin
+      if (centroid_valid) begin
+        depth_one[i] <= centroid_z[1];
+        depth_two[i] <= centroid_z[2];
+      end
+    end
+  end
 
   // First layer of each view
-  // The first layer is parked here and joins the sums with the second. The sums of the last
-  // event therefore stay untouched until the second layer of the next event arrives, which is
-  // after the products have read them.
-  logic [1:0][LAYER_SUM_W-1:0] first_s;
-  logic [1:0][31:0]            first_x;
+  // The first layers are parked here, x then y, and join the sums with the second layer of
+  // their view. The sums of the last event therefore stay untouched until the second layer of
+  // the next event arrives, which is after the products have read them.
+  logic [1:0][LAYER_SUM_W-1:0] parked_s;
+  logic [1:0][31:0]            parked_x;
 
   always_ff @(posedge clk) begin
-    if (layer_valid && depth == 2'd0) begin
-      first_s[view] <= weight;
-      first_x[view] <= weighted_centroid;
+    if (layer_valid && layer_first) begin
+      parked_s[1] <= weight;
+      parked_x[1] <= weighted_centroid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (layer_valid && layer_shift) begin
+      parked_s[0] <= parked_s[1];
+      parked_x[0] <= parked_x[1];
     end
   end
 
@@ -92,75 +151,78 @@ module caltrg_fit
   // k*w*x, and the y view also keeps Sz. In the x view Sz is 2*Sk. Then
   // D2 = S*Szk - Sk*Sz = 2*(S*Skk - Sk*Sk), slope = (S*Skx - Sk*Sx)/D2 and
   // intercept = (Sx*Szk - Skx*Sz)/D2, the same quotients as with the sums over z.
-  logic [1:0][S_W-1:0]   sum_s;
-  logic [1:0][SK_W-1:0]  sum_k;
-  logic [1:0][SZK_W-1:0] sum_zk;
-  logic [SZ_W-1:0]       sum_z;
-  logic [1:0][SX_W-1:0]  sum_x;
-  logic [1:0][SX_W-1:0]  sum_kx;
-  logic [1:0][1:0]       weighted_layers;
-  logic [3:0]            counted_layers;
+  // Layers alternate between the views, so the sums of the two views swap places at every
+  // layer and need no view select. The latest sums belong to the view of the last layer added
+  // and the other sums to the view of the next one. After layer 7 the other sums are those of
+  // the x view and the latest those of the y view.
+  logic [S_W-1:0]   other_s;
+  logic [SK_W-1:0]  other_k;
+  logic [SZK_W-1:0] other_zk;
+  logic [SX_W-1:0]  other_x;
+  logic [SX_W-1:0]  other_kx;
+  logic [S_W-1:0]   latest_s;
+  logic [SK_W-1:0]  latest_k;
+  logic [SZK_W-1:0] latest_zk;
+  logic [SX_W-1:0]  latest_x;
+  logic [SX_W-1:0]  latest_kx;
+  logic [SZ_W-1:0]  sum_z;
+  logic [1:0][1:0]  weighted_layers;
+  logic [3:0]       counted_layers;
 
-  logic             second;
-  logic [S_W-1:0]   base_s;
-  logic [SK_W-1:0]  base_k;
-  logic [SZK_W-1:0] base_zk;
-  logic [SZ_W-1:0]  base_z;
-  logic [SX_W-1:0]  base_x;
-  logic [SX_W-1:0]  base_kx;
-  logic [SZK_W-1:0] zk_major;
-  logic [SZK_W-1:0] zk_minor;
-  logic [SZK_W-1:0] zk_last;
-  logic [1:0]       base_weighted;
-
-  assign second = (depth == 2'd1);
-  assign base_s = second ? S_W'(first_s[view]) : sum_s[view];
-  assign base_k = second ? '0 : sum_k[view];
-  assign base_zk = second ? '0 : sum_zk[view];
-  assign base_z = second ? SZ_W'(first_s[1]) : sum_z;
-  assign base_x = second ? SX_W'(first_x[view]) : sum_x[view];
-  assign base_kx = second ? '0 : sum_kx[view];
-  assign base_weighted = (depth == 2'd0) ? 2'd0 : weighted_layers[view];
+  logic [SZK_W-1:0] zk_major_term;
+  logic [SZK_W-1:0] zk_minor_term;
+  logic [SZK_W-1:0] zk_last_term;
 
   // z*k is 2, 3, 8, 10, 18 and 21 for z = 2 to 7
-  always_comb begin
-    case (depth)
-      2'd1: zk_major = SZK_W'({weight, 1'b0});
-      2'd2: zk_major = SZK_W'({weight, 3'b0});
-      default: zk_major = SZK_W'({weight, 4'b0});
-    endcase
-  end
+  assign zk_major_term = (zk_major[0] ? SZK_W'({weight, 1'b0}) : '0)
+                         | (zk_major[1] ? SZK_W'({weight, 3'b0}) : '0)
+                         | (zk_major[2] ? SZK_W'({weight, 4'b0}) : '0);
+  assign zk_minor_term = (zk_minor[0] ? SZK_W'(weight) : '0)
+                         | (zk_minor[1] ? SZK_W'({weight, 1'b0}) : '0)
+                         | (zk_minor[2] ? SZK_W'({weight, 2'b0}) : '0);
+  assign zk_last_term = zk_minor[2] ? SZK_W'(weight) : '0;
 
-  always_comb begin
-    case (layer_z)
-      3'd3: zk_minor = SZK_W'(weight);
-      3'd5: zk_minor = SZK_W'({weight, 1'b0});
-      3'd6: zk_minor = SZK_W'({weight, 1'b0});
-      3'd7: zk_minor = SZK_W'({weight, 2'b0});
-      default: zk_minor = '0;
-    endcase
-  end
+  logic [SX_W-1:0] parked_x_wide;
+  logic [SX_W-1:0] base_x;
+  logic [SX_W-1:0] base_kx;
 
-  assign zk_last = (layer_z == 3'd7) ? SZK_W'(weight) : '0;
+  assign parked_x_wide = SX_W'(parked_x[0]);
+  assign base_x[HALF_X-1:0] = second[SUM_X_LOW] ? parked_x_wide[HALF_X-1:0] : other_x[HALF_X-1:0];
+  assign base_x[SX_W-1:HALF_X] = second[SUM_X_HIGH] ? parked_x_wide[SX_W-1:HALF_X]
+                                 : other_x[SX_W-1:HALF_X];
+  assign base_kx[HALF_X-1:0] = second[SUM_KX_LOW] ? '0 : other_kx[HALF_X-1:0];
+  assign base_kx[SX_W-1:HALF_X] = second[SUM_KX_HIGH] ? '0 : other_kx[SX_W-1:HALF_X];
 
   always_ff @(posedge clk) begin
-    if (layer_valid && depth != 2'd0) begin
-      sum_s[view] <= base_s + S_W'(weight);
-      sum_k[view] <= base_k + (depth[0] ? SK_W'(weight) : '0)
-                     + (depth[1] ? SK_W'({weight, 1'b0}) : '0);
-      sum_zk[view] <= base_zk + zk_major + zk_minor + zk_last;
-      sum_x[view] <= base_x + SX_W'(weighted_centroid);
-      sum_kx[view] <= base_kx + (depth[0] ? SX_W'(weighted_centroid) : '0)
-                      + (depth[1] ? SX_W'({weighted_centroid, 1'b0}) : '0);
+    if (layer_valid && !layer_first) begin
+      latest_s <= (second[SUM_S] ? S_W'(parked_s[0]) : other_s) + S_W'(weight);
+      latest_k <= (second[SUM_K] ? '0 : other_k) + (depth_one[0] ? SK_W'(weight) : '0)
+                  + (depth_two[0] ? SK_W'({weight, 1'b0}) : '0);
+      latest_zk <= (second[SUM_ZK] ? '0 : other_zk) + zk_major_term + zk_minor_term + zk_last_term;
+      latest_x <= base_x + SX_W'(weighted_centroid);
+      latest_kx <= base_kx + (depth_one[1] ? SX_W'(weighted_centroid) : '0)
+                   + (depth_two[1] ? SX_W'({weighted_centroid, 1'b0}) : '0);
+      other_s <= latest_s;
+      other_k <= latest_k;
+      other_zk <= latest_zk;
+      other_x <= latest_x;
+      other_kx <= latest_kx;
     end
   end
 
+  // z is odd here, so z*w is w plus the two upper bits of z
   always_ff @(posedge clk) begin
-    if (layer_valid && view && depth != 2'd0) begin
-      sum_z <= base_z + SZ_W'(weight) + (layer_z[1] ? SZ_W'({weight, 1'b0}) : '0)
-               + (layer_z[2] ? SZ_W'({weight, 2'b0}) : '0);
+    if (layer_valid && layer_y) begin
+      sum_z <= (second[SUM_Z] ? SZ_W'(parked_s[0]) : sum_z) + SZ_W'(weight)
+               + (z_bits[0] ? SZ_W'({weight, 1'b0}) : '0) + (z_bits[1] ? SZ_W'({weight, 2'b0}) : '0);
     end
   end
+
+  logic       view;
+  logic [1:0] base_weighted;
+
+  assign view = layer_z[0];
+  assign base_weighted = layer_first ? 2'd0 : weighted_layers[view];
 
   always_ff @(posedge clk) begin
     if (layer_valid) begin
@@ -170,50 +232,47 @@ module caltrg_fit
   end
 
   // Sequence
-  // The step controls are registered, because each of them drives a few hundred flops.
-  logic       running;
-  logic [5:0] phase;
-  logic       start;
-  logic       running_next;
-  logic [5:0] phase_next;
-  logic       fit_valid_next;
-  logic       digit_load;
-  logic       mac_first;
-  logic       mac_step;
-  logic [3:0] magnitude_part;
-  logic       divide_step;
-  logic       finish;
+  // Each product and quotient registers its own copy of the step controls from the values
+  // decoded here for the next cycle. The copies take no reset, to keep the reset tree off the
+  // decode. A step that runs on for a cycle after a reset only changes the work registers,
+  // which the next event clears and overwrites.
+  logic        running;
+  logic [5:0]  phase;
+  logic        start;
+  logic        running_next;
+  logic [5:0]  phase_next;
+  logic        fit_valid_next;
+  logic        clear_next;
+  logic        mac_step_next;
+  logic        magnitude_next;
+  logic        divide_step_next;
+  logic        finish_next;
+  logic [12:0] digit_select;
 
   assign start = layer_valid && (layer_z == 3'(LAYERS - 1));
   assign running_next = start || (running && phase != PHASE_OUTPUT);
   assign phase_next = start ? 6'd0 : phase + 6'(running);
   assign fit_valid_next = running && (phase == PHASE_OUTPUT);
+  assign clear_next = start;
+  assign mac_step_next = running_next && (phase_next >= 6'd1) && (phase_next <= PHASE_MAC_LAST);
+  assign magnitude_next = running_next && (phase_next == PHASE_MAGNITUDE_FIRST);
+  assign divide_step_next = running_next && (phase_next >= PHASE_DIVIDE_FIRST)
+                            && (phase_next <= PHASE_DIVIDE_LAST);
+  assign finish_next = running_next && (phase_next == PHASE_FINISH);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       layer_valid <= 1'b0;
       running <= 1'b0;
       phase <= 6'd0;
-      digit_load <= 1'b0;
-      mac_first <= 1'b0;
-      mac_step <= 1'b0;
-      magnitude_part <= 4'd0;
-      divide_step <= 1'b0;
-      finish <= 1'b0;
+      digit_select <= '0;
       fit_valid <= 1'b0;
       fit_busy <= 1'b0;
     end else begin
       layer_valid <= centroid_valid;
       running <= running_next;
       phase <= phase_next;
-      digit_load <= running_next && (phase_next <= PHASE_DIGIT_LAST);
-      mac_first <= running_next && (phase_next == 6'd1);
-      mac_step <= running_next && (phase_next >= 6'd1) && (phase_next <= PHASE_MAC_LAST);
-      magnitude_part[0] <= running_next && (phase_next == PHASE_MAGNITUDE_FIRST);
-      magnitude_part[3:1] <= magnitude_part[2:0];
-      divide_step <= running_next && (phase_next >= PHASE_DIVIDE_FIRST)
-                     && (phase_next <= PHASE_DIVIDE_LAST);
-      finish <= running_next && (phase_next == PHASE_FINISH);
+      digit_select <= {digit_select[11:0], start};
       fit_valid <= fit_valid_next;
       fit_busy <= centroid_valid || running_next || fit_valid_next;
     end
@@ -235,24 +294,36 @@ module caltrg_fit
   end
 
   // Product operands
-  logic [1:0][SZ_W-1:0] term_z;
+  logic [1:0][S_W-1:0]   view_s;
+  logic [1:0][SK_W-1:0]  view_k;
+  logic [1:0][SZK_W-1:0] view_zk;
+  logic [1:0][SX_W-1:0]  view_x;
+  logic [1:0][SX_W-1:0]  view_kx;
+  logic [1:0][SZ_W-1:0]  view_z;
 
-  assign term_z[0] = {sum_k[0], 1'b0};
-  assign term_z[1] = sum_z;
+  assign view_s = {latest_s, other_s};
+  assign view_k = {latest_k, other_k};
+  assign view_zk = {latest_zk, other_zk};
+  assign view_x = {latest_x, other_x};
+  assign view_kx = {latest_kx, other_kx};
+  assign view_z = {sum_z, {other_k, 1'b0}};
 
   // Booth digits
-  // Digit i of each multiplier is decoded a cycle ahead from bits 2i+1 to 2i-1, as
-  // {negative, two, one}.
+  // Digit i of each multiplier comes from bits 2i+1 to 2i-1, chosen by the one-hot step
+  // select, and is decoded as {negative, two, one} for the register in each product.
   function automatic logic [2:0] booth(input logic [2:0] bits);
     booth[2] = bits[2] && !(bits[1] && bits[0]);
     booth[1] = (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]);
     booth[0] = bits[1] ^ bits[0];
   endfunction
 
-  function automatic logic [2:0] window(input logic [25:0] value, input logic [5:0] index);
+  function automatic logic [2:0] window(input logic [25:0] value, input logic [12:0] select);
     logic [26:0] extended;
     extended = {value, 1'b0};
-    window = extended[2*index +: 3];
+    window = '0;
+    for (int i = 0; i < 13; i++) begin
+      window = window | (extended[2*i +: 3] & {3{select[i]}});
+    end
   endfunction
 
   // Products and quotients of both views
@@ -260,73 +331,69 @@ module caltrg_fit
   logic [1:0][15:0] intercept;
 
   for (genvar v = 0; v < 2; v++) begin : views
-    logic [3:0][2:0] digit;
+    logic [3:0][2:0] digit_next;
     logic [52:0]     determinant;
 
-    always_ff @(posedge clk) begin
-      if (digit_load) begin
-        digit[0] <= booth(window(26'(sum_s[v]), phase));
-        digit[1] <= booth(window(26'(sum_k[v]), phase));
-        digit[2] <= booth(window(26'(sum_zk[v]), phase));
-        digit[3] <= booth(window(26'(term_z[v]), phase));
-      end
-    end
+    assign digit_next[0] = booth(window(26'(view_s[v]), digit_select));
+    assign digit_next[1] = booth(window(26'(view_k[v]), digit_select));
+    assign digit_next[2] = booth(window(26'(view_zk[v]), digit_select));
+    assign digit_next[3] = booth(window(26'(view_z[v]), digit_select));
 
     caltrg_quotient #(
       .A_WIDTH (SZK_W),
       .DIVIDE  (1'b0)
     ) determinant_term (
-      .clk            (clk),
-      .mac_first      (mac_first),
-      .mac_step       (mac_step),
-      .a_plus         (sum_zk[v]),
-      .digit_plus     (digit[0]),
-      .a_minus        (SZK_W'(term_z[v])),
-      .digit_minus    (digit[1]),
-      .magnitude_part (4'd0),
-      .divide_step    (1'b0),
-      .finish         (1'b0),
-      .divisor        ('0),
-      .product        (determinant),
-      .quotient       ()
+      .clk              (clk),
+      .clear_next       (clear_next),
+      .mac_step_next    (mac_step_next),
+      .a_plus           (view_zk[v]),
+      .digit_plus_next  (digit_next[0]),
+      .a_minus          (SZK_W'(view_z[v])),
+      .digit_minus_next (digit_next[1]),
+      .magnitude_next   (1'b0),
+      .divide_step_next (1'b0),
+      .finish_next      (1'b0),
+      .divisor          ('0),
+      .product          (determinant),
+      .quotient         ()
     );
 
     caltrg_quotient #(
       .A_WIDTH (SX_W),
       .DIVIDE  (1'b1)
     ) slope_term (
-      .clk            (clk),
-      .mac_first      (mac_first),
-      .mac_step       (mac_step),
-      .a_plus         (sum_kx[v]),
-      .digit_plus     (digit[0]),
-      .a_minus        (sum_x[v]),
-      .digit_minus    (digit[1]),
-      .magnitude_part (magnitude_part),
-      .divide_step    (divide_step),
-      .finish         (finish),
-      .divisor        (determinant[46:0]),
-      .product        (),
-      .quotient       (slope[v])
+      .clk              (clk),
+      .clear_next       (clear_next),
+      .mac_step_next    (mac_step_next),
+      .a_plus           (view_kx[v]),
+      .digit_plus_next  (digit_next[0]),
+      .a_minus          (view_x[v]),
+      .digit_minus_next (digit_next[1]),
+      .magnitude_next   (magnitude_next),
+      .divide_step_next (divide_step_next),
+      .finish_next      (finish_next),
+      .divisor          (determinant[46:0]),
+      .product          (),
+      .quotient         (slope[v])
     );
 
     caltrg_quotient #(
       .A_WIDTH (SX_W),
       .DIVIDE  (1'b1)
     ) intercept_term (
-      .clk            (clk),
-      .mac_first      (mac_first),
-      .mac_step       (mac_step),
-      .a_plus         (sum_x[v]),
-      .digit_plus     (digit[2]),
-      .a_minus        (sum_kx[v]),
-      .digit_minus    (digit[3]),
-      .magnitude_part (magnitude_part),
-      .divide_step    (divide_step),
-      .finish         (finish),
-      .divisor        (determinant[46:0]),
-      .product        (),
-      .quotient       (intercept[v])
+      .clk              (clk),
+      .clear_next       (clear_next),
+      .mac_step_next    (mac_step_next),
+      .a_plus           (view_x[v]),
+      .digit_plus_next  (digit_next[2]),
+      .a_minus          (view_kx[v]),
+      .digit_minus_next (digit_next[3]),
+      .magnitude_next   (magnitude_next),
+      .divide_step_next (divide_step_next),
+      .finish_next      (finish_next),
+      .divisor          (determinant[46:0]),
+      .product          (),
+      .quotient         (intercept[v])
     );
   end
 
@@ -369,8 +436,11 @@ module caltrg_fit
   end
 
   // The second layer of a view never reaches the sums while the products still read them
-  assert property (@(posedge clk) disable iff (reset)
-                   !(layer_valid && depth != 2'd0 && running && phase <= PHASE_MAC_LAST));
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(layer_valid && !layer_first && running && phase <= PHASE_MAC_LAST));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (fit_valid_next) begin

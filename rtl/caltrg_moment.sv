@@ -89,6 +89,7 @@ module caltrg_moment
   // started from our own copy of the layer strobe, which keeps the wide operand select off the
   // wire from the layer-sum unit. The assertion at the end ties the copy to layer_valid.
   logic                   layer_pending;
+  logic                   group_last;
   logic [2:0]             step;
   logic [LAYER_SUM_W-1:0] step_remainder;
   logic [1:0]             step_bits;
@@ -99,9 +100,20 @@ module caltrg_moment
   logic [22:0]            minus_three;
   logic [LAYER_SUM_W-1:0] next_remainder;
 
-  assign step_remainder = layer_pending ? moment[MOMENT_W-1:4] : centroid_remainder;
-  assign step_bits = layer_pending ? moment[3:2] : ((step == 3'd1) ? centroid_moment[1:0] : 2'b00);
-  assign step_divisor = layer_pending ? layer_w : centroid_w;
+  // Each operand select has its own copy of the strobe, so that none drives more than about
+  // twenty bits. The keep attribute stops Yosys from merging the copies with layer_pending.
+  logic [1:0] first_step;
+
+  for (genvar i = 0; i < 2; i++) begin : first_step_copies
+    (* keep *) always_ff @(posedge clk) begin
+      first_step[i] <= !reset && group_last;
+    end
+  end
+
+  assign step_remainder = first_step[0] ? moment[MOMENT_W-1:4] : centroid_remainder;
+  assign step_bits = first_step[0] ? moment[3:2]
+                     : ((step == 3'd1) ? centroid_moment[1:0] : 2'b00);
+  assign step_divisor = first_step[1] ? layer_w : centroid_w;
   assign shifted = {1'b0, step_remainder, step_bits};
   assign minus_one = shifted - 23'(step_divisor);
   assign minus_two = shifted - {2'b0, step_divisor, 1'b0};
@@ -144,7 +156,6 @@ module caltrg_moment
   // Step count and busy
   // A layer's last group is followed by its layer sum two edges later, and the gate must stay
   // open from the read until the result has been taken.
-  logic group_last;
   logic [2:0] step_next;
   logic centroid_valid_next;
 
@@ -179,11 +190,14 @@ module caltrg_moment
     end
   end
 
-  // The layer sum arrives with our copy of its strobe
-  assert property (@(posedge clk) disable iff (reset) layer_valid == layer_pending);
-
-  // Layers are at least six cycles apart, so a new layer never cuts a division short.
-  assert property (@(posedge clk) disable iff (reset)
-                   !layer_pending || step == 3'd0 || step == 3'd6);
+  // The layer sum arrives with our copy of its strobe. Layers are at least six cycles apart, so
+  // a new layer never cuts a division short.
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (layer_valid == layer_pending);
+      assert (first_step == {2{layer_pending}});
+      assert (!layer_pending || step == 3'd0 || step == 3'd6);
+    end
+  end
 
 endmodule

@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is at the slow
+corner (1.08 V, 125 C) with 5% derates and 220 ps setup uncertainty, and
+before the clock tree the clocks are ideal. Area is the standard-cell area
+reported by the flow, without the six SRAMs (296,931 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 10 10 10 10 10 12
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`trial-synthesis`
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 41,683
+     - 516,880
+   * - :doc:`trial-placement` (depth 4)
+     - detailed placement
+     - −5.21
+     - −1,496
+     - not run
+     - not routed
+     - not routed
+     - 46,375
+     - 605,705
+   * - :doc:`trial-placement` (depth 2)
+     - detailed placement
+     - −3.46
+     - −498
+     - not run
+     - not routed
+     - not routed
+     - 46,344
+     - 584,516
+   * - :doc:`fit-timing` (depth 2)
+     - detailed placement
+     - −0.21
+     - −1.7
+     - not run
+     - not routed
+     - not routed
+     - 45,753
+     - 589,867

@@ -6,10 +6,12 @@ the requirements, to reviewers who had no part in writing it. Each reviewer
 looked for one kind of failure across the whole design (normal operation,
 limits and mode changes, budgets) and worked concrete cases through the plan
 step by step. Only faults that could be shown with a failing case were
-reported. Rows DR-1 to DR-9 come from the first review of the plan, and rows
-SR-1 to SR-5 from a second review of the corrected plan. The plan was fixed
-after each review. Later changes to the architecture are reviewed the same
-way, and their findings are added to this table.
+reported. Rows DR-1 to DR-9 come from the first review of the plan, rows
+SR-1 to SR-5 from a second review of the corrected plan. Rows IR-1 and IR-2
+are departures from the plan that came up during implementation, and they
+have not had an independent review yet. The plan was fixed after each review.
+Later changes to the architecture are reviewed the same way, and their
+findings are added to this table.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +139,27 @@ way, and their findings are added to this table.
        event, as the interface and the integration notes state. The bench's
        readout model does the same.
      - ``test=reset_compute``
+   * - IR-1
+     - low
+     - The plan makes every read port of the register file a full mux over
+       all entries. Port ``p`` only ever reads crystal ``4g + p`` of a layer,
+       so a full mux would carry entries that it can never select, and
+       synthesis removes them anyway.
+     - Each port spans the crystals ``p``, ``p + 4`` and ``p + 8`` of every
+       held layer (``3·LAYERS_HELD`` entries). The schedule and throughput
+       are unchanged.
+     - ``test=workload``, ``test=stalls``; the register-file region in the
+       placement record
+   * - IR-2
+     - medium
+     - At the first synthesis the block had about 42,800 cells at the
+       planned depth of 4, against the plan's 31,000, most of it in the fit
+       unit's six 60-bit product and quotient units.
+     - The depth is set to 2, the value nearest the planned size, and the
+       fit computes the weighted centroid terms from the moment's remainder
+       without forming each centroid. The count stays under the locked
+       ceiling of 62,000.
+     - trial synthesis record
 
 The reviewers also recomputed and found sound the lane arithmetic widths, the
 register-file schedule at every depth from 2 to 6, the readout buffer of 24

@@ -8,8 +8,10 @@ limits and mode changes, budgets) and worked concrete cases through the plan
 step by step. Only faults that could be shown with a failing case were
 reported. Rows DR-1 to DR-9 come from the first review of the plan, rows
 SR-1 to SR-5 from a second review of the corrected plan. Rows IR-1 and IR-2
-are departures from the plan that came up during implementation, and they
-have not had an independent review yet. The plan was fixed after each review.
+are departures from the plan that came up during implementation, and rows
+RV-1 to RV-7 come from an independent review of the corrected plan, made with
+the requirements and the specification alone. The plan was fixed after each
+review.
 Later changes to the architecture are reviewed the same way, and their
 findings are added to this table.
 
@@ -160,6 +162,70 @@ findings are added to this table.
        without forming each centroid. The count stays under the locked
        ceiling of 62,000.
      - trial synthesis record
+   * - RV-1
+     - medium
+     - Read as written, the plan's "registered" AXI gate enable would be
+       loaded from values before the AXI reset's early stage, so the gate
+       would skip the edge that clears ``RUN`` and the thresholds would be
+       reset at the same edge, which brings back SR-3's case.
+     - The enable is formed in the cycle before the edge that it passes, as
+       an OR of flip-flop outputs (here the reset stages themselves), so the
+       gate passes the edge that clears ``RUN``. The specification now says
+       so.
+     - ``test=reset_axi``, ``test=reset_both``
+   * - RV-2
+     - high
+     - Read the same way, the AXI gate would miss the edge at which the
+       master takes ``bvalid``, giving a duplicate response, and a ready left
+       at 1 after reset could be taken at an edge that the slave never sees.
+     - As RV-1: ``bvalid_o``, ``rvalid_o`` and the request valid ports feed
+       the enable in the cycle before the edge, so every handshake edge is
+       clocked.
+     - ``test=axi`` (single requests, ``BREADY`` held high and delayed)
+   * - RV-3
+     - high
+     - With each unit's own state as its only enable, the lane, SRAM,
+       reader, fit and readout gates would miss the first edge of an event
+       after an idle period, and the fit gate could never open.
+     - Each enable includes the valid of the stage that feeds the gated
+       logic (input-register valid for the lanes and SRAMs, read valid for
+       the readers, centroid valid for the fit, admission for the readout).
+       The plan's gate table is corrected.
+     - ``test=idle`` followed by events in ``test=stalls``; every run checks
+       the first event after idle
+   * - RV-4
+     - medium
+     - If the compute reset cleared a calibration memory's inputs, a table
+       read accepted just as a long ``rst_ni`` starts would answer before its
+       memory cycle.
+     - The table request, its one-shot and the capture register are not
+       cleared by ``rst_ni``, and the memory's gate is open during reset, so
+       the access completes within its four ``axi_clk`` edges. The interface
+       states it.
+     - ``test=reset_table``
+   * - RV-5
+     - low
+     - ``fe_ready_o`` is a flip-flop, so it can still be 1 in the cycle after
+       the edge at which ``RUN`` is cleared, contrary to the admission rule as
+       written.
+     - The interface now states that a beat 0 can be accepted up to one edge
+       after the write takes effect, and that event completes.
+     - ``test=axi`` (``RUN`` cleared mid-stream)
+   * - RV-6
+     - low
+     - The interface did not say at which edge ``HALTED`` is judged when a
+       write's address and data arrive apart, nor where ``SAT_LEVEL`` goes in
+       an AXI reset.
+     - ``HALTED`` is judged when the request is complete, and ``SAT_LEVEL``
+       is reset with the thresholds, one edge after ``RUN``.
+     - ``test=tables``, ``test=reset_axi``
+   * - RV-7
+     - low
+     - The plan sized the fence at exactly 15% of the core, which does not
+       meet "under 15%".
+     - The fence is sized from the register file's cells and capped at 14%.
+       It measures 6.1% at depth 2.
+     - region report of the placement run
 
 The reviewers also recomputed and found sound the lane arithmetic widths, the
 register-file schedule at every depth from 2 to 6, the readout buffer of 24

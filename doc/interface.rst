@@ -299,6 +299,11 @@ lane 0 word 0.
      - 0
      - trigger words with bit 0 set since ``rst_ni``, wraps
 
+``fe_ready_o`` is loaded at every edge from the state before that edge, so it
+follows ``RUN`` one ``clk`` edge late. When a write of ``RUN`` = 0 takes
+effect at edge c, a beat 0 can still be accepted at edge c + 1, and that event
+is completed. From edge c + 2 no event is admitted.
+
 ``HALTED`` is 1 when ``RUN`` is 0, no event is in the compute pipeline
 (input, lanes, register file, layer sums, moments, fit and trigger), and the
 compute logic is out of reset. Events may still wait in the readout buffer.
@@ -339,7 +344,8 @@ Outcomes
    * - table access while ``HALTED`` is 1
      - OKAY, performed
 
-``HALTED`` is judged at the edge that accepts the request. Once a table
+``HALTED`` is judged at the edge at which the slave holds a table request
+complete: the address for a read, the address and the data for a write. Once a table
 access is accepted, ``fe_ready_o`` stays 0 until it is finished, even if
 ``RUN`` is set meanwhile, so an event never meets a table access in a
 calibration memory.
@@ -383,8 +389,9 @@ well as its release, happens at a clock edge of its own domain.
    * - cleared
      - pipeline, beat count, readout buffer (events waiting there are lost),
        trigger outputs, counters, ``HALTED``
-     - ``CTRL``, the limits and thresholds (to their reset values, one
-       ``axi_clk`` edge after ``RUN``), any response not yet taken
+     - ``CTRL``, then one ``axi_clk`` edge later ``SAT_LEVEL``, the
+       thresholds and the limits (to their reset values), any response not
+       yet taken
    * - kept
      - registers, tables
      - tables, counters, the compute pipeline
@@ -404,7 +411,9 @@ each reset alone:
   the reset is lost, with any words of it not yet read. The event builder
   must observe ``rst_ni`` and discard a partial event that it holds, or it
   would join the rest of the next event to it. A table access accepted before
-  the compute reset completes (its memory cycle is not cut), while
+  the compute reset completes (its memory cycle is not cut, because the
+  table request, its one-shot and the capture register are not cleared by
+  ``rst_ni`` and the memory's gate is open during the reset), while
   ``HALTED`` reads 0 during the reset, so a new table access gets SLVERR.
 * ``axi_rst_ni`` alone: ``RUN`` is cleared one ``axi_clk`` edge before the
   thresholds and limits return to their reset values, so ``fe_ready_o`` has

@@ -43,8 +43,14 @@ with 320 ps of setup uncertainty and 150 ps of hold uncertainty.
 Idle is the normal state of the block, so the datapath clock is gated near
 its root. Each gate is a ``sg13g2_slgcp_1`` behind the ``caltrg_clock_gate``
 wrapper, sits at the top of its own subtree and stops the buffers below it as
-well as the flip-flops. Every enable is registered, except for the input
-gate, which must open in the cycle a beat arrives.
+well as the flip-flops. The gate's latch samples its enable while the clock
+is low, so the enable that lets edge e+1 through is formed in the cycle after
+edge e. It is an OR of flip-flop outputs loaded at edge e (the valid of the
+stage that feeds the gated logic, the logic's own busy state, the domain's
+reset stages) and, for the input and AXI gates, of the request ports
+themselves. So a beat loaded into the input register at edge 0 opens the
+lane gate for edge 1, and a ``bvalid_o`` loaded at an AXI edge keeps the AXI
+gate open for the edge at which the master takes it.
 
 .. list-table::
    :header-rows: 1
@@ -58,23 +64,24 @@ gate, which must open in the cycle a beat arrives.
      - ``fe_valid_i`` and ``fe_ready_o``
    * - lanes
      - four lanes and the register file
-     - valid state of the lanes and busy state of the register file
+     - input-register valid, valid state of the lanes and busy state of the
+       register file
    * - readers
      - layer sums, moment unit, trigger outputs and counters
      - read valid of the register file and busy state of the readers
    * - fit
      - fit unit
-     - busy state of the fit unit
+     - centroid valid of the moment unit and busy state of the fit unit
    * - readout
      - readout logic and readout SRAMs 4 and 5
-     - busy state of the readout
+     - event admission and busy state of the readout
    * - SRAM 0 to 3
      - one calibration SRAM with its input and capture registers
-     - valid state of its lane, or a registered table request that is held
+     - input-register valid, or a registered table request that is held
        through the SRAM cycle and the data capture
    * - AXI
      - AXI4-Lite slave and registers
-     - request valids, ``bvalid_o``, ``rvalid_o`` and a registered
+     - request valid ports, ``bvalid_o``, ``rvalid_o`` and a registered
        table-access-pending term
 
 Each enable stays asserted until the outputs behind the gate have returned
@@ -401,11 +408,12 @@ inside the channel.
 
 The four read ports of the register file steer a word from every entry into
 the readers, and that mux structure congests unless it sits against them.
-The register file is therefore placed in a fence under 15% of the core (about
-191,600 µm² for the planned outline), and the adder trees and moment
-multipliers are placed directly against its east side. A fence of that size
-would be about twice the estimated register-file area at depth 4, and about
-1.5 times the area at depth 6. The region is reported from the placed design.
+The register file is therefore placed in a fence, and the adder trees and
+moment multipliers are placed directly against its east side. The fence is
+sized from the register file's own cells at 55% density and is capped at 14%
+of the core, so it stays under the limit of 15% with margin. At depth 2 the
+register file has about 50,000 µm² of cells, so the fence comes to about 6%
+of the core. The region is reported from the placed design.
 
 The front-end stream pins are placed on the west edge, the readout and
 trigger pins on the east edge, and the AXI4-Lite, clock, reset and test pins

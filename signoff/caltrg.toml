@@ -51,3 +51,8 @@ reason = "test_mode_i bypasses both synchronizers, and the tester drives the res
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[coverage.exclude]]
+module = "caltrg_axil"
+text = ["default: read_value = 32'd0;"]
+reason = "read_listed limits the word address to 0 to 8, which the nine listed items cover, so the default item is never selected"

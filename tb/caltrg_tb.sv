@@ -351,6 +351,7 @@ module caltrg_tb;
   int fe_stall_percent = 0;
   int fe_gap_percent = 0;
   bit fe_junk = 1'b0;
+  int fe_hold_beat = -1;
 
   // Events admitted, by serial number
   int serial_next = 0;
@@ -386,6 +387,7 @@ module caltrg_tb;
   int readout_pos = 0;
   bit readout_hold = 1'b0;
   bit readout_after_valid = 1'b0;
+  bit readout_through_reset = 1'b0;
   int readout_stall_percent = 0;
   bit rd_taken = 1'b0;
   int events_read = 0;
@@ -394,13 +396,16 @@ module caltrg_tb;
   // HALTED as the bench expects it, from RUN, the events in flight and the compute reset
   bit halted_model = 1'b0;
   int halted_change_edge = 0;
+  bit halted_after_reset = 1'b0;
   int table_pending = 0;
   int table_pending_edge = 0;
 
   // HALTED may already read 0 at the first edge in compute reset, so an access taken around that
-  // edge may get either answer
+  // edge may get either answer. The end of a compute reset leaves the pipeline empty, so there
+  // HALTED must follow within one edge instead of the usual settling time.
   function automatic int halted_judge();
     if (clk_edge >= compute_low_edge + 2 && clk_edge <= compute_low_edge + 4) return -1;
+    if (halted_after_reset && clk_edge >= halted_change_edge + 2) return int'(halted_model);
     if (clk_edge - halted_change_edge > SETTLE_EDGES) return int'(halted_model);
     return -1;
   endfunction
@@ -586,6 +591,15 @@ module caltrg_tb;
     logic [31:0] expected;
     rd_taken = rd_ready_i && prev_rd_valid;
     if (!rd_taken) return;
+
+    // No word may leave while the compute logic is in reset
+    if (compute_in_reset(clk_edge)) begin
+      fail($sformatf("readout word 0x%08h taken at a clk edge in compute reset", prev_rd_data));
+      return;
+    end
+
+    // Words of the event that the reset cuts, taken before the reset acts
+    if (clk_edge > compute_low_edge && clk_edge < compute_low_edge + 3) return;
     if (readout_queue.size() == 0) begin
       fail($sformatf("readout word 0x%08h taken with no event expected", prev_rd_data));
       return;
@@ -1057,6 +1071,7 @@ module caltrg_tb;
     if (halted != halted_model) begin
       halted_model = halted;
       halted_change_edge = clk_edge;
+      halted_after_reset = halted && compute_in_reset(clk_edge - 1);
     end
   endfunction
 
@@ -1165,7 +1180,7 @@ module caltrg_tb;
     if (fe_valid_i && !fe_taken) return;
     offer = 1'b0;
     if (fe_pos < send_list.size()) begin
-      if (fe_beat != 0) offer = !chance(fe_stall_percent);
+      if (fe_beat != 0) offer = fe_beat != fe_hold_beat && !chance(fe_stall_percent);
       else offer = fe_pos < fe_released && !fe_pause && !chance(fe_gap_percent);
     end
     fe_valid_i = offer;
@@ -1175,7 +1190,7 @@ module caltrg_tb;
 
   // A sink may also wait for rd_valid_o before it raises rd_ready_i
   function automatic void readout_drive();
-    if (!rst_ni || readout_hold) rd_ready_i = 1'b0;
+    if ((!rst_ni && !readout_through_reset) || readout_hold) rd_ready_i = 1'b0;
     else if (readout_after_valid) rd_ready_i = rd_valid_o && !chance(readout_stall_percent);
     else rd_ready_i = !chance(readout_stall_percent);
   endfunction
@@ -1846,6 +1861,28 @@ module caltrg_tb;
       wait_halted();
     end
 
+    // The same with the last two beats held back until the rest of the event has left the
+    // pipeline, so that only they keep HALTED at 0
+    for (int sweep = 0; sweep < 2 * 12; sweep++) begin
+      events.delete();
+      events.push_back(random_below(case_events));
+      fe_hold_beat = BEATS - 2;
+      start_stream(events, 1'b0);
+      while (admitted_in_stream == 0) @(tick);
+      writer_on = 1'b0;
+      write_word(ADDR_CTRL, 32'h0);
+      while (fe_beat != BEATS - 2) @(tick);
+      ticks(80);
+      while (axi_clk_i != sweep[0]) @(tick);
+      fe_hold_beat = -1;
+      while (fe_pos == 0) @(tick);
+      ticks(sweep / 2);
+      read_start(table_address(random_below(TABLE_ENTRIES)), 0, id_read);
+      wait_done(id_read, 400);
+      finish_stream(400);
+      wait_halted();
+    end
+
     // Halted while events wait in the readout buffer
     readout_hold = 1'b1;
     events.delete();
@@ -1972,6 +2009,9 @@ module caltrg_tb;
     for (int i = 0; i < 12; i++) begin
       ticks(random_range(20, 160));
       if (fe_pos >= send_list.size()) break;
+
+      // Every other reset meets a sink that keeps rd_ready_i up through it
+      readout_through_reset = i[0];
       if (i < 8) begin
         fe_stall_percent = 0;
         compute_reset_in_traffic(random_range(COMPUTE_RESET_MIN, 9));
@@ -1980,6 +2020,7 @@ module caltrg_tb;
         compute_reset_in_traffic(COMPUTE_RESET_MIN);
       end
     end
+    readout_through_reset = 1'b0;
     finish_stream(400 * events.size() + 4000);
     ticks(200);
     read_check(ADDR_EVENT_COUNT);
@@ -2093,6 +2134,7 @@ module caltrg_tb;
   task automatic run_reset_both();
     int events [$];
     int length;
+    int id;
     load_tables();
 
     for (int i = 0; i < 9; i++) reset_from_random_state(i % 3 == 0 ? 2 : i % 3 - 1);
@@ -2110,6 +2152,14 @@ module caltrg_tb;
     measure_access(1'b1, 1'b0, length);
     for (int offset = 0; offset <= length + 2; offset++) begin
       for (int which = 0; which < 3; which++) transfer_under_reset(which, 1'b0, offset);
+    end
+
+    // A table read at each of the first axi_clk edges after a compute reset, with RUN at 0
+    for (int offset = 0; offset < 8; offset++) begin
+      pulse_compute_reset(COMPUTE_RESET_MIN);
+      while (clk_edge < compute_high_edge + 2 + offset) @(tick);
+      read_start(table_address(random_below(TABLE_ENTRIES)), 0, id);
+      wait_done(id, 400);
     end
     read_tables();
 

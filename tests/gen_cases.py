@@ -193,6 +193,15 @@ class ExactEnergies:
                     return
         raise ValueError(f"energy {target} cannot be reached in layer {z} crystal {i}")
 
+    def set_layer(self, adc, z, x, total, sat_level=0xFFF):
+        """Clear layer z and give it centroid x exactly and layer sum total, in two neighbouring crystals."""
+        adc[z] = [[[0] * m.RANGES, [0] * m.RANGES] for _ in range(m.CRYSTALS)]
+        crystal, fraction = divmod(x, 256)
+        upper = -(-fraction * total // 256)
+        if fraction:
+            self.set_crystal(adc, z, crystal + 1, upper, sat_level)
+        self.set_crystal(adc, z, crystal, total - upper, sat_level)
+
     def set_centroid(self, adc, z, x, total_units=10, sat_level=0xFFF):
         """Clear layer z and give it centroid x exactly (about 2560 in energy)."""
         adc[z] = [[[0] * m.RANGES, [0] * m.RANGES] for _ in range(m.CRYSTALS)]
@@ -303,6 +312,19 @@ def two_layer_event(corners, x_points, y_points):
     for z, x in list(x_points.items()) + list(y_points.items()):
         corners.exact.set_centroid(adc, z, x)
     return adc
+
+
+def line_event(corners, x_points, y_points):
+    """Like two_layer_event, with points given as {layer: (x, layer sum)}."""
+    adc = blank_event()
+    for z, (x, total) in list(x_points.items()) + list(y_points.items()):
+        corners.exact.set_layer(adc, z, x, total)
+    return adc
+
+
+def exact(result, view):
+    fit = result["views"][view]
+    return fit["Ns"] % fit["D"] == 0 and fit["Ni"] % fit["D"] == 0
 
 
 def make_corners():
@@ -445,6 +467,42 @@ def make_corners():
     c.add(two_layer_event(c, {2: 301, 4: 731}, {3: 1056, 5: 2000}),
           check=lambda r: (both(r, "x_first")[0], both(r, "x_last")[1]) == (-129, 2944)
           and both(r, "contained") == (False, True))
+
+    # Exact fits that touch the far edge of the window with a negative intercept, so an intercept
+    # one unit off clears the contained bit. Odd layer sums make the numerators' low bits vary.
+    for sums in ((2001, 2103, 2001, 2103), (2001, 2817, 2001, 2817), (2103, 3225, 2103, 2511)):
+        adc = line_event(c, {2: (912, sums[0]), 4: (1928, sums[1])}, {1: (4, sums[2]), 3: (984, sums[3])})
+        c.add(adc, check=lambda r: both(r, "intercept") == (-104, -486) and both(r, "x_last") == (2944, 2944)
+              and both(r, "contained") == (True, True) and exact(r, "x") and exact(r, "y"))
+
+    # Exact falling slopes one past a multiple of 16, which Q3.4 rounds down, the first with layer
+    # sums of 2560 and the others with odd ones
+    c.add(two_layer_event(c, {0: 2000, 2: 1934}, {1: 1500, 3: 1402}),
+          check=lambda r: both(r, "slope") == (-33, -49) and both(r, "q34") == (-3, -4)
+          and exact(r, "x") and exact(r, "y"))
+    for sums, (x_start, y_start) in (((2301, 2707), (1700, 2600)), ((3303, 2111), (2800, 1200))):
+        adc = line_event(c, {0: (x_start, sums[0]), 2: (x_start - 2 * 17, sums[1])},
+                         {5: (y_start, sums[1]), 7: (y_start - 2 * 273, sums[0])})
+        c.add(adc, check=lambda r: both(r, "slope") == (-17, -273) and both(r, "q34") == (-2, -18)
+              and exact(r, "x") and exact(r, "y"))
+
+    # Two full layers in each view give the largest determinants
+    adc = blank_event()
+    for z in (0, 2, 1, 7):
+        adc[z] = [[[m.ADC_MAX] * 4, [m.ADC_MAX] * 4] for _ in range(m.CRYSTALS)]
+    c.add(adc, check=lambda r: r["views"]["x"]["D"] >= 1 << 41 and both(r, "contained") == (True, True))
+
+    # Ten full crystals in layers 4 and 5 between light layers carry both views' w*z*x sums past 2^31
+    adc = blank_event()
+    for z in (0, 1):
+        c.exact.set_centroid(adc, z, 300)
+    for z in (4, 5):
+        for i in range(10):
+            adc[z][i] = [[m.ADC_MAX] * 4, [m.ADC_MAX] * 4]
+    for z in (6, 7):
+        c.exact.set_centroid(adc, z, 2000)
+    c.add(adc, check=lambda r: all(r["views"][v]["Szx"] >= 1 << 31 for v in m.VIEWS)
+          and both(r, "contained") == (True, True))
 
     # Tower sum exactly at the thresholds
     adc = c.shower(50000.0)

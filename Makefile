@@ -29,6 +29,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/mutants
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # Landing checks
 ci: model cases-check mutants ci-place

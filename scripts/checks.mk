@@ -1,0 +1,53 @@
+# The project's own sign-off scripts, on the final layout
+
+OWN_PYTHON ?= python3
+OWN_RESULTS ?= build/flow/results/ihp-sg13g2/caltrg/base
+OWN_REPORTS ?= build/flow/reports/ihp-sg13g2/caltrg/base
+OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+OWN_CHECKS := scan-shift reset-unknowns idle-power utilization clock-skew regfile-region top-metal2 clock-slew-limit
+
+.PHONY: own-checks own-checks-selftest own-checks-faults $(addprefix own-,$(OWN_CHECKS))
+
+# Every script runs, and the target fails at the end if any of them failed.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) own-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+own-scan-shift:
+	$(OWN_PYTHON) scripts/scan_shift.py --odb $(OWN_RESULTS)/6_final.odb --chains $(OWN_REPORTS)/scan_chains.txt
+
+own-reset-unknowns:
+	$(OWN_PYTHON) scripts/reset_unknowns.py --netlist $(OWN_RESULTS)/1_2_yosys.v
+
+own-idle-power:
+	$(OWN_PYTHON) scripts/idle_power.py --odb $(OWN_RESULTS)/6_final.odb
+
+own-utilization:
+	$(OWN_PYTHON) scripts/utilization.py --netlist $(OWN_RESULTS)/1_2_yosys.v \
+	  --placed $(OWN_RESULTS)/3_place.odb --final $(OWN_RESULTS)/6_final.odb
+
+own-clock-skew:
+	$(OWN_PYTHON) scripts/clock_skew.py --odb $(OWN_RESULTS)/6_final.odb
+
+own-regfile-region:
+	$(OWN_PYTHON) scripts/regfile_region.py --odb $(OWN_RESULTS)/6_final.odb --netlist $(OWN_RESULTS)/1_2_yosys.v
+
+own-top-metal2:
+	$(OWN_PYTHON) scripts/top_metal2.py --gds $(OWN_RESULTS)/6_final.gds --odb $(OWN_RESULTS)/6_final.odb
+
+own-clock-slew-limit:
+	$(OWN_PYTHON) scripts/clock_slew_limit.py
+
+# Each script against a bad input. The quick set takes under a minute; the
+# scan and power faults need a Verilator build each and are left to the second.
+own-checks-selftest:
+	OWN_RESULTS=$(abspath $(OWN_RESULTS)) OWN_REPORTS=$(abspath $(OWN_REPORTS)) \
+	  $(OWN_PYTHON) -m pytest -q -p no:cacheprovider -m "not slow" scripts/tests
+
+own-checks-faults:
+	OWN_RESULTS=$(abspath $(OWN_RESULTS)) OWN_REPORTS=$(abspath $(OWN_REPORTS)) \
+	  $(OWN_PYTHON) -m pytest -q -p no:cacheprovider scripts/tests

@@ -1,0 +1,200 @@
+"""Each of the own sign-off scripts fails on a bad input made from the flow's results."""
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPTS = ROOT / 'scripts'
+RESULTS = Path(os.environ.get('OWN_RESULTS', ROOT / 'build/flow/results/ihp-sg13g2/caltrg/base'))
+REPORTS = Path(os.environ.get('OWN_REPORTS', ROOT / 'build/flow/reports/ihp-sg13g2/caltrg/base'))
+TECH_LEF = Path(os.environ.get('FLOW_HOME', '/opt/orfs/flow')) / 'platforms/ihp-sg13g2/lef/sg13g2_tech.lef'
+
+
+def flow_file(*names):
+    """The first of the flow's results that exists, latest stage first."""
+    for name in names:
+        if (RESULTS / name).is_file():
+            return RESULTS / name
+    pytest.skip(f"the flow has not written {' or '.join(names)}")
+
+
+def latest_database():
+    return flow_file('6_final.odb', '5_route.odb', '4_cts.odb', '3_place.odb')
+
+
+def run_script(script, *arguments, work):
+    environment = dict(os.environ, OWN_WORK=str(work))
+    result = subprocess.run([sys.executable, SCRIPTS / script, *map(str, arguments)], capture_output=True, text=True,
+                            cwd=ROOT, env=environment, timeout=900)
+    verdicts = [line for line in result.stdout.splitlines() if re.match(r'^[\w -]+: (PASS|FAIL) ', line)]
+    assert verdicts, result.stdout + result.stderr
+    return result.returncode, verdicts[-1]
+
+
+def assert_fails(outcome, reason):
+    code, line = outcome
+    assert code != 0, line
+    assert ': FAIL ' in line and 'cannot run' not in line, line
+    assert re.search(reason, line), line
+
+
+def openroad_tcl(script, folder):
+    path = folder / 'edit.tcl'
+    path.write_text(script)
+    subprocess.run(['openroad', '-exit', '-no_init', '-no_splash', path], check=True, capture_output=True, cwd=folder,
+                   timeout=300)
+
+
+def test_clock_slew_limit_added(tmp_path):
+    constraints = tmp_path / 'constraints'
+    shutil.copytree(ROOT / 'constraints', constraints)
+    with open(constraints / 'caltrg_func.sdc', 'a') as sdc:
+        sdc.write('set_max_transition 0.5 \\\n  -clock_path [all_clocks]\n')
+    assert_fails(run_script('clock_slew_limit.py', '--constraints', constraints, work=tmp_path),
+                 r'1 clock-path slew limits')
+
+
+def small_database(path, top_metal2=None):
+    script = path.with_suffix('.py')
+    script.write_text(f"""
+import odb
+db = odb.dbDatabase.create()
+odb.read_lef(db, '{TECH_LEF}')
+tech = db.getTech()
+block = odb.dbBlock_create(odb.dbChip_create(db, tech), 'caltrg')
+block.setDieArea(odb.Rect(0, 0, 100000, 100000))
+layer = tech.findLayer('TopMetal2')
+if '{top_metal2}' == 'supply':
+    net = odb.dbNet_create(block, 'VSS')
+    net.setSpecial()
+    net.setSigType('GROUND')
+    odb.dbSBox_create(odb.dbSWire_create(net, 'ROUTED'), layer, 0, 0, 80000, 8000, 'STRIPE')
+if '{top_metal2}' == 'signal':
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(odb.dbNet_create(block, 'trig_word')))
+    encoder.newPath(layer, 'ROUTED')
+    encoder.addPoint(2000, 2000)
+    encoder.addPoint(60000, 2000)
+    encoder.end()
+odb.write_db(db, '{path}')
+""")
+    subprocess.run(['openroad', '-python', '-exit', '-no_splash', script], check=True, capture_output=True, timeout=300)
+    return path
+
+
+def small_gds(path, top_metal2):
+    klayout = pytest.importorskip('klayout.db')
+    layout = klayout.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell('caltrg')
+    top.shapes(layout.layer(8, 0)).insert(klayout.Box(0, 0, 10000, 1000))
+    if top_metal2:
+        top.shapes(layout.layer(134, 0)).insert(klayout.Box(0, 0, 80000, 8000))
+        top.shapes(layout.layer(134, 0)).insert(klayout.Box(0, 11000, 80000, 13000))
+    layout.write(str(path))
+    return path
+
+
+def test_top_metal2_in_gds(tmp_path):
+    database = small_database(tmp_path / 'clean.odb')
+    code, line = run_script('top_metal2.py', '--gds', small_gds(tmp_path / 'clean.gds', False), '--odb', database,
+                            work=tmp_path)
+    assert code == 0, line
+    assert_fails(run_script('top_metal2.py', '--gds', small_gds(tmp_path / 'bad.gds', True), '--odb', database,
+                            work=tmp_path), r'2 shapes on TopMetal2.*TM2\.bR: 1 violations')
+
+
+@pytest.mark.parametrize('kind', ['supply', 'signal'])
+def test_top_metal2_in_database(tmp_path, kind):
+    assert_fails(run_script('top_metal2.py', '--gds', small_gds(tmp_path / 'clean.gds', False),
+                            '--odb', small_database(tmp_path / 'bad.odb', kind), work=tmp_path), rf'{kind} 1')
+
+
+def test_reset_unknowns_lost_reset(tmp_path):
+    text = flow_file('1_2_yosys.v').read_text()
+
+    # The flip-flop that drives fe_ready_o keeps its own value, so it never leaves X.
+    flop = re.search(r'(\.D\()([^)]*)(\),\s*\.Q\(fe_ready_o\))', text)
+    assert flop, 'no flip-flop drives fe_ready_o'
+    bad = tmp_path / 'lost_reset.v'
+    bad.write_text(text[:flop.start(2)] + 'fe_ready_o' + text[flop.end(2):])
+    assert_fails(run_script('reset_unknowns.py', '--netlist', bad, work=tmp_path), r'fe_ready_o')
+
+
+def test_utilization_larger_netlist(tmp_path):
+    netlist = flow_file('1_2_yosys.v')
+    bad = tmp_path / 'larger.v'
+    bad.write_text(re.sub(r'\bsg13g2_inv_1 ', 'sg13g2_inv_16 ', netlist.read_text()))
+    assert_fails(run_script('utilization.py', '--netlist', bad, '--placed', flow_file('3_place.odb'),
+                            '--final', latest_database(), work=tmp_path), r'start [\d.]+%')
+
+
+def test_regfile_region_cell_outside(tmp_path):
+    bad = tmp_path / 'outside.odb'
+    openroad_tcl(f"""
+read_db {{{latest_database()}}}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {{
+  if {{ [string match "register_file/*_DFF*" [$inst getName]] }} {{
+    $inst setPlacementStatus PLACED
+    $inst setLocation [$core xMin] [$core yMin]
+    break
+  }}
+}}
+write_db {{{bad}}}
+""", tmp_path)
+    assert_fails(run_script('regfile_region.py', '--odb', bad, '--netlist', flow_file('1_2_yosys.v'), work=tmp_path),
+                 r', 1 outside')
+
+
+def test_clock_skew_without_tree(tmp_path):
+    assert_fails(run_script('clock_skew.py', '--odb', flow_file('3_place.odb'), '--estimate', work=tmp_path),
+                 r'no clock tree: clk_i drives')
+
+
+@pytest.mark.slow
+def test_scan_shift_broken_link(tmp_path):
+    chains = REPORTS / 'scan_chains.txt'
+    if not chains.is_file():
+        pytest.skip('the flow has not written scan_chains.txt')
+    subprocess.run(['openroad', '-exit', '-no_init', '-no_splash'], input=f'read_db {{{latest_database()}}}\n'
+                   f'write_verilog {{{tmp_path / "good.v"}}}\n', text=True, check=True, capture_output=True)
+    text = (tmp_path / 'good.v').read_text()
+
+    # The hundredth flip-flop of chain 3 takes a constant in place of its predecessor.
+    names = re.split(r'^chain \d+ .*$', chains.read_text(), flags=re.M)[4].split()
+    name = names[100].replace('\\', '')
+    start = text.index(f'\\{name} ')
+    end = text.index(';', start)
+    cell = re.sub(r'\.SCD\([^)]*\)', ".SCD(1'b0)", text[start:end])
+    bad = tmp_path / 'broken_link.v'
+    bad.write_text(text[:start] + cell + text[end:])
+    assert_fails(run_script('scan_shift.py', '--netlist', bad, '--chains', chains, work=tmp_path), r'chain 3 failed')
+
+
+@pytest.mark.slow
+def test_idle_power_gate_held_open(tmp_path):
+    bad = tmp_path / 'open_gates.odb'
+
+    # The lane, reader and fit gates are enabled from a tie cell.
+    openroad_tcl(f"""
+read_db {{{latest_database()}}}
+set block [ord::get_db_block]
+set high [odb::dbNet_create $block held_open]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] held_open_tie]
+[$tie findITerm L_HI] connect $high
+foreach name {{lane_gate.gate reader_gate.gate fit_gate.gate}} {{
+  set pin [[$block findInst $name] findITerm GATE]
+  $pin disconnect
+  $pin connect $high
+}}
+write_db {{{bad}}}
+""", tmp_path)
+    assert_fails(run_script('idle_power.py', '--odb', bad, '--tree', work=tmp_path), r'limit 15%')

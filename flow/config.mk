@@ -65,9 +65,29 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
+# The kit's Liberty limits every pin to a fanout of 8, clock buffers too, so
+# the leaf clusters hold 8 sinks at most and the trunk is buffered every 100 um.
+export PRE_CTS_TCL = $(CALTRG_FLOW)/cts_prepare.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CALTRG_FLOW)/cts_repair.tcl
+export CALTRG_SDC = $(CALTRG_ROOT)/constraints/caltrg_func.sdc
+export HOLD_SLACK_MARGIN = 0.05
 
-# Routing
+# Global route
+# Timing is repaired after the tree and again in the ECO on the routed
+# database. The stock repair against the global-route estimate in between is
+# the slowest step of the flow, so it is skipped, and route_repair.tcl mends
+# only slew and capacitance there.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(CALTRG_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CALTRG_FLOW)/route_repair.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export CALTRG_ANTENNA_MARGIN = 30
+
+# Detailed route and fill
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Plain fill only, because the kit's decap cells break Metal1 spacing (M1.b)
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -8,7 +8,7 @@ FLOW_WORK := $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/caltrg/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/caltrg/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
-FLOW_CORES := 4
+FLOW_CORES := 8
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 FLOW_SLOW_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_SRAM_LIB)
@@ -106,3 +106,75 @@ ci-place: $(FLOW_STAMPS)/place_gp.done
 .PHONY: flow-clean
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# Clock tree, routing, ECO and hand-off views
+# From the tree on, the SDC carries reference pins for the port budgets, and
+# scan_en_i reaches the clock gates ahead of them. The stock metric reports
+# then never finish their input paths, so they are off.
+FLOW_LATE = $(FLOW_ORFS) SKIP_REPORT_METRICS=1
+FLOW_VIEWS := $(FLOW_ROOT)/build/views
+FLOW_FINAL := $(FLOW_RESULTS)/6_final.odb
+FLOW_CTS_INPUTS := $(addprefix $(FLOW_DIR)/,cts_prepare.tcl cts_repair.tcl groups.tcl)
+FLOW_GRT_INPUTS := $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl groups.tcl)
+FLOW_ECO_INPUTS := $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl spef.tcl groups.tcl)
+$(eval $(call flow_digest,cts,$(FLOW_CTS_INPUTS)))
+$(eval $(call flow_digest,grt,$(FLOW_GRT_INPUTS)))
+$(eval $(call flow_digest,eco,$(FLOW_ECO_INPUTS)))
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.sum
+	$(FLOW_LATE) do-4_1_cts do-4_cts
+	touch $@
+
+# Global routing stops on overflow, so detailed routing never starts on it.
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/grt.sum
+	$(FLOW_LATE) do-5_1_grt
+	grep -A12 "Final congestion report" $(FLOW_WORK)/logs/ihp-sg13g2/caltrg/base/5_1_grt.log \
+	  | tee $(FLOW_REPORTS)/grt_congestion.txt
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
+	$(FLOW_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# The ECO writes 6_1_fill, from which the stock final step writes 6_final
+# and the GDS.
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.sum
+	env CALTRG_ODB=$(FLOW_RESULTS)/5_route.odb CALTRG_SPEF=$(FLOW_RESULTS)/5_route \
+	  $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/spef.tcl RUN_LOG_NAME_STEM=6_0_spef
+	$(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test $(FLOW_RESULTS)/6_1_fill.odb -nt $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_LATE) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+.PHONY: cts grt route eco final
+cts: $(FLOW_STAMPS)/cts.done
+grt: $(FLOW_STAMPS)/grt.done
+route: $(FLOW_STAMPS)/route.done
+eco: $(FLOW_STAMPS)/eco.done
+final: $(FLOW_STAMPS)/eco.done
+
+# Hand-off views, each timing view in a session with one corner loaded
+.PHONY: views
+views: $(FLOW_STAMPS)/eco.done
+	mkdir -p $(FLOW_VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/caltrg.gds
+	env CALTRG_ODB=$(FLOW_FINAL) CALTRG_SPEF=$(FLOW_VIEWS)/caltrg \
+	  $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/spef.tcl RUN_LOG_NAME_STEM=views_spef
+	grep -v "^set_driving_cell" $(FLOW_SDC) > $(FLOW_WORK)/views_model.sdc
+	for corner in slow fast; do \
+	  env SIGNOFF_MODE=func CALTRG_VIEWS=$(FLOW_VIEWS) CALTRG_MODEL_SDC=$(FLOW_WORK)/views_model.sdc \
+	    $(FLOW_LATE) run CORNERS=$$corner RUN_SCRIPT=$(FLOW_DIR)/timing_model.tcl \
+	    RUN_LOG_NAME_STEM=views_lib_$$corner || exit 1; \
+	done
+	env SIGNOFF_MODE=func CALTRG_VIEWS=$(FLOW_VIEWS) \
+	  $(FLOW_LATE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views
+	ls -l $(FLOW_VIEWS)
+
+# Full sign-off from synthesis, then the project's own checks
+# Both run whatever the other's verdict, and the target fails if either did.
+.PHONY: signoff
+signoff: $(FLOW_STAMPS)/eco.done
+	cd $(FLOW_ROOT); status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

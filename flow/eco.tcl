@@ -54,6 +54,10 @@ foreach net [$block getNets] {
 # works on placement estimates, and setup is mended by sizing up only,
 # because buffering estimates from the partial routes of a database read
 # afresh and stops (RSZ-0074).
+# The global router's layers and capacities are session settings, so they
+# are set again as the route stage set them.
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_layers.tcl]
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
@@ -154,7 +158,9 @@ foreach net [$block getNets] {
 }
 puts "ECO: [dict size $changed] new, resized or moved cells, $touched nets to route again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# A few rerouted nets may meet a full global-route tile. The detailed router
+# resolves that, so the incremental route goes on and reports it.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 

@@ -55,3 +55,18 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - not routed
      - 45,753
      - 589,867
+   * - :doc:`first-pass`
+     - GDS, whole sign-off
+     - −0.93
+     - −10.7
+     - −0.069
+     - 0
+     - 0 (router and KLayout deck)
+     - 41,047 at synthesis
+     - 668,162
+
+RTL freeze is at commit 1257aa0: the first full pass ran on that RTL, and no
+report, review or failing test has called for an RTL change since. The
+outline is frozen with it (die 1,567.20 x 990.36 um, core 1,547.04 x
+967.68 um). ``runs/signoff.csv`` holds the figures of the first full pass's
+sign-off run, written by ``signoff run --record``.

@@ -56,3 +56,13 @@ to_ns = "workload_end_ns"
 module = "caltrg_axil"
 text = ["default: read_value = 32'd0;"]
 reason = "read_listed limits the word address to 0 to 8, which the nine listed items cover, so the default item is never selected"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp_o[0]", "s_axil_rresp_o[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0; the ports keep the AXI4-Lite width"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr_i[0]", "s_axil_araddr_i[1]", "s_axil_awaddr_i[0]", "s_axil_awaddr_i[1]"]
+reason = "every register and table word is 32 bits wide, so the byte offset of the address is ignored, as the interface specifies"

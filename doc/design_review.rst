@@ -10,7 +10,8 @@ reported. Rows DR-1 to DR-9 come from the first review of the plan, rows
 SR-1 to SR-5 from a second review of the corrected plan. Rows IR-1 and IR-2
 are departures from the plan that came up during implementation, and rows
 RV-1 to RV-7 come from an independent review of the corrected plan, made with
-the requirements and the specification alone. The plan was fixed after each
+the requirements and the specification alone, which also rechecked IR-1 and
+IR-2 and found them sound. The plan was fixed after each
 review.
 Later changes to the architecture are reviewed the same way, and their
 findings are added to this table.

@@ -40,6 +40,11 @@ Global route ended with no overflow:
    Metal5          323358         57933           17.92%             0 /  0 /  0
    Total           857273        292670           34.14%             0 /  0 /  0
 
+No congestion picture was made: the GUI's routing-congestion heat map stayed
+unpopulated in an offscreen session ("GUI-0066 Heat map Routing Congestion
+has not been populated with data"), and a rebuild of it had not finished
+after ten minutes, so the table above is the congestion record of this run.
+
 Antenna repair took 89 violations to 0. Detailed route ended with
 ``DRT-0199 Number of violations = 0``, 2,113,382 um of wire and 304,880 vias,
 nothing above Metal5.

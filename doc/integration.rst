@@ -142,5 +142,6 @@ left to the chip for its grid and for routing over the block.
 The specification allows a static IR drop of 2.5% per rail, and the drops of
 the chip's grid and the block's grid add. The limit is therefore shared
 between the two levels. Sign-off measures the block's own drop from its
-TopMetal1 pins to its cells (to be measured), and the chip grid may drop no
-more than the rest of the 2.5% to those pins.
+TopMetal1 pins to its cells (0.05%, 0.64 mV, in the first full pass with
+every pin fed), and the chip grid may drop no more than the rest of the 2.5%
+to those pins.

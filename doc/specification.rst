@@ -102,7 +102,9 @@ insertion delay earlier than the flip-flops that launch its enable. The input
 gate is the tightest case. Its enable starts at ``fe_valid_i`` with the
 front-end input delay of 3.3 ns, so it has 7.27 − 3.3 − 0.22 = 3.75 ns, less
 the subtree insertion delay and the latch setup, to reach the gate. The
-insertion delay below each gate is to be measured after clock-tree synthesis.
+insertion delay below each gate is measured by ``scripts/clock_skew.py``; in
+the first full pass ``clk`` reached its registers 2.52 to 3.10 ns after the
+pin at the slow corner.
 
 Resets
 ------
@@ -350,16 +352,16 @@ run table in runs/, and it then replaces the estimate in this section.
      - Measured
    * - cell area at first synthesis
      - 380,000 µm²
-     - to be measured
+     - 488,110 µm² without ABC buffers (depth 2)
    * - core outline
      - 1,430 × 890 µm
-     - to be measured
+     - 1,547.04 × 967.68 µm (52.4% at the start)
    * - utilization after routing
      - 62%
-     - to be measured
+     - 64.5% (first full pass)
    * - register-file fence, share of core
      - under 15%
-     - to be measured
+     - 6.12% (first full pass)
 
 The regions follow the data flow from the west pins to the east pins.
 
@@ -453,7 +455,8 @@ clocks running with no events and a quiet bus, and the workload run sends
 back-to-back events. The power script reads the switching activity of each
 run into OpenSTA with the routed design and its extracted parasitics, and the
 ratio of the two standard-cell powers must stay within that limit. SRAM power
-is not part of the ratio. The ratio is to be measured.
+is not part of the ratio. The first full pass gave 4.2%, an estimate from
+zero-delay activity at the typical corner.
 
 Verification and sign-off
 -------------------------

@@ -46,7 +46,7 @@ otherwise.
 | Hold, fast corner, func | met | −0.055 ns, 5 endpoints | sign-off `slack` |
 | Hold, shift mode | met | −0.069 ns, 6 endpoints (`rst_ni`) | sign-off `slack` |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | 15, 3 and 1 pins over | sign-off `electrical` |
-| Static IR drop | 2.5% per rail | pass | sign-off `ir` |
+| Static IR drop | 2.5% per rail | 0.05% (0.64 mV), pins fed as ideal supplies | sign-off `ir` |
 | Idle standard-cell power | at most 15% of full load | 4.2% (estimate, typical corner) | `make own-checks` |
 | LVS, routing, antennas | clean | pass | sign-off |
 | DRC | clean | see `signoff/pending` | sign-off `drc` |

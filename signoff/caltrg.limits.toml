@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned about 31,000 cells; this is the ceiling at twice that
+# Estimated at about 31,000 cells; this ceiling is twice the estimate
 cells = 62000
 
 [limits]
@@ -96,3 +96,9 @@ max = 13
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 72
+
+# Outline fixed at RTL freeze: die 1,567.20 x 990.36 um from the first
+# synthesis of the frozen RTL at 52.4% starting utilization and 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 1552093

@@ -82,7 +82,7 @@ module caltrg #(
   // Unit connections
   logic                  beat_valid;
   logic [191:0]          beat_data;
-  logic [5:0]            beat_index;
+  logic [5:0]            beat_number;
   logic                  admit;
   logic                  halted;
   logic                  pipeline_busy;
@@ -254,7 +254,7 @@ module caltrg #(
     .slope_limit           (slope_limit),
     .beat_valid            (beat_valid),
     .beat_data             (beat_data),
-    .beat_index            (beat_index),
+    .beat_number           (beat_number),
     .admit                 (admit),
     .event_sat_level       (event_sat_level),
     .event_threshold_low   (event_threshold_low),
@@ -271,10 +271,11 @@ module caltrg #(
     ) lane_unit (
       .clk         (lane_clock),
       .sram_clk    (sram_clock[lane]),
+      .input_clk   (input_clock),
       .reset       (compute_reset),
       .beat_valid  (beat_valid),
       .beat_data   (beat_data),
-      .beat_index  (beat_index),
+      .beat_number (beat_number),
       .sat_level   (event_sat_level),
       .table_req   (table_req[lane]),
       .table_write (table_write),

@@ -32,7 +32,7 @@ module caltrg_input
   // Beat
   output logic         beat_valid,
   output logic [191:0] beat_data,
-  output logic [5:0]   beat_index,
+  output logic [5:0]   beat_number,
   output logic         admit,
 
   // Event copies
@@ -55,6 +55,7 @@ module caltrg_input
   assign accept = fe_valid_i & fe_ready_o;
   assign first_beat = (beat_count == 6'd0);
   assign last_beat = (beat_count == 6'(BEATS - 1));
+  assign beat_number = beat_count;
 
   // Beat count
   always_ff @(posedge clk) begin
@@ -96,7 +97,6 @@ module caltrg_input
   // The input clock runs only at an accepted beat or in reset, so these load without an enable.
   always_ff @(posedge input_clk) begin
     beat_data <= fe_data_i;
-    beat_index <= beat_count;
   end
 
   // Event copies

@@ -10,12 +10,13 @@ module caltrg_lane
 ) (
   input  logic         clk,
   input  logic         sram_clk,
+  input  logic         input_clk,
   input  logic         reset,
 
   // Beat
   input  logic         beat_valid,
   input  logic [191:0] beat_data,
-  input  logic [5:0]   beat_index,
+  input  logic [5:0]   beat_number,
   input  logic [11:0]  sat_level,
 
   // Table access
@@ -48,6 +49,16 @@ module caltrg_lane
 
   assign range_select = unsaturated[0] ? 2'd0 : unsaturated[1] ? 2'd1 : unsaturated[2] ? 2'd2 : 2'd3;
   assign adc_select = adc_end[12*range_select +: 12];
+
+  // Beat index
+  // Every lane loads its own copy with the input register, beside its table. One register for
+  // all four tables drove 321 fF across the core and left no room for the hold delay that the
+  // address pins need.
+  logic [5:0] beat_index;
+
+  always_ff @(posedge input_clk) begin
+    beat_index <= beat_number;
+  end
 
   // Table port
   // A table request is served once, at the first edge that sees it, and the word stays in the

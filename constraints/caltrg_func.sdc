@@ -29,13 +29,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Test ports
-# Sign-off holds scan_en_i and test_mode_i at 0 here, and times shift in its own mode. The flow
-# leaves them free, so that it also repairs hold on the scan chains and the reset bypass.
-set signoff_mode [info exists ::env(SIGNOFF_MODE)]
-if {$signoff_mode} {
-    set_case_analysis 0 [get_ports scan_en_i]
-    set_case_analysis 0 [get_ports test_mode_i]
-}
+# Held at 0 in this mode. Shift is timed, and its hold repaired, with its own SDC.
+set_case_analysis 0 [get_ports scan_en_i]
+set_case_analysis 0 [get_ports test_mode_i]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -79,23 +75,14 @@ set_input_delay {*}$axi_edge -max $axi_scan_budget [get_ports {scan_in_i[7]}]
 set_output_delay {*}$axi_edge -min 0.0 [get_ports {scan_out_o[7]}]
 set_output_delay {*}$axi_edge -max $axi_scan_budget [get_ports {scan_out_o[7]}]
 
-# Resets and test controls
-if {$signoff_mode} {
-    # rst_ni and axi_rst_ni are asynchronous at the chip, and here they reach only the first stage of
-    # their own synchronizer. We bound that wire to one period of the sampling clock and cut its hold
-    # check, which means nothing for an asynchronous pin. The zero input delay only names a launching
-    # clock, so that check_setup counts the pin and the first stage as constrained.
-    set_input_delay -clock clk 0.0 [get_ports rst_ni]
-    set_max_delay 7.2727 -ignore_clock_latency -from [get_ports rst_ni]
-    set_false_path -hold -from [get_ports rst_ni]
-    set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_ni]
-    set_max_delay 14.5454 -ignore_clock_latency -from [get_ports axi_rst_ni]
-    set_false_path -hold -from [get_ports axi_rst_ni]
-} else {
-    # In the flow the bypass carries both reset pins to every register, and scan_en_i reaches every
-    # scan enable. Sign-off times these trees only in shift, at 40 ns, so here they get no outside
-    # budget. That holds them to one clock period, like the functional reset tree, and still repairs
-    # their hold as shift needs.
-    set_input_delay {*}$clk_edge 0.0 [get_ports {rst_ni scan_en_i test_mode_i}]
-    set_input_delay {*}$axi_edge 0.0 [get_ports axi_rst_ni]
-}
+# Resets
+# rst_ni and axi_rst_ni are asynchronous at the chip, and here they reach only the first stage of
+# their own synchronizer. We bound that wire to one period of the sampling clock and cut its hold
+# check, which means nothing for an asynchronous pin. The zero input delay only names a launching
+# clock, so that check_setup counts the pin and the first stage as constrained.
+set_input_delay -clock clk 0.0 [get_ports rst_ni]
+set_max_delay 7.2727 -ignore_clock_latency -from [get_ports rst_ni]
+set_false_path -hold -from [get_ports rst_ni]
+set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_ni]
+set_max_delay 14.5454 -ignore_clock_latency -from [get_ports axi_rst_ni]
+set_false_path -hold -from [get_ports axi_rst_ni]

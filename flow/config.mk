@@ -61,7 +61,7 @@ export POST_RESIZE_TCL = $(CALTRG_FLOW)/group_buffers.tcl
 export CALTRG_SCAN_CHAINS = 8
 export CALTRG_ASYNC_PORTS = rst_ni axi_rst_ni
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
@@ -73,14 +73,18 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CALTRG_FLOW)/cts_repair.tcl
 export CALTRG_SDC = $(CALTRG_ROOT)/constraints/caltrg_func.sdc
+export CALTRG_SHIFT_SDC = $(CALTRG_ROOT)/constraints/caltrg_shift.sdc
 export HOLD_SLACK_MARGIN = 0.05
 
 # Global route
-# Timing is repaired after the tree and again in the ECO on the routed
-# database. The stock repair against the global-route estimate in between is
-# the slowest step of the flow, so it is skipped, and route_repair.tcl mends
-# only slew and capacitance there.
+# Repair on the global routes runs in route_repair.tcl, in place of the stock
+# step, so that it reports before and after each repair. Repair aims 20% inside
+# the slew and capacitance limits, because the detailed routes of the first
+# full pass ran up to 17% longer than their estimates (74.6 fF on an SRAM
+# output against a limit of 64).
 export SKIP_INCREMENTAL_REPAIR = 1
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(CALTRG_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CALTRG_FLOW)/route_repair.tcl
 export SKIP_ANTENNA_REPAIR = 1

@@ -28,13 +28,20 @@ set width [expr { $fence_area / $height }]
 
 # Place
 # Taller than wide, so that its east side, where the four read ports go, is
-# the long one.
+# the long one. Its west side lines up with the second column of calibration
+# SRAMs, beside the lanes, which leaves the fit unit room in one piece between
+# the readers and the trigger pins on the east.
 set row_height 3.78
 set site_width 0.48
-set centre_x [expr { ($core_x0 + $core_x1) / 2.0 }]
+set west_x $core_x0
+foreach path [caltrg_unit_paths caltrg_lane] {
+  foreach macro [caltrg_unit_macros $path RM_IHPSG13_1P_256x32_c2_bm_bist] {
+    set west_x [expr { max($west_x, [[$macro getBBox] xMin] / double($dbu)) }]
+  }
+}
 set centre_y [expr { ($core_y0 + $core_y1) / 2.0 }]
-set x0 [expr { $core_x0 + round(($centre_x - $width / 2 - $core_x0) / $site_width) * $site_width }]
-set x1 [expr { $core_x0 + round(($centre_x + $width / 2 - $core_x0) / $site_width) * $site_width }]
+set x0 [expr { $core_x0 + round(($west_x - $core_x0) / $site_width) * $site_width }]
+set x1 [expr { $core_x0 + round(($west_x + $width - $core_x0) / $site_width) * $site_width }]
 set y0 [expr { $core_y0 + round(($centre_y - $height / 2 - $core_y0) / $row_height) * $row_height }]
 set y1 [expr { $core_y0 + round(($centre_y + $height / 2 - $core_y0) / $row_height) * $row_height }]
 

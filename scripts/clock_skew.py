@@ -15,6 +15,12 @@ SDC = ROOT / 'constraints/caltrg_func.sdc'
 # gate 0.22 ns ahead of the next one, less the insertion below the gate.
 INPUT_GATE_BUDGET_NS = 7.2727 - 3.3 - 0.22
 
+# Paths between the domains see the difference of the two trees' mean
+# insertion delays on top of the chip's 100 ps between the clock pins. The
+# trees are built to one insertion delay, and what is left may not exceed
+# twice that allowance at any corner.
+MAX_DOMAIN_GAP_NS = 0.2
+
 # report_clock_skew read far more than the registers' arrivals spread on this
 # kit, so the arrival at every register's clock pin is read instead. Each
 # register is also traced back to the root gate of its subtree.
@@ -135,6 +141,7 @@ def check(arguments):
                 problems.append(f'no clock tree: {port} drives {count} pins directly')
         if missing:
             problems.append(f'{len(missing)} registers without a clock arrival at {corner_name}, first {missing[0]}')
+        means = {}
         for clock in CLOCKS:
             rows = sorted(registers.get(clock, []), key=lambda row: row[2])
             if not rows:
@@ -150,7 +157,15 @@ def check(arguments):
             print(f'     latest {rows[-1][0]} at {late[-1]:.3f} ns')
             for name, _, macro_late, _ in macros.get(clock, []):
                 print(f'     SRAM {name} at {macro_late:.3f} ns')
+            means[clock] = sum((row[1] + row[2]) / 2 for row in rows) / len(rows)
+            print(f'     mean arrival {means[clock]:.3f} ns')
             summary.append(f'{clock} {corner_name} {late[0]:.2f}-{late[-1]:.2f} ns (spread {spread:.3f})')
+        if len(means) == len(CLOCKS):
+            gap = means['clk'] - means['axi_clk']
+            print(f'     clk - axi_clk mean arrival {gap:+.3f} ns (at most {MAX_DOMAIN_GAP_NS} ns)')
+            summary.append(f'gap {corner_name} {gap:+.3f} ns')
+            if abs(gap) > MAX_DOMAIN_GAP_NS:
+                problems.append(f'clk and axi_clk mean arrivals {gap:+.3f} ns apart at {corner_name}')
 
         # Insertion below each root gate
         below = defaultdict(list)

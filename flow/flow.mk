@@ -27,7 +27,7 @@ FLOW_CHECK_ENV = CALTRG_LIBS="$(FLOW_SLOW_LIBS)" CALTRG_SDC=$(FLOW_SDC) \
 FLOW_RTL := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c \
   "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(FLOW_ROOT)/design.json))
 FLOW_SYNTH_INPUTS := $(FLOW_ROOT)/design.json $(FLOW_RTL) $(FLOW_SDC) \
-  $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/flow.mk
+  $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl
 FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_DIR)/,caltrg.tcl tracks.tcl fastroute.tcl \
   scan_swap.tcl macro_place.tcl fence.tcl rows.tcl pdn.tcl)
 FLOW_PLACE_INPUTS := $(addprefix $(FLOW_DIR)/,pins.tcl scan_stitch.tcl group_buffers.tcl)
@@ -114,15 +114,30 @@ flow-clean:
 FLOW_LATE = $(FLOW_ORFS) SKIP_REPORT_METRICS=1
 FLOW_VIEWS := $(FLOW_ROOT)/build/views
 FLOW_FINAL := $(FLOW_RESULTS)/6_final.odb
-FLOW_CTS_INPUTS := $(addprefix $(FLOW_DIR)/,cts_prepare.tcl cts_repair.tcl groups.tcl)
-FLOW_GRT_INPUTS := $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl groups.tcl)
+FLOW_CTS_INPUTS := $(addprefix $(FLOW_DIR)/,cts_prepare.tcl cts_repair.tcl clock_fanout.tcl shift_hold.tcl groups.tcl \
+  group_buffers.tcl) $(FLOW_ROOT)/constraints/caltrg_shift.sdc
+FLOW_GRT_INPUTS := $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl groups.tcl group_buffers.tcl)
 FLOW_ECO_INPUTS := $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl spef.tcl groups.tcl)
 $(eval $(call flow_digest,cts,$(FLOW_CTS_INPUTS)))
 $(eval $(call flow_digest,grt,$(FLOW_GRT_INPUTS)))
 $(eval $(call flow_digest,eco,$(FLOW_ECO_INPUTS)))
 
+# Shift hold is repaired in a session of its own after the functional
+# repair, and both modes are reported after each repair stage.
+FLOW_MODES = rm -f $(FLOW_REPORTS)/$(3).txt; \
+	for sdc in $(FLOW_SDC) $(FLOW_ROOT)/constraints/caltrg_shift.sdc; do \
+	  env CALTRG_ODB=$(1) CALTRG_MODE_SDC=$$sdc CALTRG_MODE_REPORT=$(FLOW_REPORTS)/$(3).txt $(2) \
+	    $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/report_modes.tcl RUN_LOG_NAME_STEM=$(3)_$$(basename $$sdc .sdc) \
+	    || exit 1; \
+	done; \
+	grep -v "^-\|^Group\|^$$" $(FLOW_REPORTS)/$(3).txt
+
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.sum
-	$(FLOW_LATE) do-4_1_cts do-4_cts
+	$(FLOW_LATE) do-4_1_cts
+	env CALTRG_ODB=$(FLOW_RESULTS)/4_1_cts.odb $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(FLOW_LATE) do-4_cts
+	$(call FLOW_MODES,$(FLOW_RESULTS)/4_cts.odb,,4_3_modes)
 	touch $@
 
 # Global routing stops on overflow, so detailed routing never starts on it.
@@ -130,6 +145,7 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/grt.sum
 	$(FLOW_LATE) do-5_1_grt
 	grep -A12 "Final congestion report" $(FLOW_WORK)/logs/ihp-sg13g2/caltrg/base/5_1_grt.log \
 	  | tee $(FLOW_REPORTS)/grt_congestion.txt
+	$(call FLOW_MODES,$(FLOW_RESULTS)/5_1_grt.odb,,5_1_modes)
 	touch $@
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
@@ -154,21 +170,47 @@ eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/eco.done
 
 # Hand-off views, each timing view in a session with one corner loaded
-.PHONY: views
+# Scratch files and logs go to FLOW_VIEWS_WORK, and build/views holds only
+# what the chip receives. The frozen outline is given here once, for the
+# abstract's check.
+FLOW_VIEWS_WORK := $(FLOW_WORK)/views
+FLOW_VIEWS_OUTLINE := 1567.20 990.36
+FLOW_FAST_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+FLOW_VIEWS_RUN = env CALTRG_VIEWS=$(FLOW_VIEWS) CALTRG_VIEWS_WORK=$(FLOW_VIEWS_WORK) \
+  $(FLOW_LATE) NUM_CORES=2 LOG_DIR=$(FLOW_VIEWS_WORK)/logs run
+
+.PHONY: views views-check
 views: $(FLOW_STAMPS)/eco.done
-	mkdir -p $(FLOW_VIEWS)
+	rm -rf $(FLOW_VIEWS) $(FLOW_VIEWS_WORK)
+	mkdir -p $(FLOW_VIEWS) $(FLOW_VIEWS_WORK)/logs
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/caltrg.gds
 	env CALTRG_ODB=$(FLOW_FINAL) CALTRG_SPEF=$(FLOW_VIEWS)/caltrg \
-	  $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/spef.tcl RUN_LOG_NAME_STEM=views_spef
-	grep -v "^set_driving_cell" $(FLOW_SDC) > $(FLOW_WORK)/views_model.sdc
-	for corner in slow fast; do \
-	  env SIGNOFF_MODE=func CALTRG_VIEWS=$(FLOW_VIEWS) CALTRG_MODEL_SDC=$(FLOW_WORK)/views_model.sdc \
-	    $(FLOW_LATE) run CORNERS=$$corner RUN_SCRIPT=$(FLOW_DIR)/timing_model.tcl \
-	    RUN_LOG_NAME_STEM=views_lib_$$corner || exit 1; \
+	  $(FLOW_VIEWS_RUN) RUN_SCRIPT=$(FLOW_DIR)/spef.tcl RUN_LOG_NAME_STEM=spef
+	for mode in func shift; do \
+	  env CALTRG_MODE=$$mode CALTRG_VIEW_SDC=$(FLOW_ROOT)/constraints/caltrg_$$mode.sdc \
+	    $(FLOW_VIEWS_RUN) CORNERS="slow fast" RUN_SCRIPT=$(FLOW_DIR)/view_sdc.tcl \
+	    RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
 	done
-	env SIGNOFF_MODE=func CALTRG_VIEWS=$(FLOW_VIEWS) \
-	  $(FLOW_LATE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views
+	grep -v -e "^set_driving_cell" -e "^set_input_delay" -e "^set_output_delay" \
+	  $(FLOW_VIEWS)/caltrg_func.sdc > $(FLOW_VIEWS_WORK)/model.sdc
+	for corner in slow fast; do \
+	  $(FLOW_VIEWS_RUN) CORNERS=$$corner RUN_SCRIPT=$(FLOW_DIR)/view_input_edge.tcl \
+	    RUN_LOG_NAME_STEM=input_edge_$$corner || exit 1; \
+	  env CALTRG_MODEL_SDC="$(FLOW_VIEWS_WORK)/model.sdc $(FLOW_VIEWS_WORK)/input_edge_$$corner.sdc" \
+	    $(FLOW_VIEWS_RUN) CORNERS=$$corner RUN_SCRIPT=$(FLOW_DIR)/timing_model.tcl \
+	    RUN_LOG_NAME_STEM=lib_$$corner || exit 1; \
+	done
+	$(FLOW_VIEWS_RUN) CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views
+	$(MAKE) --no-print-directory views-check
 	ls -l $(FLOW_VIEWS)
+
+# The views against each other and against the routed block
+views-check:
+	python3 $(FLOW_ROOT)/scripts/view_lef_check.py --outline $(FLOW_VIEWS_OUTLINE) \
+	  $(FLOW_VIEWS)/caltrg.lef $(FLOW_VIEWS)/caltrg.gds $(FLOW_VIEWS)/caltrg.v
+	python3 $(FLOW_ROOT)/scripts/view_timing_check.py --views $(FLOW_VIEWS) --work $(FLOW_VIEWS_WORK) \
+	  --script $(FLOW_DIR)/view_timing.tcl --slow-libs "$(FLOW_SLOW_LIBS)" --fast-libs "$(FLOW_FAST_LIBS)"
 
 # Full sign-off from synthesis, then the project's own checks
 # Both run whatever the other's verdict, and the target fails if either did.

@@ -5,7 +5,7 @@ PYTHON ?= python3
 NUM_CORES ?= 8
 SIGNOFF_CONFIG := signoff/caltrg.toml
 
-.PHONY: all model cases cases-check function mutants ci signoff clean
+.PHONY: all model cases cases-check function gating mutants ci signoff clean
 
 all: function
 
@@ -25,6 +25,11 @@ cases-check: cases
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/function
 
+# Clock-gate and SRAM strobe checks, which read internal names and so run
+# outside the sign-off bench
+gating:
+	$(PYTHON) tb/gating.py --out build/gating -j $(NUM_CORES)
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/mutants
 
@@ -32,7 +37,7 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # Landing checks
-ci: model cases-check mutants ci-place
+ci: model cases-check gating mutants ci-place
 
 clean:
 	rm -rf build/*

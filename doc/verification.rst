@@ -53,37 +53,167 @@ Bench runs
    * - ``test=corners``
      - saturation and arithmetic corners of the ``corners`` case
 
-Figures of the last run of ``make mutants`` (commit after the survivor
-tests): event interval 48 cycles, energy latency 11, trigger latency 53,
-coverage 99.8% of lines and branches with one excluded line.
+Clock gates and calibration SRAMs
+---------------------------------
+
+The idle power limit rests on the clock gates and on the calibration SRAMs
+being enabled only when they have work, and neither the gate enables nor the
+SRAM strobes reach a port. ``tb/caltrg_gating_tb.sv`` therefore instantiates
+the bench and reads them through the hierarchy: the ``enable`` of every
+``caltrg_clock_gate`` and the ``enable``, ``write`` and ``read`` inputs of each
+lane's ``caltrg_sram``. It stands apart from the sign-off bench for two
+reasons. The sign-off design check refuses a bench that reaches inside the
+design, and the mutant check simulates a flattened copy of the RTL in which
+these names no longer exist. ``tb/gating.py`` builds it with Verilator on the
+RTL of ``design.json``, or on a copy named with ``--rtl``, and runs every bench
+run of ``design.json`` in it. A run fails through the bench's own failure
+count, so it ends in ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - idle gates
+     - At an event boundary, more than 80 ``clk`` edges after the last
+       accepted beat, 8 after ``rd_valid_o`` was last high and 12 after the
+       last AXI valid, response valid or ``axi_rst_ni`` low, every compute
+       gate enable is 0 (input, lanes, SRAM 0 to 3, readers, fit, readout).
+   * - AXI gate
+     - More than 12 ``clk`` edges after the last AXI valid, response valid or
+       ``axi_rst_ni`` low, the AXI gate enable is 0.
+   * - strobe pairs
+     - The write and read strobes of a calibration SRAM are never high
+       together, and neither is high without the enable.
+   * - beat cycles
+     - In the cycle after a beat is accepted, every lane's SRAM is enabled
+       for a read.
+   * - table cycles
+     - Any other enabled cycle is the one memory cycle of a table request to
+       that lane, of the same kind, taken at most 12 ``clk`` edges before. A
+       table access answered OKAY had exactly one such cycle, and one answered
+       SLVERR had none.
+   * - layer spacing
+     - The moment unit's layer strobe (``centroid_valid``) is never high at
+       two ``clk`` edges in a row. The parked-weight argument below rests on
+       it.
+
+The beat and table rules are not applied within 8 ``clk`` edges of
+``rst_ni`` low. A table request that an AXI reset meets may still reach its
+memory, so it is matched to a strobe but its lost response is not judged.
+All twelve runs pass with ``python3 tb/gating.py``. The Makefile and CI do
+not run it yet.
 
 Mutants
 -------
 
-The default draw of sign-off's mutant check catches 28 of 30 mutants overall
-and 19 of 20 in control logic. These survive, and no test at the ports can
-show them:
+Sign-off's mutant check counts the sign-off bench alone. The figures below
+come from
+``signoff run signoff/caltrg.toml --only lock,design,bench,coverage,mutants``
+with ``-j 2`` for the default draw and ``-j 1 --seed N`` for the others.
+Every run passed both bars (26 of 30 and 14 of 20). Coverage was 100% of
+lines and branches, with the one excluded line.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 16 20 20 44
 
-   * - Mutant
-     - Why no test shows it
-   * - AXI gate enable stuck at 1
-     - Every AXI register reloads its own value while the gate would be
-       closed, so only power changes.
-   * - lane SRAM read enable stuck at 1 during a table write
-     - The write becomes a write-through read. Only the macro's output
-       changes, and the lane's data register is loaded again by its next
-       read before any use.
-   * - fit ``parked_s`` write condition inverted
-     - The register is loaded one edge later with the same weight, because a
-       clocked edge without a layer always comes between two layers.
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - default
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 13 and 20 (all), 95 (control), described below
+   * - seed 1
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+     - 5: the layer-sum ``reader_busy`` held at 0. 99: the
+       parked-weight mutant 95 again
+   * - seed 2
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 0: lane 2's ``!table_taken`` inverted, which moves the table memory
+       cycle one edge later. 12: ``moment_busy`` left out of
+       ``pipeline_busy``. 27: ``tower_threshold_high`` loaded with every read
+       instead of the first
+   * - seed 3
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - 0: ``centroid_z[0]`` stuck at 0 in the fit's ``layer_shift``. 9:
+       ``compute_reset_early`` stuck at 1 in ``compute_resetting``, which
+       holds every compute gate open. 21: reset value of lane 3's
+       ``table_valid`` inverted. 91: ``~reset`` stuck at 1 in ``rvalid_next``.
+       108: the ``tower_threshold_high`` copy of seed 2's mutant 27
 
-Draws with other seeds (1, 2 and 3) all pass both bars. Their survivors are
-of the same kinds: busy terms that another busy term always covers, copies
-reloaded before use, and enables whose only effect is power.
+The bench figures were the same in every run: event interval 48 cycles,
+energy latency 11 and trigger latency 53.
+
+The three survivors of the default draw change nothing at the ports, so no
+port test can catch them. Each was applied by hand to a copy of the RTL and
+run through ``tb/gating.py --rtl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Mutant (default draw)
+     - Caught by
+     - Why the ports do not show it
+   * - 13: AXI gate enable stuck at 1 (``axi_gate``)
+     - AXI gate, in all twelve runs
+     - Every AXI register holds its value through its own enable, or reloads
+       the same value, while the gate would be closed. ``reset_late`` can keep
+       a stale 1 in the original, but only while no table access is pending,
+       when ``table_reset`` has nothing to clear.
+   * - 20: ``table_strobe & !table_write`` stuck at 1 in lane 2's
+       ``sram_read``
+     - strobe pairs, from the first checked cycle (``idle``, ``tables`` and
+       ``axi`` were tried)
+     - The read strobe matters only with the enable. A table write then
+       becomes a write-through read, which loads the macro output with the
+       written word, and the lane's capture register is loaded again by the
+       next read before the AXI slave or the lane pipeline uses it.
+   * - the same read strobe raised with every table strobe, writes included
+       (applied by hand only)
+     - strobe pairs, in the table writes of all twelve runs
+     - as above
+   * - fit gate enable stuck at 1 (applied by hand only)
+     - idle gates, in all twelve runs
+     - not examined, it was applied to see the idle-gates check fail
+   * - 95: ``layer_valid && layer_first`` inverted for ``parked_s``
+     - none, it is equivalent (see below)
+     - no output can differ
+
+Mutant 95 makes ``parked_s[1]`` load the layer weight at every fit edge except
+the one after a first layer (``z`` 0 or 1) arrives, instead of only at that
+edge. The register ``weight`` is loaded only with ``centroid_valid``. The moment
+unit raises ``centroid_valid`` at step 5, and from step 5 the step count goes
+to 6 or 1, so the next edge clears it, and ``moment_busy`` keeps the reader
+clock running for that edge. The edge that takes layer ``z + 1`` into
+``weight`` therefore always sees ``layer_valid`` at 0, and there the mutant
+loads ``parked_s[1]`` with the weight of layer ``z``. ``parked_s[1]`` is read
+only by the shifts that come with layers 1 and 2, and at those edges both
+designs hold the weight of layer 0 and of layer 1 respectively. The values
+that ``parked_s[0]`` adds to the sums of layers 2 and 3 are then the same, and
+so are every sum, quotient and trigger word. ``parked_s[1]`` holds other
+values in the two designs at other times, but never at an edge that reads it.
+The layer-spacing check confirms the
+premise in all twelve runs, and with the mutant applied by hand all twelve
+runs pass.
+
+The other survivors look like busy terms that another busy term covers (5,
+12), copies reloaded before they are used (27, 108), a parked-weight shift at
+a layer after which nothing reads it (seed 3's 0), a valid chain in lane 3 of
+which only the busy term is read (21), a reset term that the early reset
+stage covers (91) and a table memory cycle moved within its slot (seed 2's
+0). They have not been worked through and have no new test yet. The
+table-cycle rule of the gating bench accepts the later cycle, so seed 2's
+mutant 0 would need that rule tied to the first ``clk`` edge after the
+request. Mutant 9 of seed 3 is a gating mutant like 13. Applied by hand, it
+fails the idle-gates check in all twelve runs of the gating bench.
 
 Not yet run
 -----------

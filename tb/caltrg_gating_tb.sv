@@ -1,0 +1,208 @@
+`timescale 1ns/1ps
+
+// The bench with checks on the clock-gate enables and the calibration SRAM strobes
+module caltrg_gating_tb;
+
+  caltrg_tb bench ();
+
+  // The enables and strobes have no port, so they are read through the hierarchy. The sign-off
+  // bench may not reach inside the design, and its mutant runs simulate a flattened copy in which
+  // these names are gone, so these checks run in their own top on the RTL.
+  localparam int LANES = 4;
+  localparam int DRAIN_EDGES = 80;
+  localparam int READOUT_QUIET_EDGES = 8;
+  localparam int AXI_QUIET_EDGES = 12;
+  localparam int RESET_QUIET_EDGES = 8;
+  localparam int TABLE_WINDOW_EDGES = 12;
+  localparam int TABLE_WORDS = 192;
+  localparam int NEVER = -1000;
+
+  // Gate enables and SRAM strobes
+  logic [LANES-1:0] sram_gate_enable;
+  logic [LANES-1:0] sram_enable;
+  logic [LANES-1:0] sram_write;
+  logic [LANES-1:0] sram_read;
+  logic [8:0]       compute_gate_enable;
+
+  assign sram_gate_enable[0] = bench.dut.sram_gates[0].sram_gate.enable;
+  assign sram_gate_enable[1] = bench.dut.sram_gates[1].sram_gate.enable;
+  assign sram_gate_enable[2] = bench.dut.sram_gates[2].sram_gate.enable;
+  assign sram_gate_enable[3] = bench.dut.sram_gates[3].sram_gate.enable;
+
+  assign compute_gate_enable = {bench.dut.input_gate.enable, bench.dut.lane_gate.enable, sram_gate_enable,
+                                bench.dut.reader_gate.enable, bench.dut.fit_gate.enable,
+                                bench.dut.readout_gate.enable};
+
+  // Strobes at the wrapper of each calibration SRAM
+  assign sram_enable[0] = bench.dut.lanes[0].lane_unit.table_memory.enable;
+  assign sram_enable[1] = bench.dut.lanes[1].lane_unit.table_memory.enable;
+  assign sram_enable[2] = bench.dut.lanes[2].lane_unit.table_memory.enable;
+  assign sram_enable[3] = bench.dut.lanes[3].lane_unit.table_memory.enable;
+  assign sram_write[0] = bench.dut.lanes[0].lane_unit.table_memory.write;
+  assign sram_write[1] = bench.dut.lanes[1].lane_unit.table_memory.write;
+  assign sram_write[2] = bench.dut.lanes[2].lane_unit.table_memory.write;
+  assign sram_write[3] = bench.dut.lanes[3].lane_unit.table_memory.write;
+  assign sram_read[0] = bench.dut.lanes[0].lane_unit.table_memory.read;
+  assign sram_read[1] = bench.dut.lanes[1].lane_unit.table_memory.read;
+  assign sram_read[2] = bench.dut.lanes[2].lane_unit.table_memory.read;
+  assign sram_read[3] = bench.dut.lanes[3].lane_unit.table_memory.read;
+
+  // Port history, in clk edges
+  int edge_number = 0;
+  int last_beat = NEVER;
+  int last_readout = NEVER;
+  int last_compute_reset = NEVER;
+  int last_axi_activity = NEVER;
+  bit beat_before = 1'b0;
+  int beat_count = 0;
+  bit centroid_before = 1'b0;
+
+  // Table requests as the ports show them, one write and one read at a time
+  typedef struct {
+    bit valid;
+    bit to_table;
+    bit lost;
+    int lane;
+    int taken_edge;
+    int strobes;
+  } request_t;
+
+  request_t write_request = '{default: 0};
+  request_t read_request = '{default: 0};
+  bit       aw_held = 1'b0;
+  logic [12:0] aw_address = '0;
+  bit       w_held = 1'b0;
+
+  function automatic request_t new_request(input logic [12:0] address);
+    request_t request;
+    request.valid = 1'b1;
+    request.to_table = address[12] && int'(address[9:2]) < TABLE_WORDS;
+    request.lost = 1'b0;
+    request.lane = int'(address[11:10]);
+    request.taken_edge = edge_number;
+    request.strobes = 0;
+    return request;
+  endfunction
+
+  function automatic void check_answer(input request_t request, input logic [1:0] resp, input string kind);
+    if (!request.valid || !request.to_table || request.lost) return;
+    if (resp == 2'b00 && request.strobes != 1) begin
+      bench.fail($sformatf("table %s on lane %0d answered OKAY after %0d SRAM cycles", kind, request.lane, request.strobes));
+    end
+    if (resp != 2'b00 && request.strobes != 0) begin
+      bench.fail($sformatf("table %s on lane %0d answered SLVERR after %0d SRAM cycles", kind, request.lane, request.strobes));
+    end
+  endfunction
+
+  // A strobe without a beat must be the one memory cycle of a table request on its lane
+  function automatic bit take_strobe(inout request_t request, input int lane);
+    if (!request.valid || !request.to_table || request.lane != lane || request.strobes != 0) return 1'b0;
+    if (edge_number <= request.taken_edge || edge_number - request.taken_edge > TABLE_WINDOW_EDGES) return 1'b0;
+    request.strobes++;
+    return 1'b1;
+  endfunction
+
+  function automatic void check_strobes(input bit near_reset);
+    bit matched;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sram_write[lane] && sram_read[lane]) begin
+        bench.fail($sformatf("SRAM %0d read strobe high with its write strobe", lane));
+      end
+      if ((sram_write[lane] || sram_read[lane]) && !sram_enable[lane]) begin
+        bench.fail($sformatf("SRAM %0d read or write strobe high without its enable", lane));
+      end
+
+      if (beat_before && !near_reset) begin
+        if (!sram_enable[lane] || !sram_read[lane] || sram_write[lane]) begin
+          bench.fail($sformatf("SRAM %0d not read in the cycle after a beat (enable %b, write %b, read %b)", lane,
+                               sram_enable[lane], sram_write[lane], sram_read[lane]));
+        end
+      end else if (sram_enable[lane]) begin
+        if (sram_write[lane]) matched = take_strobe(write_request, lane);
+        else matched = take_strobe(read_request, lane);
+        if (!matched && !near_reset) begin
+          bench.fail($sformatf("SRAM %0d enabled (write %b, read %b) with no beat and no table %s pending on it", lane,
+                               sram_write[lane], sram_read[lane], sram_write[lane] ? "write" : "read"));
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit axi_active();
+    return !bench.axi_rst_ni || bench.s_axil_awvalid_i || bench.s_axil_wvalid_i || bench.s_axil_arvalid_i ||
+           bench.s_axil_bvalid_o || bench.s_axil_rvalid_o;
+  endfunction
+
+  // Compute side, before each clk edge
+  always @(posedge bench.clk_i) begin
+    bit near_reset;
+    bit beat_now;
+    edge_number++;
+    beat_now = bench.fe_valid_i && bench.fe_ready_o;
+    near_reset = edge_number - last_compute_reset <= RESET_QUIET_EDGES;
+    if (bench.checks_on) check_strobes(near_reset);
+
+    if (bench.checks_on && !near_reset && !beat_now && beat_count == 0 && edge_number - last_beat > DRAIN_EDGES &&
+        !bench.rd_valid_o && edge_number - last_readout > READOUT_QUIET_EDGES && !axi_active() &&
+        edge_number - last_axi_activity > AXI_QUIET_EDGES && compute_gate_enable != '0) begin
+      bench.fail($sformatf("clock-gate enables %b (input, lanes, SRAM 3 to 0, readers, fit, readout) with the block idle",
+                           compute_gate_enable));
+    end
+
+    // The fit's parked first-layer weight relies on a clocked edge without a layer between two layers
+    if (bench.checks_on && bench.dut.centroid_valid && centroid_before) begin
+      bench.fail("moment unit gave layer results on two edges in a row");
+    end
+    centroid_before = bench.dut.centroid_valid;
+
+    beat_before = beat_now;
+    if (beat_before) begin
+      last_beat = edge_number;
+      beat_count = (beat_count + 1) % bench.BEATS;
+    end
+    if (bench.rd_valid_o) last_readout = edge_number;
+    if (!bench.rst_ni) begin
+      last_compute_reset = edge_number;
+      beat_count = 0;
+    end
+    if (axi_active()) last_axi_activity = edge_number;
+  end
+
+  // AXI side, before each axi_clk edge
+  always @(posedge bench.axi_clk_i) begin
+    if (bench.checks_on && !axi_active() && edge_number - last_axi_activity > AXI_QUIET_EDGES &&
+        bench.dut.axi_gate.enable) begin
+      bench.fail("AXI clock-gate enable high with no request, response or reset for six axi_clk edges");
+    end
+
+    if (bench.s_axil_bvalid_o && bench.s_axil_bready_i) begin
+      check_answer(write_request, bench.s_axil_bresp_o, "write");
+      write_request.valid = 1'b0;
+    end
+    if (bench.s_axil_rvalid_o && bench.s_axil_rready_i) begin
+      check_answer(read_request, bench.s_axil_rresp_o, "read");
+      read_request.valid = 1'b0;
+    end
+
+    if (bench.s_axil_awvalid_i && bench.s_axil_awready_o) begin
+      aw_held = 1'b1;
+      aw_address = bench.s_axil_awaddr_i;
+    end
+    if (bench.s_axil_wvalid_i && bench.s_axil_wready_o) w_held = 1'b1;
+    if (aw_held && w_held) begin
+      write_request = new_request(aw_address);
+      aw_held = 1'b0;
+      w_held = 1'b0;
+    end
+    if (bench.s_axil_arvalid_i && bench.s_axil_arready_o) read_request = new_request(bench.s_axil_araddr_i);
+
+    // An AXI reset loses the responses, while a table access already taken may still reach its memory
+    if (!bench.axi_rst_ni) begin
+      aw_held = 1'b0;
+      w_held = 1'b0;
+      write_request.lost = 1'b1;
+      read_request.lost = 1'b1;
+    end
+  end
+
+endmodule

@@ -16,7 +16,7 @@ PLATFORM = FLOW_HOME / 'platforms/ihp-sg13g2'
 SRAM = 'RM_IHPSG13_1P_256x32_c2_bm_bist'
 SRAM_DIR = PDK_ROOT / 'ihp-sg13g2/libs.ref/sg13g2_sram'
 CELL_VERILOG = PDK_ROOT / 'ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog'
-THREADS = 4
+THREADS = int(os.environ.get('OWN_THREADS', '4'))
 
 LIBERTY = {
     'slow': [PLATFORM / 'lib/sg13g2_stdcell_slow_1p08V_125C.lib', SRAM_DIR / f'lib/{SRAM}_slow_1p08V_125C.lib'],

@@ -4,7 +4,8 @@ OWN_PYTHON ?= python3
 OWN_RESULTS ?= build/flow/results/ihp-sg13g2/caltrg/base
 OWN_REPORTS ?= build/flow/reports/ihp-sg13g2/caltrg/base
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS := scan-shift reset-unknowns idle-power utilization clock-skew regfile-region top-metal2 clock-slew-limit
+OWN_CHECKS := scan-shift reset-unknowns idle-power layout-power utilization clock-skew regfile-region top-metal2 \
+  clock-slew-limit
 
 .PHONY: own-checks own-checks-selftest own-checks-faults $(addprefix own-,$(OWN_CHECKS))
 
@@ -25,6 +26,10 @@ own-reset-unknowns:
 
 own-idle-power:
 	$(OWN_PYTHON) scripts/idle_power.py --odb $(OWN_RESULTS)/6_final.odb
+
+own-layout-power:
+	$(OWN_PYTHON) scripts/layout_power.py --odb $(OWN_RESULTS)/6_final.odb --netlist $(OWN_RESULTS)/6_final.v \
+	  --sdc $(OWN_RESULTS)/6_final.sdc --spef-typ $(OWN_RESULTS)/6_final.spef --spef-slow $(OWN_RESULTS)/6_1_fill_slow.spef
 
 own-utilization:
 	$(OWN_PYTHON) scripts/utilization.py --netlist $(OWN_RESULTS)/1_2_yosys.v \

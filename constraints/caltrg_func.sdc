@@ -29,9 +29,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Test ports
-# Held at 0 in this mode. Shift is timed, and its hold repaired, with its own SDC.
-set_case_analysis 0 [get_ports scan_en_i]
-set_case_analysis 0 [get_ports test_mode_i]
+# Sign-off holds scan_en_i and test_mode_i at 0 here. The flow leaves them free, because the
+# resizer skips a net held constant and would leave the scan-enable and test-mode trees, which
+# reach every flip-flop, unbuffered. Shift is timed, and its hold repaired, with its own SDC.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en_i]
+    set_case_analysis 0 [get_ports test_mode_i]
+}
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

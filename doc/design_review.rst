@@ -7,7 +7,7 @@ looked for one kind of failure across the whole design (normal operation,
 limits and mode changes, budgets) and worked concrete cases through the plan
 step by step. Only faults that could be shown with a failing case were
 reported. Rows DR-1 to DR-9 come from the first review of the plan, rows
-SR-1 to SR-5 from a second review of the corrected plan. Rows IR-1 and IR-2
+SR-1 to SR-5 from a second review of the corrected plan. Rows IR-1 to IR-3
 are departures from the plan that came up during implementation, and rows
 RV-1 to RV-7 come from an independent review of the corrected plan, made with
 the requirements and the specification alone, which also rechecked IR-1 and
@@ -163,6 +163,17 @@ findings are added to this table.
        without forming each centroid. The count stays under the locked
        ceiling of 62,000.
      - trial synthesis record
+   * - IR-3
+     - medium
+     - After the RTL freeze, the first full pass found one beat-index
+       register in the input stage driving the address pins of all four
+       calibration SRAMs, at both edges of the core: 321 fF against the
+       300 fF limit, and no room for the 0.8 ns of hold that the address
+       pins need at the fast corner.
+     - Each lane loads its own copy of the beat index with the input
+       register, beside its SRAM. Latency and schedule are unchanged.
+     - every bench run; sign-off ``equiv`` and ``electrical`` in the closure
+       record
    * - RV-1
      - medium
      - Read as written, the plan's "registered" AXI gate enable would be

@@ -177,7 +177,7 @@ FLOW_VIEWS_WORK := $(FLOW_WORK)/views
 FLOW_VIEWS_OUTLINE := 1567.20 990.36
 FLOW_FAST_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
-FLOW_VIEWS_RUN = env CALTRG_VIEWS=$(FLOW_VIEWS) CALTRG_VIEWS_WORK=$(FLOW_VIEWS_WORK) \
+FLOW_VIEWS_RUN = env CALTRG_ODB=$(FLOW_FINAL) CALTRG_VIEWS=$(FLOW_VIEWS) CALTRG_VIEWS_WORK=$(FLOW_VIEWS_WORK) \
   $(FLOW_LATE) NUM_CORES=2 LOG_DIR=$(FLOW_VIEWS_WORK)/logs run
 
 .PHONY: views views-check
@@ -185,8 +185,7 @@ views: $(FLOW_STAMPS)/eco.done
 	rm -rf $(FLOW_VIEWS) $(FLOW_VIEWS_WORK)
 	mkdir -p $(FLOW_VIEWS) $(FLOW_VIEWS_WORK)/logs
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/caltrg.gds
-	env CALTRG_ODB=$(FLOW_FINAL) CALTRG_SPEF=$(FLOW_VIEWS)/caltrg \
-	  $(FLOW_VIEWS_RUN) RUN_SCRIPT=$(FLOW_DIR)/spef.tcl RUN_LOG_NAME_STEM=spef
+	env CALTRG_SPEF=$(FLOW_VIEWS)/caltrg $(FLOW_VIEWS_RUN) RUN_SCRIPT=$(FLOW_DIR)/spef.tcl RUN_LOG_NAME_STEM=spef
 	for mode in func shift; do \
 	  env CALTRG_MODE=$$mode CALTRG_VIEW_SDC=$(FLOW_ROOT)/constraints/caltrg_$$mode.sdc \
 	    $(FLOW_VIEWS_RUN) CORNERS="slow fast" RUN_SCRIPT=$(FLOW_DIR)/view_sdc.tcl \

@@ -8,20 +8,41 @@ set corner [lindex $::env(CORNERS) 0]
 set views $::env(CALTRG_VIEWS)
 set work $::env(CALTRG_VIEWS_WORK)
 
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(CALTRG_ODB)
 read_spef $views/caltrg_$corner.spef
 
 # The model's SDC is the functional hand-off SDC without driving cells and
 # port delays. A driving cell would enter every arc and count twice at the
-# top, and the port delays are set below one clock at a time. Each input
-# gets the edge that its driver gives instead, because an ideal edge on
-# clk_i made the clock latency 50 ps short at slow.
+# top, and the port delays are set below one clock at a time. The second
+# file gives each input net's loads the edge and wire delay that the hand-off
+# driver gives them (view_input_edge.tcl).
 foreach sdc $::env(CALTRG_MODEL_SDC) {
   read_sdc $sdc
 }
 
 set nominal $work/caltrg_${corner}_nominal.lib
 write_timing_model -library_name caltrg_$corner -cell_name caltrg $nominal
+
+# Input pin capacitance
+# The wire delays above assume that the model's pin capacitance is the whole
+# net, wire included, as the driver's delay into it was taken with that load.
+set block [ord::get_db_block]
+set file [open $nominal]
+set text [read $file]
+close $file
+foreach port [all_inputs] {
+  set port_name [get_full_name $port]
+  set net [get_nets [[[$block findBTerm $port_name] getNet] getName]]
+  set load [sta::capacitance_sta_ui [sta::Net_capacitance $net [sta::cmd_scene] max]]
+  set start [string first "pin(\"$port_name\")" $text]
+  if { $start < 0
+       || ![regexp {^[^\}]*?capacitance : (\S+);} [string range $text $start end] -> capacitance] } {
+    utl::error FLW 945 "No capacitance for input $port_name in the model"
+  }
+  if { abs($capacitance - $load) > 0.0005 } {
+    utl::error FLW 946 "Model pin $port_name has [format %.4f $capacitance] pF, its net [format %.4f $load] pF"
+  }
+}
 
 # Input checks with the derates
 # write_timing_model sets the SDC's derates aside, so its setup and hold

@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set views $::env(CALTRG_VIEWS)
 set mode $::env(CALTRG_MODE)
 
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(CALTRG_ODB)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $views/caltrg_$corner.spef
 }

@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set views $::env(CALTRG_VIEWS)
 
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(CALTRG_ODB)
 
 # Netlists without fill, with and without supply pins
 # Antenna diodes stay, because the SPEF names their pins.

@@ -26,9 +26,7 @@ SHIFT_CHECKS = {"reset_in": ("setup", "hold")}
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
 
-# A model that is right to within a fraction of the 50 ps hold uncertainty.
-# The remaining error comes from the scalar input checks, which were taken
-# with an ideal edge at the pin, and from the lumped pin capacitance.
+# A model that is right to within a fraction of the 50 ps hold uncertainty
 THRESHOLD_NS = 0.020
 
 # Commands that a plain SDC from write_sdc may hold

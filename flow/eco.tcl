@@ -6,23 +6,52 @@ source [file join [file dirname [info script]] groups.tcl]
 set results $::env(RESULTS_DIR)
 
 # The routed design, with the SDC read once with the tree in place
+# The first pass repairs the functional mode from the detailed routes and
+# writes 6_1_fill. The second reads that database with the shift SDC and
+# repairs only hold, which shift times on the reset and test pins.
+set source $::env(CALTRG_ECO_FROM)
+set mode [file rootname [file tail $::env(CALTRG_ECO_SDC)]]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $results/5_route.odb
+read_db $results/$source.odb
 set ::clock_tree_built 1
-read_sdc $::env(CALTRG_SDC)
+read_sdc $::env(CALTRG_ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+proc step_done { name } {
+  global step_start
+  set now [clock milliseconds]
+  puts [format "Step %s: %.1f s" $name [expr { ($now - $step_start) / 1000.0 }]]
+  set step_start $now
+}
+
+proc read_extracted { stem } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+# The fanout count crashes (CheckFanouts::check) unless a fanout check has
+# been reported in the session, so the full report is written first.
+proc report_eco { title stem } {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::env(REPORTS_DIR)/${stem}_electrical.rpt
+  puts $title
+  puts [format "setup slow: wns %.3f tns %.3f" [sta::worst_slack -max -corner slow] \
+    [sta::total_negative_slack -max -corner slow]]
+  puts [format "hold fast: wns %.3f tns %.3f" [sta::worst_slack -min -corner fast] \
+    [sta::total_negative_slack -min -corner fast]]
+  puts "violations: slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]\
+    fanout [sta::max_fanout_violation_count]"
+}
+set step_start [clock milliseconds]
+
 # Parasitics as routed, extracted in a session of their own because
 # extraction drops the router's patches from the database
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/5_route_$corner.spef
-}
-puts "Before the ECO"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+read_extracted $results/$source
+report_eco "Before the $mode ECO" eco_${mode}_before
+step_done load
 
 # Cells and connections as routed
 proc net_pins { net } {
@@ -49,20 +78,77 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# The incremental global route is opened first, since every resizer move
-# calls into the global router and crashes before it is. The resizer then
-# works on placement estimates, and setup is mended by sizing up only,
-# because buffering estimates from the partial routes of a database read
-# afresh and stops (RSZ-0074).
 # The global router's layers and capacities are session settings, so they
 # are set again as the route stage set them.
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] route_layers.tcl]
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -placement
-repair_timing_helper -setup -sequence "sizeup" -skip_pin_swap
+
+# After read_db the router holds no routes, only the guides in the database,
+# and the resizer buffers along the router's routes. Any net it buffers then
+# stops the run (RSZ-0074). Estimating from the global routes loads the guides
+# into the router. The extracted parasitics are read again over the estimate,
+# so that repair starts from the routed figures and only changed nets are
+# estimated.
+estimate_parasitics -global_routing
+read_extracted $results/$source
+step_done open
+
+# Hold delay cells go in with a margin of 0.1 ns, because a trial of this
+# ECO lost 95 ps of hold between the estimates of the rerouted nets and their
+# extraction.
+set ::env(HOLD_SLACK_MARGIN) 0.1
+if { $mode eq "caltrg_func" } {
+  # Electrical limits with some margin, since rerouted nets run longer than
+  # their guides
+  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+  step_done repair_design
+  repair_timing_helper -setup
+  step_done repair_setup
+}
 repair_timing_helper -hold
+step_done repair_hold
+report_eco "After the first repair, changed nets estimated" eco_${mode}_repaired
+
+# Remaining electrical violators
+# repair_design leaves two kinds of net: those driven by an SRAM output, and
+# long nets behind the delay cells that hold repair put ahead of SRAM inputs.
+# Each net still over its slew or capacitance limit gets one buffer behind its
+# driver. Clock nets are left to the tree. Without a buffer and net name,
+# insert_buffer crashes (makeNewInstName).
+if { $mode eq "caltrg_func" } {
+  set file [open $::env(REPORTS_DIR)/eco_${mode}_repaired_electrical.rpt]
+  set lines [split [read $file] "\n"]
+  close $file
+  set section ""
+  set buffered [dict create]
+  foreach line $lines {
+    if { [regexp {^max (slew|capacitance|fanout)} $line -> section] } {
+      continue
+    }
+    if { $section eq "fanout" || ![string match "*VIOLATED*" $line] } {
+      continue
+    }
+    set pin [get_pins [lindex $line 0]]
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if { [dict exists $buffered $name] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+      continue
+    }
+    set count [dict size $buffered]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name eco_buffer_$count \
+      -net_name eco_net_$count
+    dict set buffered $name 1
+  }
+  puts "Buffered after their drivers: [dict size $buffered] nets"
+  step_done buffer_remaining
+
+  # The stronger drivers take delay out of the held SRAM input paths
+  repair_timing_helper -hold
+  step_done repair_hold_again
+  report_eco "After repair, changed nets estimated" eco_${mode}_buffered
+}
 
 # Only new and resized cells are legalized. The rest stay where they were
 # routed, so that their wires remain valid. Where a resized cell finds no
@@ -82,6 +168,17 @@ foreach inst [$block getInsts] {
 }
 source [file join [file dirname [info script]] group_buffers.tcl]
 caltrg_join_groups
+
+# New and resized cells leave the readers' inclusive region. It only guides
+# placement, and among locked neighbours it had no room for two resized hold
+# buffers (DPL-0008).
+foreach inst [$block getInsts] {
+  set group [$inst getGroup]
+  if { $group ne "NULL" && [dict exists $changed [$inst getName]] && [$group getRegion] ne "NULL" && \
+    [[$group getRegion] getRegionType] eq "INCLUSIVE" } {
+    $group removeInst $inst
+  }
+}
 # Where a resized or new cell finds no room among locked neighbours
 # (DPL-0017), only the locked cells within about 30 um of the changed ones are
 # freed, so the rest keep their routes.
@@ -123,6 +220,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+step_done detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation] } {
@@ -157,33 +255,51 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "ECO: [dict size $changed] new, resized or moved cells, $touched nets to route again"
+step_done wires
 
 # A few rerouted nets may meet a full global-route tile. The detailed router
 # resolves that, so the incremental route goes on and reports it.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Rerouted long nets can break the antenna rule again
-for { set round 0 } { $round < 3 && [check_antennas] > 0 } { incr round } {
-  repair_antennas -ratio_margin $::env(CALTRG_ANTENNA_MARGIN)
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+set drc_report $::env(REPORTS_DIR)/6_eco_${mode}_drc.rpt
+file delete $drc_report
+set route_args [list -output_drc $drc_report -verbose 1]
+step_done global_route
+if { $touched > 0 } {
   detailed_route {*}$route_args
+  step_done detailed_route
+
+  # Rerouted long nets can break the antenna rule again. The diodes are routed
+  # through the same congested tiles as above, and without -allow_congestion
+  # the detailed router then refuses their guides (DRT-0352).
+  for { set round 0 } { $round < 3 && [check_antennas] > 0 } { incr round } {
+    repair_antennas -ratio_margin $::env(CALTRG_ANTENNA_MARGIN) -allow_congestion
+    detailed_route {*}$route_args
+  }
+  step_done antennas
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/eco_${mode}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
 write_db $results/6_1_fill.odb
-write_sdc -no_timestamp $results/6_1_fill.sdc
+if { $mode eq "caltrg_func" } {
+  write_sdc -no_timestamp $results/6_1_fill.sdc
+}
+step_done fill
+
+set violations 0
+if { [file exists $drc_report] } {
+  set file [open $drc_report]
+  set violations [regexp -all {violation type} [read $file]]
+  close $file
+}
+puts "Detailed-route violations: $violations"
 
 # Timing on the new routes, after the database is written
-foreach {corner spef} [caltrg_extract $results/6_1_fill] {
-  read_spef -corner $corner $spef
-}
-puts "After the ECO"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+caltrg_extract $results/6_1_fill
+read_extracted $results/6_1_fill
+step_done extract
+report_eco "After the $mode ECO" eco_${mode}_after
 report_design_area

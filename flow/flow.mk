@@ -117,7 +117,8 @@ FLOW_FINAL := $(FLOW_RESULTS)/6_final.odb
 FLOW_CTS_INPUTS := $(addprefix $(FLOW_DIR)/,cts_prepare.tcl cts_repair.tcl clock_fanout.tcl shift_hold.tcl groups.tcl \
   group_buffers.tcl) $(FLOW_ROOT)/constraints/caltrg_shift.sdc
 FLOW_GRT_INPUTS := $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl groups.tcl group_buffers.tcl)
-FLOW_ECO_INPUTS := $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl spef.tcl groups.tcl)
+FLOW_ECO_INPUTS := $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl spef.tcl groups.tcl group_buffers.tcl \
+  route_layers.tcl fastroute.tcl) $(FLOW_ROOT)/constraints/caltrg_shift.sdc
 $(eval $(call flow_digest,cts,$(FLOW_CTS_INPUTS)))
 $(eval $(call flow_digest,grt,$(FLOW_GRT_INPUTS)))
 $(eval $(call flow_digest,eco,$(FLOW_ECO_INPUTS)))
@@ -157,8 +158,12 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.sum
 	env CALTRG_ODB=$(FLOW_RESULTS)/5_route.odb CALTRG_SPEF=$(FLOW_RESULTS)/5_route \
 	  $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/spef.tcl RUN_LOG_NAME_STEM=6_0_spef
-	$(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	env CALTRG_ECO_FROM=5_route CALTRG_ECO_SDC=$(FLOW_SDC) \
+	  $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test $(FLOW_RESULTS)/6_1_fill.odb -nt $(FLOW_RESULTS)/5_route.odb
+	env CALTRG_ECO_FROM=6_1_fill CALTRG_ECO_SDC=$(FLOW_ROOT)/constraints/caltrg_shift.sdc \
+	  $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
+	$(call FLOW_MODES,$(FLOW_RESULTS)/6_1_fill.odb,CALTRG_SPEF=$(FLOW_RESULTS)/6_1_fill,6_0_modes)
 	$(FLOW_LATE) do-6_final.sdc do-6_report do-gds
 	touch $@
 

@@ -36,5 +36,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # The margin makes repair act on nets within 30% of the limit as well, since
 # the detailed routes run longer than the guides.
 repair_antennas -iterations 5 -ratio_margin $::env(CALTRG_ANTENNA_MARGIN)
+
+# A diode is one more load on its net, and on a net of eight loads it breaks
+# the kit's fanout limit. Such nets are buffered again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+caltrg_legalize_on_routes congestion_repair_fanout.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -13,6 +13,9 @@ ROOT = Path(__file__).resolve().parents[2]
 SCRIPTS = ROOT / 'scripts'
 RESULTS = Path(os.environ.get('OWN_RESULTS', ROOT / 'build/flow/results/ihp-sg13g2/caltrg/base'))
 REPORTS = Path(os.environ.get('OWN_REPORTS', ROOT / 'build/flow/reports/ihp-sg13g2/caltrg/base'))
+sys.path.insert(0, str(SCRIPTS))
+from check_tools import LIBERTY  # noqa: E402
+
 TECH_LEF = Path(os.environ.get('FLOW_HOME', '/opt/orfs/flow')) / 'platforms/ihp-sg13g2/lef/sg13g2_tech.lef'
 
 
@@ -157,6 +160,22 @@ write_db {{{bad}}}
 def test_clock_skew_without_tree(tmp_path):
     assert_fails(run_script('clock_skew.py', '--odb', flow_file('3_place.odb'), '--estimate', work=tmp_path),
                  r'no clock tree: clk_i drives')
+
+
+def test_clock_skew_unbalanced_domains(tmp_path):
+    database = flow_file('4_cts.odb')
+    broken = tmp_path / 'unbalanced.odb'
+    libraries = ''.join(f'read_liberty {{{path}}}\n' for path in LIBERTY['slow'])
+    openroad_tcl(libraries + f'read_db {{{database}}}\n'
+                 'set names {}\n'
+                 'foreach inst [[ord::get_db_block] getInsts] {\n'
+                 '  if { [string match axi_clock_delay_* [$inst getName]] } { lappend names [$inst getName] }\n'
+                 '}\n'
+                 'if { [llength $names] == 0 } { error "no axi_clk delay buffers" }\n'
+                 'remove_buffers [get_cells $names]\n'
+                 f'write_db {{{broken}}}\n', tmp_path)
+    assert_fails(run_script('clock_skew.py', '--odb', broken, '--estimate', work=tmp_path),
+                 r'clk and axi_clk mean arrivals \+[0-9.]+ ns apart')
 
 
 @pytest.mark.slow

@@ -95,6 +95,10 @@ estimate_parasitics -global_routing
 read_extracted $results/$source
 step_done open
 
+# Nets keep room for one antenna diode below the fanout limit, as at the
+# global route
+set_max_fanout 7 [current_design]
+
 # Hold delay cells go in with a margin of 0.1 ns, because a trial of this
 # ECO lost 95 ps of hold between the estimates of the rerouted nets and their
 # extraction.

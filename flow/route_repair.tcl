@@ -17,6 +17,10 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Slew, capacitance and fanout
+# An antenna diode is one more load on its net, and the antenna repairs below
+# and in the ECO come after this one. Nets are therefore kept to seven loads,
+# one under the kit's limit of 8.
+set_max_fanout 7 [current_design]
 global_route -start_incremental
 repair_design_helper
 caltrg_legalize_on_routes congestion_repair_design.rpt
@@ -37,12 +41,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # the detailed routes run longer than the guides.
 repair_antennas -iterations 5 -ratio_margin $::env(CALTRG_ANTENNA_MARGIN)
 
-# A diode is one more load on its net, and on a net of eight loads it breaks
-# the kit's fanout limit. Such nets are buffered again.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design_helper
-caltrg_legalize_on_routes congestion_repair_fanout.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

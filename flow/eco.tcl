@@ -95,19 +95,16 @@ estimate_parasitics -global_routing
 read_extracted $results/$source
 step_done open
 
-# Nets keep room for one antenna diode below the fanout limit, as at the
-# global route
-set_max_fanout 7 [current_design]
-
 # Hold delay cells go in with a margin of 0.1 ns, because a trial of this
 # ECO lost 95 ps of hold between the estimates of the rerouted nets and their
 # extraction.
 set ::env(HOLD_SLACK_MARGIN) 0.1
+# Electrical limits with some margin, since rerouted nets run longer than
+# their guides. They hold in every mode, so the shift pass mends the fanout
+# that diodes from the first pass's antenna repair may leave.
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+step_done repair_design
 if { $mode eq "caltrg_func" } {
-  # Electrical limits with some margin, since rerouted nets run longer than
-  # their guides
-  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
-  step_done repair_design
   repair_timing_helper -setup
   step_done repair_setup
 }

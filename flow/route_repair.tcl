@@ -17,10 +17,6 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Slew, capacitance and fanout
-# An antenna diode is one more load on its net, and the antenna repairs below
-# and in the ECO come after this one. Nets are therefore kept to seven loads,
-# one under the kit's limit of 8.
-set_max_fanout 7 [current_design]
 global_route -start_incremental
 repair_design_helper
 caltrg_legalize_on_routes congestion_repair_design.rpt

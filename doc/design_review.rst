@@ -14,7 +14,8 @@ the requirements and the specification alone, which also rechecked IR-1 and
 IR-2 and found them sound. The plan was fixed after each
 review.
 Later changes to the architecture are reviewed the same way, and their
-findings are added to this table.
+findings are added to this table. The last column names the bench run, model
+test or run record that covers each row, or says that none does.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,8 @@ findings are added to this table.
        ``axi_clk`` missed events while the bus was idle.
      - The AXI gate is also enabled by ``bvalid_o``, ``rvalid_o`` and a
        registered table-access-pending term. The counters count on ``clk``.
-     - ``test=axi``
+     - ``test=axi`` (single requests between idle cycles, counters read
+       after events with the bus idle)
    * - DR-2
      - high
      - Table access is allowed only while halted, when every lane gate is
@@ -42,7 +44,8 @@ findings are added to this table.
      - Each calibration SRAM, with its input and capture registers, has its
        own gate, also enabled by a registered table request held through the
        access.
-     - ``test=tables``, and the same run on the netlist
+     - ``test=tables``, and the same run on both netlists in sign-off
+       ``gatesim`` (first full pass record)
    * - DR-3
      - high
      - An asynchronous reset assertion could change ``CTRL.RUN`` and the
@@ -51,7 +54,8 @@ findings are added to this table.
        was never addressed was written.
      - Flip-flops that drive an SRAM input or are read by the other domain
        use the synchronized reset as a synchronous clear. Completed by SR-1.
-     - ``test=reset_table``, timing sign-off of the reset paths
+     - ``test=reset_table``; timing sign-off of the reset paths in the
+       closure record
    * - DR-4
      - medium
      - A single copy of the thresholds was reloaded by the next event while
@@ -66,7 +70,9 @@ findings are added to this table.
        output.
      - The containment field has one bit per view, and all 32 bits are
        defined.
-     - scoreboard of every run, structure check of sign-off
+     - scoreboard of every run (every bit of the word takes both values in
+       the ``random`` and ``corners`` cases); sign-off ``structure`` in the
+       first full pass record found no constant trigger-word bit
    * - DR-6
      - medium
      - The stream has no framing marker, so a compute reset in the middle of
@@ -81,7 +87,8 @@ findings are added to this table.
        and repair, which gives about 45% at first synthesis instead of 53%.
      - The core is sized from the first synthesized cell area plus the SRAM
        area at 53%, ending near 62%.
-     - floorplan check in CI, outline goal at RTL freeze
+     - floorplan check in CI; 52.4% at the start of the first full pass
+       record; outline goal at RTL freeze
    * - DR-8
      - medium
      - The channel between the readout SRAMs was both a placement blockage
@@ -90,15 +97,18 @@ findings are added to this table.
        slack.
      - The readout channel is about 90 µm wide, kept free of blockages, and
        holds the readout logic with the capture flip-flops at the pins.
-     - placed timing of the readout SRAM reads at the slow corner, in the
-       first placement run record
+     - trial placement record, partly: at depth 2 no readout endpoint
+       fails, but the record gives no slack for the read stage itself; the
+       sign-off slack in the closure record
    * - DR-9
      - medium
      - One fit-sum stage had to multiply, scale by the layer index and
        accumulate 36 bits in a single cycle.
      - The fit sums take three stages, and the trigger word is registered
        at edge 53, still inside its budget.
-     - placed timing of the fit unit, latency figure of ``test=workload``
+     - placed timing of the fit unit in the fit unit control timing record;
+       the trigger latency of 53 edges is checked at every event of every
+       bench run
    * - SR-1
      - high
      - An asynchronous reset assertion still reached SRAM inputs, clock gates
@@ -107,8 +117,8 @@ findings are added to this table.
        asynchronous clear, so assertion and release both happen at clock
        edges. The synchronized resets are used only as synchronous clears and
        to open the gates.
-     - ``test=reset_table``, ``test=reset_both``, timing sign-off of the
-       reset paths as synchronous paths
+     - ``test=reset_table``, ``test=reset_both``; timing sign-off of the
+       reset paths as synchronous paths in the closure record
    * - SR-2
      - high
      - The plan allowed no skew between the two clock pins, which the chip
@@ -118,7 +128,8 @@ findings are added to this table.
        the uncertainty between the domains for setup and hold in both
        directions, and the integration notes state it as a chip-level
        constraint.
-     - timing sign-off
+     - no test; the skew term in the functional SDC and the sign-off slack in
+       the closure record
    * - SR-3
      - medium
      - An AXI reset alone could clear the thresholds while ``fe_ready_o``
@@ -133,7 +144,8 @@ findings are added to this table.
      - Setting ``RUN`` while a table read was in progress let the first event
        reach a calibration SRAM in the same cycle as the table access.
      - ``fe_ready_o`` stays low while an accepted table access is pending.
-     - ``test=tables``
+     - ``test=tables`` (the ``RUN`` write and a table read taken at one edge,
+       with an event waiting)
    * - SR-5
      - medium
      - A compute reset during readout left the event builder holding part of
@@ -152,7 +164,7 @@ findings are added to this table.
        held layer (``3·LAYERS_HELD`` entries). The schedule and throughput
        are unchanged.
      - ``test=workload``, ``test=stalls``; the register-file region in the
-       placement record
+       trial placement record
    * - IR-2
      - medium
      - At the first synthesis the block had about 42,800 cells at the
@@ -193,7 +205,8 @@ findings are added to this table.
      - As RV-1: ``bvalid_o``, ``rvalid_o`` and the request valid ports feed
        the enable in the cycle before the edge, so every handshake edge is
        clocked.
-     - ``test=axi`` (single requests, ``BREADY`` held high and delayed)
+     - ``test=axi`` (single requests, ``BREADY`` held high and delayed);
+       ``test=reset_axi`` for the first read after each AXI reset
    * - RV-3
      - high
      - With each unit's own state as its only enable, the lane, SRAM,
@@ -203,8 +216,10 @@ findings are added to this table.
        logic (input-register valid for the lanes and SRAMs, read valid for
        the readers, centroid valid for the fit, admission for the readout).
        The plan's gate table is corrected.
-     - ``test=idle`` followed by events in ``test=stalls``; every run checks
-       the first event after idle
+     - every run with events starts them after an idle period, and
+       ``test=tables`` repeats single events after the pipeline has drained;
+       ``test=stalls`` adds gaps between events. The gating bench checks that
+       every compute gate is closed in long idle periods
    * - RV-4
      - medium
      - If the compute reset cleared a calibration memory's inputs, a table
@@ -214,7 +229,8 @@ findings are added to this table.
        cleared by ``rst_ni``, and the memory's gate is open during reset, so
        the access completes within its four ``axi_clk`` edges. The interface
        states it.
-     - ``test=reset_table``
+     - ``test=reset_both`` (a table read at every ``clk`` offset of each
+       reset); ``test=reset_table`` covers table writes the same way
    * - RV-5
      - low
      - ``fe_ready_o`` is a flip-flop, so it can still be 1 in the cycle after
@@ -222,7 +238,11 @@ findings are added to this table.
        written.
      - The interface now states that a beat 0 can be accepted up to one edge
        after the write takes effect, and that event completes.
-     - ``test=axi`` (``RUN`` cleared mid-stream)
+     - partly: ``test=reset_axi`` clears ``RUN`` through the AXI reset at
+       a boundary with ``fe_ready_o`` high, and the event admitted completes,
+       but the bench accepts admission one edge later than stated, so the
+       exact edge is not checked; ``test=axi`` clears ``RUN`` inside an
+       event only
    * - RV-6
      - low
      - The interface did not say at which edge ``HALTED`` is judged when a
@@ -230,14 +250,18 @@ findings are added to this table.
        an AXI reset.
      - ``HALTED`` is judged when the request is complete, and ``SAT_LEVEL``
        is reset with the thresholds, one edge after ``RUN``.
-     - ``test=tables``, ``test=reset_axi``
+     - ``SAT_LEVEL``: ``test=reset_table`` and ``test=reset_both`` read a
+       register from 0x008 to 0x018 back after AXI resets. ``HALTED`` at a
+       split write is not covered by a test: no run changes ``HALTED``
+       between a table write's address and data
    * - RV-7
      - low
      - The plan sized the fence at exactly 15% of the core, which does not
        meet "under 15%".
      - The fence is sized from the register file's cells and capped at 14%.
        It measures 6.1% at depth 2.
-     - region report of the placement run
+     - region report in the trial placement record and the first full
+       pass record
 
 The reviewers also recomputed and found sound the lane arithmetic widths, the
 register-file schedule at every depth from 2 to 6, the readout buffer of 24

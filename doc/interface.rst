@@ -236,6 +236,12 @@ the word is taken, and the word does not change while it waits. The buffer
 holds ten events, and ``fe_ready_o`` admits a new event only when a whole
 event's room is free, so no word is ever dropped while ``rst_ni`` is high.
 
+An event holds its room from its beat 0 until the edge that takes its
+word 47. With ten events held and beat 0 waiting,
+``fe_ready_o`` rises at the edge after that word is taken, so beat 0 is
+accepted two edges after it at the earliest. A stall on ``rd_ready_i`` never
+delays the trigger outputs or an event already admitted.
+
 Registers
 ---------
 
@@ -302,7 +308,10 @@ lane 0 word 0.
 ``fe_ready_o`` is loaded at every edge from the state before that edge, so it
 follows ``RUN`` one ``clk`` edge late. When a write of ``RUN`` = 0 takes
 effect at edge c, a beat 0 can still be accepted at edge c + 1, and that event
-is completed. From edge c + 2 no event is admitted.
+is completed. From edge c + 2 no event is admitted. Setting ``RUN`` works the
+same way: after a write of ``RUN`` = 1 at edge c, ``fe_ready_o`` can rise at
+edge c + 1, and the first beat 0 is accepted at edge c + 2 at the earliest.
+Clearing or setting ``RUN`` inside an event has no effect on that event.
 
 ``HALTED`` is 1 when ``RUN`` is 0, no event is in the compute pipeline
 (input, lanes, register file, layer sums, moments, fit and trigger), and the
@@ -310,12 +319,26 @@ compute logic is out of reset. Events may still wait in the readout buffer.
 Clearing ``RUN`` stops admission at the next event boundary. An event whose
 first beat was accepted is always completed.
 
+``HALTED`` is a ``clk`` flip-flop, loaded at every edge from the state before
+it. It falls at the edge after a write that sets ``RUN``. After a write that
+clears ``RUN`` at edge c, with the pipeline empty and no beat 0 accepted at
+edge c + 1, it rises at ``clk`` edge c + 2, so the first ``axi_clk`` edge that
+reads it as 1 is the second one after the write. With an event in the
+pipeline it stays 0 at least until that event's trigger word has been sent.
+A read of ``STATUS`` taken at the same edge as a write of ``CTRL`` therefore
+returns ``HALTED`` from before the write.
+
 The compute side copies ``SAT_LEVEL``, the two thresholds, ``LAYER_THRESHOLD``
 and ``SLOPE_LIMIT`` at the edge that accepts each event's beat 0, and that
 event uses only its copy. A register write takes effect at the
 ``axi_clk`` edge that raises its ``bvalid``. An event whose beat 0 is accepted
 at that edge or earlier keeps the old value, and one accepted later uses the
 new value, so a write never changes an event in flight.
+
+``EVENT_COUNT`` and ``TRIGGER_COUNT`` change at the edge that loads
+``trig_word_valid_o`` with 1. A read taken at that edge returns the count
+without the event, and a read at any later edge includes it. The two counters
+are read by separate requests, so an event can fall between the two reads.
 
 Calibration tables
 ------------------
@@ -345,19 +368,103 @@ Outcomes
      - OKAY, performed
 
 ``HALTED`` is judged at the edge at which the slave holds a table request
-complete: the address for a read, the address and the data for a write. Once a table
-access is accepted, ``fe_ready_o`` stays 0 until it is finished, even if
-``RUN`` is set meanwhile, so an event never meets a table access in a
-calibration memory.
+complete: the address for a read, the address and the data for a write. A
+write of ``WSTRB`` = 0 is answered as any other write and changes nothing.
 
-The slave performs one request at a time. It takes a write's address and data
-on their channels in either order, and performs the write once it has both.
-A read is performed once its address is taken. When a write becomes complete
-at the same edge as a read address is taken, the write is performed first, so
-the read returns the new value. A new write is taken only after the previous
-``B`` response was accepted, and a new read only after the previous ``R``
-response was accepted. Register accesses answer on the next ``axi_clk`` edge,
-table accesses within four ``axi_clk`` edges.
+Request order
+-------------
+
+Each channel takes one request at a time. A new write is taken only after the
+previous ``B`` response was accepted, and a new read only after the previous
+``R`` response was accepted. Otherwise the write and read channels are
+independent, so a read can be taken while a write response waits, and the
+other way round. A write counts from the edge at which the slave holds both
+its address and its data (it takes them in either order), a read from the
+edge that takes its address. Requests taken at different edges take effect
+in the order of those edges, so a read taken between a write's address and
+its data returns the old value.
+
+A table access holds off every channel. From the edge that takes it until the
+edge that loads its response, every ready is 0, so two table accesses never
+overlap in a memory. The master can first take a response at the following
+``axi_clk`` edge, counted from the edge that takes the request (for a write,
+the edge at which it is complete):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Request
+     - Response can be taken at
+   * - register access, or any request answered SLVERR
+     - 1st edge
+   * - table write
+     - 2nd edge
+   * - table read
+     - 3rd edge
+   * - table write taken at the same edge as a table read
+     - 4th edge (the read at the 3rd)
+
+So every access is answered within four ``axi_clk`` edges. The table below
+gives the outcome wherever two requests meet on one address or resource,
+with the bench run that exercises the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Requests
+     - Outcome
+     - Bench run
+   * - write and read of one register, taken at the same edge
+     - The write is performed first and the read returns the new value.
+     - ``test=axi``
+   * - write of a register, then a read of it at a later edge
+     - The read returns the written value.
+     - ``test=axi``
+   * - write and read of one table word, taken at the same edge
+     - The read reaches the memory first and the write one memory cycle
+       later. The read returns the stored word with the written bytes in
+       place, the same as if the write had come first.
+     - ``test=axi``
+   * - table write and table read of different words, taken at the same edge
+     - Both are performed, the read first. The order cannot be seen.
+     - none
+   * - table write, then a table read of the same word
+     - The read returns the new word.
+     - ``test=axi``, ``test=tables``
+   * - two table accesses, one after the other
+     - Each has its own memory cycle (see above).
+     - ``test=tables``
+   * - write that sets ``RUN`` and a table read, taken at the same edge
+     - The read is performed, because ``HALTED`` is judged from before that
+       edge. ``fe_ready_o`` stays 0 until the edge that loads the read's
+       response and can rise one ``clk`` edge later, so an event never meets
+       a table access in a calibration memory.
+     - ``test=tables``
+   * - table access at any edge after a write that sets ``RUN``
+     - SLVERR, no memory cycle.
+     - ``test=axi`` (``RUN`` set well before)
+   * - table access after a write that clears ``RUN``
+     - SLVERR until ``HALTED`` reads 1 (see Registers), then performed.
+     - ``test=tables`` (refusals only)
+   * - table access while an event is in the pipeline
+     - SLVERR, no memory cycle. The event is not affected.
+     - ``test=tables``, with the gating bench for the memory cycle
+   * - register write while an event is admitted or in the pipeline
+     - The event uses the copies taken with its beat 0 (see Registers).
+     - ``test=config``
+   * - write that clears ``RUN`` at an event boundary
+     - A beat 0 accepted up to one edge later starts an event that completes
+       (see Registers).
+     - ``test=reset_axi`` (``RUN`` cleared by the AXI reset)
+   * - readout stalled while events arrive
+     - Events are admitted while the buffer has room, then ``fe_ready_o``
+       stays 0 at the boundary (see Readout stream).
+     - ``test=stalls``
+   * - read of a counter while events complete
+     - The count at the edge that takes the read (see Registers).
+     - none (the runs read the counters after they settle)
 
 Resets
 ------
@@ -377,15 +484,15 @@ well as its release, happens at a clock edge of its own domain.
      - 4 ``clk`` cycles (29.1 ns)
      - 4 ``axi_clk`` cycles (58.2 ns)
    * - first effect
-     - ``fe_ready_o`` 0 from the 2nd ``clk`` edge after the pin is sampled
-       low
+     - ``fe_ready_o``, ``rd_valid_o`` and ``HALTED`` 0 from the 2nd ``clk``
+       edge after the pin is sampled low
      - ``RUN`` and every ``s_axil`` ready and response cleared at the 2nd
        ``axi_clk`` edge after the pin is sampled low
    * - in reset
-     - from the 3rd edge after the pin is sampled low to the 3rd edge after
-       it is sampled high
-     - from the 3rd edge after the pin is sampled low to the 3rd edge after
-       it is sampled high
+     - from the 3rd edge after the pin is sampled low through the 2nd edge
+       after it is sampled high
+     - from the 3rd edge after the pin is sampled low through the 2nd edge
+       after it is sampled high
    * - cleared
      - pipeline, beat count, readout buffer (events waiting there are lost),
        trigger outputs, counters, ``HALTED``
@@ -394,32 +501,54 @@ well as its release, happens at a clock edge of its own domain.
        yet taken
    * - kept
      - registers, tables
-     - tables, counters, the compute pipeline
+     - tables, counters, the compute pipeline and the readout buffer
    * - ports meanwhile
      - ``fe_ready_o``, ``rd_valid_o`` and the strobes 0
      - ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` 0
 
-No port accepts a transfer while the logic behind it is in reset. A ready
-may be loaded with 1 at the last edge in reset, so that a transfer can be
-accepted at the first edge out of reset. ``HALTED`` is a ``clk`` flip-flop
-that the AXI side samples, so a table access accepted at the first edge of a
-compute reset may still see it at 1, in which case it is performed. Notes on
-each reset alone:
+No port accepts a transfer while the logic behind it is in reset. The AXI
+readies may be loaded with 1 at the last edge in reset, so that a transfer
+can be accepted at the first edge out of reset. ``fe_ready_o`` is loaded with
+1 at the first edge out of reset at the earliest, so the first beat is
+accepted one edge later. A transfer at the 2nd edge after the pin is sampled
+low (the edge that clears the readies) still takes place, and its outcome is
+given below. ``HALTED`` is a ``clk`` flip-flop that the AXI side samples, so a
+table access accepted at the first edge of a compute reset may still see it
+at 1, in which case it is performed. Notes on each reset alone:
 
 * ``rst_ni`` alone: the compute side starts again at beat 0 with ``RUN`` as
   it was, so with ``RUN`` at 1 it admits events again at once. An event cut by
-  the reset is lost, with any words of it not yet read. The event builder
-  must observe ``rst_ni`` and discard a partial event that it holds, or it
-  would join the rest of the next event to it. A table access accepted before
-  the compute reset completes (its memory cycle is not cut, because the
-  table request, its one-shot and the capture register are not cleared by
-  ``rst_ni`` and the memory's gate is open during the reset), while
-  ``HALTED`` reads 0 during the reset, so a new table access gets SLVERR.
+  the reset is lost, with any words of it not yet read. A trigger result
+  loaded up to the 2nd edge after the pin is sampled low still appears, and a
+  readout word offered before that edge can still be taken at it. The
+  event builder must observe ``rst_ni`` and discard a partial event that it
+  holds, or it would join the rest of the next event to it. A table access
+  accepted before the compute reset completes (its memory cycle is not cut,
+  because the table request, its one-shot and the capture register are not
+  cleared by ``rst_ni`` and the memory's gate is open during the reset),
+  while ``HALTED`` reads 0 during the reset, so a new table access gets
+  SLVERR. The AXI side goes on serving requests, and the counters are
+  cleared at the first edge in reset.
 * ``axi_rst_ni`` alone: ``RUN`` is cleared one ``axi_clk`` edge before the
   thresholds and limits return to their reset values, so ``fe_ready_o`` has
   fallen before they change. An event whose beat 0 was accepted keeps its
-  copies and completes. A table write that was accepted is performed in its
-  memory. A response not yet taken is lost.
+  copies and completes, and the readout stream goes on. No event is admitted
+  until ``RUN`` is set again. A table write that was accepted is performed in
+  its memory, also one that becomes complete at the edge that clears the
+  readies. Any other request taken at that edge has no lasting effect (a
+  register that it writes returns to its reset value one edge later). A
+  response not yet taken, or not yet given, is lost. A write of which only
+  the address or only the data was taken is dropped.
+* Both resets together: each acts as above in its own domain. The tables keep
+  their contents, and a table access accepted before the AXI reset's 2nd edge
+  reaches its memory even while the compute side is in reset.
+
+``test=reset_table`` meets a table write and a register write with each reset
+alone at every ``clk`` offset, and ``test=reset_both`` meets a table read and a
+register write with each reset alone and with both together. A table write
+met by both resets together, a write whose address and data an AXI reset
+separates, and reads of ``STATUS`` or the counters during a compute reset are not
+exercised by a run.
 
 In test mode (``test_mode_i`` = 1) both synchronizers are bypassed and the
 pins act as synchronous resets directly.

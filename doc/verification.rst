@@ -215,9 +215,26 @@ mutant 0 would need that rule tied to the first ``clk`` edge after the
 request. Mutant 9 of seed 3 is a gating mutant like 13. Applied by hand, it
 fails the idle-gates check in all twelve runs of the gating bench.
 
-Not yet run
------------
+Known weaknesses of the bench
+-----------------------------
+
+A reading of the bench against *Interface of CALTRG* found these places
+where it checks less than the interface states. They are listed here and
+were not changed for this release.
+
+- After a ``RUN`` write the bench accepts ``fe_ready_o`` at a boundary up to
+  the fourth ``clk`` edge, and after an AXI reset up to the second, while the
+  interface allows admission from the second edge only.
+- ``HALTED`` and the event counters are judged eight edges after a change,
+  so their exact edges, and a counter read at the edge that counts, are not
+  checked.
+- No run makes a table write and a table read of different words at one
+  edge, a table write while both resets are asserted, or a change of
+  ``HALTED`` between the address and the data of a table write.
+
+Gate-level and layout checks
+----------------------------
 
 Gate-level simulation of the synthesized and final netlists, equivalence
 and the four-state, scan-shift and power scripts on the final layout are
-part of ``make signoff`` and are recorded in ``runs/`` when they have run.
+part of ``make signoff``. Their results are in the run records in ``runs/``.

@@ -224,3 +224,13 @@ signoff: $(FLOW_STAMPS)/eco.done
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Layout pictures for the run records and the README
+.PHONY: pictures
+pictures: $(FLOW_STAMPS)/eco.done
+	cd $(FLOW_WORK) && CALTRG_ODB=$(FLOW_PLACED) CALTRG_FLOW=$(FLOW_DIR) CALTRG_PNG=$(FLOW_ROOT)/runs/closure-placement.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl
+	cd $(FLOW_WORK) && CALTRG_ODB=$(FLOW_FINAL) CALTRG_FLOW=$(FLOW_DIR) CALTRG_PNG=$(FLOW_ROOT)/runs/closure-routed.png \
+	  CALTRG_ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl
+	cd $(FLOW_WORK) && CALTRG_ODB=$(FLOW_FINAL) CALTRG_FLOW=$(FLOW_DIR) CALTRG_PNG=$(FLOW_ROOT)/runs/caltrg.png \
+	  CALTRG_PNG_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl

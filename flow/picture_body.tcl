@@ -23,4 +23,5 @@ foreach unit {lanes register_file layer_sums moments fit trigger readout registe
   incr group
 }
 
-save_image -width 1600 $::env(CALTRG_PNG)
+set width [expr { [info exists ::env(CALTRG_PNG_WIDTH)] ? $::env(CALTRG_PNG_WIDTH) : 1600 }]
+save_image -width $width $::env(CALTRG_PNG)

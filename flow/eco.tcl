@@ -167,15 +167,21 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
+set grouped [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst getGroup] ne "NULL" } {
+    dict set grouped [$inst getName] 1
+  }
+}
 source [file join [file dirname [info script]] group_buffers.tcl]
 caltrg_join_groups
 
-# New and resized cells leave the readers' inclusive region. It only guides
-# placement, and among locked neighbours it had no room for two resized hold
-# buffers (DPL-0008).
+# Cells that join the readers' inclusive region only now leave it again. The
+# region only guides placement, and two hold buffers of the global route,
+# named after the readers, already sat just outside it (DPL-0008).
 foreach inst [$block getInsts] {
   set group [$inst getGroup]
-  if { $group ne "NULL" && [dict exists $changed [$inst getName]] && [$group getRegion] ne "NULL" && \
+  if { $group ne "NULL" && ![dict exists $grouped [$inst getName]] && [$group getRegion] ne "NULL" && \
     [[$group getRegion] getRegionType] eq "INCLUSIVE" } {
     $group removeInst $inst
   }

@@ -74,9 +74,10 @@ Resets
 
 ``rst_ni`` resets the compute domain and ``axi_rst_ni`` the AXI4-Lite
 domain. Both are active low and asynchronous at the pins, so they can be
-asserted and released at any time and in either order. Each must stay low for
-at least its minimum length, given in section Resets of the interface, with
-its clock running. A pulse shorter than that may or may not reset the
+asserted and released at any time and in either order. With its clock
+running, ``rst_ni`` must stay low for at least 4 ``clk`` cycles (29.1 ns) and
+``axi_rst_ni`` for at least 4 ``axi_clk`` cycles (58.2 ns), as section Resets
+of the interface states. A pulse shorter than that may or may not reset the
 domain, so the reset lines must be free of glitches. The same section says
 what each reset clears and keeps when it is asserted alone.
 
@@ -135,9 +136,18 @@ after the block's constraints are read, so it is plain SDC that needs none of
 the project's scripts. The kit characterizes the SRAM's fast view at
 −55 °C, and that view is used at the fast corner.
 
+Supplies and TopMetal2
+----------------------
+
 The block's supply pins (``VDD`` and ``VSS``) are its vertical TopMetal1
-straps, which the chip's grid must connect from above. The block uses nothing on TopMetal2, which is
-left to the chip for its grid and for routing over the block.
+straps, 4 um wide, one pair every 50.4 um across the whole width, with
+``VDD`` at 12.6 um from the west edge of the core and ``VSS`` 25.2 um east of
+it. The chip's grid joins them from horizontal TopMetal2 straps through
+TopVia2 wherever its straps cross them. The block draws nothing on
+TopMetal2, which is left to the chip for its grid and for routing over the
+block. Wide TopMetal2 lines over the block must keep the kit's rule TM2.bR:
+5 um of space between lines wider than 5 um that run side by side for more
+than 50 um.
 
 The specification allows a static IR drop of 2.5% per rail, and the drops of
 the chip's grid and the block's grid add. The limit is therefore shared

@@ -102,229 +102,19 @@ insertion delay earlier than the flip-flops that launch its enable. The input
 gate is the tightest case. Its enable starts at ``fe_valid_i`` with the
 front-end input delay of 3.3 ns, so it has 7.27 − 3.3 − 0.22 = 3.75 ns, less
 the subtree insertion delay and the latch setup, to reach the gate. The
-insertion delay below each gate is measured by ``scripts/clock_skew.py``; in
-the first full pass ``clk`` reached its registers 2.52 to 3.10 ns after the
-pin at the slow corner.
+insertion delay below each gate is measured by ``scripts/clock_skew.py``.
 
-Resets
-------
-
-Each domain has its own active-low reset pin (``rst_ni`` for ``clk``,
-``axi_rst_ni`` for ``axi_clk``), handled by a ``caltrg_reset_sync`` in that
-domain. Its first two flip-flops sample the pin and have no asynchronous
-clear, so both the assertion and the release of a reset happen at a clock
-edge of the domain. The second stage drives the early reset and a third
-stage drives the reset. Both are used only as synchronous clears and to open
-the clock gates. Since nothing in the block is cleared asynchronously, the
-flip-flops that drive an SRAM input, or that the other domain reads, change
-only at their own clock edges, and reset timing is signed off as ordinary
-synchronous paths. Note that a reset takes effect only while the clock runs.
-
-The port handshake flip-flops (``fe_ready_o``, ``rd_valid_o`` and the
-``s_axil`` readies and valids) are cleared by the early reset, one edge
-before the rest of the domain. The ports therefore close before the logic
-behind them changes, and no port accepts a transfer while that logic is in
-reset. In the AXI domain ``CTRL.RUN`` is cleared with the handshake flops and
-the thresholds and limits one ``axi_clk`` edge later, so ``fe_ready_o`` has
-already fallen when they change and no event can be admitted with cleared
-thresholds. Pure datapath registers have no reset, because their valid bits
-qualify them.
-
-The minimum reset lengths, the edges at which each reset takes effect, and
-what each reset clears and keeps are given in section Resets of the
-interface. In test mode (``test_mode_i`` at 1) the synchronizers are bypassed
-and the tester drives the resets directly.
-
-Pipeline
---------
-
-The edges below count from edge 0, the ``clk`` edge that accepts an event's
-last beat. The other beats run through the same stages one cycle apart.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 14 20 56
-
-   * - Edge
-     - Stage
-     - Unit
-     - Work
-   * - 0
-     - input
-     - ``caltrg_input``
-     - beat captured in the input register
-   * - 1
-     - select
-     - ``caltrg_lane``
-     - range chosen, SRAM address captured by the macro, ADC value registered
-   * - 2
-     - table
-     - ``caltrg_lane``
-     - SRAM data registered beside the macro pins
-   * - 3
-     - subtract
-     - ``caltrg_lane``
-     - ``16·adc − pedestal`` (17 bits signed)
-   * - 4, 5
-     - multiply
-     - ``caltrg_lane``
-     - 17 × 16 product in two stages
-   * - 6
-     - round
-     - ``caltrg_lane``
-     - rounding, clamp and saturation of each end
-   * - 7
-     - sum ends
-     - ``caltrg_regfile``
-     - crystal energy written to the register file and the readout staging
-       register
-   * - 8
-     - read
-     - ``caltrg_regfile``
-     - last group of four crystals read
-   * - 9
-     - group
-     - ``caltrg_layer_sum``, ``caltrg_moment``
-     - group sum, group peak and four moment products
-   * - 10
-     - layer
-     - ``caltrg_layer_sum``, ``caltrg_moment``
-     - layer sum, layer moment, tower sum and peak
-   * - 11
-     - discriminate
-     - ``caltrg_trigger``
-     - energy bits registered on ``trig_energy_o``
-   * - 10 to 23
-     - centroid
-     - ``caltrg_moment``
-     - centroid of the last layer, truncating division to Q8.8
-   * - 24 to 26
-     - fit sums
-     - ``caltrg_fit``
-     - weighted sums of both views
-   * - 27 to 33
-     - products
-     - ``caltrg_fit``
-     - determinant and the two numerators of each view
-   * - 34 to 51
-     - divide
-     - ``caltrg_fit``
-     - slope and intercept of both views, four dividers in parallel
-   * - 52, 53
-     - word
-     - ``caltrg_fit``, ``caltrg_trigger``
-     - topology bits, then ``trig_word_o`` registered
-
-The SRAM read takes about 5.2 ns of the 7.27 ns cycle at the slow corner, so
-the capture registers are placed beside the macro pins. The 17 × 16 multiply
-gets two stages and the fit sums three, because a multiply, a scaling by the
-layer index and a 36-bit accumulation do not fit one cycle. The latency
-budgets cannot be met by adding stages, since they come from the trigger
-timing of the instrument.
-
-Each event takes its own copy of ``SAT_LEVEL``, the thresholds and the limits
-at its first beat, and the copy travels with the event to the stages that use
-it. A single shared copy would not do, because up to three events are in
-flight at once. At edge 51 of event N, for example, events N+1 and N+2 have
-already started, and event N still needs its ``SLOPE_LIMIT``. The centroid
-dividers handle eight layers every 48 cycles, and the fit unit double-buffers
-its sums, so event N+1 accumulates while event N divides.
-
-Units
------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Module
-     - Function
-   * - ``caltrg``
-     - top level, clock gates and reset synchronizers
-   * - ``caltrg_pkg``
-     - shared widths, latencies, register map and reset values
-   * - ``caltrg_input``
-     - input register, beat counter, event admission, ``fe_ready_o``,
-       ``HALTED`` and the event's configuration copies
-   * - ``caltrg_lane`` (four)
-     - range choice, table read, subtraction, multiply and rounding of one
-       crystal end
-   * - ``caltrg_regfile``
-     - sum of the two ends and the crystal register file
-   * - ``caltrg_layer_sum``
-     - layer profile, tower sum and peak crystal (first of equal values)
-   * - ``caltrg_moment``
-     - moment products and the per-layer centroid dividers
-   * - ``caltrg_fit``
-     - fit sums, products, four dividers and the topology bits
-   * - ``caltrg_trigger``
-     - discriminators, trigger word, fixed-latency outputs, event and trigger
-       counters
-   * - ``caltrg_readout``
-     - two-bank event buffer, room for admission, readout stream
-   * - ``caltrg_axil``
-     - AXI4-Lite slave, registers and table access
-   * - ``caltrg_sram``
-     - wrapper of the SRAM macro
-   * - ``caltrg_clock_gate``
-     - wrapper of ``sg13g2_slgcp_1``
-   * - ``caltrg_reset_sync``
-     - reset synchronizer
-
-Crystal register file
----------------------
-
-The crystal energies wait in a register file between the lanes and the
-readers. It holds ``LAYERS_HELD`` layers of 12 entries of 16 bits, built from
-flip-flops and standard-cell muxes only. It has two write ports, for the two
-crystals of a beat, and four read ports, each a full mux over every entry.
-Layer ``z`` uses slot ``z mod LAYERS_HELD``.
-
-A layer is read in three groups of four crystals. Group ``g`` of layer ``z``
-is read at the edge after its last crystal is written, which is the write of
-beat ``6z + 2g + 1``. With beats arriving back to back the reads therefore
-take 3 of every 6 cycles. Every word read goes both to the adder trees and to
-the moment multipliers, so each entry is read exactly once.
-
-The writer never waits for the readers. The reads follow the writes at a
-fixed distance of one edge and nothing downstream can stall them, and the
-next write into a slot is the first beat of layer ``z + LAYERS_HELD``, which
-comes at least ``6·LAYERS_HELD − 5`` cycles after the last beat of layer
-``z``. Even at the smallest depth of 2 the slot has been read six cycles
-before it is written again. Gaps in the input only delay writes and reads
-alike.
-
-``LAYERS_HELD`` is the parameter that moves the size of the block most,
-because every layer held adds 12 entries and widens all four read muxes. It
-is planned at 4 (48 entries), and any value from 2 to 6 works with the same
-throughput and latency. At depth 4 the kit's cell footprints give about
-48,800 µm² of scan flip-flops and 39,000 µm² of read muxes (a 48-to-1 mux
-costs about 16 ``sg13g2_mux4_1`` per bit and port), about 88,000 µm² in all.
-At depth 6 the same estimate gives about 132,000 µm².
-
-Memories
---------
-
-Each lane owns one calibration SRAM. The lane reads word ``4b + r`` for beat
-``b`` and range ``r``, so a table uses 192 of the 256 words. The SRAM is
-accessed either by a beat or by the AXI slave, never both, because table
-access is only allowed while the block is halted and ``fe_ready_o`` stays low
-while an accepted table access is pending. A table access is a single SRAM
-cycle, and its data are captured at the next edge.
-
-The readout buffer uses SRAMs 4 and 5 as one 64-bit bank pair. Two beats are
-staged and written to both banks at one address (the even beat to bank 0,
-the odd beat to bank 1), so an event of 48 words takes 24 addresses and the
-pair holds 10 events (256 / 24, rounded down). Writes come at most every
-other cycle and reads use the cycles between them, so one word per cycle can
-go in and out at the full rate. ``fe_ready_o`` admits an event only when a
-whole free slot of 24 addresses exists. The buffer therefore never
-overflows, and readout backpressure can only delay admission at an event
-boundary.
-
-Every SRAM is instantiated through ``caltrg_sram``. ``A_DLY`` is tied to 1,
-as the macro's datasheet requires, and the BIST inputs are tied off.
-``A_MEN`` is low in every cycle in which the macro is not accessed.
+The tree builder places every gate at the centre of its sinks and then
+brings all branches of a clock to the deepest one. In ``clk`` the deepest is
+the fit unit, whose register enables add a second level of gates below its
+root gate, so ``clk`` reaches its registers about 2.6 to 3.2 ns after the pin
+at the slow corner. ``axi_clk`` has one gate and reaches its registers about
+1.1 ns sooner. Every path between the domains would pay that difference, so
+the flow adds a chain of clock buffers at the root of ``axi_clk`` until the
+two mean arrivals agree, at the slow corner, and keeps the count that leaves
+the smallest difference at either corner (13 buffers, −0.012 ns slow and
++0.110 ns fast after the tree). ``scripts/clock_skew.py`` fails above 0.2 ns
+at a corner.
 
 Floorplan
 ---------
@@ -378,11 +168,11 @@ The regions follow the data flow from the west pins to the east pins.
    * - west, between the SRAM rows
      - input register at the west pins, lanes 0 and 1 along the south SRAMs,
        lanes 2 and 3 along the north SRAMs
-   * - centre
-     - register file in its fence, with the adder trees and moment
-       multipliers against its east side
-   * - centre east
-     - fit unit and discriminators
+   * - centre west
+     - register file in its fence, beside the lanes, with the adder trees
+       and moment multipliers against its east side
+   * - centre and north-east
+     - fit unit in one piece, and the discriminators
    * - south-east corner
      - readout SRAMs 4 (MX) and 5 (R0) stacked, pins facing a shared channel
        that holds the readout logic
@@ -411,7 +201,12 @@ inside the channel.
 The four read ports of the register file steer a word from every entry into
 the readers, and that mux structure congests unless it sits against them.
 The register file is therefore placed in a fence, and the adder trees and
-moment multipliers are placed directly against its east side. The fence is
+moment multipliers are placed directly against its east side. The fence's
+west side lines up with the second column of calibration SRAMs, beside the
+lanes, so that the fit unit, the largest unit, has room in one piece between
+the readers and the trigger pins. With the fence in the centre of the core
+the first full pass placed 30% of the fit's cells west of it, between the
+lanes and the register file. The fence is
 sized from the register file's own cells at 55% density and is capped at 14%
 of the core, so it stays under the limit of 15% with margin. At depth 2 the
 register file has about 50,000 µm² of cells, so the fence comes to about 6%

@@ -8,8 +8,10 @@ source [file join [file dirname [info script]] groups.tcl]
 # balancer brings all its branches to the deepest, so axi_clk gets a chain of
 # clock buffers at its root. Buffers are added until axi_clk arrives later
 # than clk at the slow corner, and then taken off again down to the count
-# with the smallest difference at either corner, because a buffer scales
-# differently from the gates between the corners.
+# that comes nearest the target at either corner. The target is clk 0.2 ns
+# behind axi_clk on these placement estimates, because the routed clk trees
+# of the first closure run came out 0.21 ns (slow) and 0.20 ns (fast) faster
+# than estimated here, while the buffer chain kept its delay.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -42,8 +44,9 @@ while { [lindex $trials end 0] > 0.0 && [llength $trials] <= 40 } {
 }
 set best 0
 set stage 0
+set target 0.2
 foreach gaps $trials {
-  set worst [tcl::mathfunc::max {*}[lmap gap $gaps { expr { abs($gap) } }]]
+  set worst [tcl::mathfunc::max {*}[lmap gap $gaps { expr { abs($gap - $target) } }]]
   puts [format "axi_clk root with %2d buffers: clk - axi_clk %.3f ns slow, %.3f ns fast" $stage {*}$gaps]
   if { $stage == 0 || $worst < $best_worst } {
     set best $stage

@@ -235,6 +235,16 @@ were not changed for this release.
 Gate-level and layout checks
 ----------------------------
 
+The gate-level run of the closure's final netlist from one of sign-off's
+random starts (``gatesim``, seed 2) failed every run at the first ``clk``
+edge with ``trig_word_valid_o with no event pending``, and the idle run also
+counted that strobe as activity. Before the power-up reset acts, the
+pipeline runs from whatever state it powered up in, and the interface only
+defines the strobes from the 3rd edge after ``rst_ni`` is sampled low. The
+bench judged them from the first edge. It now judges them from the 3rd edge
+after the first reset, as it already did for the readout words at every
+reset.
+
 Gate-level simulation of the synthesized and final netlists, equivalence
 and the four-state, scan-shift and power scripts on the final layout are
 part of ``make signoff``. Their results are in the run records in ``runs/``.

@@ -633,6 +633,10 @@ module caltrg_tb;
       counter_change_edge = clk_edge;
     end
 
+    // Until the first reset acts, the pipeline runs from whatever state it powered up in, so its
+    // strobes are judged from the 3rd edge after the pin is first sampled low
+    if (compute_resets == 1 && clk_edge < compute_low_edge + 3) return;
+
     if (trig_energy_valid_o === 1'b1) begin
       energy_seen++;
       if (energy_queue.size() == 0) begin

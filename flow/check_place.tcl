@@ -4,6 +4,10 @@ foreach lib $::env(CALTRG_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CALTRG_ODB)
+
+# Sign-off's reading of the SDC, with the test ports held at 0. The flow
+# leaves them free and unbudgeted, so that their trees get buffered.
+set ::env(SIGNOFF_MODE) func
 read_sdc $::env(CALTRG_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]

@@ -61,7 +61,7 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/synth.done $(FLOW_STAMPS)/floorpla
 	touch $@
 
 $(FLOW_STAMPS)/place_gp.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.sum
-	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_ORFS) $(FLOW_GPL_ARGS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place_gp.done
@@ -92,7 +92,13 @@ flow-check: $(FLOW_STAMPS)/place.done
 
 # CI: through global placement, then the checks and the early sign-off
 # The SDC read log is kept, and a pattern that matches nothing fails the run.
+# CI places without timing: one timing-driven global placement in a loaded CI
+# checkout stopped with RSZ-2008 (wire step options empty) in the placer's
+# repair, where the same inputs had placed cleanly three times. The checks
+# below judge constraints, macros, supplies and the floorplan, which don't
+# depend on it. A build that ran ci-place must start afresh before make final.
 .PHONY: ci-place
+ci-place: FLOW_GPL_ARGS := GPL_TIMING_DRIVEN=0
 ci-place: $(FLOW_STAMPS)/place_gp.done
 	$(FLOW_CHECK_ENV) CALTRG_ODB=$(FLOW_PLACED_GP) $(FLOW_OPENROAD) $(FLOW_DIR)/check_place.tcl \
 	  2>&1 | tee $(FLOW_REPORTS)/ci_place.txt

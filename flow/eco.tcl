@@ -97,8 +97,11 @@ step_done open
 
 # Hold delay cells go in with a margin of 0.1 ns, because a trial of this
 # ECO lost 95 ps of hold between the estimates of the rerouted nets and their
-# extraction.
-set ::env(HOLD_SLACK_MARGIN) 0.1
+# extraction. The shift pass takes no margin: its delay cells sit on paths
+# that the functional mode also times at 137.5 MHz, where the shift SDC cannot
+# see their cost. With 0.1 ns it delayed fe_valid_i into the input clock gate
+# and left func setup at -0.143 ns.
+set ::env(HOLD_SLACK_MARGIN) [expr { $mode eq "caltrg_func" ? 0.1 : 0.0 }]
 # Electrical limits with some margin, since rerouted nets run longer than
 # their guides. They hold in every mode, so the shift pass mends the fanout
 # that diodes from the first pass's antenna repair may leave.

@@ -103,9 +103,11 @@ step_done open
 # and left func setup at -0.143 ns.
 set ::env(HOLD_SLACK_MARGIN) [expr { $mode eq "caltrg_func" ? 0.1 : 0.0 }]
 # Electrical limits with some margin, since rerouted nets run longer than
-# their guides. They hold in every mode, so the shift pass mends the fanout
-# that diodes from the first pass's antenna repair may leave.
-repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+# their guides, and sign-off's extraction read an SRAM output 12% above the
+# flow's (64.27 fF against the limit of 64). The limits hold in every mode, so
+# the shift pass mends the fanout that diodes from the first pass's antenna
+# repair may leave.
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 step_done repair_design
 if { $mode eq "caltrg_func" } {
   repair_timing_helper -setup

@@ -65,8 +65,32 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - 41,047 at synthesis
      - 668,162
 
-RTL freeze is at commit 1257aa0: the first full pass ran on that RTL, and no
-report, review or failing test has called for an RTL change since. The
-outline is frozen with it (die 1,567.20 x 990.36 um, core 1,547.04 x
-967.68 um). ``runs/signoff.csv`` holds the figures of the first full pass's
-sign-off run, written by ``signoff run --record``.
+   * - :doc:`closure` (working build, 13-buffer ``axi_clk`` chain)
+     - GDS, whole sign-off
+     - +0.584
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 41,272 at synthesis
+     - 663,357
+   * - :doc:`release` (release 1.0, build of commit 96285f6)
+     - GDS, whole sign-off and ``--release``
+     - −0.074
+     - −0.074
+     - +0.095
+     - 0
+     - 0
+     - 41,272 at synthesis
+     - 662,350
+
+Slack, hold and area of the last two rows are sign-off's, on the extracted
+final database; the working build's sign-off also passed 27 other checks and
+failed ``gatesim`` on a bench fault that was then fixed (see *Closure on
+the frozen RTL*).
+
+RTL freeze is at commit 1257aa0. One RTL change followed it, with a report as
+its reason: each lane's own beat-index register (review row IR-3, commit
+61a8eca). The outline is frozen with the RTL (die 1,567.20 x 990.36 um, core
+1,547.04 x 967.68 um). ``runs/signoff.csv`` holds the figures of the working
+build's sign-off run in the closure, written by ``signoff run --record``.

@@ -1,21 +1,14 @@
 Hand-off views
 ==============
 
-The hand-off views were built with ``make views`` on the routed database of
-the previous full pass (commit f0a7277), so every figure here is from that
-database. They will be built again on the final database. The views and
-scratch files went to a folder of their own, and the database was read from a
-copy of that pass's results:
+The hand-off views of release 1.0 were built with ``make views`` on the
+release build's final database (a clean checkout of commit 96285f6, see
+*Release 1.0*), after ``make final`` and with the views' scripts of commit
+3a3c97e. The views go to ``build/views``. The diagnosis below was first made
+on the database of the first full pass (commit f0a7277), and the table of
+that section keeps those figures as the before and after of the fix.
 
-.. code-block:: shell
-
-   make -o /var/cache/caltrg/views-work2/flow/stamps/eco.done views \
-     FLOW_WORK=/var/cache/caltrg/views-work2/flow \
-     FLOW_RESULTS=/var/cache/caltrg/firstpass \
-     FLOW_VIEWS=/var/cache/caltrg/views-work2/views \
-     FLOW_VIEWS_WORK=/var/cache/caltrg/views-work2/work
-
-The target took 4 min 49 s with two threads a session, the checks included.
+On the development database the target took 4 min 49 s with two threads a session, the checks included.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +130,7 @@ The model has none of the reference pins, so in that copy the port delays
 count from the clock edge at the pin. The limit is 20 ps, under half of the
 50 ps hold uncertainty that the top keeps.
 
-Worst slack, model minus block, in ps:
+Worst slack, model minus block, in ps, on the development database:
 
 .. list-table::
    :header-rows: 1
@@ -209,10 +202,63 @@ Worst slack, model minus block, in ps:
      - 0.0
      - 0.0
 
+On the release build every group agrees within 3.2 ps (model minus block,
+in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - Slow
+     - Fast
+   * - ``fe_data_i``, ``fe_valid_i``
+     - setup / hold
+     - 0.1 / -0.1
+     - 0.0 / 0.0
+   * - ``fe_ready_o``
+     - setup / hold
+     - 1.2 / -0.9
+     - 1.3 / -0.9
+   * - ``rd_ready_i``
+     - setup / hold
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+   * - ``rd_*`` outputs
+     - setup / hold
+     - 3.2 / -1.8
+     - 2.7 / -1.8
+   * - ``trig_*``
+     - setup / hold
+     - 2.4 / -0.7
+     - 2.2 / -0.4
+   * - AXI4-Lite inputs
+     - setup / hold
+     - -0.1 / 0.0
+     - 0.1 / -0.1
+   * - AXI4-Lite outputs
+     - setup / hold
+     - 1.9 / -0.8
+     - 1.8 / -1.0
+   * - ``scan_in_i``
+     - setup / hold
+     - 0.1 / 0.1
+     - 0.0 / 0.1
+   * - ``scan_out_o``
+     - setup / hold
+     - 2.2 / -0.3
+     - 2.3 / -0.3
+   * - ``rst_ni``, ``axi_rst_ni``
+     - setup
+     - 0.0
+     - 0.1
+
 .. code-block:: text
 
-   readout_out    setup  slow     -1.2834  -1.2794       0.0040
-   view_timing_check: PASS, largest difference 4.0 ps
+   readout_out    setup  slow     -0.6994  -0.6962       0.0032
+   view_timing_check: PASS, largest difference 3.2 ps
+
+The table above the release figures is from the development database.
 
 LEF
 ---
@@ -220,7 +266,7 @@ LEF
 ``scripts/view_lef_check.py`` reads the LEF, the GDS and the netlist. It
 checks the outline, the ports, each label against its LEF pin, the pin sides
 and bands against the SRAMs in the GDS, the supply pins, and that neither
-file has a TopMetal2 shape. It passed:
+file has a TopMetal2 shape. It passed on the release build:
 
 .. code-block:: text
 
@@ -250,5 +296,5 @@ Not checked
 - Shift mode has no Liberty model, and its SDC was only read on the netlist.
 - The GDS holds filler cells but no metal density fill.
 - The power netlist was not compared with the GDS by LVS.
-- All figures are from the previous full pass database. ``make views`` has
-  not yet been run after ``make final`` on a clean checkout.
+- The failing demonstrations of the LEF check were made on the development
+  database's views.

@@ -20,8 +20,9 @@ Release 1.0 is the build of commit 96285f6, made from a clean checkout
 (record *Release 1.0*, `runs/release.rst`). It is **not signed off**: the
 sign-off command's whole run and its `--release` run both end in
 `SIGNOFF FAIL` on two items, which `signoff/pending` now lists with their
-causes. Every other check of the command passes, and every own script
-passes. The figures below are from that build unless a row names another
+causes, and on the `record` check, whose recorded setup figure came from the
+closure's working build (+0.584 ns). Every other check of the command passes
+or does not apply, and every own script passes. The figures below are from that build unless a row names another
 run.
 
 The RTL is frozen at commit 1257aa0, with one later change that a report

@@ -6,11 +6,17 @@ source [file join [file dirname [info script]] groups.tcl]
 set results $::env(RESULTS_DIR)
 
 # The routed design, with the SDC read once with the tree in place
-# The first pass repairs the functional mode from the detailed routes and
-# writes 6_1_fill. The second reads that database with the shift SDC and
-# repairs only hold, which shift times on the reset and test pins.
+# Each pass reads a routed database and the parasitics extracted from it,
+# repairs one mode and writes 6_1_fill. The shift pass repairs only hold,
+# which shift times on the reset and test pins. The functional pass repairs
+# the electrical limits, setup and hold, and comes last in each round, so
+# that it sees every change of the shift pass on extracted parasitics: a
+# shift pass that came after it once added two fanout buffers on a
+# register-file enable that the functional mode never saw again (-0.124 ns at
+# sign-off). The flow repeats the round until neither pass changes a cell.
 set source $::env(CALTRG_ECO_FROM)
 set mode [file rootname [file tail $::env(CALTRG_ECO_SDC)]]
+file delete $::env(REPORTS_DIR)/eco_${mode}_changes.txt
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $results/$source.odb
 set ::clock_tree_built 1
@@ -100,16 +106,18 @@ step_done open
 # extraction. The shift pass takes no margin: its delay cells sit on paths
 # that the functional mode also times at 137.5 MHz, where the shift SDC cannot
 # see their cost. With 0.1 ns it delayed fe_valid_i into the input clock gate
-# and left func setup at -0.143 ns.
+# and left func setup at -0.143 ns. Setup is repaired with 0.05 ns of margin,
+# since the nets that repair changes are judged on global routes.
 set ::env(HOLD_SLACK_MARGIN) [expr { $mode eq "caltrg_func" ? 0.1 : 0.0 }]
+set ::env(SETUP_SLACK_MARGIN) 0.05
 # Electrical limits with some margin, since rerouted nets run longer than
-# their guides, and sign-off's extraction read an SRAM output 12% above the
-# flow's (64.27 fF against the limit of 64). The limits hold in every mode, so
-# the shift pass mends the fanout that diodes from the first pass's antenna
-# repair may leave.
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
-step_done repair_design
+# their guides. The limits hold in every mode and are repaired in the
+# functional pass, which comes last; repair there also mends the fanout that
+# the diodes of an earlier antenna repair add (a fanout buffer with 8 loads
+# got 8 diodes in one trial).
 if { $mode eq "caltrg_func" } {
+  repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+  step_done repair_design
   repair_timing_helper -setup
   step_done repair_setup
 }
@@ -129,6 +137,11 @@ if { $mode eq "caltrg_func" } {
   close $file
   set section ""
   set buffered [dict create]
+  # Names go on from the buffers of earlier rounds
+  set named 0
+  while { [$block findInst eco_buffer_$named] ne "NULL" || [$block findNet eco_net_$named] ne "NULL" } {
+    incr named
+  }
   foreach line $lines {
     if { [regexp {^max (slew|capacitance|fanout)} $line -> section] } {
       continue
@@ -142,7 +155,30 @@ if { $mode eq "caltrg_func" } {
     if { [dict exists $buffered $name] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
       continue
     }
-    set count [dict size $buffered]
+    set count [expr { $named + [dict size $buffered] }]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name eco_buffer_$count \
+      -net_name eco_net_$count
+    dict set buffered $name 1
+  }
+  # repair_design leaves SRAM outputs alone, and the report above reads
+  # their limit without margin. A lane SRAM output of 64.26 fF (limit 64)
+  # was not among its violators, so each SRAM output net over 80% of the
+  # SRAM Liberty's max_capacitance (64 fF) at the slow corner gets a buffer
+  # too, as the other nets get a 20% margin above.
+  set scene [sta::find_scene slow]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] \
+    -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    set name [get_full_name $net]
+    set load [expr { [$net capacitance $scene max] * 1e15 }]
+    if { [dict exists $buffered $name] || $load <= 0.8 * 64 } {
+      continue
+    }
+    puts [format "SRAM output %s drives %.2f fF" [get_full_name $pin] $load]
+    set count [expr { $named + [dict size $buffered] }]
     insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name eco_buffer_$count \
       -net_name eco_net_$count
     dict set buffered $name 1
@@ -267,6 +303,10 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "ECO: [dict size $changed] new, resized or moved cells, $touched nets to route again"
+# The flow repeats the passes until none changes a cell
+set file [open $::env(REPORTS_DIR)/eco_${mode}_changes.txt w]
+puts $file [dict size $changed]
+close $file
 step_done wires
 
 # A few rerouted nets may meet a full global-route tile. The detailed router

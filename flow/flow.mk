@@ -160,15 +160,29 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
 	touch $@
 
 # The ECO writes 6_1_fill, from which the stock final step writes 6_final
-# and the GDS.
+# and the GDS. A round is a shift pass and then a functional pass, each on
+# the parasitics extracted after the pass before; the rounds repeat, at most
+# three, until neither pass changes a cell. The first round starts from the
+# detailed routes.
+FLOW_ECO_ROUNDS := 1 2 3
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.sum
 	env CALTRG_ODB=$(FLOW_RESULTS)/5_route.odb CALTRG_SPEF=$(FLOW_RESULTS)/5_route \
 	  $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/spef.tcl RUN_LOG_NAME_STEM=6_0_spef
-	env CALTRG_ECO_FROM=5_route CALTRG_ECO_SDC=$(FLOW_SDC) \
-	  $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_REPORTS)/eco_rounds.txt
+	source=5_route; \
+	for round in $(FLOW_ECO_ROUNDS); do \
+	  env CALTRG_ECO_FROM=$$source CALTRG_ECO_SDC=$(FLOW_ROOT)/constraints/caltrg_shift.sdc \
+	    $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$${round}_shift || exit 1; \
+	  env CALTRG_ECO_FROM=6_1_fill CALTRG_ECO_SDC=$(FLOW_SDC) \
+	    $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$${round}_func || exit 1; \
+	  shift=$$(cat $(FLOW_REPORTS)/eco_caltrg_shift_changes.txt) && \
+	  func=$$(cat $(FLOW_REPORTS)/eco_caltrg_func_changes.txt) || exit 1; \
+	  echo "ECO round $$round: $$shift cells changed in shift, $$func in func" \
+	    | tee -a $(FLOW_REPORTS)/eco_rounds.txt; \
+	  if [ "$$shift" = 0 ] && [ "$$func" = 0 ]; then break; fi; \
+	  source=6_1_fill; \
+	done
 	test $(FLOW_RESULTS)/6_1_fill.odb -nt $(FLOW_RESULTS)/5_route.odb
-	env CALTRG_ECO_FROM=6_1_fill CALTRG_ECO_SDC=$(FLOW_ROOT)/constraints/caltrg_shift.sdc \
-	  $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
 	$(call FLOW_MODES,$(FLOW_RESULTS)/6_1_fill.odb,CALTRG_SPEF=$(FLOW_RESULTS)/6_1_fill,6_0_modes)
 	$(FLOW_LATE) do-6_final.sdc do-6_report do-gds
 	touch $@

@@ -97,7 +97,17 @@ global_route -start_incremental
 # into the router. The extracted parasitics are read again over the estimate,
 # so that repair starts from the routed figures and only changed nets are
 # estimated.
-estimate_parasitics -global_routing
+# That serves the first round. After a functional pass with antenna repair,
+# the database's guides of some nets no longer lead to all their pins, and
+# the second round stopped on one (RSZ-0074 on registers/_0583_: found route
+# to 1 pins, expected 2). Later rounds change only a few nets, so they
+# estimate those from placement.
+set round $::env(CALTRG_ECO_ROUND)
+if { $round == 1 } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 read_extracted $results/$source
 step_done open
 
@@ -107,8 +117,17 @@ step_done open
 # that the functional mode also times at 137.5 MHz, where the shift SDC cannot
 # see their cost. With 0.1 ns it delayed fe_valid_i into the input clock gate
 # and left func setup at -0.143 ns. Setup is repaired with 0.05 ns of margin,
-# since the nets that repair changes are judged on global routes.
-set ::env(HOLD_SLACK_MARGIN) [expr { $mode eq "caltrg_func" ? 0.1 : 0.0 }]
+# since the nets that repair changes are judged on estimates. Later rounds
+# repair hold with 0.05 ns: they start from extracted hold slack, and with
+# 0.1 ns each round would again delay every endpoint that the first left
+# between 0.05 and 0.1 ns, and the rounds would not settle.
+if { $mode ne "caltrg_func" } {
+  set ::env(HOLD_SLACK_MARGIN) 0.0
+} elseif { $round == 1 } {
+  set ::env(HOLD_SLACK_MARGIN) 0.1
+} else {
+  set ::env(HOLD_SLACK_MARGIN) 0.05
+}
 set ::env(SETUP_SLACK_MARGIN) 0.05
 # Electrical limits with some margin, since rerouted nets run longer than
 # their guides. The limits hold in every mode and are repaired in the

@@ -171,9 +171,9 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.sum
 	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_REPORTS)/eco_rounds.txt
 	source=5_route; \
 	for round in $(FLOW_ECO_ROUNDS); do \
-	  env CALTRG_ECO_FROM=$$source CALTRG_ECO_SDC=$(FLOW_ROOT)/constraints/caltrg_shift.sdc \
+	  env CALTRG_ECO_ROUND=$$round CALTRG_ECO_FROM=$$source CALTRG_ECO_SDC=$(FLOW_ROOT)/constraints/caltrg_shift.sdc \
 	    $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$${round}_shift || exit 1; \
-	  env CALTRG_ECO_FROM=6_1_fill CALTRG_ECO_SDC=$(FLOW_SDC) \
+	  env CALTRG_ECO_ROUND=$$round CALTRG_ECO_FROM=6_1_fill CALTRG_ECO_SDC=$(FLOW_SDC) \
 	    $(FLOW_LATE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$${round}_func || exit 1; \
 	  shift=$$(cat $(FLOW_REPORTS)/eco_caltrg_shift_changes.txt) && \
 	  func=$$(cat $(FLOW_REPORTS)/eco_caltrg_func_changes.txt) || exit 1; \

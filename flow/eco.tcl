@@ -19,10 +19,6 @@ set mode [file rootname [file tail $::env(CALTRG_ECO_SDC)]]
 file delete $::env(REPORTS_DIR)/eco_${mode}_changes.txt
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $results/$source.odb
-set ::clock_tree_built 1
-read_sdc $::env(CALTRG_ECO_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 proc step_done { name } {
@@ -37,6 +33,20 @@ proc read_extracted { stem } {
     read_spef -corner $corner ${stem}_$corner.spef
   }
 }
+set step_start [clock milliseconds]
+
+# Parasitics as routed, extracted in a session of their own because
+# extraction drops the router's patches from the database. They are read
+# before the SDC, as sign-off reads them: the SDC takes each port budget's
+# reference pin at the clocks' mean arrival when it is read, and with the
+# SDC read first the shift mode took another reference register and read
+# rst_ni's hold into its synchronizer at +0.015 ns, which sign-off found at
+# -0.014 ns.
+read_extracted $results/$source
+set ::clock_tree_built 1
+read_sdc $::env(CALTRG_ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
 # The fanout count crashes (CheckFanouts::check) unless a fanout check has
 # been reported in the session, so the full report is written first.
@@ -51,11 +61,6 @@ proc report_eco { title stem } {
   puts "violations: slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]\
     fanout [sta::max_fanout_violation_count]"
 }
-set step_start [clock milliseconds]
-
-# Parasitics as routed, extracted in a session of their own because
-# extraction drops the router's patches from the database
-read_extracted $results/$source
 report_eco "Before the $mode ECO" eco_${mode}_before
 step_done load
 
@@ -113,16 +118,17 @@ step_done open
 
 # Hold delay cells go in with a margin of 0.1 ns, because a trial of this
 # ECO lost 95 ps of hold between the estimates of the rerouted nets and their
-# extraction. The shift pass takes no margin: its delay cells sit on paths
-# that the functional mode also times at 137.5 MHz, where the shift SDC cannot
-# see their cost. With 0.1 ns it delayed fe_valid_i into the input clock gate
-# and left func setup at -0.143 ns. Setup is repaired with 0.05 ns of margin,
+# extraction. The shift pass takes a small margin of 0.03 ns: its delay cells
+# sit on paths that the functional mode also times at 137.5 MHz, where the
+# shift SDC cannot see their cost. With 0.1 ns, when the shift pass still came
+# last, it delayed fe_valid_i into the input clock gate and left func setup
+# at -0.143 ns; the functional pass now follows it and sees such a cost. Setup is repaired with 0.05 ns of margin,
 # since the nets that repair changes are judged on estimates. Later rounds
 # repair hold with 0.05 ns: they start from extracted hold slack, and with
 # 0.1 ns each round would again delay every endpoint that the first left
 # between 0.05 and 0.1 ns, and the rounds would not settle.
 if { $mode ne "caltrg_func" } {
-  set ::env(HOLD_SLACK_MARGIN) 0.0
+  set ::env(HOLD_SLACK_MARGIN) 0.03
 } elseif { $round == 1 } {
   set ::env(HOLD_SLACK_MARGIN) 0.1
 } else {

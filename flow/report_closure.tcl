@@ -3,10 +3,12 @@
 read_liberty $::env(CALTRG_CELL_LIB)
 read_liberty $::env(CALTRG_SRAM_LIB)
 read_db $::env(CALTRG_ODB)
+# The SPEF goes first, as sign-off reads it: the SDC picks its port budgets'
+# reference pins by clock arrival when it is read.
+read_spef $::env(CALTRG_SPEF)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(CALTRG_SDC)
-read_spef $::env(CALTRG_SPEF)
 
 # Paths between the domains
 foreach {from to} {clk axi_clk axi_clk clk} {

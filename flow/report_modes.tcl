@@ -3,15 +3,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CALTRG_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(CALTRG_MODE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Extracted parasitics are read before the SDC, as sign-off reads them, since
+# the SDC picks its port budgets' reference pins by clock arrival when read.
 if { [info exists ::env(CALTRG_SPEF)] } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(CALTRG_SPEF)_$corner.spef
   }
   set parasitics extracted
-} else {
+}
+set ::clock_tree_built 1
+read_sdc $::env(CALTRG_MODE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if { ![info exists parasitics] } {
   estimate_parasitics -placement
   set parasitics placement
 }

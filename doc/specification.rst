@@ -148,10 +148,10 @@ run table in runs/, and it then replaces the estimate in this section.
      - 1,547.04 × 967.68 µm (52.4% at the start)
    * - utilization after routing
      - 62%
-     - 64.1% (release 1.0)
+     - 64.0% (release 1.1)
    * - register-file fence, share of core
      - under 15%
-     - 6.13% (release 1.0)
+     - 6.13% (release 1.1)
 
 The regions follow the data flow from the west pins to the east pins.
 

@@ -2,11 +2,17 @@ Closure on the frozen RTL
 =========================
 
 This record covers the runs that took the first full pass (commit f0a7277)
-towards sign-off inside the frozen outline. The final figures come from one
-``make signoff`` on a clean checkout of commit 96285f6 (``make final`` in a folder of its own with 8 threads), followed by ``make signoff`` after the checkout was fast-forwarded to 3a3c97e, which changed the bench, the CI target and ``runs/signoff.csv`` but no input of any flow stage, so that nothing was rebuilt, made in a folder of
-its own with 8 threads; the diagnosis runs before it used the same flow on
-the working build. Each section gives the cause that the reports showed, the
-fix, and the figures before and after.
+to sign-off inside the frozen outline. The final figures come from one clean
+checkout of commit ea78f6c in a folder of its own: ``make final`` with 8
+threads, then ``make signoff`` after a fast-forward to 6346559, which only
+emptied ``signoff/pending`` and changed no input of any flow stage, so that
+nothing was rebuilt. That checkout first ran ``make final`` at commit
+ce0bda3 (stopped in the ECO's second round, see *The ECO in rounds*) and at
+4621ff4 (whole sign-off, one hold miss); each fast-forward changed only the
+ECO's inputs, and only the ECO stage ran again. Release 1.0 (commit 96285f6,
+record *Release 1.0*) and the diagnosis runs before it used the same flow.
+Each section gives the cause that the reports showed, the fix, and the
+figures before and after.
 
 .. image:: closure-routed.png
    :width: 100%
@@ -107,7 +113,9 @@ at −0.218 ns slow and −0.086 ns fast: the routed ``clk`` trees came out
 0.21 ns faster than their placement estimates, while the chain kept its
 delay. The balance therefore now aims at ``clk`` 0.2 ns behind ``axi_clk`` on
 the estimates, and the release build kept 11 buffers (+0.187 ns slow and
-+0.203 ns fast estimated, +0.025 ns and +0.048 ns routed).
++0.203 ns fast estimated, +0.025 ns and +0.048 ns routed). Release 1.1
+kept 11 as well (+0.154 ns slow and +0.185 ns fast estimated, −0.006 ns and
++0.032 ns routed, from ``scripts/clock_skew.py`` in its ``make signoff``).
 
 ``scripts/clock_skew.py`` now fails when the two domains' mean arrivals are
 more than 0.2 ns apart at a corner. It fails on the first pass (+1.229 ns
@@ -134,6 +142,12 @@ on the release build's final database in sign-off's reading of the SDC:
      - +2.372 ns
      - +0.492 ns
      - +0.098 ns
+
+The same report on the final build's database, with sign-off's extracted
+parasitics read before the SDC: ``clk`` to ``axi_clk`` +1.896 ns setup at
+slow, +0.773 ns hold at slow and +0.214 ns at fast (worst table read data:
++1.992 ns setup); ``axi_clk`` to ``clk`` +1.819 ns, +0.580 ns and
++0.106 ns.
 
 Repair on real wire loads
 -------------------------
@@ -179,9 +193,10 @@ capacitance limits, because the first pass's detailed routes ran up to 17%
 longer than their estimates, and setup and hold are repaired on the global
 routes. The ECO (``eco.tcl``) repairs slew, capacitance, fanout, setup and
 hold on the extracted parasitics of the detailed routes, and buffers the
-nets that ``repair_design`` leaves behind their drivers (SRAM outputs). Its
-second pass reads the shift SDC, repairs hold and the electrical limits
-again, and reroutes what changed.
+nets that ``repair_design`` leaves behind their drivers (SRAM outputs). In
+the release build its second pass read the shift SDC, repaired hold and the
+electrical limits again, and rerouted what changed. The final flow runs the
+ECO in rounds with the function mode last (*The ECO in rounds*, below).
 
 .. list-table:: Release build, worst slack of the function mode and electrical violations
    :header-rows: 1
@@ -217,8 +232,7 @@ a diode of its own antenna repair. The shift pass repairs the electrical
 limits too, which cleared it. It also cost the function mode's setup: its
 hold repair with 0.1 ns of margin put delay on ``fe_valid_i``'s path into
 the input clock gate (``input_gate.gate/GATE``), which shift times at 40 ns.
-That is the release's open setup item. The shift pass now repairs hold
-without margin (commit 8e8fd2c); see the end of this record.
+That is the release's open setup item, closed by the ECO in rounds below.
 
 Flow constraints and sign-off
 -----------------------------
@@ -257,16 +271,23 @@ both modes after each repair stage:
      - -0.012 ns
      - +0.143 ns
      - -0.012 ns
-   * - after both ECO passes (extracted)
+   * - after both ECO passes (extracted), release build
      - -0.143 ns
      - +0.095 ns
      - +0.274 ns
      - +0.095 ns
+   * - after the ECO's rounds (extracted, SPEF read before the SDC), final
+       build
+     - +0.529 ns
+     - +0.085 ns
+     - +0.314 ns
+     - +0.085 ns
 
 The reset pins' paths, bounded by ``set_max_delay`` as asynchronous inputs,
-have +1.099 ns at slow in the release build (the ``path delay`` group), and
-every other endpoint of the function mode meets setup at slow except the one
-open item, the readout's read stage included.
+have +1.099 ns at slow in the release build and +0.780 ns in the final build
+(the ``path delay`` group), and
+every other endpoint of the function mode meets setup at slow, the readout's
+read stage included (in the release build all but its one open item).
 
 The stages before the ECO are timed here with placement parasitics, which
 read hold 60 ps worse at the global route than the global-route parasitics
@@ -287,7 +308,8 @@ kit's SRAM fast view is characterized at −55 °C while the cells are at
 
 Hold at the address pins at the fast corner, release build: +0.098 ns
 (lane 0), +0.124 ns (lane 1), +0.119 ns (lane 2) and +0.158 ns (lane 3),
-against −0.055 ns in the first pass. No capacitance limit is broken.
+against −0.055 ns in the first pass. No capacitance limit is broken. Final
+build: +0.271 ns, +0.106 ns, +0.110 ns and +0.207 ns.
 
 SRAM output load
 ----------------
@@ -301,7 +323,13 @@ over it behind the pin.
 In the release build the worst SRAM output is ``A_DOUT[27]`` of lane 3 at
 58 fF, and every lane's read path into its data register meets setup at the
 slow corner: +1.024 ns (lane 0), +1.147 ns (lane 1), +1.232 ns (lane 2) and
-+0.941 ns (lane 3).
++0.941 ns (lane 3). That build still had ``A_DOUT[14]`` at 64.27 fF, which
+the flow's electrical report did not list (*The ECO in rounds*). In the final
+build the ECO buffered three outputs over 80% of the limit (``A_DOUT[4]`` of
+lane 2 at 52.74 fF, ``A_DOUT[12]`` and ``A_DOUT[26]`` of lane 3 at 59.27 and
+61.40 fF), the worst SRAM output is ``A_DOUT[28]`` of lane 3 at 49.18 fF (its
+net capacitance on sign-off's slow parasitics, read by hand in OpenROAD), and the read paths meet setup by +1.151, +1.153,
++1.040 and +0.873 ns.
 
 Clock fanout
 ------------
@@ -365,43 +393,209 @@ In the release build the fit unit is in one piece as well (0 of 19,461
 cells west of the fence, x at 10%, 50% and 90% of 924, 1,195 and 1,468 um).
 No path through it is among the worst of the final database.
 
+The ECO in rounds
+-----------------
+
+The release build left two items open, and the trial ECO on a copy of it
+(shift hold without margin, 20% capacitance margin) closed neither. Reading
+that trial's database found a cause for each, and the clean builds after the
+fixes found a third.
+
+**Setup.** Sign-off's worst path of the trial:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.12367 ns (at least 0), lanes[1].lane_unit/end_energy[11]$_DFFE_PP_/Q to register_file/entries[334]$_DFFE_PP_/D
+
+   place9518/X (sg13g2_buf_2)     3 loads  144.1 fF  0.464 ns
+   fanout12157/X (sg13g2_buf_1)   2 loads  193.7 fF  1.225 ns slew  1.076 ns
+   fanout12482/X (sg13g2_buf_1)   8 loads  205.4 fF  1.297 ns slew  1.252 ns
+   fanout12481/X (sg13g2_buf_1)   8 loads  100.1 fF  0.638 ns slew  0.828 ns
+
+None of the three ``fanout*`` buffers was in the routed database before the
+ECO. ``place9518`` drove 8 loads after the tree and 10 after the route,
+two of them antenna diodes (``sg13g2_antennanp``, whose pin counts one
+load of the Liberty fanout limit of 8). The ECO's function pass split it and
+gave ``fanout12157`` 8 loads; its own antenna repair then put 8 diodes on
+that net (16 loads), and the shift pass, which came after it and repaired
+the electrical limits too, split it again into two more ``buf_1``. Nothing
+timed the function mode after that pass. The same session on the trial's
+final database and parasitics read −0.124 ns with one corner and with both,
+so the flow's extraction agrees with sign-off's here; the function pass had
+reported +0.647 ns before the shift pass ran.
+
+**Capacitance.** ``A_DOUT[14]`` of lane 3 drives one flip-flop 226 um away
+(``table_rdata[14]``). Its net reads 64.26 fF in the flow's extraction as in
+sign-off's (same rules and via resistances), but ``report_check_types
+-max_capacitance -violators`` did not list it in either session, and the
+ECO buffered only the SRAM outputs on that list.
+
+**Shift hold.** The clean build of commit 4621ff4, with the two fixes below,
+closed both items and found a third:
+
+.. code-block:: text
+
+   fail hold/shift/fast_1p32V_m40C: -0.013629 ns (at least 0), rst_ni to compute_reset_sync.sample$_DFF_P_/D; 1 of 7650 endpoints miss, by 0.01363 ns in all
+
+The flow's report of the same database gave +0.015 ns. The SDC takes each
+port budget's reference pin at the clocks' mean arrival when it is read. The
+flow read the SDC before the SPEF and sign-off reads it after, so the two
+took different reference registers. On that database, with both corners
+loaded, the same session gives −0.011 ns with the SPEF read first and
++0.015 ns with the SDC read first.
+
+Fixes, each in the next run:
+
+- The ECO runs in rounds. Each round is a shift pass (hold only) and then a
+  function pass (slew, capacitance and fanout 20% inside the limits, setup
+  with 0.05 ns of margin, hold), each on the parasitics extracted after the
+  pass before, so the function mode has the last word. Rounds repeat, at
+  most three, until neither pass changes a cell (commit ce0bda3).
+- Every SRAM output net over 80% of the SRAM's 64 fF at slow, by its net
+  capacitance, gets a buffer behind the pin (commit ce0bda3).
+- From the second round the resizer estimates changed nets from placement:
+  the clean build of commit ce0bda3 stopped in its second round with
+  ``RSZ-0074`` on ``registers/_0583_`` (found route to 1 pins, expected 2),
+  a net of three pins whose guides the first round had written; why the
+  router could not join them to its pins was not traced. Hold margin in
+  those rounds is 0.05 ns (commit 4621ff4).
+- The ECO, the per-mode reports and the closure excerpts read the SPEF
+  before the SDC, as sign-off does; the shift pass repairs hold with
+  0.03 ns of margin (commit ea78f6c).
+
+The final build's ECO, from ``reports/eco_rounds.txt`` and the passes' own
+reports (in-session extraction after each pass; setup at slow in the
+function mode, hold at fast in the pass's mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - cells changed, nets rerouted
+     - setup, slow
+     - hold, fast
+     - slew, cap, fanout
+   * - detailed route, before the ECO
+     -
+     - +0.525 ns
+     - −0.048 ns (shift)
+     - 10, 0, 5
+   * - round 1, shift
+     - 10, 20
+     -
+     - +0.035 ns
+     - 10, 0, 5
+   * - round 1, function
+     - 841, 1,350
+     - +0.529 ns
+     - +0.084 ns
+     - 0, 0, 1
+   * - round 2, shift
+     - 0
+     -
+     - +0.084 ns
+     - 0, 0, 1
+   * - round 2, function
+     - 5, 9
+     - +0.529 ns
+     - +0.085 ns
+     - 0, 0, 0
+   * - round 3, shift and function
+     - 0, 0
+     - +0.529 ns
+     - +0.085 ns
+     - 0, 0, 0
+
+The fanout violation after the first round is again a net that its antenna
+repair's diodes took over eight loads; the second round split it, and the
+third changed nothing. The ECO stage took 33 minutes with 8 threads.
+
+Sign-off on each build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - setup, slow, func
+     - hold, fast
+     - worst SRAM output
+     - verdict
+   * - release 1.0 (96285f6)
+     - −0.074 ns
+     - +0.095 ns
+     - 64.27 fF
+     - FAIL: slack, electrical, record
+   * - trial ECO on a copy of it (8e8fd2c, 639d668; ``slack`` and
+       ``electrical`` only)
+     - −0.124 ns
+     - +0.009 ns
+     - 64.26 fF
+     - FAIL: slack, electrical
+   * - clean build of 4621ff4
+     - +0.529 ns
+     - −0.014 ns (shift, ``rst_ni``)
+     - under 64 fF
+     - FAIL: slack (and two pending rows with nothing under them)
+   * - clean build of ea78f6c (final)
+     - +0.529 ns
+     - +0.085 ns (func and shift)
+     - 49.18 fF
+     - PASS, whole run and ``--release``
+
 Layout checks
 -------------
 
 Every layout of the closure that reached sign-off stayed clean. The working
-build (13-buffer chain) and the release build gave:
+build (13-buffer chain), the release 1.0 build, the clean build of 4621ff4
+and release 1.1 gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - working build
-     - release build
+     - release 1.0
+     - 4621ff4
+     - release 1.1
    * - DRC (kit deck)
      - pass, 0 markers
      - pass, 0 markers of 590 rules
+     - pass
+     - pass, 0 markers
    * - LVS
      - pass
      - pass, 10 of 10 items
+     - pass, 10 of 10 items
+     - pass, 10 of 10 items
    * - antenna
+     - pass
+     - pass
      - pass
      - pass
    * - static IR drop
      - pass
      - 0.058% (0.696 mV)
+     - pass
+     - 0.066% (0.787 mV)
 
-The release build's ``--release`` run did not run the kit's extra DRC rules
-or the density check (a release of over 10,000 cells), and the SRAMs are
+The ``--release`` runs did not run the kit's extra DRC rules or the density
+check (a release of over 10,000 cells), and the SRAMs are
 black boxes to DRC and LVS.
 
 Not checked
 -----------
 
-- The two items that the release build left open (setup −0.074 ns at slow
-  into the input clock gate, 64.27 fF on one lane SRAM output) come from its
-  ECO. Both fixes (shift hold without margin, 20% capacitance margin) were
-  run as a trial ECO on a copy of the release build with 4 threads, which moved the setup miss to another endpoint (−0.124 ns, ``lanes[1]`` ``end_energy`` into ``register_file/entries[334]``) and left the output at 64.26 fF, by sign-off's ``slack`` and ``electrical`` checks on that trial. Neither fix closed its item, and the causes were not traced further in
-  this closure, so both items stay open.
+- The ECO in rounds rests on one clean build. Its later rounds' placement
+  estimate was tried once beforehand, as a single function pass on a copy
+  of the trial ECO's database (it repaired the −0.124 ns path to +0.619 ns
+  in its own extraction; that copy was not signed off).
+- Whether the rounds settle on another layout is not known: each antenna
+  repair can take a net over eight loads again, and after three rounds the
+  flow stops and leaves what remains to sign-off.
+- Why ``report_check_types -max_capacitance`` did not list the 64.26 fF SRAM
+  output against its 64 fF limit was not traced or reduced to a small case;
+  the ECO's own check by net capacitance stands in for it at the SRAM
+  outputs only.
 - The three tree settings above are one build each on one placement.
 - The insertion delay of ``clk`` was not cut at its cause, the fit unit's
   inferred clock gates.

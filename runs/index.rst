@@ -83,14 +83,44 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - 0
      - 41,272 at synthesis
      - 662,350
+   * - :doc:`closure` (trial ECO on a copy of the release build, commits
+       8e8fd2c and 639d668)
+     - ECO, ``slack`` and ``electrical`` only
+     - −0.124
+     - −0.124
+     - +0.009
+     - 0
+     - not run
+     - 41,272 at synthesis
+     - not reported
+   * - :doc:`closure` (clean build of commit 4621ff4)
+     - GDS, whole sign-off
+     - +0.529
+     - 0
+     - −0.014 (shift)
+     - 0
+     - 0
+     - 41,272 at synthesis
+     - 660,970
+   * - :doc:`release-1.1` (release 1.1, build of commit ea78f6c)
+     - GDS, whole sign-off and ``--release``, both ``SIGNOFF PASS``
+     - +0.529
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 41,272 at synthesis
+     - 660,993
 
-Slack, hold and area of the last two rows are sign-off's, on the extracted
-final database; the working build's sign-off also passed 27 other checks and
+Slack, hold and area of the rows from the working build on are sign-off's,
+on the extracted final database; the working build's sign-off also passed 27 other checks and
 failed ``gatesim`` on a bench fault that was then fixed (see *Closure on
 the frozen RTL*).
 
 RTL freeze is at commit 1257aa0. One RTL change followed it, with a report as
 its reason: each lane's own beat-index register (review row IR-3, commit
 61a8eca). The outline is frozen with the RTL (die 1,567.20 x 990.36 um, core
-1,547.04 x 967.68 um). ``runs/signoff.csv`` holds the figures of the working
-build's sign-off run in the closure, written by ``signoff run --record``.
+1,547.04 x 967.68 um). ``runs/signoff.csv`` holds the figures of release
+1.1, written by ``signoff run --record`` on its build; its sign-off runs
+compared with the working build's figures (setup +0.584 ns) and passed the
+record check within 2%.

@@ -33,7 +33,7 @@ The ``--release`` run's check lines:
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no [locked folder; path left out here], so nothing was compared
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 11 s
    PASS  structure    7 of 7 items passed, 28 s

@@ -75,7 +75,8 @@ unless a row says otherwise.
   sign-off does, so both take the same reference pins for the port budgets.
 - The two clock domains meet at one insertion delay at both corners, so the
   table read data into `s_axil_rdata_o`, the first pass's worst path
-  (−0.931 ns), has +1.992 ns at slow.
+  (−0.931 ns), has +1.992 ns at slow (`flow/report_closure.tcl` on release
+  1.1 with sign-off's parasitics).
 - Repair on global-route and on extracted detailed-route parasitics in both
   modes; the cause of `RSZ-0074` on a routed database (*Closure on the frozen
   RTL*).

@@ -7,7 +7,7 @@ OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS := scan-shift reset-unknowns idle-power layout-power utilization clock-skew regfile-region top-metal2 \
   clock-slew-limit
 
-.PHONY: own-checks own-checks-selftest own-checks-faults $(addprefix own-,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-selftest own-checks-faults own-clock-power $(addprefix own-,$(OWN_CHECKS))
 
 # Every script runs, and the target fails at the end if any of them failed.
 own-checks:
@@ -46,6 +46,15 @@ own-top-metal2:
 
 own-clock-slew-limit:
 	$(OWN_PYTHON) scripts/clock_slew_limit.py
+
+# A report, not a check, so it stays out of OWN_CHECKS. It exits non-zero
+# only when it cannot measure.
+OWN_WORK ?= build/own
+
+own-clock-power:
+	$(OWN_PYTHON) scripts/clock_power.py --odb $(OWN_RESULTS)/6_final.odb --netlist $(OWN_RESULTS)/6_final.v \
+	  --sdc $(OWN_RESULTS)/6_final.sdc --spef $(OWN_RESULTS)/6_final.spef --spef-slow $(OWN_RESULTS)/6_1_fill_slow.spef \
+	  --csv $(OWN_WORK)/clock_power/clock_power.csv
 
 # Each script against a bad input. The quick set takes under a minute; the
 # scan and power faults need a Verilator build each and are left to the second.

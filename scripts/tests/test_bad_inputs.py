@@ -179,6 +179,24 @@ def test_clock_skew_unbalanced_domains(tmp_path):
 
 
 @pytest.mark.slow
+def test_clock_power_vcd_of_ports(tmp_path):
+    # Only the two clock ports toggle in this VCD, so almost no pin gets its activity from it.
+    lines = ['$timescale 1ps $end', '$scope module power_dump_tb $end', '$scope module bench $end',
+             '$scope module dut $end', '$var wire 1 ! clk_i $end', '$var wire 1 " axi_clk_i $end', '$upscope $end',
+             '$upscope $end', '$upscope $end', '$enddefinitions $end']
+    for edge in range(400):
+        lines += [f'#{edge * 3636}', f'{edge % 2}!', f'{edge // 2 % 2}"']
+    vcd = tmp_path / 'ports.vcd'
+    vcd.write_text('\n'.join(lines) + '\n')
+    code, line = run_script('clock_power.py', '--odb', flow_file('6_final.odb'), '--netlist', flow_file('6_final.v'),
+                            '--sdc', flow_file('6_final.sdc'), '--spef', flow_file('6_final.spef'),
+                            '--spef-slow', flow_file('6_1_fill_slow.spef'), '--workload-vcd', vcd, '--idle-vcd', vcd,
+                            work=tmp_path)
+    assert code != 0, line
+    assert re.search(r': FAIL \(cannot run: [\d.]+% of pins annotated from the workload VCD', line), line
+
+
+@pytest.mark.slow
 def test_scan_shift_broken_link(tmp_path):
     chains = REPORTS / 'scan_chains.txt'
     if not chains.is_file():

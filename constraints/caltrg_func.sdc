@@ -35,6 +35,15 @@ set_load 0.010 [all_outputs]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en_i]
     set_case_analysis 0 [get_ports test_mode_i]
+} else {
+    # An input with no arrival leaves every load at infinite slack, and the
+    # placer's rebuffering of the scan-enable tree (3,684 loads) then stopped
+    # with RSZ-2008 on some placements. A zero delay gives the tree finite
+    # slack without holding it to any budget. Both ports hold still in this
+    # mode, and their hold is timed, and repaired, with the shift SDC, so no
+    # hold check starts from them here.
+    set_input_delay -clock clk 0.0 [get_ports {scan_en_i test_mode_i}]
+    set_false_path -hold -from [get_ports {scan_en_i test_mode_i}]
 }
 
 # Port budgets from the mean clock arrival

@@ -88,7 +88,11 @@ proc caltrg_join_groups { } {
         }
       }
     }
-    set candidates [lsort -unique $drivers]
+    set by_name [dict create]
+    foreach inst $drivers {
+      dict set by_name [$inst getName] $inst
+    }
+    set candidates [lmap name [lsort [dict keys $by_name]] { dict get $by_name $name }]
   }
   puts "Buffers joined to the group of their loads: $total"
 }

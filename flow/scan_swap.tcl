@@ -35,8 +35,15 @@ foreach inst [$block getInsts] {
 }
 
 # Tie cells left without a load
+# They go in order of their names. A list of database handles sorts by
+# memory address, which changes from run to run, and the order of deletion
+# changes the database ids that every later stage sees.
+set tie_nets [dict create]
+foreach net $ties {
+  dict set tie_nets [$net getName] $net
+}
 set removed 0
-foreach net [lsort -unique $ties] {
+foreach net [lmap name [lsort [dict keys $tie_nets]] { dict get $tie_nets $name }] {
   if { [llength [$net getITerms]] != 1 } {
     continue
   }

@@ -12,9 +12,12 @@ Both results leave the block as a 32-bit trigger word at a fixed latency, and
 the calibrated energies are buffered for the event builder. Configuration and
 calibration tables are loaded over AXI4-Lite.
 
-The block is hardened flat on IHP SG13G2 at 137.5 MHz. It holds about 31,000
-standard cells and six ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs, and it
-accepts a new event every 48 cycles. Ports, registers, arithmetic, latencies
+The block is hardened flat on IHP SG13G2 at 137.5 MHz with six
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs, and it accepts a new event every
+48 cycles. It was estimated at about 31,000 standard cells before the RTL
+was written. The first synthesis of the frozen RTL counts 41,272 cells
+(39,022 of them logic cells, as the sign-off size check counts them), mostly
+because the fit unit alone takes about 18,900. Ports, registers, arithmetic, latencies
 and reset behaviour are specified in *Interface of CALTRG*, which is the
 contract for the RTL, the reference model and the testbench. This document
 describes how the block is built to meet it.

@@ -46,7 +46,7 @@ export CORE_AREA = 10.08 11.34 1557.12 979.02
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(CALTRG_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(CALTRG_FLOW)/fastroute.tcl
-export POST_FLOORPLAN_TCL = $(CALTRG_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(CALTRG_FLOW)/floorplan_netlist.tcl
 export MACRO_PLACEMENT_TCL = $(CALTRG_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(CALTRG_FLOW)/fence.tcl
 export TAPCELL_TCL = $(CALTRG_FLOW)/rows.tcl
@@ -64,17 +64,9 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree
-# The kit's Liberty limits every pin to a fanout of 8, clock buffers too, so
-# the leaf clusters hold 8 sinks at most and the trunk is buffered every 100 um.
-export PRE_CTS_TCL = $(CALTRG_FLOW)/cts_prepare.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(CALTRG_FLOW)/cts_repair.tcl
-export CALTRG_SDC = $(CALTRG_ROOT)/constraints/caltrg_func.sdc
-export CALTRG_SHIFT_SDC = $(CALTRG_ROOT)/constraints/caltrg_shift.sdc
-export HOLD_SLACK_MARGIN = 0.05
+# Clock tree, in a file of its own so that a change there reruns the flow
+# from the tree on
+include $(CALTRG_FLOW)/clock_tree.mk
 
 # Global route
 # Repair on the global routes runs in route_repair.tcl, in place of the stock

@@ -8,13 +8,14 @@ source [file join [file dirname [info script]] clock_fanout.tcl]
 
 # Clock buffers join the fences of their sinks
 # The stock stage legalizes right after building the tree, before any later
-# hook, so the tree command itself is wrapped to split wide clock nets and
-# group its buffers first.
+# hook, so the tree command itself is wrapped to split wide clock nets, size
+# the clock buffers and group them first.
 if { [info commands caltrg_build_tree] eq "" } {
   rename clock_tree_synthesis caltrg_build_tree
   proc clock_tree_synthesis { args } {
     caltrg_build_tree {*}$args
     caltrg_split_clock_fanout 8
+    caltrg_size_clock_buffers
     caltrg_join_groups
   }
 }

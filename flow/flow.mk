@@ -28,17 +28,18 @@ FLOW_RTL := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c \
   "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(FLOW_ROOT)/design.json))
 FLOW_SYNTH_INPUTS := $(FLOW_ROOT)/design.json $(FLOW_RTL) $(FLOW_SDC) \
   $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl
-FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_DIR)/,caltrg.tcl tracks.tcl fastroute.tcl \
+FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_DIR)/,caltrg.tcl tracks.tcl fastroute.tcl floorplan_netlist.tcl clock_gates.tcl \
   scan_swap.tcl macro_place.tcl fence.tcl rows.tcl pdn.tcl)
 FLOW_PLACE_INPUTS := $(addprefix $(FLOW_DIR)/,pins.tcl scan_stitch.tcl group_buffers.tcl)
 
 # Input digests
 # A digest file is rewritten only when the content of its stage's inputs
-# changes, so a stage reruns on a real change and never on a mere touch.
+# changes, so a stage reruns on a real change and never on a mere touch. The
+# paths in it are relative, so a checkout in another folder keeps its stages.
 define flow_digest
 $(FLOW_STAMPS)/$(1).sum: flow-always
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(2)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call flow_digest,synth,$(FLOW_SYNTH_INPUTS)))
@@ -61,7 +62,7 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/synth.done $(FLOW_STAMPS)/floorpla
 	touch $@
 
 $(FLOW_STAMPS)/place_gp.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.sum
-	$(FLOW_ORFS) $(FLOW_GPL_ARGS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place_gp.done
@@ -92,13 +93,7 @@ flow-check: $(FLOW_STAMPS)/place.done
 
 # CI: through global placement, then the checks and the early sign-off
 # The SDC read log is kept, and a pattern that matches nothing fails the run.
-# CI places without timing: one timing-driven global placement in a loaded CI
-# checkout stopped with RSZ-2008 (wire step options empty) in the placer's
-# repair, where the same inputs had placed cleanly three times. The checks
-# below judge constraints, macros, supplies and the floorplan, which don't
-# depend on it. A build that ran ci-place must start afresh before make final.
 .PHONY: ci-place
-ci-place: FLOW_GPL_ARGS := GPL_TIMING_DRIVEN=0
 ci-place: $(FLOW_STAMPS)/place_gp.done
 	$(FLOW_CHECK_ENV) CALTRG_ODB=$(FLOW_PLACED_GP) $(FLOW_OPENROAD) $(FLOW_DIR)/check_place.tcl \
 	  2>&1 | tee $(FLOW_REPORTS)/ci_place.txt
@@ -121,7 +116,7 @@ FLOW_LATE = $(FLOW_ORFS) SKIP_REPORT_METRICS=1
 FLOW_VIEWS := $(FLOW_ROOT)/build/views
 FLOW_FINAL := $(FLOW_RESULTS)/6_final.odb
 FLOW_CTS_INPUTS := $(addprefix $(FLOW_DIR)/,cts_prepare.tcl cts_repair.tcl clock_fanout.tcl shift_hold.tcl groups.tcl \
-  group_buffers.tcl) $(FLOW_ROOT)/constraints/caltrg_shift.sdc
+  group_buffers.tcl clock_tree.mk) $(FLOW_ROOT)/constraints/caltrg_shift.sdc
 FLOW_GRT_INPUTS := $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl groups.tcl group_buffers.tcl)
 FLOW_ECO_INPUTS := $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl spef.tcl groups.tcl group_buffers.tcl \
   route_layers.tcl fastroute.tcl) $(FLOW_ROOT)/constraints/caltrg_shift.sdc
@@ -163,7 +158,9 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
 # and the GDS. A round is a shift pass and then a functional pass, each on
 # the parasitics extracted after the pass before; the rounds repeat, at most
 # three, until neither pass changes a cell. The first round starts from the
-# detailed routes.
+# detailed routes. When the third round still changes cells, the stage says
+# so in its log and in eco_rounds.txt and goes on, and sign-off judges the
+# result.
 FLOW_ECO_ROUNDS := 1 2 3
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.sum
 	env CALTRG_ODB=$(FLOW_RESULTS)/5_route.odb CALTRG_SPEF=$(FLOW_RESULTS)/5_route \
@@ -180,6 +177,10 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.sum
 	  echo "ECO round $$round: $$shift cells changed in shift, $$func in func" \
 	    | tee -a $(FLOW_REPORTS)/eco_rounds.txt; \
 	  if [ "$$shift" = 0 ] && [ "$$func" = 0 ]; then break; fi; \
+	  if [ "$$round" = "$(lastword $(FLOW_ECO_ROUNDS))" ]; then \
+	    echo "ECO rounds did not settle: round $$round still changed $$shift cells in shift and $$func in func" \
+	      | tee -a $(FLOW_REPORTS)/eco_rounds.txt; \
+	  fi; \
 	  source=6_1_fill; \
 	done
 	test $(FLOW_RESULTS)/6_1_fill.odb -nt $(FLOW_RESULTS)/5_route.odb

@@ -47,10 +47,7 @@ proc root_gate {{ net }} {{
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {{ [string match "*lgcp*" $master] }} {{
-      if {{ [string match "*_gate.gate" [$inst getName]] }} {{
-        return [$inst getName]
-      }}
-      set net [[$inst findITerm CLK] getNet]
+      return [$inst getName]
     }} elseif {{ [regexp {{^sg13g2_(buf|inv|dlygate)}} $master] }} {{
       set net [[$inst findITerm A] getNet]
     }} else {{
@@ -73,7 +70,7 @@ foreach clock {{{clocks}}} {{
 [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [root_gate $net]"
   }}
 }}
-foreach cell [get_cells *_gate.gate] {{
+foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {{
   set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
   set name [[sta::sta_to_db_inst $cell] getName]
   puts "gate $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
@@ -167,23 +164,31 @@ def check(arguments):
             if abs(gap) > MAX_DOMAIN_GAP_NS:
                 problems.append(f'clk and axi_clk mean arrivals {gap:+.3f} ns apart at {corner_name}')
 
-        # Insertion below each root gate
+        # Insertion below each root gate, and below the gates of each unit
         below = defaultdict(list)
         for clock in CLOCKS:
             for name, _, late, gate in registers.get(clock, []) + macros.get(clock, []):
                 below[gate].append(late)
-        for gate, (_, gate_late) in sorted(gates.items()):
+        groups = defaultdict(list)
+        for gate, (_, gate_late) in gates.items():
             if gate_late is None or not below.get(gate):
                 problems.append(f'gate {gate} has no arrival or no register at {corner_name}')
                 continue
-            insertion = max(below[gate]) - gate_late
-            line = (f'     gate {gate:32} CLK at {gate_late:.3f} ns, {len(below[gate]):5d} registers, '
-                    f'insertion below it {min(below[gate]) - gate_late:.3f} to {insertion:.3f} ns')
-            if gate == 'input_gate.gate':
-                line += f', {INPUT_GATE_BUDGET_NS - insertion:.2f} ns left of the enable budget'
+            group = gate if gate.endswith('_gate.gate') else 'gates in ' + gate.rsplit('/', 1)[0] + '/'
+            groups[group].append((gate_late, below[gate]))
+        for group, members in sorted(groups.items()):
+            clocks = [late for late, _ in members]
+            sinks = [late for _, loads in members for late in loads]
+            first = min(loads_late - gate_late for gate_late, loads in members for loads_late in loads)
+            last = max(loads_late - gate_late for gate_late, loads in members for loads_late in loads)
+            where = f'CLK at {min(clocks):.3f} ns' if len(members) == 1 else \
+                f'{len(members):2d} gates, CLK at {min(clocks):.3f} to {max(clocks):.3f} ns'
+            line = f'     {group:36} {where}, {len(sinks):5d} registers, insertion below {first:.3f} to {last:.3f} ns'
+            if group == 'input_gate.gate' or group == 'gates in input_stage/':
+                line += f', {INPUT_GATE_BUDGET_NS - last:.2f} ns left of the enable budget'
             print(line)
         if below.get('-'):
-            print(f'     {len(below["-"])} registers on no root gate')
+            print(f'     {len(below["-"])} registers on no clock gate')
 
     note = ', one nominal extraction at both corners' if routed else ', parasitics estimated from placement'
     if problems:

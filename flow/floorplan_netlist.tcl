@@ -1,0 +1,4 @@
+# Netlist changes ahead of the power grid
+
+source [file join [file dirname [info script]] clock_gates.tcl]
+source [file join [file dirname [info script]] scan_swap.tcl]

@@ -42,7 +42,7 @@ while { $changed } {
     }
     set name [$inst getName]
     set enable [odb::dbNet_create $block "${name}_root_enable"]
-    set and_gate [odb::dbInst_create $block $and_master "${name}_root_enable"]
+    set and_gate [odb::dbInst_create $block $and_master "${name}_enable_and"]
     [$and_gate findITerm A] connect [[$parent findITerm GATE] getNet]
     [$and_gate findITerm B] connect [[$inst findITerm GATE] getNet]
     [$and_gate findITerm X] connect $enable

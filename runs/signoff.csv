@@ -6,16 +6,16 @@ caltrg,bench_idle_start_ns,35363.7
 caltrg,bench_trigger_latency_cycles,53
 caltrg,bench_workload_end_ns,75803.3
 caltrg,bench_workload_start_ns,34622
-caltrg,cell_area_um2,660993
+caltrg,cell_area_um2,625415
 caltrg,core_area_um2,1.49704e+06
 caltrg,die_area_um2,1.55209e+06
-caltrg,excepted_endpoints,8
+caltrg,excepted_endpoints,10
 caltrg,exceptions,8
-caltrg,hold_slack_ns,0.084649
+caltrg,hold_slack_ns,0.067696
 caltrg,max_delays_ns,21.8181
 caltrg,period_ns,7.2727
-caltrg,power_mw,64.3126
-caltrg,setup_slack_ns,0.528904
+caltrg,power_mw,53.0261
+caltrg,setup_slack_ns,0.264365
 caltrg,synth_cells,41272
 caltrg,timed_endpoints,15538
-caltrg,wire_length_um,2.02211e+06
+caltrg,wire_length_um,2.0139e+06

@@ -11,7 +11,8 @@ SR-1 to SR-5 from a second review of the corrected plan. Rows IR-1 to IR-3
 are departures from the plan that came up during implementation, and rows
 RV-1 to RV-7 come from an independent review of the corrected plan, made with
 the requirements and the specification alone, which also rechecked IR-1 and
-IR-2 and found them sound. The plan was fixed after each
+IR-2 and found them sound. Rows CG-1 and CG-2 come from the review of the
+clock-gate arrangement of release 1.2. The plan was fixed after each
 review.
 Later changes to the architecture are reviewed the same way, and their
 findings are added to this table. The last column names the bench run, model
@@ -262,8 +263,45 @@ test or run record that covers each row, or says that none does.
        It measures 6.1% at depth 2.
      - region report in the trial placement record and the first full
        pass record
+   * - CG-1
+     - low
+     - With the unit gates hung from the root clocks, the CLK pins of all
+       104 gates and the trunk that reaches them keep toggling in idle,
+       where before only the ten root gates did. On the trial tree the
+       ungated clock network grew from 100 to 219 buffers and from 2.34 to
+       5.60 pF, and idle clock power at typical rose from 1.35 to 3.21 mW,
+       about 8% of the sustained power against the limit of 15% (4.3%
+       before).
+     - Accepted, because the limit holds with margin and the sustained
+       power falls by more. The idle share is measured on every routed
+       build.
+     - ``scripts/layout_power.py`` and ``scripts/idle_power.py`` on the
+       release build, and ``make own-clock-power`` for the parts
+   * - CG-2
+     - low
+     - The specification and a flow comment still described two levels of
+       gates in the fit unit, and nothing said that the synthesized netlist
+       keeps the nested gates while the routed one has them all at the
+       root.
+     - The clocking section and the flow comments describe the new
+       arrangement. Sign-off's equivalence check compares the two
+       netlists, with clock gates proved as enables.
+     - sign-off ``equiv``, ``rtl`` and ``gatesim`` in ``make signoff``
 
 The reviewers also recomputed and found sound the lane arithmetic widths, the
 register-file schedule at every depth from 2 to 6, the readout buffer of 24
 addresses per event and 10 events, the table map, the SRAM read stage, the
 port budgets, the pin counts per edge and both latency budgets.
+
+Rows CG-1 and CG-2 come from an independent review of the clock-gate
+arrangement of release 1.2, in which the flow moves every gate that
+synthesis infers for a register enable from below its unit's root gate to
+the root clock and joins the two enables in an AND cell. The reviewer worked
+through, with values at each edge, the clock pulses of the nested and the
+flat gates for every combination of the two enables (including both
+changing in one cycle), the enable setup of the input and fit gates, idle
+with every root gate closed, scan shift and capture with ``SCE`` on
+``scan_en_i``, the synchronous clears behind gated registers, and the
+domain of every parent and child gate. All of these gave the same edges as
+before, and the enables kept their setup (worst gate check +0.360 ns on the
+trial tree, against +0.122 ns nested).

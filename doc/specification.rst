@@ -91,7 +91,21 @@ Each enable stays asserted until the outputs behind the gate have returned
 to their idle values, so a strobe that is 1 for one cycle is also cleared.
 Every enable also includes its domain's reset, so every gate is open while
 its domain is in reset. Register enables inside the units are mapped by Yosys
-``clockgate`` onto the same cell.
+``clockgate`` onto the same cell, 94 gates in all, and in the synthesized
+netlist each of them sits below its unit's root gate.
+
+The flow hangs those 94 gates from the root clock before placement
+(``flow/clock_gates.tcl``). Each one takes ``clk_i`` or ``axi_clk_i`` on its
+clock pin, and its enable becomes the AND of its own enable and its root
+gate's enable. Both latches sample at the same rising edge, so every register
+sees the same edges as before, and a closed root gate still closes every
+gate of its unit, which keeps the block gated at the root in idle. On
+release 1.1's layout these gates saved 20.5 mW of clock power under
+sustained load and cost 1.4 mW, most of it in the balancing buffers that
+their second level brought (*Clock power of release 1.2*), so they are kept
+and only their depth is removed. The routed netlist therefore has one level
+of gates while the synthesized one has two, and sign-off's equivalence check
+proves the gates as enables across the two.
 
 Two gates need more than their unit's valid state. Table access is allowed
 only while the block is halted, when every lane gate is closed, so without
@@ -107,17 +121,23 @@ front-end input delay of 3.3 ns, so it has 7.27 − 3.3 − 0.22 = 3.75 ns, less
 the subtree insertion delay and the latch setup, to reach the gate. The
 insertion delay below each gate is measured by ``scripts/clock_skew.py``.
 
-The tree builder places every gate at the centre of its sinks and then
-brings all branches of a clock to the deepest one. In ``clk`` the deepest is
-the fit unit, whose register enables add a second level of gates below its
-root gate, so ``clk`` reaches its registers about 2.6 to 3.2 ns after the pin
-at the slow corner. ``axi_clk`` has one gate and reaches its registers about
-1.1 ns sooner. Every path between the domains would pay that difference, so
-the flow adds a chain of clock buffers at the root of ``axi_clk`` until the
-two mean arrivals agree, at the slow corner, and keeps the count that leaves
-the smallest difference at either corner (13 buffers, −0.012 ns slow and
-+0.110 ns fast after the tree). ``scripts/clock_skew.py`` fails above 0.2 ns
-at a corner.
+The tree builder places every gate at the centre of its sinks, builds a tree
+from each clock pin to its gates and one below each gate, and then pads the
+shallower branches with delay buffers until their mean arrivals agree. Its
+buffers come from a list, with ``sg13g2_buf_8`` on the inner levels and
+``sg13g2_buf_4`` at the leaves, and after the tree is built each leaf buffer
+takes the smallest cell that keeps its slew within 0.18 ns at the slow corner
+and its sinks' clock within 20 ps, while any buffer over that slew gets a
+larger cell (``flow/clock_fanout.tcl``). The settings and their derivation
+are in ``flow/clock_tree.mk``.
+
+``axi_clk`` has fewer registers and reaches them sooner than ``clk``. Every
+path between the domains would pay that difference, so the flow adds a chain
+at the root of ``axi_clk``, made of the longest delay cells first
+(``sg13g2_dlygate4sd3_1``, 0.58 ns at slow), until the two mean arrivals
+agree. ``scripts/clock_skew.py`` measures the insertion delay of every
+register and the gap between the domains, and fails above 0.2 ns at a
+corner. The figures of the current build are in the README.
 
 Floorplan
 ---------

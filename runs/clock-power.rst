@@ -1,0 +1,255 @@
+Clock power of release 1.2
+==========================
+
+Release 1.1 spent a third of its sustained power in the clock network,
+21.2 mW of 64.3 mW at typical on ``test=workload`` (sign-off's
+``clock_power_mw`` on the release 1.1 build of commit ea78f6c). This record
+follows that figure from its parts to the release 1.2 tree: what the clock
+power was made of, why the tree was deep, the trials at the tree stage, and
+the routed result.
+
+Measurement
+-----------
+
+``scripts/clock_power.py`` (``make own-clock-power``) measures the clock
+network on a routed database. It simulates the routed netlist with the
+bench's sustained (``test=workload``) and idle (``test=idle``) runs, as
+``scripts/layout_power.py`` does, reads each window's VCD into OpenSTA with
+the typical Liberty and SPEF, and sorts every cell of the clock network into
+parts by its function and position. Its parts 1 to 4 are the cells that
+sign-off counts as ``clock_power_mw``; the wire and clock-pin rows show where
+the switching and the flip-flops' own clock power go. The script fails when
+the parts do not add up to OpenSTA's Clock group, when less than 95% of the
+pins take their activity from the VCD, or when any session cannot run.
+
+On release 1.1's routed database it gives 21.2448 mW for parts 1 to 4,
+against 21.2449 mW that sign-off summed over the same 1,580 instances.
+Workload run, typical corner, mW:
+
+.. code-block:: text
+
+   part                                                  count  internal switching     total
+   1    root buffering and balancing chains                144    2.5348    0.6942    3.2292
+          delay buffers                                    133    2.4252    0.6663    3.0917
+          root chain axi_clk_i                              11    0.1096    0.0279    0.1375
+   2    root clock gates                                    10    0.0396    0.0788    0.1184
+   3    inferred clock gates                                94    0.3503    0.1745    0.5248
+   4    tree buffers and other clock cells                1332   12.2919    5.0788   17.3724
+          tree builder sg13g2_buf_16                      1142   12.0986    5.0788   17.1791
+          dummy loads (buffers and inverters)              190    0.1933    0.0000    0.1933
+   1-4  clock network cells                               1580   15.2166    6.0263   21.2448
+   5    clock nets, switching power (within 1 to 4)
+          wire 22.250 pF                                                  2.2846
+          load pins 34.318 pF                                             3.7418
+   6    register CLK pins, internal power of the clock alone 3580  8.9811
+
+Every clock buffer was ``sg13g2_buf_16``, whose input takes 15.9 fF, so the
+load pins carried more switching power than the wires. The 144 balancing
+cells sit as follows: 11 in the ``axi_clk`` root chain at the north pins,
+12 after it, 41 on ``clk_i`` above the root gates (21 of them in chains to
+the ungated registers of the synchronizers), 27 below ``fit_gate``, 17
+below ``readout_gate``, 16 below ``lane_gate``, 4 below ``input_gate``, 3
+below ``reader_gate``, 3 below each SRAM gate and 1 below ``axi_gate``. The
+balancing cells also run in idle where they stand above a root gate, and
+made 1.20 of the 1.73 mW of idle clock power.
+
+What the unit gates save
+------------------------
+
+The 94 gates that synthesis infers for register enables sat below their
+units' root gates. For each one the saving is its registers' clock-pin
+energy per edge times the edges that the gate holds back while its root gate
+is open, plus the same for the buffers below it, from the workload's VCD. Its
+cost is its own power and that of the delay buffers on the way from its root
+gate to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Registers
+     - Saving (mW)
+     - Cost (mW)
+   * - fit
+     - 36
+     - 945
+     - 6.93
+     - 0.65
+   * - register_file
+     - 15
+     - 547
+     - 7.64
+     - 0.15
+   * - readout
+     - 5
+     - 202
+     - 1.83
+     - 0.07
+   * - input_stage
+     - 1
+     - 96
+     - 1.38
+     - 0.00
+   * - moments, layer_sums, trigger, registers
+     - 13
+     - 353
+     - 2.75
+     - 0.15
+   * - lanes[0] to lanes[3]
+     - 24
+     - 516
+     - 0.00
+     - 0.38
+   * - all
+     - 94
+     - 2,659
+     - 20.5
+     - 1.39
+
+So the gates save fifteen times what they cost, and the fit unit's second
+level of gates was worth keeping. What it did cost was depth: the fit's
+registers sat under the root gate, a tree, the tree builder's delay buffers,
+a unit gate and a second tree, and the balancer padded every other branch of
+``clk`` to that depth. The 24 lane gates save nothing in the workload, since
+their enables are high whenever their root gate is open, but with the gates
+at the root they cost only their own 0.2 mW, and they close in idle. The
+change chosen was therefore to keep every gate and hang it from the root
+clock, with its enable ANDed with its root gate's (``flow/clock_gates.tcl``).
+
+Tree trials
+-----------
+
+Each trial rebuilt the tree on one placement and ran the flow's repair after
+it. Figures are from placement estimates at slow (``scripts/clock_skew.py
+--estimate``); the power column is OpenSTA's Clock group at typical with its
+default activity, which is lower than the workload's figure but ranks the
+trees alike (release 1.1: 13.5 mW here, 21.2 mW on the workload). "Nested"
+is the synthesized arrangement, "root" the gates hung from the root clock.
+Buffers give the tree builder's root, inner and leaf cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 10 16 9 9 10
+
+   * - Trial
+     - Gates
+     - Buffers, spacing
+     - Balancing
+     - Sizing after the tree
+     - Mean (ns)
+     - Spread (ns)
+     - Power (mW)
+   * - release 1.1
+     - nested
+     - 16/16/16, 100 um
+     - tree builder
+     - none
+     - 2.68
+     - 0.56
+     - 13.5
+   * - buffer list alone
+     - nested
+     - 8/8/8, 100 um
+     - tree builder
+     - none
+     - 2.66
+     - 0.73
+     - 8.1
+   * - smaller inner buffers
+     - nested
+     - 8/4/4, 100 um
+     - tree builder
+     - none
+     - 3.27
+     - 0.79
+     - 7.3
+   * - gates at the root
+     - root
+     - 8/4/4, 100 um
+     - tree builder
+     - none
+     - 2.90
+     - 0.69
+     - 7.7
+   * - every buffer to its smallest cell
+     - root
+     - 16/8/4, 300 um
+     - tree builder
+     - smallest cell by slew
+     - 3.14
+     - 1.52
+     - 4.1
+   * - same, no balancing
+     - root
+     - 16/8/4, 300 um
+     - none
+     - cell delay within 20 ps
+     - 2.00
+     - 1.67
+     -
+   * - gates cloned by location (32 sinks, 150 um)
+     - root
+     - 8/8/4, 300 um
+     - tree builder
+     - cell delay within 20 ps
+     - 2.90
+     - 1.16
+     -
+   * - cloned (64 sinks, 200 um), own balancing below the gates
+     - root
+     - 8/8/4, 300 um
+     - chains of ``sg13g2_buf_2`` after each gate
+     - smallest cell by slew
+     - 2.78
+     - 1.78
+     -
+   * - cloned, small buffers
+     - root
+     - 4/4/2, 100 um
+     - tree builder
+     - larger cell where slew needs it
+     - 3.28
+     - 0.80
+     - 6.7
+   * - cloned, inner ``sg13g2_buf_8``
+     - root
+     - 8/8/4, 100 um
+     - tree builder
+     - larger cell where slew needs it
+     - 2.68
+     - 0.58
+     - 10.0
+   * - root, inner ``sg13g2_buf_8``
+     - root
+     - 8/8/4, 100 um
+     - tree builder
+     - larger cell where slew needs it
+     - 2.48
+     - 0.74
+     - 8.2
+   * - chosen
+     - root
+     - 8/8/4, 300 um
+     - tree builder
+     - leaves by their sinks' arrival, larger cell where slew needs it
+     - 2.19
+     - 0.68
+     - 6.6
+
+Three things decided the tree. First, any sizing after the tree builder's
+balancing undoes the balance unless it is judged at the sinks: a smaller
+buffer is slower on its own, and its weaker edge also slows every stage
+below it, so trials that sized by slew, or by the buffer's own delay,
+spread the registers over 1.4 to 1.5 ns. The chosen sizing moves a leaf only
+while its sinks' clock moves by 20 ps at most, and leaves the inner levels to
+the tree builder. Second, spacing the trunk buffers 300 um apart instead of
+100 um took a third of the trunk stages out and about 0.3 ns off the mean,
+with ``sg13g2_buf_8`` keeping the slew under 0.1 ns on such a segment.
+Third, the tree builder's balancing is needed: without it the gates' own
+subtrees differ by up to 1 ns, and our own chains after the gates, or
+cloning the gates by location, came out wider than its result.
+
+The ``axi_clk`` root chain was 11 to 20 ``sg13g2_buf_16`` in release 1.1
+and in the trials. It is now made of delay cells, the longest first, and one
+``sg13g2_dlygate4sd3_1`` took up the 0.9 ns gap of the chosen tree.

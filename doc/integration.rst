@@ -71,7 +71,7 @@ clock edges. In scan shift the tester drives both clock pins at 25 MHz.
 
 The block's two clock trees are built to one insertion delay, so the chip
 should deliver both pins with the same latency. The Liberty views of release
-1.1 give these clock tree paths (rise, ns):
+1.2 give these clock tree paths (rise, ns):
 
 .. list-table::
    :header-rows: 1
@@ -80,16 +80,18 @@ should deliver both pins with the same latency. The Liberty views of release
      - slow, min to max
      - fast, min to max
    * - ``clk_i``
-     - 2.085 to 2.618
-     - 0.931 to 1.189
+     - 1.492 to 2.197
+     - 0.618 to 0.885
    * - ``axi_clk_i``
-     - 2.464 to 2.547
-     - 1.066 to 1.137
+     - 1.988 to 2.057
+     - 0.807 to 0.846
 
-The mean register arrivals, as the sign-off run of release 1.1 reports them,
-are 2.524 ns (``clk``) and 2.506 ns (``axi_clk``) at slow, and 1.109 and
-1.091 ns at fast. The port budgets in
-the SDC count from them, through a register near the mean as reference pin.
+The mean register arrivals, as the sign-off run of release 1.2 reports them,
+are 2.026 ns (``clk``) and 2.013 ns (``axi_clk``) at slow, and 0.818 and
+0.818 ns at fast. The port budgets in the SDC count from them, through a
+register near the mean as reference pin. Inside the block every clock gate
+hangs from its clock pin's tree, so the pins also feed the clock pins of 104
+gates while the block is idle.
 
 Resets
 ------
@@ -175,7 +177,7 @@ The specification allows a static IR drop of 2.5% per rail, and the drops of
 the chip's grid and the block's grid add. The limit is therefore shared
 between the two levels. Sign-off measures the block's own drop from its
 TopMetal1 pins to its cells, with every pin fed as an ideal supply
-(0.066%, 0.787 mV, in release 1.1 at the sustained load of 64.3 mW), and the chip
+(0.05%, 0.6 mV, in release 1.2 at the sustained load of 53.0 mW), and the chip
 grid may drop no more than the rest of the 2.5% to those pins.
 
 What was not checked
@@ -190,4 +192,4 @@ What was not checked
   −40 °C, because the kit has only that view.
 - IR drop was computed static, from ideal supplies at the block's pins.
 - Release 1.0 is not signed off (a setup miss of 0.074 ns at slow and
-  64.27 fF on one lane SRAM output); release 1.1 replaces it.
+  64.27 fF on one lane SRAM output); releases 1.1 and 1.2 replace it.

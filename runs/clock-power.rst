@@ -121,7 +121,10 @@ Tree trials
 -----------
 
 Each trial rebuilt the tree on one placement and ran the flow's repair after
-it. Figures are from placement estimates at slow (``scripts/clock_skew.py
+it. The trials share the placement of the gates at the root, or release
+1.1's for the nested ones; the last two rows have the placement of the
+release 1.2 flow, whose tie-net order and SDC differ (*Repeatable builds and
+the RSZ-2008 stop*). Figures are from placement estimates at slow (``scripts/clock_skew.py
 --estimate``); the power column is OpenSTA's Clock group at typical with its
 default activity, which is lower than the workload's figure but ranks the
 trees alike (release 1.1: 13.5 mW here, 21.2 mW on the workload). "Nested"
@@ -236,6 +239,22 @@ Buffers give the tree builder's root, inner and leaf cells.
      - 2.19
      - 0.68
      - 6.6
+   * - chosen, wide gates cloned (128 sinks, 300 um)
+     - root
+     - 8/8/4, 300 um
+     - tree builder
+     - leaves by their sinks' arrival, larger cell where slew needs it
+     - 2.12
+     - 0.97
+     - 7.4
+   * - release 1.2 (chosen, on its own placement)
+     - root
+     - 8/8/4, 300 um
+     - tree builder
+     - leaves by their sinks' arrival, larger cell where slew needs it
+     - 2.10
+     - 0.72
+     - 6.6
 
 Three things decided the tree. First, any sizing after the tree builder's
 balancing undoes the balance unless it is judged at the sinks: a smaller
@@ -253,3 +272,152 @@ cloning the gates by location, came out wider than its result.
 The ``axi_clk`` root chain was 11 to 20 ``sg13g2_buf_16`` in release 1.1
 and in the trials. It is now made of delay cells, the longest first, and one
 ``sg13g2_dlygate4sd3_1`` took up the 0.9 ns gap of the chosen tree.
+
+The first routed build
+----------------------
+
+The clean build of commit 0c399ec ran ``make signoff`` with the chosen tree.
+The flow passed every stage, and the ECO's third round still changed two
+cells, which the stage now says plainly (``eco_rounds.txt``):
+
+.. code-block:: text
+
+   ECO round 1: 9 cells changed in shift, 243 in func
+   ECO round 2: 0 cells changed in shift, 7 in func
+   ECO round 3: 0 cells changed in shift, 2 in func
+   ECO rounds did not settle: round 3 still changed 0 cells in shift and 2 in func
+
+Sign-off's layout and timing checks passed on it (``slack``,
+``electrical``, ``clocks``, ``corners``, ``placement``, ``routing``,
+``antenna``, ``grid``, ``sdc``, ``constrained``, ``exceptions``,
+``macros``), but every check that reads the routed netlist stopped:
+
+.. code-block:: text
+
+   ERROR equiv        0 of 1 items passed, 8 s
+           error run: yosys exited with 1: .../layout/final.v:102633: ERROR: Cannot add cell
+           `\fit/_36004__root_enable' because a signal with the same name was already created
+
+``flow/clock_gates.tcl`` had given each new AND cell the name of its own
+output net, which the database allows and Verilog does not. The AND cells
+now take their own names (commit 4b5c340). On a copy of this database with
+the 94 cells renamed that way, and nothing else changed, sign-off measured
+the power and the record figures (``--only`` run with ``--record``), which
+went into ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Build of 0c399ec
+   * - ``clock_power_mw``
+     - 21.24
+     - 9.97
+   * - ``power_mw``
+     - 64.31
+     - 53.03
+   * - setup slack, func slow (ns)
+     - +0.529
+     - +0.264
+   * - hold slack, fast (ns)
+     - +0.085
+     - +0.068
+   * - ``clock_latency_ns`` (``clk`` mean arrival at slow)
+     - 2.524
+     - 2.026
+   * - ``clock_skew_ns`` (``clk`` spread at slow)
+     - 0.533
+     - 0.705
+   * - cell area (um2)
+     - 660,993
+     - 625,415
+
+Release 1.2
+-----------
+
+Commit 4b5c340 gave the AND cells names of their own, and the clean build of
+commit e0c3efe is release 1.2 (*Release 1.2*). Its clock network by part,
+workload run at typical (``make own-clock-power`` in ``make signoff``):
+
+.. code-block:: text
+
+   part                                                  count  internal switching     total
+   1    root buffering and balancing chains                119    1.1144    0.5180    1.6325
+          delay buffers                                    118    1.1115    0.5119    1.6235
+          root chain axi_clk_i (one sg13g2_dlygate4sd3_1)    1    0.0029    0.0061    0.0090
+   2    clock gates, all on the root clocks                104    0.3798    0.1293    0.5092
+   4    tree buffers                                       954    4.2230    3.5876    7.8113
+          tree builder sg13g2_buf_8                        727    3.7829    2.7276    6.5109
+          tree builder sg13g2_buf_4                         34    0.1535    0.2714    0.4250
+          tree builder sg13g2_buf_2                        175    0.2447    0.4446    0.6893
+          fanout split sg13g2_buf_2 and sg13g2_buf_4        18    0.0420    0.1440    0.1861
+   1-4  clock network cells                               1177    5.7173    4.2349    9.9529
+   5    clock nets, switching power (within 1 to 4)
+          wire 20.378 pF                                                  2.1868
+          load pins 19.215 pF                                             2.0482
+   6    register CLK pins, internal power of the clock alone 3580  8.9232
+
+In idle the clock cells draw 2.36 mW (release 1.1: 1.73 mW), 1.46 mW of it in
+the tree builder's delay buffers, which sit above the gates and run while
+every gate is closed. The delay buffers take the tree builder's root cell,
+``sg13g2_buf_8``; a smaller one there is the next saving in idle.
+
+.. list-table:: Targets of release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Target
+     - Run
+   * - clock-network power, typical, ``test=workload``
+     - 21.24 mW
+     - 9.97 mW, met
+     - at most 10.0 mW
+     - sign-off ``power`` (``clock_power_mw``), both releases' ``--release`` runs
+   * - total power, same run
+     - 64.31 mW
+     - 53.03 mW
+     - reported
+     - sign-off ``power`` (``power_mw``)
+   * - idle standard-cell power over sustained, typical and slow
+     - 4.3%, 4.3%
+     - 7.7%, 7.7%, met
+     - at most 15%
+     - ``scripts/layout_power.py`` in ``make signoff``
+   * - ``clk`` mean insertion delay at slow
+     - 2.524 ns
+     - 2.026 ns, missed
+     - at most 2.0 ns
+     - sign-off ``slack`` (``clock_latency_ns``)
+   * - ``clk`` arrival spread at slow
+     - 0.533 ns
+     - 0.705 ns, missed
+     - at most 0.35 ns
+     - sign-off ``slack`` (``clock_skew_ns``)
+   * - gap between the domains' mean arrivals, slow and fast
+     - +0.018, +0.019 ns
+     - +0.013, 0.000 ns, met
+     - within ±0.1 ns
+     - sign-off ``slack`` (``clock_arrival_*``)
+   * - setup and hold, both modes, every corner
+     - +0.529, +0.085 ns
+     - +0.264, +0.068 ns, met
+     - met
+     - sign-off ``slack``
+
+The two missed figures are what the tree builder's balancing leaves. It
+brings the mean arrival of every gate's subtree to the latest one, and the
+root gates whose registers lie across a whole unit keep 0.85 to 1.13 ns below
+the gate at slow (``reader_gate``, ``readout_gate``, ``fit_gate``), so every
+other subtree is padded to about 2.0 ns, while inside each subtree the
+registers keep their own spread of up to 0.3 ns. The thirteen trials above
+tried these ways round it: buffer sets and spacing under the tree
+builder's balancing (best mean 2.10 ns on estimates, best spread 0.58 ns,
+not both), no balancing (mean 2.00 ns, spread 1.67 ns) and our own balancing
+chains after the gates (spread 1.78 ns), and cloning the gates by location
+(spread 0.97 to 1.16 ns). None met both targets, and the one chosen met the
+power target with timing met. The spread is wider than release 1.1's; the
+ECO's hold repair took it (244 endpoints and 34 hold buffers in its first
+round, one more buffer in the third).

@@ -111,6 +111,43 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - 0
      - 41,272 at synthesis
      - 660,993
+   * - :doc:`placement-repeatability` (28 clones and samples of commit
+       111a37e)
+     - global placement
+     - not timed
+     - not timed
+     - not run
+     - 0.0985 to 0.1000 (27 runs), one RSZ-2008 stop
+     - not routed
+     - 41,272 at synthesis
+     - not reported
+   * - :doc:`clock-power` (tree trials, one placement each)
+     - clock tree and its repair
+     - see record
+     - see record
+     - see record
+     - not routed
+     - not routed
+     - 41,272 at synthesis
+     - not reported
+   * - :doc:`clock-power` (build of commit 0c399ec)
+     - GDS, whole sign-off; the routed netlist could not be read
+     - +0.264
+     - 0
+     - +0.068
+     - 0
+     - not run to the end
+     - 41,272 at synthesis
+     - 625,415
+   * - :doc:`release-1.2` (release 1.2, build of commit e0c3efe)
+     - GDS, whole sign-off and ``--release``, both ``SIGNOFF PASS``
+     - +0.264
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 41,272 at synthesis
+     - 625,415
 
 Slack, hold and area of the rows from the working build on are sign-off's,
 on the extracted final database; the working build's sign-off also passed 27 other checks and
@@ -120,7 +157,7 @@ the frozen RTL*).
 RTL freeze is at commit 1257aa0. One RTL change followed it, with a report as
 its reason: each lane's own beat-index register (review row IR-3, commit
 61a8eca). The outline is frozen with the RTL (die 1,567.20 x 990.36 um, core
-1,547.04 x 967.68 um). ``runs/signoff.csv`` holds the figures of release
-1.1, written by ``signoff run --record`` on its build; its sign-off runs
-compared with the working build's figures (setup +0.584 ns) and passed the
-record check within 2%.
+1,547.04 x 967.68 um). ``runs/signoff.csv`` holds the figures of release 1.2, written by
+``signoff run --record`` on its build. Its sign-off runs compared with the
+same figures recorded from the database of commit 0c399ec (with its AND
+cells renamed), and passed the record check.

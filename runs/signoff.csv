@@ -17,5 +17,5 @@ caltrg,period_ns,7.2727
 caltrg,power_mw,53.0261
 caltrg,setup_slack_ns,0.264365
 caltrg,synth_cells,41272
-caltrg,timed_endpoints,15538
+caltrg,timed_endpoints,15539
 caltrg,wire_length_um,2.0139e+06

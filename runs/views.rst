@@ -11,8 +11,10 @@ that section keeps those figures as the before and after of the fix.
 The views of release 1.1 were built the same way on its build (commit
 ea78f6c, record *Release 1.1*): ``make views views-check`` passed, with the
 LEF at 1,567.2 x 990.36 um and 395 signal pins (71 east, 130 north, 194
-west), and the Liberty models within 2.4 ps of the routed block. The tables
-below keep release 1.0's figures.
+west), and the Liberty models within 2.4 ps of the routed block. Those of
+release 1.2 (commit e0c3efe, record *Release 1.2*) passed the same way, with
+the same LEF outline and pins and the models within 1.9 ps. The tables below
+keep release 1.0's figures.
 
 On the development database the target took 4 min 49 s with two threads a session, the checks included.
 

@@ -17,27 +17,29 @@ readout.
 
 ## Status
 
-**Signed off.** Release 1.1 is the build of commit ea78f6c, made from a
-clean checkout (`make final` with 8 threads). After a fast-forward to commit
-6346559, which only emptied `signoff/pending` and changed no input of any
-flow stage, it ended in `SIGNOFF PASS` both in `make signoff` (the sign-off
-command's whole run and every own script) and in `signoff run
-signoff/caltrg.toml --release`. `signoff/pending` is empty. Records: *Closure on the frozen RTL*
-(`runs/closure.rst`, section *The ECO in rounds*) and *Release 1.1*
-(`runs/release-1.1.rst`). The figures below are from that build; the sign-off
-command's `lock` check does not apply to a checkout outside the project's
-folder and was run on its own in the project (pass).
+**Signed off.** Release 1.2 is the build of commit e0c3efe, made in one
+`make signoff` from a clean checkout of that commit (8 threads), with
+`signoff run signoff/caltrg.toml --release` on the same database. Both ended
+in `SIGNOFF PASS`, and every own script passed. `signoff/pending` is empty.
+Records: *Clock power of release 1.2* and *Release 1.2*, in `runs/`. The
+sign-off command's `lock` check does not apply to a checkout outside the
+project's folder and was run on its own in the project (pass). Release 1.1
+(commit ea78f6c) was signed off as well, and release 1.0 (commit 96285f6)
+was not; their records stay in `runs/`.
 
-Release 1.0 (commit 96285f6) was not signed off: setup −0.074 ns at slow and
-one SRAM output at 64.27 fF of 64. Both came from its ECO and are closed
-here.
+Release 1.2 cuts the clock network's power from 21.24 to 9.97 mW at typical
+under sustained load, and the block's from 64.3 to 53.0 mW. The gates that
+synthesis infers for register enables now hang from the root clocks with
+their enables joined to their unit's, the tree's buffers come from a list
+and are sized to their loads, and one delay cell matches `axi_clk` to `clk`.
+Two of the release's clock targets are missed, as listed under *Open*.
 
 The RTL is frozen at commit 1257aa0, with one later change that a report
 called for (each lane's own beat-index register, review row IR-3). The
 outline is fixed with it: die 1,567.20 x 990.36 um (1,552,092 um2, within the
 locked goal of 1,552,093), core 1,547.04 x 967.68 um.
 
-All rows: release 1.1 (build of commit ea78f6c), record *Release 1.1*,
+All rows: release 1.2 (build of commit e0c3efe), record *Release 1.2*,
 unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
@@ -47,53 +49,69 @@ unless a row says otherwise.
 | Trigger-word latency | at most 72 cycles | 53 in every run | `bench` |
 | Bench on RTL and both netlists | every run passes | pass (`bench` 16 of 16, `gatesim` 24 of 24) | `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 100% of lines and branches (one listed exclusion) | `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (3 proved equivalent) | `mutants` |
-| Setup, slow corner, func | met | +0.529 ns (`fit` slope product) | `slack` |
-| Hold, fast corner, func and shift | met | +0.085 ns | `slack` |
-| Setup and hold, shift | met | met (+17.05 ns setup at slow) | `slack` |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over; worst SRAM output 49.18 fF of 64 | `electrical`; the SRAM output's net capacitance read by hand in OpenROAD on sign-off's slow parasitics |
-| Clock domains' mean arrival | one insertion delay | gap −0.006 ns slow, +0.032 ns fast (own limit 0.2); `clk` 2.33 to 2.87 ns at slow | `clock_skew.py` |
-| Static IR drop | 2.5% per rail | 0.066% (0.787 mV), every TopMetal1 pin fed as an ideal supply | `ir` |
-| Power, sustained load | reported | 64.3 mW at typical on `test=workload` (21.2 mW of it in the SRAMs) | `power` |
-| Idle standard-cell power | at most 15% of sustained | 4.3% at typical and slow (1.829 of 42.9 mW), zero-delay activity of the routed netlist; 2.9% with the SRAMs (estimate) | `layout_power.py` |
-| DRC | clean | 0 (the kit's deck; density and the extra rules not run at this size) | `drc` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `mutants` |
+| Setup, slow corner, func | met | +0.264 ns (lane 3 end energy into the register file) | `slack` |
+| Hold, fast corner, func and shift | met | +0.068 ns | `slack` |
+| Setup and hold, shift | met | met (+17.73 ns setup at slow) | `slack` |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | `electrical` |
+| Clock-network power, typical, `test=workload` | at most 10.0 mW (release 1.2) | 9.97 mW (release 1.1: 21.24) | `power` (`clock_power_mw`); parts by `clock_power.py` |
+| `clk` mean insertion delay at slow | at most 2.0 ns (release 1.2) | 2.026 ns, missed (release 1.1: 2.524) | `slack` (`clock_latency_ns`) |
+| `clk` arrival spread at slow | at most 0.35 ns (release 1.2) | 0.705 ns, missed (release 1.1: 0.533) | `slack` (`clock_skew_ns`) |
+| Gap between the domains' mean arrivals | within ±0.1 ns (release 1.2) | +0.013 ns slow, 0.000 ns fast | `slack` (`clock_arrival_*`) |
+| Clock-pin slew at typical | at most 150 ps | 126 ps | `clocks` |
+| Static IR drop | 2.5% per rail | 0.05% (0.6 mV), every TopMetal1 pin fed as an ideal supply | `ir` |
+| Power, sustained load | reported | 53.0 mW at typical on `test=workload` (21.2 mW of it in the SRAMs) | `power` |
+| Idle standard-cell power | at most 15% of sustained | 7.7% at typical and slow (2.449 of 31.6 mW), zero-delay activity of the routed netlist; 4.6% with the SRAMs (estimate); release 1.1: 4.3% | `layout_power.py` |
+| DRC | clean | 0 (the kit's deck; density not checked) | `drc` |
 | LVS, routing, antennas | clean | pass | `lvs`, `routing`, `antenna` |
 | Die area | at most 1,552,093 um2 | 1,552,092 um2 | `goals` |
 | Cells at first synthesis | about 31,000 planned, at most 62,000 | 41,272 (size check at most 1.5 times planned: pass) | `size` |
-| Starting utilization | 53% at 1.6:1 | 52.5% (64.0% after routing) | `utilization.py` |
+| Starting utilization | 53% at 1.6:1 | 52.5% (61.6% after routing) | `utilization.py` |
 | Register-file region | under 15% of the core | 6.13% | `regfile_region.py` |
 | TopMetal2 | none in the block | none | `top_metal2.py` |
 | Scan | 8 chains, no clock mixing | 8 chains, 3,580 flops (481 or 482 on each of 7 `clk` chains, 209 on `axi_clk`), shifted through | `scan_shift.py` |
-| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built; LEF check pass; models within 2.4 ps of the block | `make views`, *Hand-off views* |
+| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built; LEF check pass; models within 1.9 ps of the block | `make views`, *Hand-off views* |
 
 ### Closed
 
-- Setup and the SRAM output load, the release's two open items: the ECO runs
-  in rounds with the function mode last, on extracted parasitics, and
-  buffers SRAM outputs over 80% of their limit by net capacitance.
-- Shift-mode hold on `rst_ni`: the flow reads the SPEF before the SDC, as
-  sign-off does, so both take the same reference pins for the port budgets.
-- The two clock domains meet at one insertion delay at both corners, so the
-  table read data into `s_axil_rdata_o`, the first pass's worst path
-  (−0.931 ns), has +1.992 ns at slow (`flow/report_closure.tcl` on release
-  1.1 with sign-off's parasitics).
-- Repair on global-route and on extracted detailed-route parasitics in both
-  modes; the cause of `RSZ-0074` on a routed database (*Closure on the frozen
-  RTL*).
-- Hold at the calibration SRAMs' address pins, the beat index's load, the
-  register file's clock fanout and the fit unit's floorplan.
-- DRC, LVS, antennas, routing, IR drop, power, equivalence, gate-level
-  simulation, clocks, crossings, constraints, the record of figures and every
-  own script.
+- Clock-network power: 21.24 to 9.97 mW under sustained load. The tree's
+  buffers were all `sg13g2_buf_16`; they now come from a list, with
+  `sg13g2_buf_8` on the inner levels, and each leaf takes the smallest cell
+  that keeps its sinks' clock within 20 ps (*Clock power of release 1.2*).
+- The fit unit's second level of clock gates: the 94 gates that synthesis
+  infers below the root gates are hung from the root clocks with their
+  enables ANDed with their unit's, which keeps their 20.5 mW of savings and
+  removes the depth. Reviewed as the plan was (rows CG-1 and CG-2 of the
+  review table).
+- `axi_clk` is matched to `clk` by one `sg13g2_dlygate4sd3_1` instead of 11
+  to 20 `sg13g2_buf_16`, to within 13 ps at both corners.
+- Builds repeat: the flow deleted tie cells in the order of their memory
+  addresses, which changed the database ids, the placement and the figures
+  from one clean build of a commit to the next. The same cause exposed the
+  placer's `RSZ-2008` stop on the unconstrained scan-enable tree, which the
+  flow's SDC now gives an arrival, and CI places timing-driven again
+  (*Repeatable builds and the RSZ-2008 stop*).
+- The ECO stage says plainly, in its log and in `eco_rounds.txt`, when its
+  last round still changed cells; in this build the third round added one
+  buffer, one hold buffer and one antenna diode, and sign-off passed on it.
+- Everything closed in release 1.1 stays closed.
 
 ### Open
 
-- The `clk` insertion delay itself was cut only from a mean of 2.67 to
-  2.52 ns at slow (release 1.1, `slack` figures). What sets it is the fit unit's second level of clock gates,
-  which synthesis infers for its register enables.
-- The ECO's rounds settled in this build (the third changed nothing); on
-  another layout an antenna repair could leave a fanout miss after the last
-  round, which only sign-off would then show.
+- `clk` mean insertion delay 2.026 ns at slow against the release's target
+  of 2.0 ns, and arrival spread 0.705 ns against 0.35 ns (release 1.1: 2.524
+  and 0.533). Thirteen tree trials are in *Clock power of release 1.2*. The
+  tree builder balances the mean arrival of each gate's subtree, not its
+  spread, and the root gates whose registers spread over a whole unit
+  (readers and readout) keep 0.9 to 1.1 ns below the gate, to which every
+  other subtree is padded. Without that balancing one trial reached a mean of
+  2.00 ns on placement estimates but spread 1.67 ns; cloning the gates by location, and our own chains
+  after the gates, spread the registers wider. Timing is met with it.
+- Idle power rose with the gates at the root, because the trunk now reaches
+  104 gate clock pins and runs in idle (review row CG-1); it stays under the
+  limit (7.7% against 15%).
+- The ECO's third round still changed two cells in this build. Sign-off
+  judged the result; the flow does not run a fourth round.
 - The bench's known weaknesses are listed in the verification notes.
 
 ## Using it
@@ -114,7 +132,8 @@ floorplan`, `make place`, `make flow-check`, `make final` (to GDS through the
 ECO), `make views` (the hand-off views in `build/views`, with their checks),
 `make pictures` (the layout pictures in `runs/`) and `make signoff`, which
 rebuilds everything from a clean checkout and runs `signoff run
-signoff/caltrg.toml` and `make own-checks`. From a clean checkout `make
+signoff/caltrg.toml`, `make own-checks` and `make own-clock-power` (the
+clock network's power by part, a report). From a clean checkout `make
 final` takes about an hour and five minutes on 8 threads (33 minutes of it
 the ECO's rounds), and the sign-off run with the own scripts about an hour
 more.

@@ -358,6 +358,14 @@ workload run at typical (``make own-clock-power`` in ``make signoff``):
           load pins 19.215 pF                                             2.0482
    6    register CLK pins, internal power of the clock alone 3580  8.9232
 
+The 119 balancing cells are one ``sg13g2_dlygate4sd3_1`` at the ``axi_clk``
+pin (961.7, 973.4 um) and 118 delay buffers in the ``clk`` trunk above the
+gates, 64 of which feed more than one gate. Counted by the gates they
+feed, the fit unit's 36 gates sit behind the most of them (151 feeds, in
+the fit's region about x 980 to 1,230 um), then the register file's 15 (67),
+the lanes' 24 (125, west) and the other units (the script's table lists
+each gate). The ``clk`` trunk has no root chain.
+
 In idle the clock cells draw 2.36 mW (release 1.1: 1.73 mW), 1.46 mW of it in
 the tree builder's delay buffers, which sit above the gates and run while
 every gate is closed. The delay buffers take the tree builder's root cell,

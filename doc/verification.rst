@@ -102,8 +102,8 @@ count, so it ends in ``BENCH FAIL``.
 The beat and table rules are not applied within 8 ``clk`` edges of
 ``rst_ni`` low. A table request that an AXI reset meets may still reach its
 memory, so it is matched to a strobe but its lost response is not judged.
-All twelve runs pass with ``python3 tb/gating.py``. The Makefile and CI do
-not run it yet.
+All twelve runs pass with ``python3 tb/gating.py``. ``make gating`` runs it,
+and ``make ci``, which CI calls, runs it ahead of the mutants.
 
 Mutants
 -------

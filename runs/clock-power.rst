@@ -12,15 +12,17 @@ Measurement
 -----------
 
 ``scripts/clock_power.py`` (``make own-clock-power``) measures the clock
-network on a routed database. It simulates the routed netlist with the
-bench's sustained (``test=workload``) and idle (``test=idle``) runs, as
-``scripts/layout_power.py`` does, reads each window's VCD into OpenSTA with
-the typical Liberty and SPEF, and sorts every cell of the clock network into
-parts by its function and position. Its parts 1 to 4 are the cells that
-sign-off counts as ``clock_power_mw``; the wire and clock-pin rows show where
-the switching and the flip-flops' own clock power go. The script fails when
-the parts do not add up to OpenSTA's Clock group, when less than 95% of the
-pins take their activity from the VCD, or when any session cannot run.
+network on a routed database. It takes the VCDs of the bench's sustained
+(``test=workload``) and idle (``test=idle``) windows that
+``scripts/layout_power.py`` dumped from the routed netlist, reads each into
+OpenSTA with the Liberty and SPEF of a corner, and sorts every cell of the
+clock network into parts by its function and position. Its parts 1 to 4 are
+the cells that sign-off counts as ``clock_power_mw``. The wire and clock-pin
+rows show where the switching and the flip-flops' own clock power go. The
+script fails when the parts do not add up to OpenSTA's Clock group, when
+less than 95% of the pins take their activity from the VCD, or when any
+session cannot run. The records below for release 1.1 and the trials were
+made when the script still ran its own simulation of the same bench runs.
 
 On release 1.1's routed database it gives 21.2448 mW for parts 1 to 4,
 against 21.2449 mW that sign-off summed over the same 1,580 instances.
@@ -429,3 +431,98 @@ chains after the gates (spread 1.78 ns), and cloning the gates by location
 power target with timing met. The spread is wider than release 1.1's; the
 ECO's hold repair took it (244 endpoints and 34 hold buffers in its first
 round, one more buffer in the third).
+
+Idle power by part
+------------------
+
+The block is idle for all but 48 cycles of each trigger, so its average
+power is close to the idle figure: the duty is 0.35% at 10 kHz and 1.75% at
+50 kHz. The script therefore also splits the idle window's standard-cell
+power into parts at the typical and slow corners, and the workload's at
+typical. It sorts the cells by the netlist's connections, not by their
+names. A cell is on the free trunk when no clock gate drives its clock input
+through buffers, inverters or delay cells, and a gate whose clock comes from
+another gate is nested. So delay cells placed below a gate, and nested
+gates, count with the gated cells. The parts must add up to OpenSTA's
+standard-cell total in the same session and to the figure of
+``scripts/layout_power.py`` within 0.1%, or the script fails. It reuses
+that script's VCDs and reports, so ``own-layout-power`` must run first on the
+same database, as it does in ``make signoff``.
+
+Release 1.2, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Idle, typical
+     - Idle, slow
+     - Workload, typical
+   * - balancing cells above the gates
+     - 106
+     - 1.471
+     - 1.185
+     - 1.471
+   * - other buffers above the gates
+     - 43
+     - 0.675
+     - 0.560
+     - 0.675
+   * - clock gates on the free trunk
+     - 104
+     - 0.211
+     - 0.156
+     - 0.524
+   * - ungated registers, clock pins alone
+     - 16
+     - 0.085
+     - 0.068
+     - 0.077
+   * - everything else
+     -
+     - 0.008
+     - 0.034
+     - 28.875
+   * - standard cells in all
+     -
+     - 2.449
+     - 2.003
+     - 31.622
+
+The 16 ungated registers are the two reset synchronizers and ten control
+flip-flops of the input stage. Of the 119 balancing cells, 13 of the tree
+builder's delay buffers lie below ``readout_gate`` and the SRAM gates, and
+they count with the gated cells. Averaged over the trigger rate, the
+standard cells draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trigger rate
+     - Duty
+     - Typical
+     - Slow
+   * - 10 kHz
+     - 0.35%
+     - 2.551
+     - 2.087
+   * - 50 kHz
+     - 1.75%
+     - 2.958
+     - 2.422
+
+The trunk above the gates (parts a and b) makes 88% of the idle power at
+typical, and its delay buffers alone 60%. These are the figures to compare
+with when balancing delay moves below the gates.
+
+Earlier listings printed "clock gates whose name does not match their
+position" with five fit gates (``fit/_36013_``, ``fit/_36014_``,
+``fit/_36032_``, ``fit/_36027_`` and ``fit/_36010_``). That check expected
+the root gates to be the wrappers' ``*_gate.gate`` cells and every gate
+from synthesis to sit below one, as in release 1.1. In release 1.2
+``flow/clock_gates.tcl`` hangs all 94 gates from synthesis on the root
+clock, so all 94 were flagged and the listing showed only the first five.
+The check is gone, because the parts now follow from the connections, and
+the gates are listed per unit with their count, power and arrival range.
+Each gate is in ``clock_gates.csv`` in the script's work folder.

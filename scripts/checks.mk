@@ -48,16 +48,19 @@ own-clock-slew-limit:
 	$(OWN_PYTHON) scripts/clock_slew_limit.py
 
 # A report, not a check, so it stays out of OWN_CHECKS. It exits non-zero
-# only when it cannot measure.
+# only when it cannot measure. It reads the reports and VCDs of
+# own-layout-power, which must have run on the same database first.
 OWN_WORK ?= build/own
 
 own-clock-power:
 	$(OWN_PYTHON) scripts/clock_power.py --odb $(OWN_RESULTS)/6_final.odb --netlist $(OWN_RESULTS)/6_final.v \
 	  --sdc $(OWN_RESULTS)/6_final.sdc --spef $(OWN_RESULTS)/6_final.spef --spef-slow $(OWN_RESULTS)/6_1_fill_slow.spef \
-	  --csv $(OWN_WORK)/clock_power/clock_power.csv
+	  --layout-power $(OWN_WORK)/layout_power --csv $(OWN_WORK)/clock_power/clock_power.csv
 
-# Each script against a bad input. The quick set takes under a minute; the
-# scan and power faults need a Verilator build each and are left to the second.
+# Each script against a bad input. The quick set takes under a minute. The
+# scan and power faults need a Verilator build or whole-netlist power sessions,
+# and the clock power faults the results of own-layout-power, so they are left
+# to the second.
 own-checks-selftest:
 	OWN_RESULTS=$(abspath $(OWN_RESULTS)) OWN_REPORTS=$(abspath $(OWN_REPORTS)) \
 	  $(OWN_PYTHON) -m pytest -q -p no:cacheprovider -m "not slow" scripts/tests

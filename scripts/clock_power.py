@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock-network power of the routed layout at the typical corner, by part, in the workload and idle runs."""
+"""Clock-network power of the routed layout by part, and the idle and average standard-cell power by part."""
 
 import argparse
 import csv
@@ -10,15 +10,33 @@ from pathlib import Path
 
 from check_tools import LIBERTY, RESULTS, CannotRun, main_guard, need, openroad, tcl_path, verdict, work_folder
 from idle_power import annotation
-from layout_power import ANNOTATED_MIN_PCT, RENAME, SCOPE, instance_counts, power_rows, simulate
+from layout_power import (ANNOTATED_MIN_PCT, CORNERS, RENAME, RUNS, SCOPE, instance_counts, power_rows,
+                          standard_cells, vcd_span)
 
 # The tree builder's balancing buffers sit in series or as tapped chains,
 # just as its single-load tree buffers do, so only their name tells them apart.
 DELAY_BUFFER = r'(^|/)delaybuf_'
-ORIGINS = (('tree builder', r'(^|/)clkbuf_'), ('fanout split', r'(^|/)clkfan_'), ('dummy load', r'(^|/)clkload'))
-WRAPPER_GATE = r'_gate\.gate$'
-TITLES = {1: 'root buffering and balancing chains', 2: 'root clock gates', 3: 'inferred clock gates',
-          4: 'tree buffers and other clock cells'}
+DELAY_CELL = r'^sg13g2_dlygate'
+TREE_BUFFER = r'(^|/)clkbuf_'
+ORIGINS = (('tree builder', TREE_BUFFER), ('fanout split', r'(^|/)clkfan_'), ('dummy load', r'(^|/)clkload'))
+TITLES = {1: 'balancing cells above the gates', 2: 'tree buffers above the gates', 3: 'clock gates on the free trunk',
+          4: 'clock cells below the gates'}
+
+# Power session parts, by the detailed table's part
+ROLES = {1: 'balancing', 2: 'trunk', 3: 'trunk_gate', 4: 'below'}
+PARTS = (('a', 'balancing cells above the gates'), ('b', 'other buffers above the gates'),
+         ('c', 'clock gates on the free trunk'), ('d', 'ungated registers, clock pins alone'),
+         ('e', 'everything else'))
+SESSIONS = (('idle', 'typ'), ('idle', 'slow'), ('workload', 'typ'))
+
+# Average power
+EVENT_CYCLES = 48
+CLOCK_HZ = 137.5e6
+TRIGGER_RATES_HZ = (10e3, 50e3)
+
+# The parts must add up to report_power's standard cells in the same session
+# and to the figure that layout_power.py printed. Its report has five digits.
+SUM_TOLERANCE_PCT = 0.1
 
 # Clock network from the SDC clocks' sources and the nets marked CLOCK,
 # followed through buffers, inverters and the clock pins of clock gates. Each
@@ -107,6 +125,14 @@ foreach id [dict keys $cells] {{
     [expr {{ ([$box xMin] + [$box xMax]) / 2 / $dbu }}] [expr {{ ([$box yMin] + [$box yMax]) / 2 / $dbu }}] \\
     [join [dict get $cells $id] ,] [$inst getName]]
 }}
+
+# Macros and pads
+foreach inst [$block getInsts] {{
+  if {{ [[$inst getMaster] isBlock] || [[$inst getMaster] isPad] }} {{
+    puts "macro [$inst getId]"
+  }}
+}}
+puts "instances [llength [$block getInsts]]"
 """
 
 PREPARE = """
@@ -159,6 +185,27 @@ foreach {{id driver}} {{{nets}}} {{
 # Sinks
 foreach {{id clock_pin}} {{{sinks}}} {{
   puts "sink $id [sta::instance_power [get_cells cell_$id] $scene]"
+}}
+
+# Every instance by part
+set roles [dict create {roles}]
+set sums [dict create]
+set counts [dict create]
+foreach inst [get_cells *] {{
+  set id [string range [get_name $inst] 5 end]
+  set role rest
+  if {{ [dict exists $roles $id] }} {{
+    set role [dict get $roles $id]
+  }}
+  set power [sta::instance_power $inst $scene]
+  if {{ [dict exists $sums $role] }} {{
+    set power [lmap sum [dict get $sums $role] value $power {{ expr {{ $sum + $value }} }}]
+  }}
+  dict set sums $role $power
+  dict incr counts $role
+}}
+dict for {{role power}} $sums {{
+  puts "part $role [dict get $counts $role] $power"
 }}
 
 # Clock pins alone
@@ -222,7 +269,7 @@ def supply_voltage(liberty):
 
 
 def topology(text):
-    """Sources, nets, cells and sinks of the clock network as the prepare session printed them."""
+    """Sources, nets, cells and sinks of the clock network, the macros, and the count of instances."""
     sources = {net: clock for net, clock in re.findall(r'^source (\d+) (\S+)$', text, re.M)}
     nets = {net: name.replace('\\', '') for net, name in re.findall(r'^net (\d+) \S+ (.+)$', text, re.M)}
     cells = {}
@@ -249,11 +296,25 @@ def topology(text):
     missing = [net for net in sources if net not in nets]
     if missing:
         raise CannotRun(f'clock source net {missing[0]} was not traced')
-    return sources, nets, cells, sinks
+    macros = set(re.findall(r'^macro (\d+)$', text, re.M))
+    count = re.search(r'^instances (\d+)$', text, re.M)
+    if not count:
+        raise CannotRun('the prepare session gave no instance count')
+    return sources, nets, cells, sinks, macros, int(count.group(1))
+
+
+def unit(name):
+    """Unit of an instance from its hierarchy prefix, such as lanes[2] for lanes[2].lane_unit/_5834_."""
+    return re.split(r'[./]', name)[0] if '/' in name else 'top'
 
 
 def classify(sources, nets, cells, sinks):
-    """Part and group of every clock cell, and the feeding points of the balancing cells."""
+    """Part and group of every clock cell, the sinks on the free trunk, and where each balancing cell feeds.
+
+    A cell is below the gates when a clock gate drives its clock input, directly
+    or through buffers, inverters and delay cells, whatever its name. A gate
+    below another gate is a nested gate.
+    """
     driver = {}
     loads = defaultdict(list)
     for number, cell in cells.items():
@@ -268,11 +329,14 @@ def classify(sources, nets, cells, sinks):
     if orphans:
         raise CannotRun(f'clock net {nets[orphans[0]]} has no driver in the clock network')
 
-    def upstream(number):
-        """Clock gates above a cell, nearest first, and the source net of its branch."""
+    def upstream(net):
+        """Clock gates above a net, nearest first, and the source net of its branch."""
         above = []
-        net = cells[number]['inputs'][0][1] if cells[number]['inputs'] else None
+        seen = set()
         while net in driver:
+            if net in seen:
+                raise CannotRun(f'the clock network loops through net {nets.get(net, net)}')
+            seen.add(net)
             cell = cells[driver[net]]
             if cell['function'] == 'gate':
                 above.append(driver[net])
@@ -281,41 +345,59 @@ def classify(sources, nets, cells, sinks):
             net = cell['inputs'][0][1]
         return above, net
 
+    def gates_above(number):
+        inputs = cells[number]['inputs']
+        return upstream(inputs[0][1])[0] if inputs else []
+
     # Root chains
-    parts = {}
+    # A chain of single loads from a clock port is balancing delay until it
+    # reaches the tree builder's first buffer.
+    chains = {}
     for net in sources:
-        label = f'root chain {nets[net]}'
         while len(loads[net]) == 1 and not sink_loads[net]:
-            cell = cells[loads[net][0]]
-            if cell['function'] not in ('buffer', 'inverter') or len(cell['outputs']) != 1:
+            number = loads[net][0]
+            cell = cells[number]
+            if cell['function'] not in ('buffer', 'inverter') or len(cell['outputs']) != 1 or \
+                    re.search(TREE_BUFFER, cell['name']):
                 break
-            parts[loads[net][0]] = (1, label)
+            chains[number] = f'root chain {nets[net]}'
             net = cell['outputs'][0][1]
 
-    # Gates by depth, buffers by position and origin
+    # Parts by position, then by role
+    parts = {}
     for number, cell in cells.items():
-        if number in parts:
-            continue
-        name = cell['name']
+        name, master = cell['name'], cell['master']
+        balancing = number in chains or re.search(DELAY_BUFFER, name) or re.search(DELAY_CELL, master)
+        origin = next((label for label, pattern in ORIGINS if re.search(pattern, name)), 'other')
         if cell['function'] == 'gate':
-            above, _ = upstream(number)
-            parts[number] = (3, name.split('/')[0] if '/' in name else 'top') if above else (2, name)
-        elif cell['function'] == 'other':
-            parts[number] = (4, f"other driver {cell['master']}")
-        elif not any(loads[net] or sink_loads[net] for _, net in cell['outputs']):
-            parts[number] = (4, f"dummy load {cell['master']}")
+            parts[number] = (4, 'nested clock gates') if gates_above(number) else (3, unit(name))
+        elif gates_above(number):
+            parts[number] = (4, 'balancing cells') if balancing else (4, f'{origin} {master}')
+        elif number in chains:
+            parts[number] = (1, f'{chains[number]} {master}')
         elif re.search(DELAY_BUFFER, name):
             parts[number] = (1, 'delay buffers')
+        elif balancing:
+            parts[number] = (1, f'delay cells {master}')
+        elif cell['function'] == 'other':
+            parts[number] = (2, f'other driver {master}')
+        elif not any(loads[net] or sink_loads[net] for _, net in cell['outputs']):
+            parts[number] = (2, f'dummy load {master}')
         else:
-            origin = next((label for label, pattern in ORIGINS if re.search(pattern, name)), 'other')
-            parts[number] = (4, f"{origin} {cell['master']}")
+            parts[number] = (2, f'{origin} {master}')
+    ungated = {number for number, sink in sinks.items() if not upstream(sink['net'])[0]}
 
     # Feeding points of the balancing cells
-    # A chain feeds the first clock gates below it, or the clock pins that it
-    # reaches through tree buffers alone. Inferred gates count per unit.
+    # A balancing cell feeds the first clock gates below it, or the clock pins
+    # that it reaches through tree buffers alone. Gates count per unit, but for
+    # the top level's own gates.
+    def gate_group(number):
+        name = cells[number]['name']
+        return name if unit(name) == 'top' else f'gates of {unit(name)}'
+
     feeds = {}
-    for number, (part, _) in parts.items():
-        if part != 1:
+    for number, (part, label) in parts.items():
+        if part != 1 and label != 'balancing cells':
             continue
         targets = set()
         queue = [number]
@@ -324,25 +406,14 @@ def classify(sources, nets, cells, sinks):
                 for load in loads[net]:
                     if cells[load]['function'] != 'gate':
                         queue.append(load)
-                    elif parts[load][0] == 2:
-                        targets.add(cells[load]['name'])
                     else:
-                        targets.add(f'inferred gates in {parts[load][1]}')
+                        targets.add(gate_group(load) if parts[load][0] == 3 else f'nested {gate_group(load)}')
                 for kind in {'SRAMs' if sinks[sink]['macro'] else 'registers' for sink in sink_loads[net]}:
-                    above, source = upstream(number)
-                    targets.add(f"{kind} below {cells[above[0]]['name']}" if above else
+                    above, source = upstream(net)
+                    targets.add(f'{kind} below {gate_group(above[0])}' if above else
                                 f'{kind} on {nets.get(source, source)}')
         feeds[number] = sorted(targets) or ['nothing']
-
-    # Gates below each root gate
-    below = defaultdict(list)
-    for number, (part, _) in parts.items():
-        if part == 3:
-            above, _ = upstream(number)
-            below[above[-1]].append(number)
-    names_off = [cells[number]['name'] for number, (part, _) in parts.items()
-                 if (part == 2) != bool(re.search(WRAPPER_GATE, cells[number]['name'])) and part in (2, 3)]
-    return parts, feeds, below, names_off
+    return parts, ungated, feeds
 
 
 def numbers(text, tag, expected, width):
@@ -362,14 +433,26 @@ def numbers(text, tag, expected, width):
     return found
 
 
-def measure(folder, arguments, name, vcd, cells, nets, sinks, drivers):
-    """Power of the clock cells, capacitance and activity of the clock nets, and the sinks' internal power."""
+def session_roles(parts, ungated, sinks, macros):
+    """Part of each instance in the power session. Instances left out count as 'rest'."""
+    roles = {number: ROLES[part] for number, (part, _) in parts.items()}
+    roles.update({number: 'macro' for number in macros})
+    for number in ungated:
+        roles[number] = 'ungated_sram' if sinks[number]['macro'] else 'ungated_register'
+    return roles
+
+
+def measure(folder, arguments, name, corner, vcd, cells, nets, sinks, drivers, roles, instances):
+    """Power of the clock cells, capacitance and activity of the clock nets, the sinks' internal power, and the
+    power of every instance summed by part."""
+    spef = arguments.spef if corner == 'typ' else arguments.spef_slow
     text = openroad(POWER.format(database=tcl_path(arguments.odb), sdc=tcl_path(arguments.sdc),
-                                 liberty=' '.join(str(path) for path in LIBERTY['typ']), spef=tcl_path(arguments.spef),
+                                 liberty=' '.join(str(path) for path in LIBERTY[corner]), spef=tcl_path(spef),
                                  rename=RENAME, scope=SCOPE, vcd=tcl_path(vcd), cells=' '.join(cells),
                                  nets=' '.join(f'{net} {drivers[net]}' for net in nets),
-                                 sinks=' '.join(f'{number} {sink["pin"]}' for number, sink in sinks.items())),
-                    folder, f'power_{name}')
+                                 sinks=' '.join(f'{number} {sink["pin"]}' for number, sink in sinks.items()),
+                                 roles=' '.join(f'{number} {role}' for number, role in roles.items())),
+                    folder, f'power_{corner}_{name}')
     groups = power_rows(text)
     annotated, total = annotation(text)
     percent = 100.0 * annotated / total
@@ -393,11 +476,26 @@ def measure(folder, arguments, name, vcd, cells, nets, sinks, drivers):
     if unknown:
         raise CannotRun(f"clock nets {', '.join(unknown[:3])} have no activity from the VCD or the clock")
 
+    # Parts: count, internal, switching, leakage, total
+    summed = {}
+    for line in re.findall(r'^part .*$', text, re.M):
+        fields = line.split()
+        if len(fields) != 7:
+            raise CannotRun(f'unreadable line: {line}')
+        try:
+            summed[fields[1]] = [int(fields[2]), *(float(word) for word in fields[3:])]
+        except ValueError:
+            raise CannotRun(f'unreadable line: {line}') from None
+    counted = sum(values[0] for values in summed.values())
+    if counted != instances:
+        raise CannotRun(f'the {name} session at {corner} summed {counted} instances of {instances}')
+
     held = re.search(r'^held (\d+) (\S+) (\S+) (\w+)$', text, re.M)
     if not held or int(held.group(1)) == 0 or float(held.group(2)) != 0.0 or held.group(4) != 'user':
         raise CannotRun("the sinks' other pins did not take the held activity")
     result = {'groups': groups, 'annotated': percent, 'nets': net_rows, 'cells': numbers(text, 'cell', cells, 4),
-              'sinks': numbers(text, 'sink', sinks, 4), 'clock_pins': numbers(text, 'clock pin', sinks, 4)}
+              'sinks': numbers(text, 'sink', sinks, 4), 'clock_pins': numbers(text, 'clock pin', sinks, 4),
+              'summed': summed}
     alone = sum(values[0] for values in result['clock_pins'].values())
     whole = sum(values[0] for values in result['sinks'].values())
     if alone > whole * (1 + 1e-3):
@@ -417,6 +515,78 @@ def arrivals(folder, arguments, gates):
 
 def add(total, values):
     return [a + b for a, b in zip(total, values)]
+
+
+def subtract(total, values):
+    return [a - b for a, b in zip(total, values)]
+
+
+def agrees(value, reference):
+    return abs(value - reference) <= 1e-9 + SUM_TOLERANCE_PCT / 100 * abs(reference)
+
+
+def layout_figures(folder, arguments):
+    """Standard-cell power of each corner and run as layout_power.py reported it on the same database, in W."""
+    spefs = {'typ': arguments.spef, 'slow': arguments.spef_slow}
+    if not any(folder.glob('power_*.log')):
+        raise CannotRun(f'{folder} holds no layout_power.py reports: run it first (make own-layout-power)')
+    figures = {}
+    for corner in CORNERS:
+        for name in RUNS:
+            log = need(folder / f'power_{corner}_{name}.log', 'layout_power.py report')
+            script = need(log.with_suffix('.tcl'), 'layout_power.py session').read_text()
+            database = re.search(r'^read_db \{(.*)\}$', script, re.M)
+            spef = re.search(r'^read_spef \{(.*)\}$', script, re.M)
+            if not database or Path(database.group(1)) != arguments.odb or not spef or \
+                    Path(spef.group(1)) != spefs[corner]:
+                raise CannotRun(f'{log} was not made from {arguments.odb} and {spefs[corner]}: '
+                                'run layout_power.py on them first')
+            if log.stat().st_mtime < arguments.odb.stat().st_mtime:
+                raise CannotRun(f'{log} is older than {arguments.odb}: run layout_power.py again')
+            try:
+                figures[corner, name] = standard_cells(power_rows(log.read_text()))[3]
+            except CannotRun as error:
+                raise CannotRun(f'{log}: {error}') from None
+    return figures
+
+
+def power_by_part(label, result, ungated, sinks, figure):
+    """Parts a to e of the standard-cell power, each as internal, switching, leakage and total in W, with counts.
+
+    The ungated registers give the internal power of their clock pins alone to
+    part d, and the rest of their power to part e.
+    """
+    summed = result['summed']
+    empty = [0, 0.0, 0.0, 0.0, 0.0]
+    registers = [number for number in ungated if not sinks[number]['macro']]
+    srams = [number for number in ungated if sinks[number]['macro']]
+    alone = sum(result['clock_pins'][number][0] for number in registers)
+    pins = [len(registers), alone, 0.0, 0.0, alone]
+    others = {'below': summed.get('below', empty), 'registers': subtract(summed.get('ungated_register', empty), pins),
+              'rest': summed.get('rest', empty)}
+    parts = {'a': summed.get('balancing', empty), 'b': summed.get('trunk', empty),
+             'c': summed.get('trunk_gate', empty), 'd': pins,
+             'e': add(add(others['below'], others['registers']), others['rest'])}
+    total = empty
+    for values in parts.values():
+        total = add(total, values)
+
+    # Sums against report_power and layout_power.py
+    reported = standard_cells(result['groups'])
+    if not agrees(total[4], reported[3]):
+        raise CannotRun(f'the parts of the {label} add up to {1e3 * total[4]:.5f} mW, report_power\'s standard '
+                        f'cells to {1e3 * reported[3]:.5f} mW')
+    if not agrees(total[4], figure):
+        raise CannotRun(f'the parts of the {label} add up to {1e3 * total[4]:.5f} mW, layout_power.py\'s standard '
+                        f'cells to {1e3 * figure:.5f} mW (tolerance {SUM_TOLERANCE_PCT:g}%)')
+    macros = add(summed.get('macro', empty), summed.get('ungated_sram', empty))
+    reported_macros = result['groups']['Macro'][3] + result['groups']['Pad'][3]
+    if not agrees(macros[4], reported_macros):
+        raise CannotRun(f'the macros of the {label} add up to {1e3 * macros[4]:.5f} mW, report_power\'s macro '
+                        f'and pad groups to {1e3 * reported_macros:.5f} mW')
+    sram_pins = sum(result['clock_pins'][number][0] for number in srams)
+    return {'parts': parts, 'others': others, 'total': total, 'reported': reported[3], 'figure': figure,
+            'srams': (len(srams), sram_pins)}
 
 
 def run_table(name, result, parts, groups, sources, sinks, voltage):
@@ -489,11 +659,21 @@ def check(arguments):
     started = time.monotonic()
     for option in ('odb', 'netlist', 'sdc', 'spef', 'spef_slow'):
         setattr(arguments, option, need(getattr(arguments, option), option.replace('_', ' ')))
-    for corner in ('typ', 'slow'):
+    for corner in CORNERS:
         for path in LIBERTY[corner]:
             need(path, f'{corner} Liberty')
     gates = clock_gate_cells(LIBERTY['typ'][0])
-    voltage = supply_voltage(LIBERTY['typ'][0])
+    voltages = {corner: supply_voltage(LIBERTY[corner][0]) for corner in CORNERS}
+
+    # Standard-cell figures and activity from layout_power.py
+    # Its VCDs are those of the same netlist and bench runs, so the clock
+    # power reuses them and leaves out a second simulation.
+    layout = Path(arguments.layout_power) if arguments.layout_power else work_folder('layout_power')
+    figures = layout_figures(layout, arguments)
+    vcds = {}
+    for name in RUNS:
+        vcd = need(getattr(arguments, f'{name}_vcd') or layout / f'{name}.vcd', f'{name} VCD')
+        vcds[name] = (vcd, vcd_span(vcd))
 
     # Clock network, short names, and the netlist against the flow's
     netlist = folder / 'final.v'
@@ -501,14 +681,13 @@ def check(arguments):
     text = openroad(PREPARE.format(database=tcl_path(arguments.odb), sdc=tcl_path(arguments.sdc),
                                    liberty=' '.join(str(path) for path in LIBERTY['typ']), topology=topology_script,
                                    rename=RENAME, netlist=tcl_path(netlist)), folder, 'prepare')
-    sources, nets, cells, sinks = topology(text)
+    sources, nets, cells, sinks, macros, instances = topology(text)
     ours, flows = instance_counts(netlist), instance_counts(arguments.netlist)
     if ours != flows:
         differing = sorted(cell for cell in ours.keys() | flows.keys() if ours[cell] != flows[cell])
         raise CannotRun(f"{arguments.netlist} and {arguments.odb} differ in {', '.join(differing[:5])}")
-    parts, feeds, below, names_off = classify(sources, nets, cells, sinks)
-    groups = sorted(set(parts.values()) | {(1, f'root chain {nets[net]}') for net in sources} |
-                    {(1, 'delay buffers')})
+    parts, ungated, feeds = classify(sources, nets, cells, sinks)
+    groups = sorted(set(parts.values()))
 
     drivers = {net: nets[net] for net in sources}
     for number, cell in cells.items():
@@ -516,20 +695,67 @@ def check(arguments):
             drivers[net] = f'cell_{number}/{pin}'
     clocked = {number: sink for number, sink in sinks.items() if sink['clock_pin']}
     strays = [sink['name'] for sink in sinks.values() if not sink['clock_pin']]
+    ungated &= clocked.keys()
+    roles = session_roles(parts, ungated, sinks, macros)
 
-    # Activity from the routed netlist
-    vcds = simulate(folder, netlist, {'workload': arguments.workload_vcd, 'idle': arguments.idle_vcd})
-    simulated = time.monotonic()
+    # Power of each run and corner
+    results, tables, by_part = {}, {}, {}
+    for name, corner in SESSIONS:
+        label = f'{name} run at {corner}'
+        results[name, corner] = measure(folder, arguments, name, corner, vcds[name][0], cells, nets, clocked,
+                                        drivers, roles, instances)
+        tables[name, corner] = run_table(label, results[name, corner], parts, groups, sources, clocked,
+                                         voltages[corner])
+        by_part[name, corner] = power_by_part(label, results[name, corner], ungated, sinks,
+                                              figures[corner, name])
 
-    # Power of each run
-    tables = {}
-    for name, (vcd, (start, end)) in vcds.items():
-        result = measure(folder, arguments, name, vcd, cells, nets, clocked, drivers)
-        tables[name] = run_table(name, result, parts, groups, sources, clocked, voltage)
-        print(f'{name} run, {start:.1f} to {end:.1f} ns, typical corner, {result["annotated"]:.1f}% of pins '
-              'annotated (mW)')
+    # Standard cells by part
+    lines = []
+    for letter, title in PARTS:
+        lines.append((f'{letter}  {title}', by_part[SESSIONS[0]]['parts'][letter][0],
+                      [split['parts'][letter][4] for split in by_part.values()]))
+    for key, text, counted in (('below', 'clock cells below the gates', True),
+                               ('registers', 'other pins and leakage of the ungated registers', False),
+                               ('rest', 'all other cells', True)):
+        lines.append((f'     {text}', by_part[SESSIONS[0]]['others'][key][0] if counted else None,
+                      [split['others'][key][4] for split in by_part.values()]))
+    lines.append(('   total', None, [split['total'][4] for split in by_part.values()]))
+    lines.append(("   report_power's standard cells, same session", None,
+                  [split['reported'] for split in by_part.values()]))
+    lines.append(("   layout_power.py's standard cells", None, [split['figure'] for split in by_part.values()]))
+    lines.append(('   SRAM clock pins on the free trunk, macro power outside the total', by_part[SESSIONS[0]]['srams'][0],
+                  [split['srams'][1] for split in by_part.values()]))
+    print(f"{'standard-cell power by part (mW)':72} {'count':>7}"
+          + ''.join(f' {name + " " + corner:>13}' for name, corner in SESSIONS))
+    for label, count, values in lines:
+        print(f"{label:72} {'' if count is None else count:>7}" + ''.join(f' {1e3 * value:13.4f}' for value in values))
+    print(f'The total agrees with both within {SUM_TOLERANCE_PCT:g}%. Windows: '
+          + ', '.join(f'{name} {start:.1f} to {end:.1f} ns' for name, (_, (start, end)) in vcds.items()) + '.')
+    print()
+
+    # Average over the trigger rate
+    # The block draws its sustained power for one event interval per trigger and
+    # its idle power for the rest.
+    print(f"average standard-cell power (mW)  {'duty':>7} {'typical':>9} {'slow':>9}")
+    averages = []
+    for label, duty in (('idle', 0.0), *((f'{rate / 1e3:g} kHz', EVENT_CYCLES * rate / CLOCK_HZ)
+                                          for rate in TRIGGER_RATES_HZ), ('sustained', 1.0)):
+        values = [figures[corner, 'idle'] + duty * (figures[corner, 'workload'] - figures[corner, 'idle'])
+                  for corner in CORNERS]
+        averages.append((label, duty, values))
+        print(f'  {label:31} {100 * duty:6.2f}%' + ''.join(f' {1e3 * value:9.4f}' for value in values))
+    print(f'The duty is {EVENT_CYCLES} cycles of {CLOCK_HZ / 1e6:g} MHz per trigger.')
+    print()
+
+    # Clock network by part
+    for (name, corner), rows in tables.items():
+        if corner != 'typ':
+            continue
+        vcd, (start, end) = vcds[name]
+        print(f'clock network, {name} run, {start:.1f} to {end:.1f} ns, typical corner, '
+              f'{results[name, corner]["annotated"]:.1f}% of pins annotated (mW)')
         print(f"{'part':4} {'':56} {'count':>6} {'internal':>9} {'switching':>9} {'leakage':>9} {'total':>9}")
-        for part, label, count, *values in tables[name]:
+        for part, label, count, *values in rows:
             columns = f' {count:6d}' if count is not None else ' ' * 7
             columns += ''.join(f' {1e3 * value:9.4f}' if value is not None else ' ' * 10 for value in values)
             print(f'{part!s:4} {label:56}{columns}')
@@ -538,58 +764,88 @@ def check(arguments):
           'toggles,\nand takes the internal power that is left.')
     if strays:
         print(f'{len(strays)} loads of clock nets are no clock pins, first {strays[0]}')
-    if names_off:
-        print(f"clock gates whose name does not match their position: {', '.join(names_off[:5])}")
     print()
 
     # Balancing cells
-    chains = [number for number, (part, _) in parts.items() if part == 1]
-    print(f'root chains and delay buffers: {len(chains)} cells, '
-          f'{sum(len(feeds[number]) > 1 for number in chains)} of them feed more than one point')
-    print(f"  {'feeds':44} {'root chain':>10} {'delay':>6} {'mean x':>8} {'mean y':>8} (um)")
+    balancing = sorted(feeds, key=lambda number: cells[number]['name'])
+    print(f'balancing cells: {len(balancing)}, {sum(len(feeds[number]) > 1 for number in balancing)} of them feed '
+          'more than one point')
+    print(f"  {'feeds':48} {'above gates':>11} {'below':>6} {'mean x':>8} {'mean y':>8} (um)")
     summary = defaultdict(list)
-    for number in chains:
+    for number in balancing:
         for target in feeds[number]:
             summary[target].append(number)
     for target, members in sorted(summary.items()):
-        delays = sum(parts[number][1] == 'delay buffers' for number in members)
-        print(f"  {target:44} {len(members) - delays:10d} {delays:6d} "
+        below = sum(parts[number][0] == 4 for number in members)
+        print(f"  {target:48} {len(members) - below:11d} {below:6d} "
               f"{sum(cells[number]['x'] for number in members) / len(members):8.1f} "
               f"{sum(cells[number]['y'] for number in members) / len(members):8.1f}")
     with open(folder / 'balancing.txt', 'w') as listing:
-        for number in sorted(chains, key=lambda number: cells[number]['name']):
+        for number in balancing:
             cell = cells[number]
-            listing.write(f"{cell['name']} {cell['master']} {cell['x']:.2f} {cell['y']:.2f} "
+            position = 'below' if parts[number][0] == 4 else 'above'
+            listing.write(f"{cell['name']} {cell['master']} {cell['x']:.2f} {cell['y']:.2f} {position} "
                           f"{' + '.join(feeds[number])}\n")
     print()
 
-    # Gate arrivals
-    gate_arrivals = arrivals(folder, arguments, {number: gates[cells[number]['master']]
-                                                 for number, (part, _) in parts.items() if part in (2, 3)})
-    print("clock arrival at the root gates' clock pins, and at the inferred gates below them, slow corner (ns):")
-    for number in sorted((number for number, (part, _) in parts.items() if part == 2),
-                         key=lambda number: cells[number]['name']):
-        members = [gate_arrivals[gate] for gate in below[number]]
-        line = f"  {cells[number]['name']:34} {gate_arrivals[number]:6.3f}"
-        if members:
-            line += f'   inferred gates below it: {len(members):3d}, {min(members):.3f} to {max(members):.3f}'
-        print(line)
+    # Gates by unit
+    gate_cells = sorted((number for number, cell in cells.items() if cell['function'] == 'gate'),
+                        key=lambda number: cells[number]['name'])
+    gate_arrivals = arrivals(folder, arguments, {number: gates[cells[number]['master']] for number in gate_cells})
+    units = defaultdict(list)
+    for number in gate_cells:
+        units[unit(cells[number]['name'])].append(number)
+    columns = ''.join(f' {name + " " + corner:>13}' for name, corner in SESSIONS)
+    print('clock gates by unit: their own power (mW) and the clock arrival at their clock pins at slow (ns)')
+    print(f"  {'unit':20} {'free trunk':>10} {'nested':>6}{columns} {'arrival':>15}")
+    for name, members in sorted(units.items()):
+        nested = sum(parts[number][0] == 4 for number in members)
+        values = ''.join(f" {1e3 * sum(results[session]['cells'][number][3] for number in members):13.4f}"
+                         for session in SESSIONS)
+        times = [gate_arrivals[number] for number in members]
+        print(f'  {name:20} {len(members) - nested:10d} {nested:6d}{values} {min(times):7.3f} {max(times):7.3f}')
+    print(f'Each gate is listed in {folder / "clock_gates.csv"}.')
+    with open(folder / 'clock_gates.csv', 'w', newline='') as output:
+        writer = csv.writer(output)
+        writer.writerow(['gate', 'unit', 'position', 'x_um', 'y_um',
+                         *(f'{name}_{corner}_mw' for name, corner in SESSIONS), 'arrival_slow_ns'])
+        for number in gate_cells:
+            cell = cells[number]
+            writer.writerow([cell['name'], unit(cell['name']), 'nested' if parts[number][0] == 4 else 'free trunk',
+                             f"{cell['x']:.2f}", f"{cell['y']:.2f}",
+                             *(f"{1e3 * results[session]['cells'][number][3]:.6f}" for session in SESSIONS),
+                             f'{gate_arrivals[number]:.3f}'])
+    print()
 
     if arguments.csv:
         path = Path(arguments.csv)
         path.parent.mkdir(parents=True, exist_ok=True)
         with open(path, 'w', newline='') as output:
             writer = csv.writer(output)
-            writer.writerow(['run', 'part', 'label', 'count', 'internal_mw', 'switching_mw', 'leakage_mw', 'total_mw'])
-            for name, rows in tables.items():
+            writer.writerow(['run', 'corner', 'part', 'label', 'count', 'internal_mw', 'switching_mw', 'leakage_mw',
+                             'total_mw'])
+            for (name, corner), split in by_part.items():
+                for letter, title in PARTS:
+                    count, *values = split['parts'][letter]
+                    writer.writerow([name, corner, letter, title, count, *(f'{1e3 * value:.6f}' for value in values)])
+                writer.writerow([name, corner, 'a-e', 'total', '', *(f'{1e3 * value:.6f}' for value in
+                                                                     split['total'][1:])])
+            for label, duty, values in averages:
+                writer.writerow(['average', 'typ', '', f'{label}, duty {duty:.6f}', '', '', '', '',
+                                 f'{1e3 * values[0]:.6f}'])
+                writer.writerow(['average', 'slow', '', f'{label}, duty {duty:.6f}', '', '', '', '',
+                                 f'{1e3 * values[1]:.6f}'])
+            for (name, corner), rows in tables.items():
                 for part, label, count, *values in rows:
-                    writer.writerow([name, part, label.strip(), '' if count is None else count,
+                    writer.writerow([name, corner, part, label.strip(), '' if count is None else count,
                                      *('' if value is None else f'{1e3 * value:.6f}' for value in values)])
-    print(f'run time {time.monotonic() - started:.0f} s, of which simulation {simulated - started:.0f} s')
+    print(f'run time {time.monotonic() - started:.0f} s')
 
-    figure = ', '.join(f"{name} {1e3 * next(row[6] for row in rows if row[1] == 'clock network cells'):.2f} mW"
-                       for name, rows in tables.items())
-    return verdict('clock power', True, f'clock network cells at typical: {figure} ({len(cells)} cells)')
+    network = ', '.join(f"{name} {1e3 * row[6]:.2f} mW" for name in RUNS for row in tables[name, 'typ']
+                        if row[1] == 'clock network cells')
+    idle = ', '.join(f"{corner} {1e3 * by_part['idle', corner]['total'][4]:.3f} mW" for corner in CORNERS)
+    return verdict('clock power', True, f'clock network cells at typical: {network} ({len(cells)} cells); '
+                   f'idle standard cells {idle}')
 
 
 def main():
@@ -598,10 +854,11 @@ def main():
     parser.add_argument('--netlist', default=RESULTS / '6_final.v')
     parser.add_argument('--sdc', default=RESULTS / '6_final.sdc')
     parser.add_argument('--spef', default=RESULTS / '6_final.spef', help='typical SPEF')
-    parser.add_argument('--spef-slow', default=RESULTS / '6_1_fill_slow.spef', help='slow SPEF, for the gate arrivals')
-    parser.add_argument('--workload-vcd', help='a VCD of the workload window, in place of the simulation')
-    parser.add_argument('--idle-vcd', help='a VCD of the idle window, in place of the simulation')
-    parser.add_argument('--csv', help='also write the table to this file')
+    parser.add_argument('--spef-slow', default=RESULTS / '6_1_fill_slow.spef', help='slow SPEF')
+    parser.add_argument('--layout-power', help="layout_power.py's work folder, with its reports and VCDs")
+    parser.add_argument('--workload-vcd', help="a VCD of the workload window, in place of layout_power.py's")
+    parser.add_argument('--idle-vcd', help="a VCD of the idle window, in place of layout_power.py's")
+    parser.add_argument('--csv', help='also write the tables to this file')
     arguments = parser.parse_args()
     main_guard('clock power', lambda: check(arguments))
 

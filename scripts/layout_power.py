@@ -82,6 +82,11 @@ def power_rows(text):
     return rows
 
 
+def standard_cells(groups):
+    """Internal, switching, leakage and total power of every cell but the macros and pads."""
+    return [all_cells - macro - pad for all_cells, macro, pad in zip(groups['Total'], groups['Macro'], groups['Pad'])]
+
+
 def instance_counts(netlist):
     """Instances of each cell in a netlist from write_verilog."""
     pattern = re.compile(r'^\s+(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S+\s*\($', re.M)
@@ -247,8 +252,7 @@ def check(arguments):
         totals = {}
         for name in RUNS:
             groups = results[corner, name][0]
-            cells[name] = [all_cells - macro - pad
-                           for all_cells, macro, pad in zip(groups['Total'], groups['Macro'], groups['Pad'])]
+            cells[name] = standard_cells(groups)
             totals[name] = groups['Total'][3] - groups['Pad'][3]
             print(f"{corner:6} {name:8} {1e3 * cells[name][0]:9.3f} {1e3 * cells[name][1]:9.3f} "
                   f"{1e3 * cells[name][2]:9.4f} {1e3 * cells[name][3]:9.3f} {1e3 * groups['Macro'][3]:9.3f}")

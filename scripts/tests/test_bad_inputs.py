@@ -17,6 +17,7 @@ sys.path.insert(0, str(SCRIPTS))
 from check_tools import LIBERTY  # noqa: E402
 
 TECH_LEF = Path(os.environ.get('FLOW_HOME', '/opt/orfs/flow')) / 'platforms/ihp-sg13g2/lef/sg13g2_tech.lef'
+LAYOUT_POWER = Path(os.environ.get('OWN_WORK', ROOT / 'build/own')) / 'layout_power'
 
 
 def flow_file(*names):
@@ -178,6 +179,19 @@ def test_clock_skew_unbalanced_domains(tmp_path):
                  r'clk and axi_clk mean arrivals \+[0-9.]+ ns apart')
 
 
+def layout_power_results():
+    """The reports and VCDs of the last layout_power.py run, which clock_power.py reads."""
+    needed = [LAYOUT_POWER / name for name in ('power_typ_idle.log', 'power_typ_idle.tcl', 'idle.vcd', 'workload.vcd')]
+    if not all(path.is_file() for path in needed):
+        pytest.skip(f'layout_power.py has not run into {LAYOUT_POWER}')
+    return LAYOUT_POWER
+
+
+def clock_power_inputs():
+    return ['--odb', flow_file('6_final.odb'), '--netlist', flow_file('6_final.v'), '--sdc', flow_file('6_final.sdc'),
+            '--spef', flow_file('6_final.spef'), '--spef-slow', flow_file('6_1_fill_slow.spef')]
+
+
 @pytest.mark.slow
 def test_clock_power_vcd_of_ports(tmp_path):
     # Only the two clock ports toggle in this VCD, so almost no pin gets its activity from it.
@@ -188,12 +202,43 @@ def test_clock_power_vcd_of_ports(tmp_path):
         lines += [f'#{edge * 3636}', f'{edge % 2}!', f'{edge // 2 % 2}"']
     vcd = tmp_path / 'ports.vcd'
     vcd.write_text('\n'.join(lines) + '\n')
-    code, line = run_script('clock_power.py', '--odb', flow_file('6_final.odb'), '--netlist', flow_file('6_final.v'),
-                            '--sdc', flow_file('6_final.sdc'), '--spef', flow_file('6_final.spef'),
-                            '--spef-slow', flow_file('6_1_fill_slow.spef'), '--workload-vcd', vcd, '--idle-vcd', vcd,
-                            work=tmp_path)
+    code, line = run_script('clock_power.py', *clock_power_inputs(), '--layout-power', layout_power_results(),
+                            '--workload-vcd', vcd, '--idle-vcd', vcd, work=tmp_path)
     assert code != 0, line
-    assert re.search(r': FAIL \(cannot run: [\d.]+% of pins annotated from the workload VCD', line), line
+    assert re.search(r': FAIL \(cannot run: [\d.]+% of pins annotated from the idle VCD', line), line
+
+
+@pytest.mark.slow
+@pytest.mark.parametrize('fault', ['none', 'scaled', 'truncated'])
+def test_clock_power_layout_report(tmp_path, fault):
+    results = layout_power_results()
+    reports = tmp_path / 'layout_power'
+    reports.mkdir()
+    for path in results.glob('power_*'):
+        shutil.copy(path, reports)
+
+    # The idle report at typical gives 5% more power in every column of its
+    # Total row, or ends before that row.
+    report = reports / 'power_typ_idle.log'
+    text = report.read_text()
+    row = re.search(r'^Total((?:\s+\S+){4})', text, re.M)
+    assert row, 'no Total row in the idle report at typical'
+    if fault == 'scaled':
+        scaled = ' '.join(f'{1.05 * float(word):.4e}' for word in row.group(1).split())
+        report.write_text(text[:row.start(1)] + ' ' + scaled + text[row.end(1):])
+    if fault == 'truncated':
+        report.write_text(text[:row.start()])
+
+    code, line = run_script('clock_power.py', *clock_power_inputs(), '--layout-power', reports,
+                            '--workload-vcd', results / 'workload.vcd', '--idle-vcd', results / 'idle.vcd',
+                            work=tmp_path)
+    if fault == 'none':
+        assert code == 0, line
+        return
+    assert code != 0, line
+    reason = {'scaled': r"parts of the idle run at typ add up to [\d.]+ mW, layout_power\.py's standard cells to",
+              'truncated': r'power_typ_idle\.log: report_power gave no Total row'}[fault]
+    assert re.search(r': FAIL \(cannot run: .*' + reason, line), line
 
 
 @pytest.mark.slow

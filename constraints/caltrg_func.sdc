@@ -37,9 +37,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports test_mode_i]
 } else {
     # An input with no arrival leaves every load at infinite slack, and the
-    # placer's rebuffering of the scan-enable tree (3,684 loads) then stopped
+    # resizer's rebuffering of the scan-enable tree (3,660 loads) then stopped
     # with RSZ-2008 on some placements. A zero delay gives the tree finite
-    # slack without holding it to any budget. Both ports hold still in this
+    # slack without holding it to any budget, and global placement leaves
+    # the net alone (flow/scan_enable_hold.tcl). Both ports hold still in this
     # mode, and their hold is timed, and repaired, with the shift SDC, so no
     # hold check starts from them here.
     set_input_delay -clock clk 0.0 [get_ports {scan_en_i test_mode_i}]

@@ -12,8 +12,9 @@ are departures from the plan that came up during implementation, and rows
 RV-1 to RV-7 come from an independent review of the corrected plan, made with
 the requirements and the specification alone, which also rechecked IR-1 and
 IR-2 and found them sound. Rows CG-1 and CG-2 come from the review of the
-clock-gate arrangement of release 1.2. The plan was fixed after each
-review.
+clock-gate arrangement of release 1.2, and rows CG-3 to CG-8 from the review
+of the balance below the gates and the ungated lanes of release 1.3. The
+plan was fixed after each review.
 Later changes to the architecture are reviewed the same way, and their
 findings are added to this table. The last column names the bench run, model
 test or run record that covers each row, or says that none does.
@@ -287,6 +288,87 @@ test or run record that covers each row, or says that none does.
        arrangement. Sign-off's equivalence check compares the two
        netlists, with clock gates proved as enables.
      - sign-off ``equiv``, ``rtl`` and ``gatesim`` in ``make signoff``
+   * - CG-3
+     - low
+     - The scan-enable net is held out of the placer's repair during
+       timing-driven global placement, unbuffered, with 3,660 loads and
+       23.7 pF, while the functional SDC gives ``scan_en_i`` an input delay
+       of 0 ns. Its paths to the ``SCE`` and ``SE`` pins become the worst
+       slack of the placement (−42.0 ns at
+       ``sram_gates[1].sram_gate.gate/SCE``), and the placer, which scales
+       each critical net's weight between that slack and the edge of its
+       worst nets, gives a real path at −1 ns a weight of about 1.02
+       instead of up to 1.9. Timing still closes at the tree stage
+       (+0.862 ns against +0.940 ns in release 1.2).
+     - A trial also cut the net's timing for the placement session (a false
+       path from ``scan_en_i``, which the next stage's SDC read drops). The
+       placer's worst slack read −7.3 ns again, as in release 1.2, but on
+       the same netlist setup at the global route came out at +0.548 ns
+       against +0.901 ns with the hold alone, so the trial was not taken.
+       The weights stay flattened while the net is held, and timing closes
+       with margin.
+     - the trial in *Idle power of release 1.3*, sign-off ``slack``
+   * - CG-4
+     - low
+     - The lanes' registers lost their own gates on the ground that their
+       enables are high whenever the lane gate is open. That holds under
+       back-to-back events only. In a lone event the lane gate passes edges
+       at which a stage's enable is low (the first k edges for stage k, the
+       edges in which the register file alone holds the gate open, and
+       those of a compute reset), about 12 edges on 516 registers, a few
+       microwatts at 50 kHz. Function is unaffected, because each register
+       keeps its value through its enable multiplexer.
+     - The flow settings and the specification state the condition as
+       true under sustained load, with the cost of a lone event. No design
+       change, since the 24 clock pins taken off the idle trunk save more.
+     - sign-off ``equiv`` and ``gatesim`` for function, ``make
+       own-clock-power`` for the power of the release build
+   * - CG-5
+     - low
+     - The balance pads each subtree's mean to 0.28 ns below the latest
+       register, and a leaf net below a padded gate only when it is more
+       than 0.1 ns short, so registers below their group's mean stay early.
+       On the placed tree ``clk`` spread over 0.451 ns at slow (1.934 ns at
+       a lane's beat index to 2.386 ns at a layer-sum peak) against the
+       balance's 0.28 ns and the target of 0.35 ns.
+     - Listed as missed with its figure. The spread is below release 1.2's
+       0.705 ns, and a tighter balance costs cells below the gates that run
+       under load.
+     - ``scripts/clock_skew.py`` in ``make signoff``, sign-off ``slack``
+       (``clock_skew_ns``)
+   * - CG-6
+     - low
+     - The single ``sg13g2_dlygate4sd3_1`` at the ``axi_clk`` root drove
+       several inputs and added 0.85 ns instead of 0.58 ns, so the chain
+       ended at +0.002 ns at slow on estimates against its target of
+       +0.2 ns, which would put the routed gap near −0.2 ns.
+     - A cell that passes the target by more than 0.05 ns is swapped for
+       the next shorter one, and a cell goes in while the gap exceeds the
+       target by more than half its delay. On the build of the candidate
+       the chain ended at +0.217 and +0.208 ns on estimates and the routed
+       gap at +0.013 and +0.019 ns.
+     - ``scripts/clock_skew.py`` (gap within 0.2 ns), sign-off ``slack``
+       (``clock_arrival_*``)
+   * - CG-7
+     - low
+     - The specification still counted 94 inferred gates, described the
+       tree builder's padding with delay buffers and a root chain built
+       until the means agree. The integration notes and the README said
+       that the clock pins feed 104 gates in idle, and the functional SDC
+       explained its zero input delay on ``scan_en_i`` by the placer's
+       rebuffering only.
+     - Rewritten for the balance below the gates, the 10 root and 70
+       inferred gates and the scan-enable hold.
+     - none
+   * - CG-8
+     - low
+     - ``scripts/clock_power.py`` knew balancing cells by the name
+       ``delaybuf_`` or a delay-cell master. The balance's ``sg13g2_buf_2``
+       cells are named ``clkdelay_``, so the four on the ``clk`` free trunk
+       counted as other trunk buffers while their delay-cell partners
+       counted as balancing.
+     - The name pattern takes ``clkdelay_`` as well.
+     - ``make own-clock-power``
 
 The reviewers also recomputed and found sound the lane arithmetic widths, the
 register-file schedule at every depth from 2 to 6, the readout buffer of 24
@@ -305,3 +387,26 @@ with every root gate closed, scan shift and capture with ``SCE`` on
 domain of every parent and child gate. All of these gave the same edges as
 before, and the enables kept their setup (worst gate check +0.360 ns on the
 trial tree, against +0.122 ns nested).
+
+Rows CG-3 to CG-8 come from an independent review of the clock arrangement
+of release 1.3, in which the tree builder no longer balances, delay cells
+below each gate pad its subtree, the free trunk is sized within that
+balance, the lanes' registers keep their enables as multiplexers, and the
+scan-enable net is held during global placement. The reviewer worked it
+through on the placed tree of the candidate, against release 1.2's. All 80
+gate enables met setup and hold: the input gate from ``fe_valid_i`` at
++1.708 ns (release 1.2: +1.539 ns), ``fit_gate`` +1.198 ns, ``axi_gate``
++4.368 ns, the register-file gates +1.116 ns, the worst gate check
++0.904 ns (``readout/_893_`` from ``rd_ready_i``), and gate hold at fast
++0.509 ns on ``clk`` and +0.533 ns on ``axi_clk``. Register by register, each
+lane enable multiplexer gives the same edges as the gate it replaces for
+every combination of the lane gate's enable and the register's, enables
+changing in one cycle, compute reset, scan shift and capture. The lanes
+have no asynchronous reset and no clear behind an enable, and their muxed
+endpoints keep +1.491 ns setup and +0.129 ns hold. Of the 98 delay cells
+that the balance inserted, 85 sit below gates, 9 pad the 13 ungated ``clk``
+registers on their leaf nets and 4 the three ``axi_clk`` synchronizer
+flip-flops, and none sits in front of a gate. The ``SCE`` pins of all 80
+gates trace to ``scan_en_i``, whose tree after repair has 644 buffers,
+depth 8, fanout 8 at most and no electrical violation, and every root
+gate's enable still includes its domain's reset.

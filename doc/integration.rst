@@ -90,8 +90,9 @@ The mean register arrivals, as the sign-off run of release 1.2 reports them,
 are 2.026 ns (``clk``) and 2.013 ns (``axi_clk``) at slow, and 0.818 and
 0.818 ns at fast. The port budgets in the SDC count from them, through a
 register near the mean as reference pin. Inside the block every clock gate
-hangs from its clock pin's tree, so the pins also feed the clock pins of 104
-gates while the block is idle.
+hangs from its clock pin's tree, so the pins also feed the clock pins of 80
+gates while the block is idle. The delay that balances the gates' subtrees
+sits below the gates and stops with them.
 
 Resets
 ------

@@ -91,21 +91,28 @@ Each enable stays asserted until the outputs behind the gate have returned
 to their idle values, so a strobe that is 1 for one cycle is also cleared.
 Every enable also includes its domain's reset, so every gate is open while
 its domain is in reset. Register enables inside the units are mapped by Yosys
-``clockgate`` onto the same cell, 94 gates in all, and in the synthesized
-netlist each of them sits below its unit's root gate.
+``clockgate`` onto the same cell, 70 gates in all, and in the synthesized
+netlist each of them sits below its unit's root gate. The lanes are left out
+(``CALTRG_UNGATED_MODULES``), so their registers keep their enables as
+multiplexers behind the lane gate. Under sustained load a lane's enables are
+high whenever the lane gate is open, so gates of their own saved nothing
+there and only added clock pins that run in idle (*Idle power of release
+1.3*). A lone event clocks the lanes' registers for about 12 edges more than
+their enables need, which is a few microwatts at 50 kHz.
 
-The flow hangs those 94 gates from the root clock before placement
+The flow hangs the 70 gates from the root clock before placement
 (``flow/clock_gates.tcl``). Each one takes ``clk_i`` or ``axi_clk_i`` on its
 clock pin, and its enable becomes the AND of its own enable and its root
 gate's enable. Both latches sample at the same rising edge, so every register
 sees the same edges as before, and a closed root gate still closes every
 gate of its unit, which keeps the block gated at the root in idle. On
-release 1.1's layout these gates saved 20.5 mW of clock power under
-sustained load and cost 1.4 mW, most of it in the balancing buffers that
-their second level brought (*Clock power of release 1.2*), so they are kept
-and only their depth is removed. The routed netlist therefore has one level
-of gates while the synthesized one has two, and sign-off's equivalence check
-proves the gates as enables across the two.
+release 1.1's layout the inferred gates outside the lanes saved 20.5 mW of
+clock power under sustained load (*Clock power of release 1.2*), so they are
+kept and only their depth is removed. Nested again below their root gates,
+they made the deepest subtrees about 0.3 to 0.5 ns later than the rest, which
+the latency target does not allow. The routed netlist therefore has one
+level of gates while the synthesized one has two, and sign-off's equivalence
+check proves the gates as enables across the two.
 
 Two gates need more than their unit's valid state. Table access is allowed
 only while the block is halted, when every lane gate is closed, so without
@@ -121,21 +128,31 @@ front-end input delay of 3.3 ns, so it has 7.27 − 3.3 − 0.22 = 3.75 ns, less
 the subtree insertion delay and the latch setup, to reach the gate. The
 insertion delay below each gate is measured by ``scripts/clock_skew.py``.
 
-The tree builder places every gate at the centre of its sinks, builds a tree
-from each clock pin to its gates and one below each gate, and then pads the
-shallower branches with delay buffers until their mean arrivals agree. Its
-buffers come from a list, with ``sg13g2_buf_8`` on the inner levels and
+The tree builder places every gate at the centre of its sinks and builds a
+tree from each clock pin to its gates and one below each gate. Its buffers
+come from a list, with ``sg13g2_buf_8`` on the inner levels and
 ``sg13g2_buf_4`` at the leaves, and after the tree is built each leaf buffer
 takes the smallest cell that keeps its slew within 0.18 ns at the slow corner
 and its sinks' clock within 20 ps, while any buffer over that slew gets a
-larger cell (``flow/clock_fanout.tcl``). The settings and their derivation
-are in ``flow/clock_tree.mk``.
+larger cell (``flow/clock_fanout.tcl``). The subtrees of the gates differ in
+depth by up to 0.8 ns. The tree builder would even them out with delay
+buffers in the trunk above the gates, which run in idle, so it is told not
+to, and the flow pads each subtree below its gate instead, with delay cells
+between the gate and its loads that stop with the gate
+(``flow/clock_balance.tcl``). Every subtree is padded to the latest
+register's arrival less 0.28 ns on placement estimates, which leaves room
+under the 0.35 ns spread target for the routed tree. Only the registers on
+no gate (the synchronizers and a few control flip-flops of the input stage)
+are padded on the free trunk. A trunk buffer whose branches lead only to
+padded subtrees takes a smaller cell where its slew allows, since the
+padding takes up its extra delay. The settings and their derivation are in
+``flow/clock_tree.mk``.
 
 ``axi_clk`` has fewer registers and reaches them sooner than ``clk``. Every
 path between the domains would pay that difference, so the flow adds a chain
 at the root of ``axi_clk``, made of the longest delay cells first
 (``sg13g2_dlygate4sd3_1``, 0.58 ns at slow), until the two mean arrivals
-agree. ``scripts/clock_skew.py`` measures the insertion delay of every
+agree. A cell that overshoots is swapped for a shorter one. ``scripts/clock_skew.py`` measures the insertion delay of every
 register and the gap between the domains, and fails above 0.2 ns at a
 corner. The figures of the current build are in the README.
 
@@ -267,6 +284,13 @@ idle standard-cell power to 15% of the power under sustained load. When the
 block is idle only the clock trunks above the gates, the gates themselves,
 the synchronizers and a few control flip-flops toggle, and the rest is
 leakage.
+
+An event takes 48 ``clk`` cycles, so at a trigger rate ``r`` the block
+computes for a share ``d = 48 r / 137.5 MHz`` of the time, 0.35% at 10 kHz
+and 1.75% at 50 kHz. The average standard-cell power is therefore
+``P_idle + d (P_sustained − P_idle)``, which the idle power dominates. It is
+what the satellite's budget sees, and it is reported for 10 and 50 kHz at
+typical and slow by ``scripts/clock_power.py`` from the two runs below.
 
 The figure is measured from two testbench runs. The idle run keeps both
 clocks running with no events and a quiet bus, and the workload run sends

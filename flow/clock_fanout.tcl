@@ -10,7 +10,7 @@ set ::caltrg_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 set ::caltrg_clock_slew 0.18
 
 # A leaf buffer takes the smallest cell that delays its sinks' clock by at
-# most 20 ps more, so that the tree builder's balance between branches holds.
+# most 20 ps more, so that the branches of a subtree stay balanced.
 # The cell's own delay is not enough as a measure, because a weaker driver
 # also slows the edge at every pin it drives. Inner buffers keep the tree
 # builder's cell, since each step there moves whole branches.

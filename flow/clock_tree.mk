@@ -1,7 +1,7 @@
 # Clock tree settings
 
 # Buffers
-# The tree builder takes its root and delay buffers, its inner levels and its
+# The tree builder takes its root buffer, its inner levels and its
 # leaves each from one cell. sg13g2_buf_8 drives a 300 um segment with two
 # branch inputs (about 60 fF) at 0.07 ns of slew at slow, and sg13g2_buf_4
 # drives a leaf of eight flip-flops within 50 um (about 45 fF) at 0.09 ns.
@@ -20,7 +20,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -sink_clustering_max_diameter 50 -distance_between_buffers 300 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
-  -dont_use_dummy_load
+  -dont_use_dummy_load -no_insertion_delay
+
+# Balance
+# The tree builder's own balance puts its delay buffers in the trunk above
+# the clock gates, where they ran in idle (1.46 of 2.45 mW in release 1.2).
+# It is turned off, and clock_balance.tcl pads each gate's subtree below the
+# gate instead.
 
 # Repair after the tree
 export SKIP_CTS_REPAIR_TIMING = 1

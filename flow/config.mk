@@ -40,6 +40,12 @@ export CALTRG_KEEP_MODULES = caltrg_input caltrg_lane caltrg_regfile caltrg_laye
   caltrg_moment caltrg_fit caltrg_trigger caltrg_readout caltrg_axil
 export CALTRG_GATE_MIN_FLOPS = 4
 
+# The lanes' registers keep their enables as multiplexers. Under sustained
+# load each lane's enables are high whenever the lane gate is open, so gates
+# of their own saved nothing there and only added clock pins that run in
+# idle. A lone event clocks them for about 12 edges more.
+export CALTRG_UNGATED_MODULES = caltrg_lane
+
 # Floorplan, fixed from the first synthesis (flow/outline.py)
 export DIE_AREA = 0 0 1567.20 990.36
 export CORE_AREA = 10.08 11.34 1557.12 979.02
@@ -57,6 +63,8 @@ export CALTRG_FENCE_MAX_SHARE = 0.14
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(CALTRG_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CALTRG_FLOW)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(CALTRG_FLOW)/scan_enable_hold.tcl
+export POST_GLOBAL_PLACE_TCL = $(CALTRG_FLOW)/scan_enable_release.tcl
 export POST_RESIZE_TCL = $(CALTRG_FLOW)/group_buffers.tcl
 export CALTRG_SCAN_CHAINS = 8
 export CALTRG_ASYNC_PORTS = rst_ni axi_rst_ni

@@ -140,8 +140,99 @@ set ::env(SETUP_SLACK_MARGIN) 0.05
 # functional pass, which comes last; repair there also mends the fanout that
 # the diodes of an earlier antenna repair add (a fanout buffer with 8 loads
 # got 8 diodes in one trial).
+# Later rounds repair only nets over the limits. They read every unchanged
+# net as routed, and with the margin each round again found the lane 0 and 1
+# SRAM data inputs at 0.49 to 0.57 ns (limit 0.60 ns), buffered a few more of
+# them, and so took hold at those inputs below the margin of the next round.
+set electrical_margin [expr { $round == 1 ? 20 : 0 }]
+
+# Diodes on full nets
+# An antenna diode is one more load on its net, and on a net that a fanout
+# repair had filled to the limit of 8 it broke the limit. repair_design then
+# split the net without regard to the diode, the pin that the diode protects
+# could land behind the new buffer without it, and that net took a diode of
+# its own in the next pass, round after round. Here the other loads move
+# behind a buffer instead, and each diode stays with the pin next to it.
 if { $mode eq "caltrg_func" } {
-  repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+  set split 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "sg13g2_antennanp" } {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set loads {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" } {
+        lappend diodes [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] + [llength $diodes] <= 8 || [$inst getName] ne [[lindex $diodes 0] getName] } {
+      continue
+    }
+    set kept {}
+    foreach diode $diodes {
+      lassign [$diode getLocation] diode_x diode_y
+      set nearest ""
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr { abs($x - $diode_x) + abs($y - $diode_y) }]
+        if { $nearest eq "" || $distance < $best } {
+          set nearest $iterm
+          set best $distance
+        }
+      }
+      lappend kept $nearest
+    }
+    set moved {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      if { [lsearch -exact $kept $iterm] >= 0 } {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend moved $iterm
+    }
+    if { [llength $moved] == 0 } {
+      continue
+    }
+    set name eco_diode_split_${round}_$split
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set branch [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
+    $buffer setPlacementStatus PLACED
+    puts "Net [$net getName]: [llength $moved] loads moved behind a buffer, [llength $diodes] diodes kept"
+    incr split
+  }
+
+  # The new nets get estimates, and every other net its extracted figures
+  # again
+  if { $split > 0 } {
+    estimate_parasitics -placement
+    read_extracted $results/$source
+  }
+}
+
+if { $mode eq "caltrg_func" } {
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin \
+    -match_cell_footprint -verbose
   step_done repair_design
   repair_timing_helper -setup
   step_done repair_setup
@@ -189,7 +280,9 @@ if { $mode eq "caltrg_func" } {
   # their limit without margin. A lane SRAM output of 64.26 fF (limit 64)
   # was not among its violators, so each SRAM output net over 80% of the
   # SRAM Liberty's max_capacitance (64 fF) at the slow corner gets a buffer
-  # too, as the other nets get a 20% margin above.
+  # too, as the other nets get a 20% margin above. Later rounds take the
+  # limit itself, as above.
+  set sram_load_limit [expr { 64 * (100 - $electrical_margin) / 100.0 }]
   set scene [sta::find_scene slow]
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] \
     -filter "direction == output"] {
@@ -199,7 +292,7 @@ if { $mode eq "caltrg_func" } {
     }
     set name [get_full_name $net]
     set load [expr { [$net capacitance $scene max] * 1e15 }]
-    if { [dict exists $buffered $name] || $load <= 0.8 * 64 } {
+    if { [dict exists $buffered $name] || $load <= $sram_load_limit } {
       continue
     }
     puts [format "SRAM output %s drives %.2f fF" [get_full_name $pin] $load]
@@ -253,12 +346,13 @@ foreach inst [$block getInsts] {
   }
 }
 # Where a resized or new cell finds no room among locked neighbours
-# (DPL-0017), only the locked cells within about 30 um of the changed ones are
-# freed, so the rest keep their routes.
-if { [catch { detailed_placement } message] } {
-  puts "Locked legalization failed: $message"
-  set dbu [$block getDbUnitsPerMicron]
-  set bucket [expr { 30 * $dbu }]
+# (DPL-0017), only the locked cells near the changed ones are freed, so the
+# rest keep their routes. A window of 10 um buckets is tried first, and 30 um
+# buckets only if that is not enough: with the wide window alone, one
+# resized register in the register-file fence once freed 16,003 cells and
+# sent 2,526 nets back to the router.
+proc free_near_changes { block changed locked size } {
+  set bucket [expr { $size * [$block getDbUnitsPerMicron] }]
   set near [dict create]
   foreach name [dict keys $changed] {
     set inst [$block findInst $name]
@@ -270,6 +364,9 @@ if { [catch { detailed_placement } message] } {
   }
   set freed 0
   foreach inst $locked {
+    if { [$inst getPlacementStatus] ne "LOCKED" } {
+      continue
+    }
     lassign [$inst getLocation] x y
     set column [expr { $x / $bucket }]
     set row [expr { $y / $bucket }]
@@ -286,8 +383,39 @@ if { [catch { detailed_placement } message] } {
       }
     }
   }
-  puts "Freed $freed locked cells next to the changed ones"
-  detailed_placement
+  puts "Freed $freed locked cells in $size um buckets next to the changed ones"
+}
+if { [catch { detailed_placement } message] } {
+  puts "Locked legalization failed: $message"
+
+  # New cells out of the exclusive fences
+  # 36 new cells that had joined the register-file fence found no place among
+  # its locked cells, although the fence was 60% full, and outside it they
+  # legalized at once. So they leave those fences before any locked cell is
+  # freed.
+  set left 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if { $region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE" } {
+      continue
+    }
+    foreach inst [$group getInsts] {
+      if { ![dict exists $grouped [$inst getName]] } {
+        $group removeInst $inst
+        incr left
+      }
+    }
+  }
+  puts "New cells left outside the exclusive fences: $left"
+  if { [catch { detailed_placement } message] } {
+    puts "Locked legalization failed: $message"
+    free_near_changes $block $changed $locked 10
+    if { [catch { detailed_placement } message] } {
+      puts "Locked legalization failed: $message"
+      free_near_changes $block $changed $locked 30
+      detailed_placement
+    }
+  }
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -328,10 +456,6 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "ECO: [dict size $changed] new, resized or moved cells, $touched nets to route again"
-# The flow repeats the passes until none changes a cell
-set file [open $::env(REPORTS_DIR)/eco_${mode}_changes.txt w]
-puts $file [dict size $changed]
-close $file
 step_done wires
 
 # A few rerouted nets may meet a full global-route tile. The detailed router
@@ -355,6 +479,16 @@ if { $touched > 0 } {
   step_done antennas
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_${mode}_antennas.log
+
+# The flow repeats the passes until none changes a cell, diodes included
+foreach inst [$block getInsts] {
+  if { ![dict exists $masters [$inst getName]] } {
+    dict set changed [$inst getName] 1
+  }
+}
+set file [open $::env(REPORTS_DIR)/eco_${mode}_changes.txt w]
+puts $file [dict size $changed]
+close $file
 
 filler_placement $::env(FILL_CELLS)
 check_placement

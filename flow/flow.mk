@@ -30,7 +30,8 @@ FLOW_SYNTH_INPUTS := $(FLOW_ROOT)/design.json $(FLOW_RTL) $(FLOW_SDC) \
   $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl
 FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_DIR)/,caltrg.tcl tracks.tcl fastroute.tcl floorplan_netlist.tcl clock_gates.tcl \
   scan_swap.tcl macro_place.tcl fence.tcl rows.tcl pdn.tcl)
-FLOW_PLACE_INPUTS := $(addprefix $(FLOW_DIR)/,pins.tcl scan_stitch.tcl group_buffers.tcl)
+FLOW_PLACE_INPUTS := $(addprefix $(FLOW_DIR)/,pins.tcl scan_stitch.tcl group_buffers.tcl \
+  scan_enable_hold.tcl scan_enable_release.tcl)
 
 # Input digests
 # A digest file is rewritten only when the content of its stage's inputs
@@ -115,7 +116,7 @@ flow-clean:
 FLOW_LATE = $(FLOW_ORFS) SKIP_REPORT_METRICS=1
 FLOW_VIEWS := $(FLOW_ROOT)/build/views
 FLOW_FINAL := $(FLOW_RESULTS)/6_final.odb
-FLOW_CTS_INPUTS := $(addprefix $(FLOW_DIR)/,cts_prepare.tcl cts_repair.tcl clock_fanout.tcl shift_hold.tcl groups.tcl \
+FLOW_CTS_INPUTS := $(addprefix $(FLOW_DIR)/,cts_prepare.tcl cts_repair.tcl clock_fanout.tcl clock_balance.tcl shift_hold.tcl groups.tcl \
   group_buffers.tcl clock_tree.mk) $(FLOW_ROOT)/constraints/caltrg_shift.sdc
 FLOW_GRT_INPUTS := $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl groups.tcl group_buffers.tcl)
 FLOW_ECO_INPUTS := $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl spef.tcl groups.tcl group_buffers.tcl \

@@ -36,8 +36,12 @@ if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
 
 # Register enables become clock gates
 # SCE is tied low here and taken to scan_en_i when the scan flops go in.
+set gated *
+foreach module $::env(CALTRG_UNGATED_MODULES) {
+  lappend gated ${module}* %d
+}
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE \
-  -min_net_size $::env(CALTRG_GATE_MIN_FLOPS)
+  -min_net_size $::env(CALTRG_GATE_MIN_FLOPS) {*}$gated
 
 # The platform keeps the gate cells on its dont-use list so that the resizer
 # never adds any; Yosys names the cell itself above, so the list is used as is.

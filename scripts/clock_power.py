@@ -13,9 +13,10 @@ from idle_power import annotation
 from layout_power import (ANNOTATED_MIN_PCT, CORNERS, RENAME, RUNS, SCOPE, instance_counts, power_rows,
                           standard_cells, vcd_span)
 
-# The tree builder's balancing buffers sit in series or as tapped chains,
-# just as its single-load tree buffers do, so only their name tells them apart.
-DELAY_BUFFER = r'(^|/)delaybuf_'
+# Balancing buffers, the tree builder's (delaybuf_) and the flow's own below
+# the gates (clkdelay_), sit in series or as tapped chains, just as the
+# single-load tree buffers do, so only their name tells them apart.
+DELAY_BUFFER = r'(^|/)(delaybuf|clkdelay)_'
 DELAY_CELL = r'^sg13g2_dlygate'
 TREE_BUFFER = r'(^|/)clkbuf_'
 ORIGINS = (('tree builder', TREE_BUFFER), ('fanout split', r'(^|/)clkfan_'), ('dummy load', r'(^|/)clkload'))

@@ -140,8 +140,10 @@ buffers in the trunk above the gates, which run in idle, so it is told not
 to, and the flow pads each subtree below its gate instead, with delay cells
 between the gate and its loads that stop with the gate
 (``flow/clock_balance.tcl``). Every subtree is padded to the latest
-register's arrival less 0.28 ns on placement estimates, which leaves room
-under the 0.35 ns spread target for the routed tree. Only the registers on
+register's arrival less 0.28 ns on placement estimates. The registers spread
+wider than that, because the padding evens out the subtrees' means and
+leaves within a subtree are padded on their own only when 0.1 ns short
+(review row CG-5). Only the registers on
 no gate (the synchronizers and a few control flip-flops of the input stage)
 are padded on the free trunk. A trunk buffer whose branches lead only to
 padded subtrees takes a smaller cell where its slew allows, since the

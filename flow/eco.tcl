@@ -207,9 +207,11 @@ if { $mode eq "caltrg_func" } {
     if { [llength $moved] == 0 } {
       continue
     }
+    # The net takes a name of its own, because Verilog and SPEF readers
+    # take an instance and a net of one name for the same object.
     set name eco_diode_split_${round}_$split
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
     foreach iterm $moved {

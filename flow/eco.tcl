@@ -347,6 +347,31 @@ foreach inst [$block getInsts] {
     $group removeInst $inst
   }
 }
+# A cell that an earlier pass left outside an exclusive fence stays out of
+# its group. group_buffers.tcl joins cells by their names, and a locked cell
+# outside the fence then failed the placement check (DPL-0008).
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if { $region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE" } {
+    continue
+  }
+  foreach inst [$group getInsts] {
+    if { [$inst getPlacementStatus] ne "LOCKED" || [dict exists $grouped [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set inside 0
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        set inside 1
+      }
+    }
+    if { !$inside } {
+      $group removeInst $inst
+    }
+  }
+}
+
 # Where a resized or new cell finds no room among locked neighbours
 # (DPL-0017), only the locked cells near the changed ones are freed, so the
 # rest keep their routes. A window of 10 um buckets is tried first, and 30 um

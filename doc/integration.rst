@@ -71,7 +71,7 @@ clock edges. In scan shift the tester drives both clock pins at 25 MHz.
 
 The block's two clock trees are built to one insertion delay, so the chip
 should deliver both pins with the same latency. The Liberty views of release
-1.2 give these clock tree paths (rise, ns):
+1.3 give these clock tree paths (rise, ns):
 
 .. list-table::
    :header-rows: 1
@@ -80,15 +80,15 @@ should deliver both pins with the same latency. The Liberty views of release
      - slow, min to max
      - fast, min to max
    * - ``clk_i``
-     - 1.492 to 2.197
-     - 0.618 to 0.885
+     - 1.430 to 1.942
+     - 0.579 to 0.768
    * - ``axi_clk_i``
-     - 1.988 to 2.057
-     - 0.807 to 0.846
+     - 1.465 to 1.762
+     - 0.579 to 0.706
 
-The mean register arrivals, as the sign-off run of release 1.2 reports them,
-are 2.026 ns (``clk``) and 2.013 ns (``axi_clk``) at slow, and 0.818 and
-0.818 ns at fast. The port budgets in the SDC count from them, through a
+The mean register arrivals, as the sign-off run of release 1.3 reports them,
+are 1.776 ns (``clk``) and 1.734 ns (``axi_clk``) at slow, and 0.707 and
+0.694 ns at fast. The port budgets in the SDC count from them, through a
 register near the mean as reference pin. Inside the block every clock gate
 hangs from its clock pin's tree, so the pins also feed the clock pins of 80
 gates while the block is idle. The delay that balances the gates' subtrees
@@ -178,7 +178,7 @@ The specification allows a static IR drop of 2.5% per rail, and the drops of
 the chip's grid and the block's grid add. The limit is therefore shared
 between the two levels. Sign-off measures the block's own drop from its
 TopMetal1 pins to its cells, with every pin fed as an ideal supply
-(0.05%, 0.6 mV, in release 1.2 at the sustained load of 53.0 mW), and the chip
+(0.04%, 0.44 mV, in release 1.3 at the sustained load of 50.6 mW), and the chip
 grid may drop no more than the rest of the 2.5% to those pins.
 
 What was not checked

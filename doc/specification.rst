@@ -17,7 +17,8 @@ The block is hardened flat on IHP SG13G2 at 137.5 MHz with six
 48 cycles. It was estimated at about 31,000 standard cells before the RTL
 was written. The first synthesis of the frozen RTL counts 41,272 cells
 (39,022 of them logic cells, as the sign-off size check counts them), mostly
-because the fit unit alone takes about 18,900. Ports, registers, arithmetic, latencies
+because the fit unit alone takes about 18,900. Since the lanes' registers
+keep their enables as multiplexers (release 1.3), synthesis gives 41,712. Ports, registers, arithmetic, latencies
 and reset behaviour are specified in *Interface of CALTRG*, which is the
 contract for the RTL, the reference model and the testbench. This document
 describes how the block is built to meet it.

@@ -123,9 +123,31 @@ out of the fence:
    * - Round 1, candidate's database: cells moved, nets rerouted
      - 1,835 and 2,526, then stopped after 50 minutes
      - 167 and 332, 10 minutes
+   * - Rounds in the release build
+     - 3, the third changed 2 cells
+     - 2, the second changed nothing
 
-Not checked: these runs repeated single passes on saved databases, and the
-whole stage with all fixes ran first in the release 1.3 build (*Release
-1.3*). An option that was tried and dropped: ``repair_antennas
--jumper_only`` before the diodes left all four violations of round 1 in
-place.
+The first clean build with these fixes (commit a4c449f) stopped in the
+second round's shift pass, because ``flow/group_buffers.tcl`` joins cells to
+a group by their names, and so drew the 36 cells that the first round had
+left outside the register-file fence back into its group, where the
+placement check failed on them:
+
+.. code-block:: text
+
+   Group regfile_cells: 36 buffers added
+   [WARNING DPL-0008] Region placement check failed (36).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+A locked cell outside an exclusive fence now stays out of its group. Both
+passes of round 2, repeated on that build's database with the fix, changed
+nothing, and the release 1.3 build (*Release 1.3*) settled in two rounds:
+
+.. code-block:: text
+
+   ECO round 1: 1 cells changed in shift, 167 in func
+   ECO round 2: 0 cells changed in shift, 0 in func
+
+Not checked: an option that was tried and dropped, ``repair_antennas
+-jumper_only`` before the diodes, left all four violations of round 1 in
+place, and jumpers were not tried elsewhere.

@@ -236,3 +236,100 @@ target by more than half its delay:
    axi_clk root with sg13g2_dlygate4sd2_1: clk - axi_clk 0.309 ns slow, 0.248 ns fast
    axi_clk root with sg13g2_buf_2: clk - axi_clk 0.217 ns slow, 0.208 ns fast
 
+Release 1.3
+-----------
+
+The clean build of commit aeb887a is release 1.3 (*Release 1.3*). Its
+standard cells by part, from ``make own-clock-power`` in ``make signoff``
+(idle and sustained windows of the bench on the routed netlist, mW):
+
+.. code-block:: text
+
+   standard-cell power by part (mW)                        count   idle typ   idle slow  workload typ
+   a  balancing cells above the gates                         18     0.0851      0.0681        0.0851
+   b  other buffers above the gates                           26     0.6621      0.5561        0.6621
+   c  clock gates on the free trunk                           80     0.1590      0.1166        0.3254
+   d  ungated registers, clock pins alone                     16     0.0850      0.0674        0.0768
+   e  everything else                                     200223     0.0078      0.0335       28.0537
+      total                                                          0.9990      0.8418       29.2030
+
+   average standard-cell power (mW)     duty   typical      slow
+     10 kHz                            0.35%    1.0975    0.9230
+     50 kHz                            1.75%    1.4913    1.2479
+
+Part a is now the delay cells that pad the registers on no gate and the
+``axi_clk`` root chain, and part b the trunk itself. Together they draw
+0.75 mW in idle, against 2.15 mW in release 1.2.
+
+The free trunk, from ``flow/report_trunk.tcl`` on the release database and
+on release 1.2's (routed wire summed over its nets). Of release 1.2's 126
+``clk_i`` trunk cells, 101 were ``sg13g2_buf_8``, most of them the tree
+builder's delay buffers. Release 1.3's 35 are the trunk that reaches the 77
+gates, sized within the balance, and the five delay cells that pad the
+registers on no gate:
+
+.. code-block:: text
+
+   release 1.2                                          release 1.3
+   clk_i: 127 nets, 20,179 um routed                    clk_i: 36 nets, 13,119 um routed
+     101 gates and 13 registers below it                  77 gates and 14 registers below it
+     sg13g2_buf_8 101, sg13g2_buf_4 25                    sg13g2_buf_8 17, sg13g2_buf_4 5, sg13g2_buf_2 8,
+                                                          sg13g2_dlygate4sd3_1 5
+   axi_clk_i: 24 nets, 1,114 um routed                  axi_clk_i: 10 nets, 980 um routed
+     3 gates and 3 registers below it                     3 gates and 3 registers below it
+     sg13g2_buf_8 20, sg13g2_buf_2 2,                     sg13g2_buf_8 2, sg13g2_buf_2 2,
+     sg13g2_dlygate4sd3_1 1                               sg13g2_dlygate4sd2_1 4, sg13g2_dlygate4sd1_1 1
+
+.. list-table:: Targets of release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Target
+     - Run
+   * - idle standard-cell power, typical, ``test=idle``
+     - 2.449 mW
+     - 0.999 mW (0.842 mW at slow), met
+     - at most 1.2 mW
+     - ``scripts/layout_power.py`` and ``scripts/clock_power.py`` in ``make signoff``
+   * - average standard-cell power at 10 and 50 kHz, typical
+     - 2.55, 2.96 mW
+     - 1.10, 1.49 mW, met
+     - reported, below release 1.1's 1.97 and 2.55 mW
+     - ``scripts/clock_power.py``
+   * - clock-network power, typical, ``test=workload``
+     - 9.97 mW
+     - 7.65 mW, met
+     - at most 10.0 mW
+     - sign-off ``power`` (``clock_power_mw``), ``make signoff`` and ``--release``
+   * - total power, same run
+     - 53.03 mW
+     - 50.61 mW
+     - reported
+     - sign-off ``power`` (``power_mw``)
+   * - idle share of sustained standard-cell power, typical and slow
+     - 7.7%, 7.7%
+     - 3.4%, 3.5%, met
+     - at most 15%
+     - ``scripts/layout_power.py``
+   * - ``clk`` mean insertion delay at slow
+     - 2.026 ns
+     - 1.776 ns, met (and within the earlier target of 2.0 ns)
+     - no worse than release 1.2
+     - sign-off ``clocks`` (``clock_latency_ns``)
+   * - ``clk`` arrival spread at slow
+     - 0.705 ns
+     - 0.512 ns, met (the earlier target of 0.35 ns stays open)
+     - no worse than release 1.2
+     - sign-off ``clocks`` (``clock_skew_ns``)
+   * - gap between the domains' mean arrivals, slow and fast
+     - +0.013, 0.000 ns
+     - +0.041, +0.013 ns, met
+     - within ±0.1 ns
+     - sign-off ``clocks`` (``clock_arrival_*``)
+   * - setup and hold, both modes, every corner
+     - +0.264, +0.068 ns
+     - +0.505 ns (func, slow), +0.099 ns (fast), met
+     - met
+     - sign-off ``slack``

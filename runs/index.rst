@@ -148,6 +148,51 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - 0
      - 41,272 at synthesis
      - 625,415
+   * - :doc:`idle-power` (tree trials, one placement each)
+     - clock tree and its repair
+     - see record
+     - see record
+     - see record
+     - not routed
+     - not routed
+     - 41,272 or 41,712 at synthesis
+     - not reported
+   * - :doc:`idle-power` (candidate build, flow of commit c5c87f5)
+     - ECO, stopped in its first round (the flow's figures)
+     - +0.504 before the ECO
+     - 0
+     - +0.032 before the ECO
+     - 0
+     - 0 after routing
+     - 41,712 at synthesis
+     - not reported
+   * - :doc:`eco-rounds` (passes on saved databases)
+     - ECO passes
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0
+     - 41,272 or 41,712 at synthesis
+     - not reported
+   * - :doc:`release-1.3` (clean build of commit a4c449f)
+     - ECO, stopped in round 2 (DPL-0033)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 after routing
+     - 41,712 at synthesis
+     - not reported
+   * - :doc:`release-1.3` (release 1.3, build of commit aeb887a)
+     - GDS, whole sign-off and ``--release``, both ``SIGNOFF PASS``
+     - +0.505
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 41,712 at synthesis
+     - 625,014
 
 Slack, hold and area of the rows from the working build on are sign-off's,
 on the extracted final database; the working build's sign-off also passed 27 other checks and
@@ -157,7 +202,8 @@ the frozen RTL*).
 RTL freeze is at commit 1257aa0. One RTL change followed it, with a report as
 its reason: each lane's own beat-index register (review row IR-3, commit
 61a8eca). The outline is frozen with the RTL (die 1,567.20 x 990.36 um, core
-1,547.04 x 967.68 um). ``runs/signoff.csv`` holds the figures of release 1.2, written by
-``signoff run --record`` on its build. Its sign-off runs compared with the
-same figures recorded from the database of commit 0c399ec (with its AND
-cells renamed), and passed the record check.
+1,547.04 x 967.68 um). ``runs/signoff.csv`` holds the figures of release
+1.3, written by ``signoff run --record`` on the database of the candidate's
+build (the first ECO pass of the flow of commit c5c87f5, its split nets
+renamed), and the release build's sign-off runs compared with it and passed
+the record check with the same figures to the last digit.

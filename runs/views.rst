@@ -13,8 +13,9 @@ ea78f6c, record *Release 1.1*): ``make views views-check`` passed, with the
 LEF at 1,567.2 x 990.36 um and 395 signal pins (71 east, 130 north, 194
 west), and the Liberty models within 2.4 ps of the routed block. Those of
 release 1.2 (commit e0c3efe, record *Release 1.2*) passed the same way, with
-the same LEF outline and pins and the models within 1.9 ps. The tables below
-keep release 1.0's figures.
+the same LEF outline and pins and the models within 1.9 ps, and those of
+release 1.3 (commit aeb887a, record *Release 1.3*) within 2.7 ps. The tables
+below keep release 1.0's figures.
 
 On the development database the target took 4 min 49 s with two threads a session, the checks included.
 

@@ -17,29 +17,33 @@ readout.
 
 ## Status
 
-**Signed off.** Release 1.2 is the build of commit e0c3efe, made in one
+**Signed off.** Release 1.3 is the build of commit aeb887a, made in one
 `make signoff` from a clean checkout of that commit (8 threads), with
 `signoff run signoff/caltrg.toml --release` on the same database. Both ended
 in `SIGNOFF PASS`, and every own script passed. `signoff/pending` is empty.
-Records: *Clock power of release 1.2* and *Release 1.2*, in `runs/`. The
-sign-off command's `lock` check does not apply to a checkout outside the
-project's folder and was run on its own in the project (pass). Release 1.1
-(commit ea78f6c) was signed off as well, and release 1.0 (commit 96285f6)
-was not; their records stay in `runs/`.
+Records: *Idle power of release 1.3*, *ECO rounds* and *Release 1.3*, in
+`runs/`. The sign-off command's `lock` check does not apply to a checkout
+outside the project's folder and was run on its own in the project (pass).
+Releases 1.2 (commit e0c3efe) and 1.1 (commit ea78f6c) were signed off as
+well, and release 1.0 (commit 96285f6) was not; their records stay in
+`runs/`.
 
-Release 1.2 cuts the clock network's power from 21.24 to 9.97 mW at typical
-under sustained load, and the block's from 64.3 to 53.0 mW. The gates that
-synthesis infers for register enables now hang from the root clocks with
-their enables joined to their unit's, the tree's buffers come from a list
-and are sized to their loads, and one delay cell matches `axi_clk` to `clk`.
-Two of the release's clock targets are missed, as listed under *Open*.
+Release 1.3 brings the idle standard-cell power, the block's normal state,
+from 2.449 to 0.999 mW at typical (release 1.1: 1.829 mW), so that the
+average over a trigger rate of 10 and 50 kHz falls to 1.10 and 1.49 mW
+(release 1.2: 2.55 and 2.96 mW, release 1.1: 1.97 and 2.55 mW), and keeps the
+sustained gains of release 1.2. The tree builder no longer pads the gates'
+subtrees with delay buffers in the trunk above the gates, which ran in idle.
+The flow pads each subtree below its gate with delay cells instead and sizes
+the free trunk within that balance, and the lanes' registers keep their
+enables as multiplexers, which takes 24 gates off the idle trunk.
 
 The RTL is frozen at commit 1257aa0, with one later change that a report
 called for (each lane's own beat-index register, review row IR-3). The
 outline is fixed with it: die 1,567.20 x 990.36 um (1,552,092 um2, within the
 locked goal of 1,552,093), core 1,547.04 x 967.68 um.
 
-All rows: release 1.2 (build of commit e0c3efe), record *Release 1.2*,
+All rows: release 1.3 (build of commit aeb887a), record *Release 1.3*,
 unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
@@ -50,68 +54,68 @@ unless a row says otherwise.
 | Bench on RTL and both netlists | every run passes | pass (`bench` 16 of 16, `gatesim` 24 of 24) | `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 100% of lines and branches (one listed exclusion) | `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `mutants` |
-| Setup, slow corner, func | met | +0.264 ns (lane 3 end energy into the register file) | `slack` |
-| Hold, fast corner, func and shift | met | +0.068 ns | `slack` |
-| Setup and hold, shift | met | met (+17.73 ns setup at slow) | `slack` |
+| Setup, slow corner, func | met | +0.505 ns (lane 3 end energy into the register file; release 1.2: +0.264) | `slack` |
+| Hold, fast corner, func and shift | met | +0.099 ns (release 1.2: +0.068) | `slack` |
+| Setup and hold, shift | met | met (+17.67 ns setup at slow) | `slack` |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | `electrical` |
-| Clock-network power, typical, `test=workload` | at most 10.0 mW (release 1.2) | 9.97 mW (release 1.1: 21.24) | `power` (`clock_power_mw`); parts by `clock_power.py` |
-| `clk` mean insertion delay at slow | at most 2.0 ns (release 1.2) | 2.026 ns, missed (release 1.1: 2.524) | `slack` (`clock_latency_ns`) |
-| `clk` arrival spread at slow | at most 0.35 ns (release 1.2) | 0.705 ns, missed (release 1.1: 0.533) | `slack` (`clock_skew_ns`) |
-| Gap between the domains' mean arrivals | within ±0.1 ns (release 1.2) | +0.013 ns slow, 0.000 ns fast | `slack` (`clock_arrival_*`) |
-| Clock-pin slew at typical | at most 150 ps | 126 ps | `clocks` |
-| Static IR drop | 2.5% per rail | 0.05% (0.6 mV), every TopMetal1 pin fed as an ideal supply | `ir` |
-| Power, sustained load | reported | 53.0 mW at typical on `test=workload` (21.2 mW of it in the SRAMs) | `power` |
-| Idle standard-cell power | at most 15% of sustained | 7.7% at typical and slow (2.449 of 31.6 mW), zero-delay activity of the routed netlist; 4.6% with the SRAMs (estimate); release 1.1: 4.3% | `layout_power.py` |
+| Idle standard-cell power, typical, `test=idle` | at most 1.2 mW (release 1.3) | 0.999 mW, 0.842 mW at slow (release 1.2: 2.449, release 1.1: 1.829) | `clock_power.py`, `layout_power.py` |
+| Average standard-cell power at 10 and 50 kHz, typical | below release 1.1's 1.97 and 2.55 mW (release 1.3) | 1.10 and 1.49 mW (release 1.2: 2.55 and 2.96) | `clock_power.py` |
+| Clock-network power, typical, `test=workload` | at most 10.0 mW | 7.65 mW (release 1.2: 9.97), of which 0.91 mW still runs in idle | `power` (`clock_power_mw`); parts by `clock_power.py` |
+| Idle standard-cell power over sustained | at most 15% | 3.4% at typical and 3.5% at slow (0.999 of 29.2 mW), zero-delay activity of the routed netlist; 2.0% with the SRAMs (estimate); release 1.2: 7.7% | `layout_power.py` |
+| `clk` mean insertion delay at slow | no worse than release 1.2's 2.026 ns (release 1.3); 2.0 ns (release 1.2) | 1.776 ns, met, and within the earlier 2.0 ns (release 1.2: 2.026) ns | `slack` (`clock_latency_ns`) |
+| `clk` arrival spread at slow | no worse than release 1.2's 0.705 ns (release 1.3); 0.35 ns (release 1.2) | 0.512 ns: met against 0.705, missed against 0.35 | `slack` (`clock_skew_ns`) |
+| Gap between the domains' mean arrivals | within ±0.1 ns | +0.041 ns slow, +0.013 ns fast (release 1.2: +0.013, 0.000) | `slack` (`clock_arrival_*`) |
+| Clock-pin slew at typical | at most 150 ps | 112 ps | `clocks` |
+| Static IR drop | 2.5% per rail | 0.04% (0.44 mV), every TopMetal1 pin fed as an ideal supply | `ir` |
+| Power, sustained load | reported | 50.6 mW at typical on `test=workload` (21.2 mW of it in the SRAMs) | `power` |
 | DRC | clean | 0 (the kit's deck; density not checked) | `drc` |
 | LVS, routing, antennas | clean | pass | `lvs`, `routing`, `antenna` |
 | Die area | at most 1,552,093 um2 | 1,552,092 um2 | `goals` |
-| Cells at first synthesis | about 31,000 planned, at most 62,000 | 41,272 (size check at most 1.5 times planned: pass) | `size` |
-| Starting utilization | 53% at 1.6:1 | 52.5% (61.6% after routing) | `utilization.py` |
+| Cells at first synthesis | about 31,000 planned, at most 62,000 | 41,712 (41,272 before the lanes kept their enables; size check at most 1.5 times planned: pass) | `size` |
+| Starting utilization | 53% at 1.6:1 | 52.7% (61.6% after routing) | `utilization.py` |
 | Register-file region | under 15% of the core | 6.13% | `regfile_region.py` |
 | TopMetal2 | none in the block | none | `top_metal2.py` |
 | Scan | 8 chains, no clock mixing | 8 chains, 3,580 flops (481 or 482 on each of 7 `clk` chains, 209 on `axi_clk`), shifted through | `scan_shift.py` |
-| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built; LEF check pass; models within 1.9 ps of the block | `make views`, *Hand-off views* |
+| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built; LEF check pass; models within 2.7 ps of the block | `make views`, *Hand-off views* |
 
 ### Closed
 
-- Clock-network power: 21.24 to 9.97 mW under sustained load. The tree's
-  buffers were all `sg13g2_buf_16`; they now come from a list, with
-  `sg13g2_buf_8` on the inner levels, and each leaf takes the smallest cell
-  that keeps its sinks' clock within 20 ps (*Clock power of release 1.2*).
-- The fit unit's second level of clock gates: the 94 gates that synthesis
-  infers below the root gates are hung from the root clocks with their
-  enables ANDed with their unit's, which keeps their 20.5 mW of savings and
-  removes the depth. Reviewed as the plan was (rows CG-1 and CG-2 of the
-  review table).
-- `axi_clk` is matched to `clk` by one `sg13g2_dlygate4sd3_1` instead of 11
-  to 20 `sg13g2_buf_16`, to within 13 ps at both corners.
-- Builds repeat: the flow deleted tie cells in the order of their memory
-  addresses, which changed the database ids, the placement and the figures
-  from one clean build of a commit to the next. The same cause exposed the
-  placer's `RSZ-2008` stop on the unconstrained scan-enable tree, which the
-  flow's SDC now gives an arrival, and CI places timing-driven again
-  (*Repeatable builds and the RSZ-2008 stop*).
-- The ECO stage says plainly, in its log and in `eco_rounds.txt`, when its
-  last round still changed cells; in this build the third round added one
-  buffer, one hold buffer and one antenna diode, and sign-off passed on it.
-- Everything closed in release 1.1 stays closed.
+- Idle power: the tree builder's balancing delay buffers, 1.46 of release
+  1.2's 2.449 mW in idle, are gone from the trunk. The tree is built without
+  the tree builder's balance (`-no_insertion_delay`), and
+  `flow/clock_balance.tcl` pads each gate's subtree below the gate with
+  delay cells, which stop with the gate. Only the 16 registers on no gate are
+  padded on the free trunk (*Idle power of release 1.3*).
+- Gates on the free trunk: decided per unit from the measurement. The lanes'
+  24 gates saved nothing under load, so synthesis leaves the lanes out of its
+  clock-gate pass and their registers keep their enables. Nesting gates
+  below their root gates again missed the latency target (lanes) and setup
+  (all). Reviewed as the plan was (rows CG-3 to CG-8 of the review table).
+- The free trunk is sized within the balance: a trunk buffer takes a smaller
+  cell where every subtree below it is padded by at least what the smaller
+  cell adds, and its slew stays within 0.18 ns at slow. Its length and cells
+  are in the record.
+- The clock power report gives the idle and workload power by part at
+  typical and slow, the average at 10 and 50 kHz, and the gates by unit.
+- ECO rounds: later rounds repair slew and capacitance without margin, a
+  diode no longer pushes a net over its fanout limit, diodes count as
+  changes, and new cells leave an exclusive fence before locked cells are
+  freed. The release build settled in two rounds, the second changing nothing (*ECO rounds*).
+- The timing-driven placer's repair stopped again on the scan-enable net
+  (RSZ-2008) with the new netlist; the net is now held during global
+  placement and buffered after it.
+- Everything closed in release 1.2 stays closed.
 
 ### Open
 
-- `clk` mean insertion delay 2.026 ns at slow against the release's target
-  of 2.0 ns, and arrival spread 0.705 ns against 0.35 ns (release 1.1: 2.524
-  and 0.533). Thirteen tree trials are in *Clock power of release 1.2*. The
-  tree builder balances the mean arrival of each gate's subtree, not its
-  spread, and the root gates whose registers spread over a whole unit
-  (readers and readout) keep 0.9 to 1.1 ns below the gate, to which every
-  other subtree is padded. Without that balancing one trial reached a mean of
-  2.00 ns on placement estimates but spread 1.67 ns; cloning the gates by location, and our own chains
-  after the gates, spread the registers wider. Timing is met with it.
-- Idle power rose with the gates at the root, because the trunk now reaches
-  104 gate clock pins and runs in idle (review row CG-1); it stays under the
-  limit (7.7% against 15%).
-- The ECO's third round still changed two cells in this build. Sign-off
-  judged the result; the flow does not run a fourth round.
+- `clk` arrival spread 0.512 ns at slow against the original target of
+  0.35 ns (no worse than release 1.2's 0.705 ns, which this release's target
+  asks). The balance evens out the subtrees' means, and a leaf within a
+  subtree is padded on its own only when 0.1 ns short (review row CG-5).
+- Holding the scan-enable net during placement flattens the placer's timing
+  weights (review row CG-3). A trial that also cut the net's timing for the
+  placement session gave worse setup at the global route on this netlist,
+  so it was not taken.
 - The bench's known weaknesses are listed in the verification notes.
 
 ## Using it
@@ -133,10 +137,12 @@ ECO), `make views` (the hand-off views in `build/views`, with their checks),
 `make pictures` (the layout pictures in `runs/`) and `make signoff`, which
 rebuilds everything from a clean checkout and runs `signoff run
 signoff/caltrg.toml`, `make own-checks` and `make own-clock-power` (the
-clock network's power by part, a report). From a clean checkout `make
-final` takes about an hour and five minutes on 8 threads (33 minutes of it
-the ECO's rounds), and the sign-off run with the own scripts about an hour
-more.
+standard cells' idle and sustained power by part and the average over the
+trigger rate, a report that reads the runs of `make own-layout-power`).
+`flow/report_trunk.tcl` lists the free clock trunk's cells and routed
+length. From a clean checkout `make final` takes about 50 minutes on 8
+threads (about 20 of them the ECO's two rounds), and the sign-off run with
+the own scripts about 37 minutes more.
 
 Results go to `build/`, which may be a link to a cache folder. Every stage
 reruns when the content of its inputs changes.

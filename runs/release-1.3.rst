@@ -148,6 +148,10 @@ The own scripts, in ``make signoff``:
    own checks passed
    clock power: PASS clock network cells at typical: workload 7.65 mW, idle 0.91 mW (1138 cells); idle standard cells typ 0.999 mW, slow 0.842 mW
 
+After it, ``make own-checks-faults`` ran every own script's fault test
+against this build's results and passed (15 of 15, 5 min 38 s), the new
+test of the clock power report's sums among them.
+
 ``make views`` built the hand-off views on this database, and
 ``views-check`` passed: the LEF is 1,567.2 x 990.36 um with 395 signal pins
 (71 east, 130 north, 194 west), and the Liberty models lie within 2.7 ps of

@@ -405,9 +405,18 @@ the edge at which it is complete):
    * - table write taken at the same edge as a table read
      - 4th edge (the read at the 3rd)
 
-So every access is answered within four ``axi_clk`` edges. The table below
-gives the outcome wherever two requests meet on one address or resource,
-with the bench run that exercises the case.
+So every access is answered within four ``axi_clk`` edges.
+
+The memory cycle of a table access is the ``clk`` edge at which the
+calibration memory of its lane samples it. It is the first ``clk`` edge after
+the ``axi_clk`` edge that takes the request (for a write, the edge at which it
+is complete). A table write taken at the same edge as a table read has its
+memory cycle four ``clk`` edges after the read's. Counting the edge that takes
+the requests as ``clk`` edge 0, a read or a lone write is performed at
+``clk`` edge 1, and a write taken beside a read at ``clk`` edge 5.
+
+The table below gives the outcome wherever two requests meet on one address
+or resource, with the bench run that exercises the case.
 
 .. list-table::
    :header-rows: 1

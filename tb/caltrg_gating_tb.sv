@@ -13,7 +13,8 @@ module caltrg_gating_tb;
   localparam int READOUT_QUIET_EDGES = 8;
   localparam int AXI_QUIET_EDGES = 12;
   localparam int RESET_QUIET_EDGES = 8;
-  localparam int TABLE_WINDOW_EDGES = 12;
+  localparam int TABLE_CYCLE_EDGE = 1;
+  localparam int DEFERRED_WRITE_EDGE = 5;
   localparam int TABLE_WORDS = 192;
   localparam int NEVER = -1000;
 
@@ -64,6 +65,7 @@ module caltrg_gating_tb;
     bit lost;
     int lane;
     int taken_edge;
+    int cycle_edge;
     int strobes;
   } request_t;
 
@@ -72,6 +74,7 @@ module caltrg_gating_tb;
   bit       aw_held = 1'b0;
   logic [12:0] aw_address = '0;
   bit       w_held = 1'b0;
+  bit [1:0] axi_pin_low = 2'b00;
 
   function automatic request_t new_request(input logic [12:0] address);
     request_t request;
@@ -80,6 +83,7 @@ module caltrg_gating_tb;
     request.lost = 1'b0;
     request.lane = int'(address[11:10]);
     request.taken_edge = edge_number;
+    request.cycle_edge = edge_number + TABLE_CYCLE_EDGE;
     request.strobes = 0;
     return request;
   endfunction
@@ -94,12 +98,18 @@ module caltrg_gating_tb;
     end
   endfunction
 
-  // A strobe without a beat must be the one memory cycle of a table request on its lane
+  // A strobe without a beat must be the one memory cycle of a table request on its lane, at its own edge
   function automatic bit take_strobe(inout request_t request, input int lane);
     if (!request.valid || !request.to_table || request.lane != lane || request.strobes != 0) return 1'b0;
-    if (edge_number <= request.taken_edge || edge_number - request.taken_edge > TABLE_WINDOW_EDGES) return 1'b0;
+    if (edge_number != request.cycle_edge) return 1'b0;
     request.strobes++;
     return 1'b1;
+  endfunction
+
+  function automatic string due_note(input request_t request, input int lane);
+    if (!request.valid || !request.to_table || request.lane != lane || request.strobes != 0) return "";
+    return $sformatf(" (the one on it was taken %0d edges before, with its cycle due %0d edges after that)",
+                     edge_number - request.taken_edge, request.cycle_edge - request.taken_edge);
   endfunction
 
   function automatic void check_strobes(input bit near_reset);
@@ -118,11 +128,13 @@ module caltrg_gating_tb;
                                sram_enable[lane], sram_write[lane], sram_read[lane]));
         end
       end else if (sram_enable[lane]) begin
-        if (sram_write[lane]) matched = take_strobe(write_request, lane);
-        else matched = take_strobe(read_request, lane);
+        matched = 1'b0;
+        if (sram_write[lane] && !sram_read[lane]) matched = take_strobe(write_request, lane);
+        if (sram_read[lane] && !sram_write[lane]) matched = take_strobe(read_request, lane);
         if (!matched && !near_reset) begin
-          bench.fail($sformatf("SRAM %0d enabled (write %b, read %b) with no beat and no table %s pending on it", lane,
-                               sram_write[lane], sram_read[lane], sram_write[lane] ? "write" : "read"));
+          bench.fail($sformatf("SRAM %0d enabled (write %b, read %b) with no beat and no table %s due at this edge%s",
+                               lane, sram_write[lane], sram_read[lane], sram_write[lane] ? "write" : "read",
+                               sram_write[lane] ? due_note(write_request, lane) : due_note(read_request, lane)));
         end
       end
     end
@@ -133,43 +145,10 @@ module caltrg_gating_tb;
            bench.s_axil_bvalid_o || bench.s_axil_rvalid_o;
   endfunction
 
-  // Compute side, before each clk edge
-  always @(posedge bench.clk_i) begin
-    bit near_reset;
-    bit beat_now;
-    edge_number++;
-    beat_now = bench.fe_valid_i && bench.fe_ready_o;
-    near_reset = edge_number - last_compute_reset <= RESET_QUIET_EDGES;
-    if (bench.checks_on) check_strobes(near_reset);
+  // AXI side, before a shared edge
+  function automatic void track_requests();
+    bit read_refused;
 
-    if (bench.checks_on && !near_reset && !beat_now && beat_count == 0 && edge_number - last_beat > DRAIN_EDGES &&
-        !bench.rd_valid_o && edge_number - last_readout > READOUT_QUIET_EDGES && !axi_active() &&
-        edge_number - last_axi_activity > AXI_QUIET_EDGES && compute_gate_enable != '0) begin
-      bench.fail($sformatf("clock-gate enables %b (input, lanes, SRAM 3 to 0, readers, fit, readout) with the block idle",
-                           compute_gate_enable));
-    end
-
-    // The fit's parked first-layer weight relies on a clocked edge without a layer between two layers
-    if (bench.checks_on && bench.dut.centroid_valid && centroid_before) begin
-      bench.fail("moment unit gave layer results on two edges in a row");
-    end
-    centroid_before = bench.dut.centroid_valid;
-
-    beat_before = beat_now;
-    if (beat_before) begin
-      last_beat = edge_number;
-      beat_count = (beat_count + 1) % bench.BEATS;
-    end
-    if (bench.rd_valid_o) last_readout = edge_number;
-    if (!bench.rst_ni) begin
-      last_compute_reset = edge_number;
-      beat_count = 0;
-    end
-    if (axi_active()) last_axi_activity = edge_number;
-  end
-
-  // AXI side, before each axi_clk edge
-  always @(posedge bench.axi_clk_i) begin
     if (bench.checks_on && !axi_active() && edge_number - last_axi_activity > AXI_QUIET_EDGES &&
         bench.dut.axi_gate.enable) begin
       bench.fail("AXI clock-gate enable high with no request, response or reset for six axi_clk edges");
@@ -194,7 +173,18 @@ module caltrg_gating_tb;
       aw_held = 1'b0;
       w_held = 1'b0;
     end
-    if (bench.s_axil_arvalid_i && bench.s_axil_arready_o) read_request = new_request(bench.s_axil_araddr_i);
+
+    // A read taken at the edge that clears the readies has no effect, and a write beside it is not deferred.
+    // That edge is the 2nd after the pin is sampled low, or the first in test mode.
+    if (bench.s_axil_arvalid_i && bench.s_axil_arready_o) begin
+      read_request = new_request(bench.s_axil_araddr_i);
+      read_refused = bench.test_mode_i ? !bench.axi_rst_ni : axi_pin_low[1];
+      if (read_refused) read_request.to_table = 1'b0;
+      if (read_request.to_table && write_request.valid && write_request.to_table &&
+          write_request.taken_edge == edge_number) begin
+        write_request.cycle_edge = edge_number + DEFERRED_WRITE_EDGE;
+      end
+    end
 
     // An AXI reset loses the responses, while a table access already taken may still reach its memory
     if (!bench.axi_rst_ni) begin
@@ -203,6 +193,45 @@ module caltrg_gating_tb;
       write_request.lost = 1'b1;
       read_request.lost = 1'b1;
     end
+    axi_pin_low = {axi_pin_low[0], !bench.axi_rst_ni};
+  endfunction
+
+  // Both sides in one process, so that a request and its memory cycle are counted in one order at a shared edge
+  always @(posedge bench.clk_i) begin
+    bit near_reset;
+    bit beat_now;
+    edge_number++;
+    beat_now = bench.fe_valid_i && bench.fe_ready_o;
+    near_reset = edge_number - last_compute_reset <= RESET_QUIET_EDGES;
+    if (bench.checks_on) check_strobes(near_reset);
+
+    if (bench.checks_on && !near_reset && !beat_now && beat_count == 0 && edge_number - last_beat > DRAIN_EDGES &&
+        !bench.rd_valid_o && edge_number - last_readout > READOUT_QUIET_EDGES && !axi_active() &&
+        edge_number - last_axi_activity > AXI_QUIET_EDGES && compute_gate_enable != '0) begin
+      bench.fail($sformatf("clock-gate enables %b (input, lanes, SRAM 3 to 0, readers, fit, readout) with the block idle",
+                           compute_gate_enable));
+    end
+
+    // The fit's parked first-layer weight relies on a clocked edge without a layer between two layers
+    if (bench.checks_on && bench.dut.centroid_valid && centroid_before) begin
+      bench.fail("moment unit gave layer results on two edges in a row");
+    end
+    centroid_before = bench.dut.centroid_valid;
+
+    // The clock process raises both clocks before either is seen, so axi_clk_i is already high at a shared edge
+    if (bench.axi_clk_i) track_requests();
+
+    beat_before = beat_now;
+    if (beat_before) begin
+      last_beat = edge_number;
+      beat_count = (beat_count + 1) % bench.BEATS;
+    end
+    if (bench.rd_valid_o) last_readout = edge_number;
+    if (!bench.rst_ni) begin
+      last_compute_reset = edge_number;
+      beat_count = 0;
+    end
+    if (axi_active()) last_axi_activity = edge_number;
   end
 
 endmodule

@@ -107,9 +107,11 @@ module caltrg_gating_tb;
   endfunction
 
   function automatic string due_note(input request_t request, input int lane);
+    int offset;
     if (!request.valid || !request.to_table || request.lane != lane || request.strobes != 0) return "";
-    return $sformatf(" (the one on it was taken %0d edges before, with its cycle due %0d edges after that)",
-                     edge_number - request.taken_edge, request.cycle_edge - request.taken_edge);
+    offset = request.cycle_edge - edge_number;
+    if (offset < 0) return $sformatf(" (the one on it was due at this edge minus %0d)", -offset);
+    return $sformatf(" (the one on it is due at this edge plus %0d)", offset);
   endfunction
 
   function automatic void check_strobes(input bit near_reset);
@@ -131,10 +133,13 @@ module caltrg_gating_tb;
         matched = 1'b0;
         if (sram_write[lane] && !sram_read[lane]) matched = take_strobe(write_request, lane);
         if (sram_read[lane] && !sram_write[lane]) matched = take_strobe(read_request, lane);
-        if (!matched && !near_reset) begin
-          bench.fail($sformatf("SRAM %0d enabled (write %b, read %b) with no beat and no table %s due at this edge%s",
-                               lane, sram_write[lane], sram_read[lane], sram_write[lane] ? "write" : "read",
-                               sram_write[lane] ? due_note(write_request, lane) : due_note(read_request, lane)));
+        if (!matched && !near_reset && sram_write[lane]) begin
+          bench.fail($sformatf("SRAM %0d enabled (write %b, read %b) with no beat and no table write due at this edge%s",
+                               lane, sram_write[lane], sram_read[lane], due_note(write_request, lane)));
+        end
+        if (!matched && !near_reset && !sram_write[lane]) begin
+          bench.fail($sformatf("SRAM %0d enabled (write %b, read %b) with no beat and no table read due at this edge%s",
+                               lane, sram_write[lane], sram_read[lane], due_note(read_request, lane)));
         end
       end
     end

@@ -30,6 +30,11 @@ function:
 gating:
 	$(PYTHON) tb/gating.py --out build/gating -j $(NUM_CORES)
 
+# Every patch in tests/cases/mutants must make the gating bench fail
+.PHONY: gating-mutants
+gating-mutants:
+	$(PYTHON) tests/gating_mutants.py --out build/gating-mutants -j 2
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/mutants
 
@@ -37,7 +42,7 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # Landing checks
-ci: model cases-check gating mutants ci-place
+ci: model cases-check gating gating-mutants mutants ci-place
 
 clean:
 	rm -rf build/*

@@ -90,20 +90,120 @@ count, so it ends in ``BENCH FAIL``.
      - In the cycle after a beat is accepted, every lane's SRAM is enabled
        for a read.
    * - table cycles
-     - Any other enabled cycle is the one memory cycle of a table request to
-       that lane, of the same kind, taken at most 12 ``clk`` edges before. A
-       table access answered OKAY had exactly one such cycle, and one answered
-       SLVERR had none.
+     - Any other enabled cycle is the memory cycle of a table request on the
+       lane of its address, with the strobe of its kind (``write`` for a
+       write, ``read`` for a read), at exactly the edge that *Interface of
+       CALTRG* gives in section Request order: ``clk`` edge 1 counted from
+       the edge that takes the request, or ``clk`` edge 5 for a table write
+       taken at the same edge as a table read. A table access answered OKAY
+       had exactly one such cycle, and one answered SLVERR had none.
    * - layer spacing
      - The moment unit's layer strobe (``centroid_valid``) is never high at
        two ``clk`` edges in a row. The parked-weight argument below rests on
        it.
 
+The table-cycle rule used to accept a memory cycle anywhere up to 12
+``clk`` edges after the request, so a cycle one edge late passed. The
+interface now gives the edge, and the bench holds each request to it. The
+bench counts requests and strobes in one process, because two processes
+woken by the same shared edge could number it differently. The beat cycles,
+strobe pairs and answer counts were already exact. The gate rules keep their
+windows, because the interface gives no edge for an enable that no port
+shows.
+
 The beat and table rules are not applied within 8 ``clk`` edges of
-``rst_ni`` low. A table request that an AXI reset meets may still reach its
-memory, so it is matched to a strobe but its lost response is not judged.
-All twelve runs pass with ``python3 tb/gating.py``. ``make gating`` runs it,
-and ``make ci``, which CI calls, runs it ahead of the mutants.
+``rst_ni`` low. A strobe there is still matched to its request, so a table
+access answered OKAY must still have had its cycle at its edge. A table
+request that an AXI reset meets may still reach its memory, so it is matched
+to a strobe at its edge but its lost response is not judged. A table read
+taken at the edge that clears the AXI readies (the 2nd ``axi_clk`` edge after
+``axi_rst_ni`` is sampled low, or the first in test mode) expects no memory
+cycle, and a write taken beside it keeps edge 1. No run takes a read at that
+edge, so this case is not exercised.
+
+All twelve runs pass on the RTL with ``python3 tb/gating.py``. A build with
+a temporary print of each match counted 14,039 table memory cycles at
+``clk`` edge 1 over the twelve runs (6 of them of requests that an AXI reset
+met) and 4 deferred writes at ``clk`` edge 5, which only ``test=axi``
+makes. ``make gating`` runs the bench, and ``make ci``, which CI calls, runs
+it and the mutant patches below ahead of the mutants.
+
+Mutant patches
+~~~~~~~~~~~~~~
+
+The survivors of sign-off's mutant check that only the gating bench can see
+are kept as patches in ``tests/cases/mutants``. ``make gating-mutants`` copies
+``rtl/`` to ``build/gating-mutants/NAME/``, applies each ``*.patch`` there with
+``patch -p1`` and runs ``tb/gating.py --rtl`` on the copy with ``-j 2``. It
+prints one line per patch, and a patch passes when at least one run ends in
+``BENCH FAIL``. The target fails when there is no patch, when a patch does
+not apply or leaves the RTL unchanged, when the build fails, and when the
+gating bench passes. The mutant tool changes one flattened instance, while a
+lane is one module for all four lanes, so the lane patches select lane 2
+through the ``LANE`` parameter (``LANE == 2 ? mutated : original``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Patch
+     - Mutant
+     - Caught by
+   * - ``default-13-axi-gate-enable``
+     - default draw 13: ``axi_gate.enable`` stuck at 1 (pin ``GATE`` of the
+       gate cell, patched at the instance's ``enable``)
+     - AXI gate, in all twelve runs
+   * - ``default-20-lane-2-read-strobe``
+     - default draw 20: ``table_strobe & !table_write`` stuck at 1 in lane
+       2's ``sram_read`` (``caltrg_lane.sv`` line 78)
+     - strobe pairs (read strobe without the enable), in all twelve runs
+   * - ``seed-2-00-lane-2-table-taken``
+     - seed 2, 0: ``!table_taken`` inverted in lane 2's ``table_strobe``,
+       which moves the memory cycle to ``clk`` edge 2
+     - table cycles (a strobe one edge late, then OKAY after no cycle), in
+       all twelve runs, since every run loads the tables
+   * - ``seed-3-09-compute-reset-early``
+     - seed 3, 9: ``compute_reset_early`` stuck at 1 in
+       ``compute_resetting``, which holds every compute gate open
+     - idle gates, in all twelve runs
+
+The places come from ``mutants/mutants.csv`` of
+``signoff run signoff/caltrg.toml --only design,bench,coverage,mutants -j 2``
+with the default draw, ``--seed 2`` and ``--seed 3``, which listed the same
+survivors as the Mutants section below. The four patches together take
+about 2 minutes (29 to 31 s each at ``-j 2``), so ``make ci`` runs
+``gating-mutants`` after ``gating``.
+
+Seed 2's mutant 0 is the test of the exact table-cycle rule. With its patch
+applied, it passed all twelve runs of the gating bench as it stood before
+this rule, and it fails all twelve with the rule, each strobe reported as a
+table write or read that was due one edge earlier. A copy of the RTL changed
+by hand to move every table memory cycle one edge early (the lanes fed from
+the AXI slave's request, write flag and address ahead of their registers)
+fails all twelve runs with strobes that match no request. That copy also
+writes the data of the previous write when the data arrives with the
+request, so the bench's own read-back checks failed on it too. It was not
+committed.
+
+The target was also seen to fail on bad input, with patches that were not
+committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Result
+   * - empty patch folder (``--patches``)
+     - ``no patches``, exit 1
+   * - a hunk whose removed and added lines are the same
+     - ``FAIL ... patch changes nothing``, ``make gating-mutants`` fails
+   * - a hunk whose removed line is not in the RTL
+     - ``FAIL ... patch does not apply``, ``make gating-mutants`` fails
+   * - a hunk that drops a semicolon
+     - ``FAIL ... build fails``, exit 1
+   * - a hunk that swaps the operands of ``sram_enable``
+     - ``FAIL ... gating bench passes``, exit 1
 
 Mutants
 -------
@@ -163,15 +263,14 @@ run through ``tb/gating.py --rtl``:
      - Caught by
      - Why the ports do not show it
    * - 13: AXI gate enable stuck at 1 (``axi_gate``)
-     - AXI gate, in all twelve runs
+     - AXI gate, in all twelve runs (``make gating-mutants``)
      - Every AXI register holds its value through its own enable, or reloads
        the same value, while the gate would be closed. ``reset_late`` can keep
        a stale 1 in the original, but only while no table access is pending,
        when ``table_reset`` has nothing to clear.
    * - 20: ``table_strobe & !table_write`` stuck at 1 in lane 2's
        ``sram_read``
-     - strobe pairs, from the first checked cycle (``idle``, ``tables`` and
-       ``axi`` were tried)
+     - strobe pairs, in all twelve runs (``make gating-mutants``)
      - The read strobe matters only with the enable. A table write then
        becomes a write-through read, which loads the macro output with the
        written word, and the lane's capture register is loaded again by the
@@ -207,13 +306,10 @@ runs pass.
 The other survivors look like busy terms that another busy term covers (5,
 12), copies reloaded before they are used (27, 108), a parked-weight shift at
 a layer after which nothing reads it (seed 3's 0), a valid chain in lane 3 of
-which only the busy term is read (21), a reset term that the early reset
-stage covers (91) and a table memory cycle moved within its slot (seed 2's
-0). They have not been worked through and have no new test yet. The
-table-cycle rule of the gating bench accepts the later cycle, so seed 2's
-mutant 0 would need that rule tied to the first ``clk`` edge after the
-request. Mutant 9 of seed 3 is a gating mutant like 13. Applied by hand, it
-fails the idle-gates check in all twelve runs of the gating bench.
+which only the busy term is read (21) and a reset term that the early reset
+stage covers (91). They have not been worked through and have no new test
+yet. Seed 2's mutant 0 and seed 3's mutant 9 are caught by the gating bench
+(see Clock gates and calibration SRAMs).
 
 Known weaknesses of the bench
 -----------------------------

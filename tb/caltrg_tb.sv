@@ -229,17 +229,17 @@ module caltrg_tb;
   bit axi_reset_began = 1'b0;
   int axi_resets = 0;
 
-  // A ready loaded at the last edge in reset can only be used at the first edge out of it, so the
-  // readys are held from the 2nd edge after the pin is sampled low to the 1st edge after it is
-  // sampled high. Responses, rd_valid_o and the strobes stay 0 through the last edge in reset.
-  // In test mode the pins act directly, from the edge that samples them low to the one before they
-  // are sampled high
+  // An AXI ready loaded at the last edge in reset can only be used at the first edge out of it, so
+  // those readies are held from the 2nd edge after the pin is sampled low to the 1st edge after it
+  // is sampled high. fe_ready_o, HALTED, responses, rd_valid_o and the strobes stay 0 through the
+  // last edge in reset. In test mode the pins act directly, from the edge that samples them low to
+  // the one before they are sampled high.
   bit compute_direct = 1'b0;
   bit axi_direct = 1'b0;
 
   function automatic bit compute_ready_held(input int edge_number);
     if (compute_direct) return edge_number >= compute_low_edge && edge_number < compute_high_edge;
-    return edge_number >= compute_low_edge + 2 && edge_number <= compute_high_edge + 1;
+    return edge_number >= compute_low_edge + 2 && edge_number <= compute_high_edge + 2;
   endfunction
 
   function automatic bit compute_in_reset(input int edge_number);
@@ -274,7 +274,6 @@ module caltrg_tb;
   logic [31:0] reg_value [0:8];
   logic [31:0] reg_mask [0:8];
   logic [31:0] reg_reset [0:8];
-  int          run_quiet_edge = 0;
 
   function automatic void init_registers();
     reg_mask[0] = 32'h0000_0001;
@@ -397,8 +396,24 @@ module caltrg_tb;
   bit halted_model = 1'b0;
   int halted_change_edge = 0;
   bit halted_after_reset = 1'b0;
-  int table_pending = 0;
-  int table_pending_edge = 0;
+
+  // Admission as the bench expects it. fe_ready_o is loaded at every edge from the state before that
+  // edge, so the state is sampled before the edge is accounted for.
+  bit ready_model = 1'b0;
+  string ready_reason = "power-up";
+  bit run_before = 1'b0;
+  int held_before = 0;
+  int pending_before = 0;
+
+  // A compute reset restarts the front-end model at the edge that samples the pin, while the block
+  // keeps its beat count and buffer until the first edge in reset, so the edge after still sees them
+  bit cut_active = 1'b0;
+  int cut_beat = 0;
+  int cut_held = 0;
+
+  // Table accesses answered OKAY hold admission from the edge that takes them to the edge that loads
+  // their response
+  int table_busy_ids [$];
 
   // HALTED may already read 0 at the first edge in compute reset, so an access taken around that
   // edge may get either answer. The end of a compute reset leaves the pipeline empty, so there
@@ -432,7 +447,8 @@ module caltrg_tb;
   bit          tx_expect_known [SLOTS];
   bit          tx_expect_unsure [SLOTS];
   logic [31:0] tx_new_value [SLOTS];
-  bit          tx_table_counted [SLOTS];
+  int          tx_expect_latency [SLOTS];
+  int          tx_pending_end [SLOTS];
   int          tx_previous [SLOTS];
   int          tx_next = 0;
   int          last_write_id = -1;
@@ -691,6 +707,9 @@ module caltrg_tb;
   // Results due before the block enters reset must still appear.
   function automatic void compute_reset_effects();
     expectation_t kept [$];
+    cut_active = !compute_direct;
+    cut_beat = fe_beat;
+    cut_held = readout_queue.size();
     if (fe_beat != 0) begin
       events_lost++;
       fe_beat = 0;
@@ -712,6 +731,24 @@ module caltrg_tb;
   endfunction
 
   // Register and table model at the edge where a request is performed
+  function automatic void table_busy(input int id, input int latency);
+    int slot;
+    slot = id % SLOTS;
+    tx_expect_latency[slot] = latency;
+    tx_pending_end[slot] = tx_perform_clk[slot] + 2 * (latency - 1);
+    foreach (table_busy_ids[i]) if (table_busy_ids[i] == id) return;
+    table_busy_ids.push_back(id);
+  endfunction
+
+  function automatic int table_pending_count();
+    int kept [$];
+    foreach (table_busy_ids[i]) begin
+      if (tx_pending_end[table_busy_ids[i] % SLOTS] >= clk_edge) kept.push_back(table_busy_ids[i]);
+    end
+    table_busy_ids = kept;
+    return table_busy_ids.size();
+  endfunction
+
   function automatic void perform_write(input int id);
     int slot;
     int kind;
@@ -725,11 +762,10 @@ module caltrg_tb;
     kind = decode(tx_addr[slot], index);
     tx_kind[slot] = kind;
     tx_index[slot] = index;
-    tx_table_counted[slot] = 1'b0;
+    tx_expect_latency[slot] = 1;
     case (kind)
       KIND_RW: begin
         merged = byte_merge(reg_value[index], tx_data[slot], tx_strb[slot]) & reg_mask[index];
-        if (index == 0 && merged[0] != reg_value[0][0]) run_quiet_edge = clk_edge + 4;
         reg_value[index] = merged;
         tx_expect_resp[slot] = int'(OKAY);
       end
@@ -742,13 +778,12 @@ module caltrg_tb;
           table_value[index] = merged;
           table_known[index] = table_known[index] || tx_strb[slot] == 4'hF;
           table_unsure[index] = 1'b0;
-          tx_table_counted[slot] = 1'b1;
-          table_pending++;
-          table_pending_edge = clk_edge;
+          table_busy(id, 2);
         end else if (judged == 0) begin
           tx_expect_resp[slot] = int'(SLVERR);
         end else begin
           tx_expect_resp[slot] = -1;
+          tx_expect_latency[slot] = 0;
           if (table_known[index] && !table_unsure[index]) begin
             table_other[index] = merged;
             table_unsure[index] = 1'b1;
@@ -775,7 +810,7 @@ module caltrg_tb;
     kind = decode(tx_addr[slot], index);
     tx_kind[slot] = kind;
     tx_index[slot] = index;
-    tx_table_counted[slot] = 1'b0;
+    tx_expect_latency[slot] = 1;
     tx_expect_data[slot] = '0;
     tx_data_rule[slot] = DATA_EXACT;
     tx_expect_resp[slot] = int'(OKAY);
@@ -800,13 +835,19 @@ module caltrg_tb;
         tx_expect_known[slot] = table_known[index];
         tx_expect_unsure[slot] = table_unsure[index];
         if (judged == 1) begin
-          tx_table_counted[slot] = 1'b1;
-          table_pending++;
-          table_pending_edge = clk_edge;
+          table_busy(id, 3);
+
+          // A table write taken at this edge goes to its memory after the read
+          foreach (table_busy_ids[i]) begin
+            if (tx_write[table_busy_ids[i] % SLOTS] && tx_perform_clk[table_busy_ids[i] % SLOTS] == clk_edge) begin
+              table_busy(table_busy_ids[i], 4);
+            end
+          end
         end else if (judged == 0) begin
           tx_expect_resp[slot] = int'(SLVERR);
         end else begin
           tx_expect_resp[slot] = -1;
+          tx_expect_latency[slot] = 0;
         end
       end
       default: tx_expect_resp[slot] = int'(SLVERR);
@@ -902,18 +943,14 @@ module caltrg_tb;
     int latency;
     slot = id % SLOTS;
     latency = axi_edge + 1 - tx_perform_edge[slot];
-    if (tx_kind[slot] == KIND_TABLE || tx_kind[slot] == KIND_TABLE_UNUSED) begin
+    if (tx_expect_latency[slot] == 0) begin
       if (latency < 1 || latency > TABLE_ANSWER_MAX) begin
         fail($sformatf("%s: answered at the %0d. axi_clk edge after it was %s", describe(id), latency,
                        is_write ? "complete" : "taken"));
       end
-    end else if (latency != 1) begin
-      fail($sformatf("%s: register access answered at the %0d. axi_clk edge after it was %s", describe(id), latency,
-                     is_write ? "complete" : "taken"));
-    end
-    if (tx_table_counted[slot]) begin
-      tx_table_counted[slot] = 1'b0;
-      table_pending--;
+    end else if (latency != tx_expect_latency[slot]) begin
+      fail($sformatf("%s: answered at the %0d. axi_clk edge after it was %s, expected the %0d.", describe(id),
+                     latency, is_write ? "complete" : "taken", tx_expect_latency[slot]));
     end
   endfunction
 
@@ -941,13 +978,7 @@ module caltrg_tb;
       if (tx_state[list[i] % SLOTS] == TX_QUEUED) tx_state[list[i] % SLOTS] = TX_DROPPED;
     end
     list = {b_queue, r_queue, b_shown, r_shown};
-    foreach (list[i]) begin
-      tx_state[list[i] % SLOTS] = TX_LOST;
-      if (tx_table_counted[list[i] % SLOTS]) begin
-        tx_table_counted[list[i] % SLOTS] = 1'b0;
-        table_pending--;
-      end
-    end
+    foreach (list[i]) tx_state[list[i] % SLOTS] = TX_LOST;
     aw_queue.delete();
     w_queue.delete();
     ar_queue.delete();
@@ -1060,10 +1091,7 @@ module caltrg_tb;
     // AXI reset: the master drops everything. RUN clears one axi_clk edge before the other registers,
     // so fe_ready_o must be 0 at a boundary by the edge where the thresholds change.
     if (axi_reset_began) drop_transactions();
-    if (axi_ports_held(axi_edge) && reg_value[0] != 0) begin
-      reg_value[0] = 0;
-      run_quiet_edge = clk_edge + 2;
-    end
+    if (axi_ports_held(axi_edge)) reg_value[0] = 0;
     if (axi_in_reset(axi_edge)) begin
       for (int i = 2; i <= 6; i++) reg_value[i] = reg_reset[i];
     end
@@ -1079,11 +1107,29 @@ module caltrg_tb;
     end
   endfunction
 
-  function automatic bit buffer_full();
-    int held;
-    held = readout_queue.size();
-    if (held > 0 && readout_pos >= BEATS - 4) held--;
-    return held >= BUFFER_EVENTS;
+  // State before the edge, for the registers that the block loads from it
+  function automatic void sample_state();
+    if (cut_active && clk_edge >= compute_low_edge + 2) cut_active = 1'b0;
+    run_before = run_bit();
+    held_before = cut_active ? cut_held : readout_queue.size();
+    pending_before = table_pending_count();
+  endfunction
+
+  function automatic void ready_update();
+    int beat;
+    beat = cut_active ? cut_beat : fe_beat;
+    ready_model = 1'b0;
+    if (compute_ready_held(clk_edge)) ready_reason = "compute reset";
+    else if (beat != 0) begin
+      ready_model = 1'b1;
+      ready_reason = $sformatf("inside event %0d, beat %0d next", fe_serial, beat);
+    end else if (!run_before) ready_reason = "boundary with RUN at 0";
+    else if (held_before >= BUFFER_EVENTS) ready_reason = $sformatf("boundary with %0d events held", held_before);
+    else if (pending_before != 0) ready_reason = "boundary with a table access pending";
+    else begin
+      ready_model = 1'b1;
+      ready_reason = "boundary, admission open";
+    end
   endfunction
 
   // Output checks in every cycle
@@ -1098,7 +1144,6 @@ module caltrg_tb;
     if (trig_energy_valid_o === 1'b0 && trig_energy_o !== '0) fail("trig_energy_o not 0 without its strobe");
     if (trig_word_valid_o === 1'b0 && trig_word_o !== '0) fail("trig_word_o not 0 without its strobe");
 
-    if (compute_ready_held(clk_edge) && fe_ready_o !== 1'b0) fail("fe_ready_o high while the compute reset holds it");
     if (compute_in_reset(clk_edge) && (rd_valid_o !== 1'b0 || trig_energy_valid_o !== 1'b0 || trig_word_valid_o !== 1'b0)) begin
       fail("rd_valid_o or a trigger strobe high in compute reset");
     end
@@ -1108,22 +1153,7 @@ module caltrg_tb;
       else if (rd_data_o !== prev_rd_data || rd_last_o !== prev_rd_last) fail("rd_data_o or rd_last_o changed while waiting");
     end
 
-    if (!compute_reset_near(clk_edge)) begin
-      if (fe_beat != 0 && fe_ready_o !== 1'b1) begin
-        fail($sformatf("fe_ready_o low inside an event (beat %0d of event %0d next)", fe_beat, fe_serial));
-      end
-      if (fe_beat == 0 && fe_ready_o === 1'b1) begin
-        if (!run_bit() && clk_edge >= run_quiet_edge) fail("fe_ready_o high at an event boundary with RUN at 0");
-        if (buffer_full()) begin
-          fail($sformatf("fe_ready_o high at an event boundary with %0d events unread in the buffer",
-                         readout_queue.size()));
-        end
-        if (table_pending > 0 && clk_edge > table_pending_edge) begin
-          fail($sformatf("fe_ready_o high at an event boundary during a table access (%0d pending, taken at clk edge %0d)",
-                         table_pending, table_pending_edge));
-        end
-      end
-    end
+    if (fe_ready_o !== ready_model) fail($sformatf("fe_ready_o %b, expected %b (%s)", fe_ready_o, ready_model, ready_reason));
   endfunction
 
   function automatic void check_axi_outputs();
@@ -1265,12 +1295,14 @@ module caltrg_tb;
     axi_tick = axi_clk_i;
     if (axi_tick) axi_edge++;
     sample_resets();
+    sample_state();
 
     front_end_edge();
     readout_edge();
     trigger_edge();
     if (axi_tick) axi_edge_update();
     if (compute_reset_began) compute_reset_effects();
+    ready_update();
     halted_update();
 
     if (checks_on) begin
@@ -1318,7 +1350,6 @@ module caltrg_tb;
     tx_data_edge[slot] = -1;
     tx_perform_edge[slot] = -1;
     tx_response_edge[slot] = -1;
-    tx_table_counted[slot] = 1'b0;
     tx_previous[slot] = last_write_id;
     last_write_id = id;
     aw_queue.push_back(id);
@@ -1340,7 +1371,6 @@ module caltrg_tb;
     tx_data_edge[slot] = -1;
     tx_perform_edge[slot] = -1;
     tx_response_edge[slot] = -1;
-    tx_table_counted[slot] = 1'b0;
     tx_previous[slot] = last_read_id;
     last_read_id = id;
     ar_queue.push_back(id);

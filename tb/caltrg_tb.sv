@@ -14,7 +14,6 @@ module caltrg_tb;
   localparam int BUFFER_EVENTS = 10;
   localparam int COMPUTE_RESET_MIN = 4;
   localparam int AXI_RESET_MIN = 4;
-  localparam int TABLE_ANSWER_MAX = 4;
 
   localparam logic [12:0] ADDR_CTRL = 13'h000;
   localparam logic [12:0] ADDR_STATUS = 13'h004;
@@ -32,9 +31,6 @@ module caltrg_tb;
   localparam int SLOTS = 1024;
   localparam int NEVER = 1 << 30;
 
-  // HALTED and the counters are judged only once they have had this many clk edges to follow a change
-  localparam int SETTLE_EDGES = 8;
-
   // Address decode kinds
   localparam int KIND_RW = 0;
   localparam int KIND_RO = 1;
@@ -44,9 +40,7 @@ module caltrg_tb;
 
   // Read data rules
   localparam int DATA_EXACT = 0;
-  localparam int DATA_ANY = 1;
-  localparam int DATA_STATUS = 2;
-  localparam int DATA_TABLE = 3;
+  localparam int DATA_TABLE = 1;
 
   // Transaction states
   localparam int TX_QUEUED = 0;
@@ -213,6 +207,7 @@ module caltrg_tb;
   // Edge counts and reset tracking
   int clk_edge = 0;
   int axi_edge = 0;
+  int last_axi_clk_edge = 0;
   bit axi_tick = 1'b0;
   bit checks_on = 1'b0;
   int watchdog_edges = 400000;
@@ -311,9 +306,7 @@ module caltrg_tb;
 
   // Calibration tables as the bench expects them
   logic [31:0] table_value [0:TABLE_ENTRIES-1];
-  logic [31:0] table_other [0:TABLE_ENTRIES-1];
   bit          table_known [0:TABLE_ENTRIES-1];
-  bit          table_unsure [0:TABLE_ENTRIES-1];
 
   function automatic logic [12:0] table_address(input int entry);
     return ADDR_TABLE + 13'(32'h400 * (entry / TABLE_WORDS)) + 13'(4 * (entry % TABLE_WORDS));
@@ -379,7 +372,8 @@ module caltrg_tb;
   int event_counter = 0;
   int trigger_counter = 0;
   int counter_clear_edge = -1;
-  int counter_change_edge = 0;
+  int event_counter_before = 0;
+  int trigger_counter_before = 0;
 
   // Readout model
   int readout_queue [$];
@@ -392,10 +386,14 @@ module caltrg_tb;
   int events_read = 0;
   int events_lost = 0;
 
-  // HALTED as the bench expects it, from RUN, the events in flight and the compute reset
+  // HALTED as the bench expects it. An event keeps the pipeline busy until the edge after the one
+  // that loads its trigger word, so HALTED can rise two edges after that word at the earliest.
   bit halted_model = 1'b0;
+  bit halted_before = 1'b0;
   int halted_change_edge = 0;
-  bit halted_after_reset = 1'b0;
+  int pipeline_free_edge = 0;
+  bit ready_before = 1'b0;
+  int beat_before = 0;
 
   // Admission as the bench expects it. fe_ready_o is loaded at every edge from the state before that
   // edge, so the state is sampled before the edge is accounted for.
@@ -415,16 +413,6 @@ module caltrg_tb;
   // their response
   int table_busy_ids [$];
 
-  // HALTED may already read 0 at the first edge in compute reset, so an access taken around that
-  // edge may get either answer. The end of a compute reset leaves the pipeline empty, so there
-  // HALTED must follow within one edge instead of the usual settling time.
-  function automatic int halted_judge();
-    if (clk_edge >= compute_low_edge + 2 && clk_edge <= compute_low_edge + 4) return -1;
-    if (halted_after_reset && clk_edge >= halted_change_edge + 2) return int'(halted_model);
-    if (clk_edge - halted_change_edge > SETTLE_EDGES) return int'(halted_model);
-    return -1;
-  endfunction
-
   // AXI4-Lite master and the transactions it carries
   bit          tx_write [SLOTS];
   logic [12:0] tx_addr [SLOTS];
@@ -443,10 +431,7 @@ module caltrg_tb;
   int          tx_expect_resp [SLOTS];
   int          tx_data_rule [SLOTS];
   logic [31:0] tx_expect_data [SLOTS];
-  logic [31:0] tx_expect_other [SLOTS];
   bit          tx_expect_known [SLOTS];
-  bit          tx_expect_unsure [SLOTS];
-  logic [31:0] tx_new_value [SLOTS];
   int          tx_expect_latency [SLOTS];
   int          tx_pending_end [SLOTS];
   int          tx_previous [SLOTS];
@@ -575,6 +560,7 @@ module caltrg_tb;
     item.serial = fe_serial;
     item.last_edge = clk_edge;
     item.word = case_word[send_list[fe_pos]];
+    pipeline_free_edge = clk_edge + WORD_LATENCY + 2;
     energy_queue.push_back(item);
     word_queue.push_back(item);
     window_end_ns = $realtime;
@@ -646,7 +632,6 @@ module caltrg_tb;
     if (clk_edge == counter_clear_edge) begin
       event_counter = 0;
       trigger_counter = 0;
-      counter_change_edge = clk_edge;
     end
 
     // Until the first reset acts, the pipeline runs from whatever state it powered up in, so its
@@ -679,7 +664,6 @@ module caltrg_tb;
       words_seen++;
       event_counter++;
       if (trig_word_o[0]) trigger_counter++;
-      counter_change_edge = clk_edge;
       if (word_queue.size() == 0) begin
         fail($sformatf("trig_word_valid_o with no event pending (trig_word_o 0x%08h)", trig_word_o));
       end else begin
@@ -707,6 +691,7 @@ module caltrg_tb;
   // Results due before the block enters reset must still appear.
   function automatic void compute_reset_effects();
     expectation_t kept [$];
+    int last_result;
     cut_active = !compute_direct;
     cut_beat = fe_beat;
     cut_held = readout_queue.size();
@@ -714,20 +699,25 @@ module caltrg_tb;
       events_lost++;
       fe_beat = 0;
     end
+    last_result = compute_direct ? clk_edge - 1 : clk_edge + 2;
     kept.delete();
     foreach (energy_queue[i]) begin
-      if (energy_queue[i].last_edge + ENERGY_LATENCY <= clk_edge + 2) kept.push_back(energy_queue[i]);
+      if (energy_queue[i].last_edge + ENERGY_LATENCY <= last_result) kept.push_back(energy_queue[i]);
     end
     energy_queue = kept;
     kept.delete();
     foreach (word_queue[i]) begin
-      if (word_queue[i].last_edge + WORD_LATENCY <= clk_edge + 2) kept.push_back(word_queue[i]);
+      if (word_queue[i].last_edge + WORD_LATENCY <= last_result) kept.push_back(word_queue[i]);
       else events_lost++;
     end
     word_queue = kept;
     readout_queue.delete();
     readout_pos = 0;
     counter_clear_edge = clk_edge + 3;
+    if (compute_direct) begin
+      event_counter = 0;
+      trigger_counter = 0;
+    end
   endfunction
 
   // Register and table model at the edge where a request is performed
@@ -753,7 +743,6 @@ module caltrg_tb;
     int slot;
     int kind;
     int index;
-    int judged;
     logic [31:0] merged;
     slot = id % SLOTS;
     tx_state[slot] = TX_PERFORMED;
@@ -770,27 +759,13 @@ module caltrg_tb;
         tx_expect_resp[slot] = int'(OKAY);
       end
       KIND_TABLE: begin
-        judged = halted_judge();
-        merged = byte_merge(table_value[index], tx_data[slot], tx_strb[slot]);
-        tx_new_value[slot] = merged;
-        if (judged == 1) begin
+        if (halted_before) begin
           tx_expect_resp[slot] = int'(OKAY);
-          table_value[index] = merged;
+          table_value[index] = byte_merge(table_value[index], tx_data[slot], tx_strb[slot]);
           table_known[index] = table_known[index] || tx_strb[slot] == 4'hF;
-          table_unsure[index] = 1'b0;
           table_busy(id, 2);
-        end else if (judged == 0) begin
-          tx_expect_resp[slot] = int'(SLVERR);
         end else begin
-          tx_expect_resp[slot] = -1;
-          tx_expect_latency[slot] = 0;
-          if (table_known[index] && !table_unsure[index]) begin
-            table_other[index] = merged;
-            table_unsure[index] = 1'b1;
-          end else begin
-            table_known[index] = 1'b0;
-            table_unsure[index] = 1'b0;
-          end
+          tx_expect_resp[slot] = int'(SLVERR);
         end
       end
       default: tx_expect_resp[slot] = int'(SLVERR);
@@ -802,7 +777,6 @@ module caltrg_tb;
     int slot;
     int kind;
     int index;
-    int judged;
     slot = id % SLOTS;
     tx_state[slot] = TX_PERFORMED;
     tx_perform_edge[slot] = axi_edge;
@@ -817,24 +791,15 @@ module caltrg_tb;
     case (kind)
       KIND_RW: tx_expect_data[slot] = reg_value[index];
       KIND_RO: begin
-        if (index == 1) begin
-          judged = halted_judge();
-          if (judged < 0) tx_data_rule[slot] = DATA_STATUS;
-          else tx_expect_data[slot] = 32'(judged);
-        end else if (clk_edge - counter_change_edge <= SETTLE_EDGES || compute_reset_near(clk_edge)) begin
-          tx_data_rule[slot] = DATA_ANY;
-        end else begin
-          tx_expect_data[slot] = (index == 7) ? 32'(event_counter) : 32'(trigger_counter);
-        end
+        if (index == 1) tx_expect_data[slot] = 32'(halted_before);
+        else if (index == 7) tx_expect_data[slot] = 32'(event_counter_before);
+        else tx_expect_data[slot] = 32'(trigger_counter_before);
       end
       KIND_TABLE: begin
-        judged = halted_judge();
         tx_data_rule[slot] = DATA_TABLE;
         tx_expect_data[slot] = table_value[index];
-        tx_expect_other[slot] = table_other[index];
         tx_expect_known[slot] = table_known[index];
-        tx_expect_unsure[slot] = table_unsure[index];
-        if (judged == 1) begin
+        if (halted_before) begin
           table_busy(id, 3);
 
           // A table write taken at this edge goes to its memory after the read
@@ -843,11 +808,8 @@ module caltrg_tb;
               table_busy(table_busy_ids[i], 4);
             end
           end
-        end else if (judged == 0) begin
-          tx_expect_resp[slot] = int'(SLVERR);
         end else begin
-          tx_expect_resp[slot] = -1;
-          tx_expect_latency[slot] = 0;
+          tx_expect_resp[slot] = int'(SLVERR);
         end
       end
       default: tx_expect_resp[slot] = int'(SLVERR);
@@ -862,28 +824,23 @@ module caltrg_tb;
 
   function automatic string describe(input int id);
     int slot;
+    string kind;
     slot = id % SLOTS;
-    return $sformatf("%s %0d at 0x%04h%s%s", tx_write[slot] ? "write" : "read", id, tx_addr[slot],
+    kind = "read";
+    if (tx_write[slot]) kind = "write";
+    return $sformatf("%s %0d at 0x%04h%s%s", kind, id, tx_addr[slot],
                      tx_write[slot] ? $sformatf(" data 0x%08h strobes %b", tx_data[slot], tx_strb[slot]) : "",
                      tx_perform_edge[slot] >= 0 ? $sformatf(" (taken at clk edge %0d)", tx_perform_clk[slot]) : "");
   endfunction
 
   function automatic void write_response(input int id, input logic [1:0] resp);
     int slot;
-    int index;
     slot = id % SLOTS;
     tx_state[slot] = TX_DONE;
     tx_response_edge[slot] = axi_edge;
     if (resp != OKAY && resp != SLVERR) fail($sformatf("%s: bresp %b", describe(id), resp));
-    if (tx_expect_resp[slot] >= 0 && resp != 2'(tx_expect_resp[slot])) begin
+    if (resp != 2'(tx_expect_resp[slot])) begin
       fail($sformatf("%s: expected bresp %b, seen %b; %s", describe(id), 2'(tx_expect_resp[slot]), resp, reset_context()));
-    end
-    if (tx_kind[slot] == KIND_TABLE && tx_expect_resp[slot] < 0) begin
-      index = tx_index[slot];
-      if (table_unsure[index] && table_other[index] == tx_new_value[slot]) begin
-        if (resp == OKAY) table_value[index] = table_other[index];
-        table_unsure[index] = 1'b0;
-      end
     end
   endfunction
 
@@ -896,15 +853,6 @@ module caltrg_tb;
       if (!table_known[index]) begin
         table_value[index] = data;
         table_known[index] = 1'b1;
-        table_unsure[index] = 1'b0;
-      end
-    end else if (tx_expect_unsure[slot]) begin
-      if (data != tx_expect_data[slot] && data != tx_expect_other[slot]) begin
-        fail($sformatf("%s: table word is 0x%08h, expected 0x%08h or 0x%08h", describe(id), data,
-                       tx_expect_data[slot], tx_expect_other[slot]));
-      end else if (table_unsure[index] && table_other[index] == tx_expect_other[slot]) begin
-        table_value[index] = data;
-        table_unsure[index] = 1'b0;
       end
     end else if (data != tx_expect_data[slot]) begin
       fail($sformatf("%s: table word expected 0x%08h, seen 0x%08h", describe(id), tx_expect_data[slot], data));
@@ -917,7 +865,7 @@ module caltrg_tb;
     tx_state[slot] = TX_DONE;
     tx_response_edge[slot] = axi_edge;
     if (resp != OKAY && resp != SLVERR) fail($sformatf("%s: rresp %b", describe(id), resp));
-    if (tx_expect_resp[slot] >= 0 && resp != 2'(tx_expect_resp[slot])) begin
+    if (resp != 2'(tx_expect_resp[slot])) begin
       fail($sformatf("%s: expected rresp %b, seen %b; %s", describe(id), 2'(tx_expect_resp[slot]), resp, reset_context()));
     end
     if (resp != OKAY) begin
@@ -930,9 +878,7 @@ module caltrg_tb;
           fail($sformatf("%s: expected rdata 0x%08h, seen 0x%08h", describe(id), tx_expect_data[slot], data));
         end
       end
-      DATA_STATUS: if (data[31:1] != 0) fail($sformatf("%s: STATUS reads 0x%08h", describe(id), data));
-      DATA_TABLE: check_table_data(id, data);
-      default: ;
+      default: check_table_data(id, data);
     endcase
   endfunction
 
@@ -941,16 +887,14 @@ module caltrg_tb;
   function automatic void response_shown(input int id, input bit is_write);
     int slot;
     int latency;
+    string counted_from;
     slot = id % SLOTS;
+    counted_from = "taken";
+    if (is_write) counted_from = "complete";
     latency = axi_edge + 1 - tx_perform_edge[slot];
-    if (tx_expect_latency[slot] == 0) begin
-      if (latency < 1 || latency > TABLE_ANSWER_MAX) begin
-        fail($sformatf("%s: answered at the %0d. axi_clk edge after it was %s", describe(id), latency,
-                       is_write ? "complete" : "taken"));
-      end
-    end else if (latency != tx_expect_latency[slot]) begin
+    if (latency != tx_expect_latency[slot]) begin
       fail($sformatf("%s: answered at the %0d. axi_clk edge after it was %s, expected the %0d.", describe(id),
-                     latency, is_write ? "complete" : "taken", tx_expect_latency[slot]));
+                     latency, counted_from, tx_expect_latency[slot]));
     end
   endfunction
 
@@ -1097,22 +1041,30 @@ module caltrg_tb;
     end
   endfunction
 
+  // HALTED is loaded at every edge from the state before it. An open fe_ready_o at a boundary may take
+  // a beat 0 at this edge, so it counts as busy.
   function automatic void halted_update();
     bit halted;
-    halted = !run_bit() && fe_beat == 0 && word_queue.size() == 0 && !compute_in_reset(clk_edge);
+    halted = !compute_ready_held(clk_edge) && !run_before && !ready_before && beat_before == 0 &&
+             clk_edge >= pipeline_free_edge;
     if (halted != halted_model) begin
       halted_model = halted;
       halted_change_edge = clk_edge;
-      halted_after_reset = halted && compute_in_reset(clk_edge - 1);
     end
   endfunction
 
   // State before the edge, for the registers that the block loads from it
   function automatic void sample_state();
     if (cut_active && clk_edge >= compute_low_edge + 2) cut_active = 1'b0;
+    if (compute_in_reset(clk_edge)) pipeline_free_edge = 0;
     run_before = run_bit();
     held_before = cut_active ? cut_held : readout_queue.size();
     pending_before = table_pending_count();
+    ready_before = ready_model;
+    beat_before = cut_active ? cut_beat : fe_beat;
+    halted_before = halted_model;
+    event_counter_before = event_counter;
+    trigger_counter_before = trigger_counter;
   endfunction
 
   function automatic void ready_update();
@@ -1293,7 +1245,10 @@ module caltrg_tb;
   always @(negedge clk_i) begin
     clk_edge++;
     axi_tick = axi_clk_i;
-    if (axi_tick) axi_edge++;
+    if (axi_tick) begin
+      axi_edge++;
+      last_axi_clk_edge = clk_edge;
+    end
     sample_resets();
     sample_state();
 
@@ -1417,10 +1372,60 @@ module caltrg_tb;
     end
   endtask
 
+  // Requests placed at a chosen axi_clk edge, named by its clk edge. The master drives a new request
+  // after the next axi_clk edge, so it must be started at the 4th or 3rd clk edge before.
+  function automatic bit is_axi_edge(input int edge_number);
+    return (edge_number - last_axi_clk_edge) % 2 == 0;
+  endfunction
+
+  function automatic int axi_edge_from(input int edge_number);
+    return is_axi_edge(edge_number) ? edge_number : edge_number + 1;
+  endfunction
+
+  function automatic int axi_edge_until(input int edge_number);
+    return is_axi_edge(edge_number) ? edge_number : edge_number - 1;
+  endfunction
+
+  task automatic wait_to_place(input int edge_number);
+    if (!is_axi_edge(edge_number) || clk_edge > edge_number - 3) begin
+      give_up($sformatf("a request cannot be placed at clk edge %0d from clk edge %0d", edge_number, clk_edge));
+    end
+    while (clk_edge < edge_number - 4) @(tick);
+  endtask
+
+  task automatic read_at(input logic [12:0] address, input int edge_number, output int id);
+    wait_to_place(edge_number);
+    read_start(address, 0, id);
+  endtask
+
+  task automatic write_at(input logic [12:0] address, input logic [31:0] data, input int edge_number,
+                          input int data_delay, output int id);
+    wait_to_place(edge_number);
+    write_start(address, data, 4'hF, 0, data_delay, id);
+  endtask
+
+  task automatic check_placed(input int id, input int edge_number);
+    wait_done(id, 400);
+    if (tx_perform_clk[id % SLOTS] != edge_number) begin
+      fail($sformatf("%s was meant to be taken at clk edge %0d", describe(id), edge_number));
+    end
+  endtask
+
+  // The outcome that the interface gives for a placed request, held against the bench's own model
+  function automatic void expect_outcome(input int id, input logic [1:0] resp, input logic [31:0] data);
+    int slot;
+    slot = id % SLOTS;
+    if (tx_expect_resp[slot] != int'(resp) || (!tx_write[slot] && resp == OKAY && tx_kind[slot] != KIND_TABLE &&
+                                               tx_expect_data[slot] != data)) begin
+      fail($sformatf("%s: the bench model expects response %b and data 0x%08h, the case gives %b and 0x%08h",
+                     describe(id), 2'(tx_expect_resp[slot]), tx_expect_data[slot], resp, data));
+    end
+  endfunction
+
   task automatic wait_halted();
     int start;
     start = clk_edge;
-    while (halted_judge() != 1) begin
+    while (!halted_model) begin
       @(tick);
       if (clk_edge - start > 4000) give_up("the pipeline never drained");
     end
@@ -1443,7 +1448,7 @@ module caltrg_tb;
     int id;
     id = -1;
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      if (!table_known[i] || table_unsure[i] || table_value[i] != case_table[i]) begin
+      if (!table_known[i] || table_value[i] != case_table[i]) begin
         write_start(table_address(i), case_table[i], 4'hF, -1, -1, id);
       end
     end
@@ -1631,6 +1636,9 @@ module caltrg_tb;
     int events [$];
     int admitted;
     int refused;
+    int target;
+    int id_write;
+    int id_read;
     load_tables();
 
     // Random gaps, stalls and backpressure
@@ -1665,6 +1673,23 @@ module caltrg_tb;
       fail($sformatf("%0d events admitted with rd_ready_i held low, the buffer holds %0d", admitted, BUFFER_EVENTS));
     end
     if (rd_valid_o !== 1'b1) fail("no readout word offered while the buffer is full and rd_ready_i is low");
+
+    // With the buffer full fe_ready_o is already 0, so clearing RUN raises HALTED one edge later
+    writer_pause = 1'b1;
+    bready_mode = 0;
+    rready_mode = 0;
+    axi_delay_max = 0;
+    ticks(20);
+    for (int trial = 0; trial < 2; trial++) begin
+      target = axi_edge_from(clk_edge + 4);
+      write_at(ADDR_CTRL, 32'h0, target, 0, id_write);
+      read_at(ADDR_STATUS, target + 2 * trial, id_read);
+      check_placed(id_write, target);
+      check_placed(id_read, target + 2 * trial);
+      expect_outcome(id_read, OKAY, 32'(trial));
+      write_word(ADDR_CTRL, 32'h1);
+    end
+    writer_pause = 1'b0;
     readout_hold = 1'b0;
     readout_stall_percent = 20;
     finish_stream(400 * events.size() + 4000);
@@ -1684,8 +1709,18 @@ module caltrg_tb;
     int events [$];
     int id_write;
     int id_read;
+    int id_table;
     int entry;
+    int other;
     int field;
+    int target;
+    int word_edge;
+    int handled;
+    int found;
+    int reads_at_word;
+    int reads_after_word;
+    int reads_next_edge;
+    int reads_before_word;
     logic [12:0] address;
     logic [12:0] unused_addresses [$];
 
@@ -1742,9 +1777,14 @@ module caltrg_tb;
       write_word(table_address(entry), random_word());
       read_check(table_address(entry));
     end
-    write_word(ADDR_CTRL, 32'h1);
-    ticks(2 * SETTLE_EDGES + 4);
-    read_check(ADDR_STATUS);
+    bready_mode = 0;
+    rready_mode = 0;
+    target = axi_edge_from(clk_edge + 4);
+    write_at(ADDR_CTRL, 32'h1, target, 0, id_write);
+    read_at(ADDR_STATUS, target, id_read);
+    check_placed(id_write, target);
+    check_placed(id_read, target);
+    expect_outcome(id_read, OKAY, 32'h1);
     for (int i = 0; i < 6; i++) begin
       entry = random_below(TABLE_ENTRIES);
       write_word(table_address(entry), random_word());
@@ -1753,6 +1793,16 @@ module caltrg_tb;
     write_word(ADDR_CTRL, 32'h0);
     wait_halted();
     read_check(ADDR_STATUS);
+
+    // HALTED falls at the edge after the write that sets RUN
+    target = axi_edge_from(clk_edge + 4);
+    write_at(ADDR_CTRL, 32'h1, target, 0, id_write);
+    read_at(ADDR_STATUS, target + 2, id_read);
+    check_placed(id_write, target);
+    check_placed(id_read, target + 2);
+    expect_outcome(id_read, OKAY, 32'h0);
+    write_word(ADDR_CTRL, 32'h0);
+    wait_halted();
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       if (table_known[i]) read_check(table_address(i));
     end
@@ -1773,21 +1823,74 @@ module caltrg_tb;
       end
       idle_bus(1, 3);
     end
+
+    // Table write and table read of different words at one edge, in one lane and in two
+    bready_mode = 0;
+    rready_mode = 0;
+    for (int i = 0; i < 4; i++) begin
+      entry = random_below(TABLE_ENTRIES);
+      if (i % 2 == 0) other = (entry / TABLE_WORDS) * TABLE_WORDS + (entry % TABLE_WORDS + random_range(1, 191)) % TABLE_WORDS;
+      else other = (entry + TABLE_WORDS * random_range(1, 3)) % TABLE_ENTRIES;
+      target = axi_edge_from(clk_edge + 4);
+      write_at(table_address(entry), random_word(), target, 0, id_write);
+      read_at(table_address(other), target, id_read);
+      check_placed(id_write, target);
+      check_placed(id_read, target);
+      read_check(table_address(entry));
+      read_check(table_address(other));
+    end
     bready_mode = 1;
     rready_mode = 1;
 
-    // Counters after events, with the bus idle
+    // Counters read at the edge that loads a trigger word, which returns the count without that event,
+    // and at the axi_clk edge after it. Gaps between events move the word edges across both phases.
     load_tables();
     events.delete();
-    for (int i = 0; i < 6; i++) events.push_back(i % case_events);
+    for (int i = 0; i < 10; i++) events.push_back(i % case_events);
     axi_delay_max = 2;
+    fe_gap_percent = 30;
+    rready_mode = 0;
     start_stream(events, 1'b0);
-    finish_stream(400 * events.size() + 4000);
-    ticks(200);
+    handled = -1;
+    reads_at_word = 0;
+    reads_after_word = 0;
+    reads_next_edge = 0;
+    reads_before_word = 0;
+    while (!stream_drained()) begin
+      found = -1;
+      foreach (word_queue[i]) begin
+        if (found < 0 && word_queue[i].serial > handled && word_queue[i].last_edge + WORD_LATENCY - 6 >= clk_edge) found = i;
+      end
+      if (found < 0) begin
+        @(tick);
+        if (clk_edge > watchdog_edges - 1000) give_up("events for the counter reads never completed");
+        continue;
+      end
+      handled = word_queue[found].serial;
+      word_edge = word_queue[found].last_edge + WORD_LATENCY;
+      if (is_axi_edge(word_edge)) begin
+        target = reads_at_word <= reads_after_word ? word_edge : word_edge + 2;
+      end else begin
+        target = reads_next_edge <= reads_before_word ? word_edge + 1 : word_edge - 1;
+      end
+      read_at(handled % 2 == 0 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT, target, id_read);
+      check_placed(id_read, target);
+      if (target == word_edge) reads_at_word++;
+      if (target == word_edge + 2) reads_after_word++;
+      if (target == word_edge + 1) reads_next_edge++;
+      if (target == word_edge - 1) reads_before_word++;
+    end
+    finish_stream(4000);
+    fe_gap_percent = 0;
+    rready_mode = 1;
+    if (reads_at_word == 0 || reads_after_word == 0 || reads_next_edge == 0) begin
+      fail($sformatf("counter reads: %0d at the edge of a trigger word, %0d at the axi_clk edge after it, %0d at the clk edge after it",
+                     reads_at_word, reads_after_word, reads_next_edge));
+    end
     read_check(ADDR_EVENT_COUNT);
     read_check(ADDR_TRIGGER_COUNT);
     read_check(ADDR_STATUS);
-    if (event_counter != 6) fail($sformatf("bench counted %0d trigger words, expected 6", event_counter));
+    if (event_counter != 10) fail($sformatf("bench counted %0d trigger words, expected 10", event_counter));
 
     // Clearing RUN stops admission at the next boundary
     events.delete();
@@ -1808,6 +1911,101 @@ module caltrg_tb;
     ticks(200);
     read_check(ADDR_EVENT_COUNT);
     read_check(ADDR_TRIGGER_COUNT);
+
+    // RUN cleared by a write at an event boundary with beat 0 waiting. Offered at the next edge, it
+    // starts an event that completes; offered one edge later, it is refused. Reads and table accesses
+    // then meet HALTED at the edges around its rise.
+    bready_mode = 0;
+    rready_mode = 0;
+    axi_delay_max = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      events.delete();
+      events.push_back(random_below(case_events));
+      events.push_back(random_below(case_events));
+      fe_pause = 1'b0;
+      start_stream(events, 1'b0);
+      while (admitted_in_stream == 0) @(tick);
+      fe_pause = 1'b1;
+      while (fe_pos == 0 || fe_released < 2 || word_queue.size() != 0 || clk_edge < pipeline_free_edge ||
+             fe_ready_o !== 1'b1) begin
+        @(tick);
+        if (clk_edge > watchdog_edges - 1000) give_up("no open boundary after the first event");
+      end
+      writer_pause = 1'b1;
+      ticks(20);
+      target = axi_edge_from(clk_edge + 4);
+      write_at(ADDR_CTRL, 32'h0, target, 0, id_write);
+      if (trial % 2 == 0) begin
+        while (clk_edge < target - 1) @(tick);
+        fe_pause = 1'b0;
+        while (fe_pos < 2) @(tick);
+        if (last_admit_in_stream != target + 1) begin
+          fail($sformatf("RUN cleared at clk edge %0d, beat 0 offered for the next edge was taken at %0d", target,
+                         last_admit_in_stream));
+        end
+        word_edge = word_queue[word_queue.size() - 1].last_edge + WORD_LATENCY;
+        case (trial)
+          0: begin
+            read_at(ADDR_STATUS, axi_edge_until(word_edge + 2), id_read);
+            check_placed(id_read, axi_edge_until(word_edge + 2));
+            expect_outcome(id_read, OKAY, 32'h0);
+          end
+          2: begin
+            read_at(ADDR_STATUS, axi_edge_from(word_edge + 3), id_read);
+            entry = random_below(TABLE_ENTRIES);
+            write_at(table_address(entry), case_table[entry], axi_edge_from(word_edge + 3), 0, id_table);
+            check_placed(id_read, axi_edge_from(word_edge + 3));
+            check_placed(id_table, axi_edge_from(word_edge + 3));
+            expect_outcome(id_read, OKAY, 32'h1);
+            expect_outcome(id_table, OKAY, 0);
+          end
+          default: begin
+            read_at(table_address(random_below(TABLE_ENTRIES)), axi_edge_until(word_edge + 2), id_read);
+            entry = random_below(TABLE_ENTRIES);
+            write_at(table_address(entry), case_table[entry], axi_edge_from(word_edge + 3), 0, id_table);
+            check_placed(id_read, axi_edge_until(word_edge + 2));
+            check_placed(id_table, axi_edge_from(word_edge + 3));
+            expect_outcome(id_read, SLVERR, 0);
+            expect_outcome(id_table, OKAY, 0);
+          end
+        endcase
+      end else begin
+        case (trial)
+          1: begin
+            read_at(ADDR_STATUS, target + 2, id_read);
+            entry = random_below(TABLE_ENTRIES);
+            write_at(table_address(entry), case_table[entry], target + 4, 0, id_table);
+          end
+          3: begin
+            read_at(table_address(random_below(TABLE_ENTRIES)), target + 2, id_read);
+            entry = random_below(TABLE_ENTRIES);
+            write_at(table_address(entry), case_table[entry], target + 4, 0, id_table);
+          end
+          default: read_at(table_address(random_below(TABLE_ENTRIES)), target + 4, id_read);
+        endcase
+        while (clk_edge < target) @(tick);
+        fe_pause = 1'b0;
+        if (trial == 5) begin
+          check_placed(id_read, target + 4);
+          expect_outcome(id_read, OKAY, 0);
+        end else begin
+          check_placed(id_read, target + 2);
+          check_placed(id_table, target + 4);
+          expect_outcome(id_read, trial == 1 ? OKAY : SLVERR, 0);
+          expect_outcome(id_table, OKAY, 0);
+        end
+        ticks(20);
+        if (admitted_in_stream != 1) fail($sformatf("beat 0 offered two edges after RUN was cleared at clk edge %0d was taken", target));
+      end
+      check_placed(id_write, target);
+      writer_pause = 1'b0;
+      finish_stream(4000);
+      writer_on = 1'b0;
+      write_word(ADDR_CTRL, 32'h0);
+      wait_halted();
+    end
+    bready_mode = 1;
+    rready_mode = 1;
   endtask
 
   task automatic run_tables();
@@ -1817,6 +2015,9 @@ module caltrg_tb;
     int id_table;
     int entry;
     int lane;
+    int rise_edge;
+    int address_edge;
+    int data_edge;
     load_tables();
     read_tables();
 
@@ -1917,6 +2118,31 @@ module caltrg_tb;
       wait_halted();
     end
 
+    // HALTED rises between the address and the data of a table write. The data edge decides, so the
+    // write is performed when its data come after the rise and refused when they come before.
+    bready_mode = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      events.delete();
+      events.push_back(random_below(case_events));
+      start_stream(events, 1'b0);
+      while (admitted_in_stream == 0) @(tick);
+      writer_on = 1'b0;
+      write_word(ADDR_CTRL, 32'h0);
+      while (fe_pos == 0) @(tick);
+      rise_edge = word_queue[word_queue.size() - 1].last_edge + WORD_LATENCY + 2;
+      address_edge = axi_edge_until(rise_edge) - 2 * (1 + trial / 2);
+      data_edge = trial % 2 == 0 ? axi_edge_until(rise_edge) : axi_edge_from(rise_edge + 1);
+      entry = random_below(TABLE_ENTRIES);
+      write_at(table_address(entry), ~case_table[entry], address_edge, (data_edge - address_edge) / 2, id_table);
+      check_placed(id_table, data_edge);
+      expect_outcome(id_table, trial % 2 == 0 ? SLVERR : OKAY, 0);
+      read_check(table_address(entry));
+      finish_stream(400);
+      wait_halted();
+    end
+    restore_tables();
+    bready_mode = 1;
+
     // Halted while events wait in the readout buffer
     readout_hold = 1'b1;
     events.delete();
@@ -1946,8 +2172,8 @@ module caltrg_tb;
     end
     data = random_word();
     if (offset < 0) begin
-      if (which == 0) rst_ni = 1'b0;
-      else axi_rst_ni = 1'b0;
+      if (which != 1) rst_ni = 1'b0;
+      if (which != 0) axi_rst_ni = 1'b0;
       ticks(-offset);
       write_start(address, data, 4'hF, 0, 0, id);
       ticks(which == 0 ? COMPUTE_RESET_MIN + offset : 2 * AXI_RESET_MIN + offset);
@@ -1957,12 +2183,34 @@ module caltrg_tb;
       write_start(address, data, 4'hF, 0, 0, id);
       ticks(offset);
       if (which == 0) pulse_compute_reset(COMPUTE_RESET_MIN + random_below(3));
-      else pulse_axi_reset(AXI_RESET_MIN + random_below(2));
+      else if (which == 1) pulse_axi_reset(AXI_RESET_MIN + random_below(2));
+      else pulse_both_resets();
     end
     wait_out_of_reset();
     while (tx_state[id % SLOTS] == TX_QUEUED || tx_state[id % SLOTS] == TX_PERFORMED) @(tick);
-    ticks(2 * SETTLE_EDGES);
     read_check(address);
+  endtask
+
+  task automatic split_write_around_reset(input int low_from_address, input int data_delay, input logic [1:0] resp);
+    int id;
+    int entry;
+    int address_edge;
+    int low_edge;
+    int data_edge;
+    entry = random_below(TABLE_ENTRIES);
+    address_edge = axi_edge_from(clk_edge + 8);
+    low_edge = address_edge + low_from_address;
+    data_edge = address_edge + 2 * data_delay;
+    while (clk_edge < data_edge + 2 || clk_edge < low_edge + COMPUTE_RESET_MIN) begin
+      if (clk_edge == address_edge - 4) write_start(table_address(entry), ~case_table[entry], 4'hF, 0, data_delay, id);
+      if (clk_edge == low_edge - 1) rst_ni = 1'b0;
+      if (clk_edge == low_edge - 1 + COMPUTE_RESET_MIN) rst_ni = 1'b1;
+      @(tick);
+    end
+    wait_out_of_reset();
+    check_placed(id, data_edge);
+    expect_outcome(id, resp, 0);
+    read_check(table_address(entry));
   endtask
 
   task automatic measure_access(input bit is_write, input bit to_table, output int length);
@@ -1984,7 +2232,7 @@ module caltrg_tb;
     axi_delay_max = 0;
     bready_mode = 0;
     rready_mode = 0;
-    for (int which = 0; which < 2; which++) begin
+    for (int which = 0; which < 3; which++) begin
       for (int to_table = 1; to_table >= 0; to_table--) begin
         measure_access(1'b1, to_table[0], length);
         for (int offset = -6; offset <= length + 2; offset++) begin
@@ -1992,6 +2240,13 @@ module caltrg_tb;
         end
       end
     end
+
+    // A compute reset between the address and the data of a table write. HALTED falls at the 2nd edge
+    // after the pin is sampled low and rises at the first edge out of reset, and the data edge decides.
+    split_write_around_reset(-1, 2, SLVERR);
+    split_write_around_reset(-1, 3, SLVERR);
+    split_write_around_reset(-3, 2, SLVERR);
+    split_write_around_reset(-3, 3, OKAY);
     read_tables();
     restore_tables();
     read_tables();
@@ -2035,6 +2290,10 @@ module caltrg_tb;
 
   task automatic run_reset_compute();
     int events [$];
+    int low_edge;
+    int target;
+    int id;
+    logic [12:0] address;
     load_tables();
     all_events(events);
     readout_stall_percent = 20;
@@ -2059,6 +2318,33 @@ module caltrg_tb;
     ticks(200);
     read_check(ADDR_EVENT_COUNT);
     read_check(ADDR_TRIGGER_COUNT);
+
+    // STATUS and the counters read at each axi_clk edge around a compute reset at minimum length,
+    // with RUN at 0 and one event counted before it
+    fe_stall_percent = 0;
+    readout_stall_percent = 0;
+    rready_mode = 0;
+    for (int trial = 0; trial < 3 * (COMPUTE_RESET_MIN + 7); trial++) begin
+      events.delete();
+      events.push_back(random_below(case_events));
+      start_stream(events, 1'b0);
+      finish_stream(4000);
+      write_word(ADDR_CTRL, 32'h0);
+      wait_halted();
+      address = trial % 3 == 0 ? ADDR_STATUS : trial % 3 == 1 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT;
+      low_edge = clk_edge + 8;
+      if (!is_axi_edge(low_edge + trial / 3)) low_edge++;
+      target = low_edge + trial / 3;
+      while (clk_edge < target + 2 || clk_edge < low_edge + COMPUTE_RESET_MIN) begin
+        if (clk_edge == target - 4) read_start(address, 0, id);
+        if (clk_edge == low_edge - 1) rst_ni = 1'b0;
+        if (clk_edge == low_edge - 1 + COMPUTE_RESET_MIN) rst_ni = 1'b1;
+        @(tick);
+      end
+      wait_out_of_reset();
+      check_placed(id, target);
+    end
+    rready_mode = 1;
   endtask
 
   // AXI reset: the first access after it reads CTRL, which must be 0
@@ -2161,7 +2447,6 @@ module caltrg_tb;
     pulse_reset(which);
     wait_out_of_reset();
     while (tx_state[id % SLOTS] == TX_QUEUED || tx_state[id % SLOTS] == TX_PERFORMED) @(tick);
-    ticks(2 * SETTLE_EDGES);
     read_check(address);
   endtask
 
@@ -2213,7 +2498,6 @@ module caltrg_tb;
       for (int i = 0; i < 3; i++) events.push_back(random_below(case_events));
       start_stream(events, 1'b0);
       finish_stream(400 * events.size() + 4000);
-      ticks(2 * SETTLE_EDGES);
       read_check(ADDR_EVENT_COUNT);
     end
     writer_on = 1'b0;
@@ -2249,9 +2533,7 @@ module caltrg_tb;
     init_registers();
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       table_known[i] = 1'b0;
-      table_unsure[i] = 1'b0;
       table_value[i] = '0;
-      table_other[i] = '0;
     end
     load_case(case_name);
     power_on();

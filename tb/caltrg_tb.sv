@@ -28,7 +28,7 @@ module caltrg_tb;
 
   // Bench bookkeeping
   localparam int SERIALS = 4096;
-  localparam int SLOTS = 1024;
+  localparam int SLOTS = 4096;
   localparam int NEVER = 1 << 30;
 
   // Address decode kinds
@@ -326,7 +326,7 @@ module caltrg_tb;
       if (int'(address[9:2]) >= TABLE_WORDS) return KIND_TABLE_UNUSED;
       return KIND_TABLE;
     end
-    if (address > ADDR_TRIGGER_COUNT) return KIND_UNUSED;
+    if (address[12:2] > ADDR_TRIGGER_COUNT[12:2]) return KIND_UNUSED;
     index = int'(address[5:2]);
     if (index == 1 || index == 7 || index == 8) return KIND_RO;
     return KIND_RW;
@@ -385,6 +385,7 @@ module caltrg_tb;
   bit rd_taken = 1'b0;
   int events_read = 0;
   int events_lost = 0;
+  int last_event_read_edge = -1;
 
   // HALTED as the bench expects it. An event keeps the pipeline busy until the edge after the one
   // that loads its trigger word, so HALTED can rise two edges after that word at the earliest.
@@ -408,6 +409,8 @@ module caltrg_tb;
   bit cut_active = 1'b0;
   int cut_beat = 0;
   int cut_held = 0;
+  int cut_readout [$];
+  int cut_readout_pos = 0;
 
   // Table accesses answered OKAY hold admission from the edge that takes them to the edge that loads
   // their response
@@ -475,6 +478,7 @@ module caltrg_tb;
   logic        prev_rvalid = 1'b0;
   logic [1:0]  prev_rresp = '0;
   logic [31:0] prev_rdata = '0;
+  logic [35:0] held_strobes = '0;
 
   // Case loading
   // A missing or short file leaves the sentinel in place
@@ -587,10 +591,22 @@ module caltrg_tb;
   endfunction
 
   // Readout at an edge
-  function automatic void readout_edge();
-    int serial;
+  function automatic void check_word(input int serial, input int position);
     int index;
     logic [31:0] expected;
+    index = event_case[serial % SERIALS];
+    expected = case_readout[index * BEATS + position];
+    if (prev_rd_data !== expected) begin
+      fail($sformatf("event %0d (case event %0d) readout word %0d: expected 0x%08h, seen 0x%08h",
+                     serial, index, position, expected, prev_rd_data));
+    end
+    if (prev_rd_last !== (position == BEATS - 1)) begin
+      fail($sformatf("event %0d (case event %0d) readout word %0d: rd_last_o %b", serial, index,
+                     position, prev_rd_last));
+    end
+  endfunction
+
+  function automatic void readout_edge();
     rd_taken = rd_ready_i && prev_rd_valid;
     if (!rd_taken) return;
 
@@ -600,28 +616,32 @@ module caltrg_tb;
       return;
     end
 
-    // Words of the event that the reset cuts, taken before the reset acts
-    if (clk_edge > compute_low_edge && clk_edge < compute_low_edge + 3) return;
+    // Words of the events that the reset cuts, taken before the reset acts
+    if (clk_edge > compute_low_edge && clk_edge < compute_low_edge + 3) begin
+      if (cut_readout.size() == 0) begin
+        fail($sformatf("readout word 0x%08h taken with no event held when the compute reset began", prev_rd_data));
+        return;
+      end
+      check_word(cut_readout[0], cut_readout_pos);
+      cut_readout_pos++;
+      if (cut_readout_pos == BEATS) begin
+        void'(cut_readout.pop_front());
+        cut_readout_pos = 0;
+      end
+      return;
+    end
+
     if (readout_queue.size() == 0) begin
       fail($sformatf("readout word 0x%08h taken with no event expected", prev_rd_data));
       return;
     end
-    serial = readout_queue[0];
-    index = event_case[serial % SERIALS];
-    expected = case_readout[index * BEATS + readout_pos];
-    if (prev_rd_data !== expected) begin
-      fail($sformatf("event %0d (case event %0d) readout word %0d: expected 0x%08h, seen 0x%08h",
-                     serial, index, readout_pos, expected, prev_rd_data));
-    end
-    if (prev_rd_last !== (readout_pos == BEATS - 1)) begin
-      fail($sformatf("event %0d (case event %0d) readout word %0d: rd_last_o %b", serial, index,
-                     readout_pos, prev_rd_last));
-    end
+    check_word(readout_queue[0], readout_pos);
     readout_pos++;
     if (readout_pos == BEATS) begin
       void'(readout_queue.pop_front());
       readout_pos = 0;
       events_read++;
+      last_event_read_edge = clk_edge;
     end
   endfunction
 
@@ -695,6 +715,8 @@ module caltrg_tb;
     cut_active = !compute_direct;
     cut_beat = fe_beat;
     cut_held = readout_queue.size();
+    cut_readout = readout_queue;
+    cut_readout_pos = readout_pos;
     if (fe_beat != 0) begin
       events_lost++;
       fe_beat = 0;
@@ -1096,11 +1118,12 @@ module caltrg_tb;
     if (trig_energy_valid_o === 1'b0 && trig_energy_o !== '0) fail("trig_energy_o not 0 without its strobe");
     if (trig_word_valid_o === 1'b0 && trig_word_o !== '0) fail("trig_word_o not 0 without its strobe");
 
-    if (compute_in_reset(clk_edge) && (rd_valid_o !== 1'b0 || trig_energy_valid_o !== 1'b0 || trig_word_valid_o !== 1'b0)) begin
-      fail("rd_valid_o or a trigger strobe high in compute reset");
+    if (compute_ready_held(clk_edge) && rd_valid_o !== 1'b0) fail("rd_valid_o high while the compute reset holds it");
+    if (compute_in_reset(clk_edge) && (trig_energy_valid_o !== 1'b0 || trig_word_valid_o !== 1'b0)) begin
+      fail("a trigger strobe high in compute reset");
     end
 
-    if (!compute_reset_near(clk_edge) && prev_rd_valid && !rd_taken) begin
+    if (!compute_ready_held(clk_edge) && prev_rd_valid && !rd_taken) begin
       if (rd_valid_o !== 1'b1) fail("rd_valid_o fell before the word was taken");
       else if (rd_data_o !== prev_rd_data || rd_last_o !== prev_rd_last) fail("rd_data_o or rd_last_o changed while waiting");
     end
@@ -1123,6 +1146,14 @@ module caltrg_tb;
     if (axi_ports_held(axi_edge) && (s_axil_bvalid_o !== 1'b0 || s_axil_rvalid_o !== 1'b0)) begin
       fail("AXI response valid while the AXI reset holds it");
     end
+
+    // A table access holds off every channel until the edge that loads its response
+    foreach (table_busy_ids[i]) begin
+      if (tx_perform_clk[table_busy_ids[i] % SLOTS] <= clk_edge && clk_edge < tx_pending_end[table_busy_ids[i] % SLOTS] &&
+          (s_axil_awready_o !== 1'b0 || s_axil_wready_o !== 1'b0 || s_axil_arready_o !== 1'b0)) begin
+        fail($sformatf("AXI ready high while %s waits for its memory", describe(table_busy_ids[i])));
+      end
+    end
   endfunction
 
   // AXI outputs come from axi_clk flip-flops, so they hold between axi_clk edges
@@ -1135,6 +1166,7 @@ module caltrg_tb;
   endfunction
 
   function automatic void save_outputs();
+    held_strobes = {trig_energy_valid_o, trig_energy_o, trig_word_valid_o, trig_word_o};
     prev_fe_ready = fe_ready_o;
     prev_rd_valid = rd_valid_o;
     prev_rd_data = rd_data_o;
@@ -1278,6 +1310,18 @@ module caltrg_tb;
     ->tick;
   end
 
+  // Every output comes from a flip-flop, so none may follow the inputs that were just driven
+  always @(negedge clk_i) begin
+    #(period_ns / 4.0);
+    if (checks_on && ({fe_ready_o, rd_valid_o, rd_data_o, rd_last_o} !== {prev_fe_ready, prev_rd_valid, prev_rd_data, prev_rd_last} ||
+                      {s_axil_awready_o, s_axil_wready_o, s_axil_arready_o, s_axil_bvalid_o, s_axil_bresp_o, s_axil_rvalid_o,
+                       s_axil_rresp_o, s_axil_rdata_o} !== {prev_awready, prev_wready, prev_arready, prev_bvalid, prev_bresp,
+                                                            prev_rvalid, prev_rresp, prev_rdata} ||
+                      {trig_energy_valid_o, trig_energy_o, trig_word_valid_o, trig_word_o} !== held_strobes)) begin
+      fail("an output changed between clock edges, after the inputs were driven");
+    end
+  end
+
   // Sequencing helpers
   task automatic ticks(input int count);
     repeat (count) @(tick);
@@ -1288,9 +1332,13 @@ module caltrg_tb;
     finish_bench();
   endtask
 
+  // Address bits [1:0] are ignored by the slave, so some runs fill them at random
+  bit address_jitter = 1'b0;
+
   task automatic write_start(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobes,
                              input int delay_address, input int delay_data, output int id);
     int slot;
+    if (address_jitter) address[1:0] = 2'(random_word());
     id = tx_next;
     tx_next++;
     slot = id % SLOTS;
@@ -1313,6 +1361,7 @@ module caltrg_tb;
 
   task automatic read_start(input logic [12:0] address, input int delay, output int id);
     int slot;
+    if (address_jitter) address[1:0] = 2'(random_word());
     id = tx_next;
     tx_next++;
     slot = id % SLOTS;
@@ -1398,10 +1447,10 @@ module caltrg_tb;
     read_start(address, 0, id);
   endtask
 
-  task automatic write_at(input logic [12:0] address, input logic [31:0] data, input int edge_number,
-                          input int data_delay, output int id);
+  task automatic write_at(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                          input int edge_number, input int data_delay, output int id);
     wait_to_place(edge_number);
-    write_start(address, data, 4'hF, 0, data_delay, id);
+    write_start(address, data, strobes, 0, data_delay, id);
   endtask
 
   task automatic check_placed(input int id, input int edge_number);
@@ -1682,7 +1731,7 @@ module caltrg_tb;
     ticks(20);
     for (int trial = 0; trial < 2; trial++) begin
       target = axi_edge_from(clk_edge + 4);
-      write_at(ADDR_CTRL, 32'h0, target, 0, id_write);
+      write_at(ADDR_CTRL, 32'h0, 4'hF, target, 0, id_write);
       read_at(ADDR_STATUS, target + 2 * trial, id_read);
       check_placed(id_write, target);
       check_placed(id_read, target + 2 * trial);
@@ -1690,7 +1739,17 @@ module caltrg_tb;
       write_word(ADDR_CTRL, 32'h1);
     end
     writer_pause = 1'b0;
+
+    // The first word 47 taken frees room, and the waiting beat 0 is taken two edges later
+    admitted = admitted_in_stream;
     readout_hold = 1'b0;
+    while (admitted_in_stream == admitted) begin
+      @(tick);
+      if (clk_edge > watchdog_edges - 1000) give_up("no event admitted after the buffer was read");
+    end
+    if (last_admit_in_stream != last_event_read_edge + 2) begin
+      fail($sformatf("word 47 taken at clk edge %0d, the waiting beat 0 at %0d", last_event_read_edge, last_admit_in_stream));
+    end
     readout_stall_percent = 20;
     finish_stream(400 * events.size() + 4000);
 
@@ -1721,10 +1780,12 @@ module caltrg_tb;
     int reads_after_word;
     int reads_next_edge;
     int reads_before_word;
+    int offer;
     logic [12:0] address;
     logic [12:0] unused_addresses [$];
 
     // Reset values
+    address_jitter = 1'b1;
     for (int i = 0; i <= 8; i++) begin
       idle_bus(1, 4);
       read_check(13'(4 * i));
@@ -1780,7 +1841,7 @@ module caltrg_tb;
     bready_mode = 0;
     rready_mode = 0;
     target = axi_edge_from(clk_edge + 4);
-    write_at(ADDR_CTRL, 32'h1, target, 0, id_write);
+    write_at(ADDR_CTRL, 32'h1, 4'hF, target, 0, id_write);
     read_at(ADDR_STATUS, target, id_read);
     check_placed(id_write, target);
     check_placed(id_read, target);
@@ -1796,7 +1857,7 @@ module caltrg_tb;
 
     // HALTED falls at the edge after the write that sets RUN
     target = axi_edge_from(clk_edge + 4);
-    write_at(ADDR_CTRL, 32'h1, target, 0, id_write);
+    write_at(ADDR_CTRL, 32'h1, 4'hF, target, 0, id_write);
     read_at(ADDR_STATUS, target + 2, id_read);
     check_placed(id_write, target);
     check_placed(id_read, target + 2);
@@ -1807,22 +1868,47 @@ module caltrg_tb;
       if (table_known[i]) read_check(table_address(i));
     end
 
-    // Write and read taken together: the write goes first
-    for (int i = 0; i < 8; i++) begin
+    // Write and read taken together: the write goes first. The table words are loaded first, so that
+    // the read shows the written bytes merged into the stored word.
+    for (int i = 0; i < 12; i++) begin
       bready_mode = i % 2;
       rready_mode = i % 2;
-      if (i < 4) address = 13'(4 * random_range(2, 6));
-      else address = table_address(random_below(TABLE_ENTRIES));
-      write_start(address, random_word(), 4'hF, 0, 0, id_write);
-      read_start(address, 0, id_read);
-      wait_done(id_write, 400);
-      wait_done(id_read, 400);
-      if (tx_perform_edge[id_read % SLOTS] != tx_perform_edge[id_write % SLOTS]) begin
-        note($sformatf("write and read to 0x%04h were taken on different edges (%0d, %0d)", address,
-                       tx_perform_edge[id_write % SLOTS], tx_perform_edge[id_read % SLOTS]));
+      if (i < 4) begin
+        address = 13'(4 * random_range(2, 6));
+      end else begin
+        address = table_address(random_below(TABLE_ENTRIES));
+        write_word(address, random_word());
       end
+      target = axi_edge_from(clk_edge + 4);
+      write_at(address, random_word(), i < 6 ? 4'hF : 4'(random_range(0, 15)), target, 0, id_write);
+      read_at(address, target, id_read);
+      check_placed(id_write, target);
+      check_placed(id_read, target);
       idle_bus(1, 3);
     end
+
+    // A read taken between the address and the data of a write returns the old value, whichever half
+    // comes first
+    bready_mode = 0;
+    rready_mode = 0;
+    for (int i = 0; i < 4; i++) begin
+      address = i < 2 ? 13'(4 * random_range(2, 6)) : table_address(random_below(TABLE_ENTRIES));
+      write_word(address, random_word());
+      target = axi_edge_from(clk_edge + 4);
+      wait_to_place(target);
+      if (i % 2 == 0) write_start(address, random_word(), 4'hF, 0, 3, id_write);
+      else write_start(address, random_word(), 4'hF, 3, 0, id_write);
+      read_at(address, target + 2, id_read);
+      check_placed(id_read, target + 2);
+
+      // A table read holds off the other half until its response is loaded
+      check_placed(id_write, i < 2 ? target + 6 : target + 8);
+      read_check(address);
+    end
+
+    // WSTRB = 0 changes nothing and is answered as any other write
+    for (int i = 0; i <= 8; i++) write_bytes(13'(4 * i), random_word(), 4'h0);
+    for (int i = 0; i <= 8; i++) read_check(13'(4 * i));
 
     // Table write and table read of different words at one edge, in one lane and in two
     bready_mode = 0;
@@ -1832,7 +1918,7 @@ module caltrg_tb;
       if (i % 2 == 0) other = (entry / TABLE_WORDS) * TABLE_WORDS + (entry % TABLE_WORDS + random_range(1, 191)) % TABLE_WORDS;
       else other = (entry + TABLE_WORDS * random_range(1, 3)) % TABLE_ENTRIES;
       target = axi_edge_from(clk_edge + 4);
-      write_at(table_address(entry), random_word(), target, 0, id_write);
+      write_at(table_address(entry), random_word(), 4'hF, target, 0, id_write);
       read_at(table_address(other), target, id_read);
       check_placed(id_write, target);
       check_placed(id_read, target);
@@ -1843,14 +1929,23 @@ module caltrg_tb;
     rready_mode = 1;
 
     // Counters read at the edge that loads a trigger word, which returns the count without that event,
-    // and at the axi_clk edge after it. Gaps between events move the word edges across both phases.
+    // and at the edges after it. Beat 0 is held so that pairs of events alternate their axi_clk phase.
     load_tables();
     events.delete();
     for (int i = 0; i < 10; i++) events.push_back(i % case_events);
     axi_delay_max = 2;
-    fe_gap_percent = 30;
     rready_mode = 0;
+    fe_pause = 1'b1;
     start_stream(events, 1'b0);
+    fork
+      for (int k = 0; k < 10; k++) begin
+        while (!(fe_beat == 0 && fe_pos == k && fe_released > k)) @(tick);
+        while (is_axi_edge(clk_edge) != k[1]) @(tick);
+        fe_pause = 1'b0;
+        while (admitted_in_stream <= k) @(tick);
+        fe_pause = 1'b1;
+      end
+    join_none
     handled = -1;
     reads_at_word = 0;
     reads_after_word = 0;
@@ -1881,7 +1976,7 @@ module caltrg_tb;
       if (target == word_edge - 1) reads_before_word++;
     end
     finish_stream(4000);
-    fe_gap_percent = 0;
+    fe_pause = 1'b0;
     rready_mode = 1;
     if (reads_at_word == 0 || reads_after_word == 0 || reads_next_edge == 0) begin
       fail($sformatf("counter reads: %0d at the edge of a trigger word, %0d at the axi_clk edge after it, %0d at the clk edge after it",
@@ -1934,14 +2029,15 @@ module caltrg_tb;
       writer_pause = 1'b1;
       ticks(20);
       target = axi_edge_from(clk_edge + 4);
-      write_at(ADDR_CTRL, 32'h0, target, 0, id_write);
-      if (trial % 2 == 0) begin
-        while (clk_edge < target - 1) @(tick);
+      write_at(ADDR_CTRL, 32'h0, 4'hF, target, 0, id_write);
+      offer = trial == 2 ? 0 : trial == 3 ? 3 : 1 + trial % 2;
+      if (offer <= 1) begin
+        while (clk_edge < target + offer - 2) @(tick);
         fe_pause = 1'b0;
         while (fe_pos < 2) @(tick);
-        if (last_admit_in_stream != target + 1) begin
-          fail($sformatf("RUN cleared at clk edge %0d, beat 0 offered for the next edge was taken at %0d", target,
-                         last_admit_in_stream));
+        if (last_admit_in_stream != target + offer) begin
+          fail($sformatf("RUN cleared at clk edge %0d, beat 0 offered for edge %0d was taken at %0d", target,
+                         target + offer, last_admit_in_stream));
         end
         word_edge = word_queue[word_queue.size() - 1].last_edge + WORD_LATENCY;
         case (trial)
@@ -1953,7 +2049,7 @@ module caltrg_tb;
           2: begin
             read_at(ADDR_STATUS, axi_edge_from(word_edge + 3), id_read);
             entry = random_below(TABLE_ENTRIES);
-            write_at(table_address(entry), case_table[entry], axi_edge_from(word_edge + 3), 0, id_table);
+            write_at(table_address(entry), case_table[entry], 4'hF, axi_edge_from(word_edge + 3), 0, id_table);
             check_placed(id_read, axi_edge_from(word_edge + 3));
             check_placed(id_table, axi_edge_from(word_edge + 3));
             expect_outcome(id_read, OKAY, 32'h1);
@@ -1962,7 +2058,7 @@ module caltrg_tb;
           default: begin
             read_at(table_address(random_below(TABLE_ENTRIES)), axi_edge_until(word_edge + 2), id_read);
             entry = random_below(TABLE_ENTRIES);
-            write_at(table_address(entry), case_table[entry], axi_edge_from(word_edge + 3), 0, id_table);
+            write_at(table_address(entry), case_table[entry], 4'hF, axi_edge_from(word_edge + 3), 0, id_table);
             check_placed(id_read, axi_edge_until(word_edge + 2));
             check_placed(id_table, axi_edge_from(word_edge + 3));
             expect_outcome(id_read, SLVERR, 0);
@@ -1974,16 +2070,16 @@ module caltrg_tb;
           1: begin
             read_at(ADDR_STATUS, target + 2, id_read);
             entry = random_below(TABLE_ENTRIES);
-            write_at(table_address(entry), case_table[entry], target + 4, 0, id_table);
+            write_at(table_address(entry), case_table[entry], 4'hF, target + 4, 0, id_table);
           end
           3: begin
             read_at(table_address(random_below(TABLE_ENTRIES)), target + 2, id_read);
             entry = random_below(TABLE_ENTRIES);
-            write_at(table_address(entry), case_table[entry], target + 4, 0, id_table);
+            write_at(table_address(entry), case_table[entry], 4'hF, target + 4, 0, id_table);
           end
           default: read_at(table_address(random_below(TABLE_ENTRIES)), target + 4, id_read);
         endcase
-        while (clk_edge < target) @(tick);
+        while (clk_edge < target + offer - 2) @(tick);
         fe_pause = 1'b0;
         if (trial == 5) begin
           check_placed(id_read, target + 4);
@@ -1995,7 +2091,9 @@ module caltrg_tb;
           expect_outcome(id_table, OKAY, 0);
         end
         ticks(20);
-        if (admitted_in_stream != 1) fail($sformatf("beat 0 offered two edges after RUN was cleared at clk edge %0d was taken", target));
+        if (admitted_in_stream != 1) begin
+          fail($sformatf("beat 0 offered %0d edges after RUN was cleared at clk edge %0d was taken", offer, target));
+        end
       end
       check_placed(id_write, target);
       writer_pause = 1'b0;
@@ -2015,11 +2113,44 @@ module caltrg_tb;
     int id_table;
     int entry;
     int lane;
+    int target;
     int rise_edge;
     int address_edge;
     int data_edge;
+    bit loading;
+    address_jitter = 1'b1;
+    axi_delay_max = 2;
+
+    // Register requests on the other channel meet every table access and must wait for it
+    loading = 1'b1;
+    fork
+      while (loading) begin
+        idle_bus(0, 3);
+        if (loading) read_check(13'(4 * random_below(9)));
+      end
+    join_none
     load_tables();
+    loading = 1'b0;
+    ticks(40);
+    loading = 1'b1;
+    fork
+      while (loading) begin
+        idle_bus(0, 3);
+        if (loading) write_word(13'(4 * random_range(2, 6)), random_word());
+      end
+    join_none
     read_tables();
+    loading = 1'b0;
+    ticks(40);
+    axi_delay_max = 0;
+
+    // Table writes with every byte strobe pattern, WSTRB = 0 included, each read back
+    for (int i = 0; i < 32; i++) begin
+      entry = random_below(TABLE_ENTRIES);
+      write_bytes(table_address(entry), random_word(), 4'(i % 16));
+      read_check(table_address(entry));
+    end
+    restore_tables();
 
     // Events on the loaded tables, with table accesses while they run
     events.delete();
@@ -2028,7 +2159,7 @@ module caltrg_tb;
     while (admitted_in_stream < 2) @(tick);
     for (int i = 0; i < 6; i++) begin
       entry = random_below(TABLE_ENTRIES);
-      write_word(table_address(entry), ~case_table[entry]);
+      write_bytes(table_address(entry), ~case_table[entry], i % 2 == 0 ? 4'hF : 4'h0);
       read_check(table_address(entry));
     end
     finish_stream(400 * events.size() + 4000);
@@ -2051,19 +2182,20 @@ module caltrg_tb;
       ticks(random_range(4, 20));
       lane = random_below(4);
       entry = lane * TABLE_WORDS + random_below(4);
+      // A table access at the first edge after the RUN write is refused. The write carries the inverted
+      // word, so that a write performed by mistake shows in the events and the read-back.
+      target = axi_edge_from(clk_edge + 4);
+      write_at(ADDR_CTRL, 32'h1, 4'hF, target, 0, id_write);
       if (i % 3 == 2) begin
-        write_start(ADDR_CTRL, 32'h1, 4'hF, 0, 0, id_write);
-        write_start(table_address(entry), case_table[entry], 4'hF, 0, 0, id_table);
+        write_start(table_address(entry), ~case_table[entry], 4'hF, 0, 0, id_table);
+        check_placed(id_write, target);
         wait_done(id_table, 400);
+        expect_outcome(id_table, SLVERR, 0);
       end else begin
-        write_start(ADDR_CTRL, 32'h1, 4'hF, 0, 0, id_write);
-        read_start(table_address(entry), 0, id_read);
-        wait_done(id_write, 400);
-        wait_done(id_read, 400);
-        if (tx_perform_edge[id_read % SLOTS] != tx_perform_edge[id_write % SLOTS]) begin
-          note($sformatf("RUN write and table read taken on different edges (%0d, %0d)",
-                         tx_perform_edge[id_write % SLOTS], tx_perform_edge[id_read % SLOTS]));
-        end
+        read_at(table_address(entry), target + 2 * (i % 3), id_read);
+        check_placed(id_write, target);
+        check_placed(id_read, target + 2 * (i % 3));
+        expect_outcome(id_read, i % 3 == 0 ? OKAY : SLVERR, 0);
       end
       while (fe_pos <= i || word_queue.size() != 0) begin
         @(tick);
@@ -2133,7 +2265,7 @@ module caltrg_tb;
       address_edge = axi_edge_until(rise_edge) - 2 * (1 + trial / 2);
       data_edge = trial % 2 == 0 ? axi_edge_until(rise_edge) : axi_edge_from(rise_edge + 1);
       entry = random_below(TABLE_ENTRIES);
-      write_at(table_address(entry), ~case_table[entry], address_edge, (data_edge - address_edge) / 2, id_table);
+      write_at(table_address(entry), ~case_table[entry], 4'hF, address_edge, (data_edge - address_edge) / 2, id_table);
       check_placed(id_table, data_edge);
       expect_outcome(id_table, trial % 2 == 0 ? SLVERR : OKAY, 0);
       read_check(table_address(entry));
@@ -2282,8 +2414,9 @@ module caltrg_tb;
     admitted = admitted_in_stream;
     offering = fe_pos < send_list.size() && fe_released > fe_pos && run_bit() && !fe_pause;
     while (clk_edge < release_edge + 8) @(tick);
-    if (offering && fe_stall_percent == 0 && fe_gap_percent == 0 && admitted_in_stream == admitted) begin
-      fail("no event admitted in the first cycles after the compute reset ended");
+    if (offering && fe_gap_percent == 0 && (admitted_in_stream == admitted || last_admit_in_stream != release_edge + 4)) begin
+      fail($sformatf("beat 0 offered through a compute reset released at clk edge %0d was not taken at edge %0d",
+                     release_edge, release_edge + 4));
     end
     wait_done(id, 400);
   endtask
@@ -2436,6 +2569,13 @@ module caltrg_tb;
   task automatic transfer_under_reset(input int which, input bit table_read, input int offset);
     int id;
     logic [12:0] address;
+
+    // A negative offset starts the request that many edges after the pins fall
+    if (offset < 0) begin
+      if (which != 1) rst_ni = 1'b0;
+      if (which != 0) axi_rst_ni = 1'b0;
+      ticks(-offset);
+    end
     if (table_read) begin
       address = table_address(random_below(TABLE_ENTRIES));
       read_start(address, 0, id);
@@ -2443,8 +2583,14 @@ module caltrg_tb;
       address = 13'(4 * random_range(2, 6));
       write_start(address, random_word(), 4'hF, 0, 0, id);
     end
-    ticks(offset);
-    pulse_reset(which);
+    if (offset < 0) begin
+      ticks(2 * AXI_RESET_MIN + offset);
+      rst_ni = 1'b1;
+      axi_rst_ni = 1'b1;
+    end else begin
+      ticks(offset);
+      pulse_reset(which);
+    end
     wait_out_of_reset();
     while (tx_state[id % SLOTS] == TX_QUEUED || tx_state[id % SLOTS] == TX_PERFORMED) @(tick);
     read_check(address);
@@ -2465,7 +2611,7 @@ module caltrg_tb;
     bready_mode = 0;
     rready_mode = 0;
     measure_access(1'b0, 1'b1, length);
-    for (int offset = 0; offset <= length + 2; offset++) begin
+    for (int offset = -6; offset <= length + 2; offset++) begin
       for (int which = 0; which < 3; which++) transfer_under_reset(which, 1'b1, offset);
     end
     measure_access(1'b1, 1'b0, length);

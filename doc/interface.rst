@@ -102,14 +102,15 @@ ends is beat 0, and after every 48 accepted beats the next one is beat 0
 again. The front-end link receivers share ``rst_ni`` and restart at beat 0
 whenever it is asserted.
 
-``fe_ready_o`` rules:
+``fe_ready_o`` is loaded at every edge from the state before that edge:
 
 * Inside an event (after beat 0 is accepted and until beat 47 is accepted)
   ``fe_ready_o`` is 1, so the front end may send at any rate and the block
   never stalls it.
-* At an event boundary ``fe_ready_o`` is 1 only when ``CTRL.RUN`` is 1, the
+* At an event boundary ``fe_ready_o`` is 1 exactly when ``CTRL.RUN`` is 1, the
   readout buffer has room for a whole event, no table access is pending, and
-  the compute logic is out of reset.
+  the compute logic is out of reset. A table access is pending from the
+  ``axi_clk`` edge that takes it until the edge that loads its response.
 * With ``RUN`` at 1, an empty readout path and beats offered back to back, an
   event is accepted every 48 cycles.
 
@@ -320,13 +321,44 @@ Clearing ``RUN`` stops admission at the next event boundary. An event whose
 first beat was accepted is always completed.
 
 ``HALTED`` is a ``clk`` flip-flop, loaded at every edge from the state before
-it. It falls at the edge after a write that sets ``RUN``. After a write that
-clears ``RUN`` at edge c, with the pipeline empty and no beat 0 accepted at
-edge c + 1, it rises at ``clk`` edge c + 2, so the first ``axi_clk`` edge that
-reads it as 1 is the second one after the write. With an event in the
-pipeline it stays 0 at least until that event's trigger word has been sent.
+it. It is loaded with 1 when, before that edge, ``RUN`` is 0, the front end
+is at an event boundary with ``fe_ready_o`` at 0, no beat was accepted at the
+edge before, no event is in the compute pipeline and the compute logic is out
+of reset. An open ``fe_ready_o`` counts as busy because a beat 0 could be
+accepted at that very edge. An event is in the pipeline until the edge after
+the one that loads its ``trig_word_valid_o`` with 1. The table gives the
+edges that follow from this rule. c is the edge at which a ``CTRL`` write
+takes effect, w the edge that loads the last event's ``trig_word_valid_o``
+with 1, and L and H the edges at which ``rst_ni`` is sampled low and high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - ``HALTED`` changes at
+     - First read that returns it
+   * - write that sets ``RUN``
+     - falls at c + 1
+     - c + 2
+   * - write that clears ``RUN`` with ``fe_ready_o`` open at a boundary, the
+       pipeline empty and no beat 0 accepted at c + 1
+     - rises at c + 2
+     - c + 4
+   * - the same with ``fe_ready_o`` already 0 at c (readout buffer full, or a
+       table read pending)
+     - rises at c + 1
+     - c + 2
+   * - ``RUN`` at 0 and the last event leaving the pipeline
+     - rises at w + 2
+     - first ``axi_clk`` edge after w + 2
+   * - compute reset, ``RUN`` at 0
+     - falls at L + 2, rises at H + 3
+     - first ``axi_clk`` edges after them
+
 A read of ``STATUS`` taken at the same edge as a write of ``CTRL`` therefore
-returns ``HALTED`` from before the write.
+returns ``HALTED`` from before the write, and a table access taken at the
+edge at which ``HALTED`` changes is judged by its old value.
 
 The compute side copies ``SAT_LEVEL``, the two thresholds, ``LAYER_THRESHOLD``
 and ``SLOPE_LIMIT`` at the edge that accepts each event's beat 0, and that
@@ -426,45 +458,49 @@ with the bench run that exercises the case.
      - The read reaches the memory first and the write one memory cycle
        later. The read returns the stored word with the written bytes in
        place, the same as if the write had come first.
-     - ``test=axi``
+     - ``test=axi`` (every ``WSTRB`` pattern)
    * - table write and table read of different words, taken at the same edge
      - Both are performed, the read first. The order cannot be seen.
-     - none
+     - ``test=axi`` (one lane and two lanes)
    * - table write, then a table read of the same word
      - The read returns the new word.
      - ``test=axi``, ``test=tables``
    * - two table accesses, one after the other
-     - Each has its own memory cycle (see above).
-     - ``test=tables``
+     - Each has its own memory cycle (see above), and every ready stays 0
+       meanwhile.
+     - ``test=tables`` (register requests on the other channel)
    * - write that sets ``RUN`` and a table read, taken at the same edge
      - The read is performed, because ``HALTED`` is judged from before that
        edge. ``fe_ready_o`` stays 0 until the edge that loads the read's
        response and can rise one ``clk`` edge later, so an event never meets
        a table access in a calibration memory.
-     - ``test=tables``
+     - ``test=tables`` (beat 0 waiting)
    * - table access at any edge after a write that sets ``RUN``
      - SLVERR, no memory cycle.
-     - ``test=axi`` (``RUN`` set well before)
+     - ``test=tables`` (first edge after the write), ``test=axi``
    * - table access after a write that clears ``RUN``
      - SLVERR until ``HALTED`` reads 1 (see Registers), then performed.
-     - ``test=tables`` (refusals only)
+     - ``test=axi`` (at c + 2 and c + 4, and around w + 2),
+       ``test=tables`` (``HALTED`` rising between a write's address and data)
    * - table access while an event is in the pipeline
      - SLVERR, no memory cycle. The event is not affected.
-     - ``test=tables``, with the gating bench for the memory cycle
+     - ``test=tables`` (every edge of the pipeline), with the gating bench for
+       the memory cycle
    * - register write while an event is admitted or in the pipeline
      - The event uses the copies taken with its beat 0 (see Registers).
      - ``test=config``
    * - write that clears ``RUN`` at an event boundary
      - A beat 0 accepted up to one edge later starts an event that completes
        (see Registers).
-     - ``test=reset_axi`` (``RUN`` cleared by the AXI reset)
+     - ``test=axi`` (beat 0 offered for c to c + 3), ``test=reset_axi``
+       (``RUN`` cleared by the AXI reset)
    * - readout stalled while events arrive
      - Events are admitted while the buffer has room, then ``fe_ready_o``
        stays 0 at the boundary (see Readout stream).
-     - ``test=stalls``
+     - ``test=stalls`` (beat 0 taken two edges after word 47)
    * - read of a counter while events complete
      - The count at the edge that takes the read (see Registers).
-     - none (the runs read the counters after they settle)
+     - ``test=axi`` (at the edge that counts and the two after it)
 
 Resets
 ------
@@ -508,8 +544,9 @@ well as its release, happens at a clock edge of its own domain.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
 readies may be loaded with 1 at the last edge in reset, so that a transfer
-can be accepted at the first edge out of reset. ``fe_ready_o`` is loaded with
-1 at the first edge out of reset at the earliest, so the first beat is
+can be accepted at the first edge out of reset. ``fe_ready_o`` and
+``HALTED`` are loaded from the state before the first edge out of reset, so
+with ``RUN`` at 1 ``fe_ready_o`` is 1 from that edge and the first beat is
 accepted one edge later. A transfer at the 2nd edge after the pin is sampled
 low (the edge that clears the readies) still takes place, and its outcome is
 given below. ``HALTED`` is a ``clk`` flip-flop that the AXI side samples, so a
@@ -544,11 +581,13 @@ at 1, in which case it is performed. Notes on each reset alone:
   reaches its memory even while the compute side is in reset.
 
 ``test=reset_table`` meets a table write and a register write with each reset
-alone at every ``clk`` offset, and ``test=reset_both`` meets a table read and a
-register write with each reset alone and with both together. A table write
-met by both resets together, a write whose address and data an AXI reset
-separates, and reads of ``STATUS`` or the counters during a compute reset are not
-exercised by a run.
+alone and with both together at every ``clk`` offset, and a table write whose
+address and data a compute reset separates. ``test=reset_both`` meets a table
+read and a register write with each reset alone and with both together, and
+``test=reset_compute`` reads ``STATUS`` and both counters at every ``axi_clk``
+edge around a compute reset. A write whose address and data an AXI reset
+separates, and requests taken at the 1st and 2nd ``axi_clk`` edges after
+``axi_rst_ni`` is sampled low, are not exercised by a run.
 
 In test mode (``test_mode_i`` = 1) both synchronizers are bypassed and the
 pins act as synchronous resets directly.

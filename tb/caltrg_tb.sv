@@ -348,6 +348,7 @@ module caltrg_tb;
   // Events admitted, by serial number
   int serial_next = 0;
   int event_case [SERIALS];
+  int event_low_bit [SERIALS];
   int admitted_in_stream = 0;
   int last_admit_in_stream = -1;
   bit measure_interval = 1'b0;
@@ -550,6 +551,13 @@ module caltrg_tb;
     serial_next++;
     event_case[serial % SERIALS] = send_list[fe_pos];
     fe_serial = serial;
+
+    // THRESHOLD_LOW at 0 or above every tower sum fixes bit 0 whatever the case gives
+    event_low_bit[serial % SERIALS] = -1;
+    if (reg_value[3] != case_setting(send_list[fe_pos], 1)) begin
+      if (reg_value[3] == 0) event_low_bit[serial % SERIALS] = 1;
+      else if (reg_value[3] > 32'h007F_FFFF) event_low_bit[serial % SERIALS] = 0;
+    end
     readout_queue.push_back(serial);
     if (measure_interval && last_admit_in_stream >= 0) begin
       if (clk_edge - last_admit_in_stream > interval_max) interval_max = clk_edge - last_admit_in_stream;
@@ -564,6 +572,7 @@ module caltrg_tb;
     item.serial = fe_serial;
     item.last_edge = clk_edge;
     item.word = case_word[send_list[fe_pos]];
+    if (event_low_bit[fe_serial % SERIALS] >= 0) item.word[0] = event_low_bit[fe_serial % SERIALS][0];
     pipeline_free_edge = clk_edge + WORD_LATENCY + 2;
     energy_queue.push_back(item);
     word_queue.push_back(item);
@@ -2391,6 +2400,9 @@ module caltrg_tb;
 
   task automatic run_config();
     int events [$];
+    int target;
+    int offset;
+    int id;
     load_tables();
     all_events(events);
     axi_delay_max = 2;
@@ -2398,6 +2410,41 @@ module caltrg_tb;
     writer_delay_max = 24;
     start_stream(events, 1'b0);
     finish_stream(400 * events.size() + 4000);
+
+    // A THRESHOLD_LOW write that takes effect from two edges before to two edges after the one that
+    // accepts beat 0. The values 0 and 0xFFFFFF fix bit 0 of the word, so the copy edge shows in it.
+    axi_delay_max = 0;
+    bready_mode = 0;
+    write_word(ADDR_CTRL, 32'h0);
+    wait_halted();
+    for (int trial = 0; trial < 10; trial++) begin
+      offset = trial % 5 - 2;
+      events.delete();
+      events.push_back(random_below(case_events));
+      send_list = events;
+      fe_pos = 0;
+      fe_beat = 0;
+      fe_released = 0;
+      admitted_in_stream = 0;
+      last_admit_in_stream = -1;
+      configure(send_list[0]);
+      write_word(ADDR_THRESHOLD_LOW, trial < 5 ? 32'h0 : 32'hFF_FFFF);
+      write_word(ADDR_CTRL, 32'h1);
+      fe_pause = 1'b1;
+      fe_released = 1;
+      target = axi_edge_from(clk_edge + 8);
+      write_at(ADDR_THRESHOLD_LOW, trial < 5 ? 32'hFF_FFFF : 32'h0, 4'hF, target, 0, id);
+      while (clk_edge < target + offset - 2) @(tick);
+      fe_pause = 1'b0;
+      check_placed(id, target);
+      while (admitted_in_stream == 0) @(tick);
+      if (last_admit_in_stream != target + offset) begin
+        fail($sformatf("beat 0 meant for clk edge %0d was taken at %0d", target + offset, last_admit_in_stream));
+      end
+      finish_stream(4000);
+      write_word(ADDR_CTRL, 32'h0);
+      wait_halted();
+    end
   endtask
 
   // The first beat and an AXI access arrive in the first cycle after the compute reset ends

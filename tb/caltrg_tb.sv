@@ -770,6 +770,12 @@ module caltrg_tb;
     return table_busy_ids.size();
   endfunction
 
+  function automatic void count_taken_in_reset(input int kind);
+    int offset;
+    offset = axi_edge - axi_low_edge;
+    if (axi_pin_low && !axi_direct && (offset == 1 || offset == 2)) taken_in_reset[kind][offset - 1]++;
+  endfunction
+
   function automatic void perform_write(input int id);
     int slot;
     int kind;
@@ -783,6 +789,7 @@ module caltrg_tb;
     tx_kind[slot] = kind;
     tx_index[slot] = index;
     tx_expect_latency[slot] = 1;
+    count_taken_in_reset(kind == KIND_TABLE ? 1 : 0);
     case (kind)
       KIND_RW: begin
         merged = byte_merge(reg_value[index], tx_data[slot], tx_strb[slot]) & reg_mask[index];
@@ -816,6 +823,7 @@ module caltrg_tb;
     tx_kind[slot] = kind;
     tx_index[slot] = index;
     tx_expect_latency[slot] = 1;
+    count_taken_in_reset(2);
     tx_expect_data[slot] = '0;
     tx_data_rule[slot] = DATA_EXACT;
     tx_expect_resp[slot] = int'(OKAY);
@@ -950,7 +958,10 @@ module caltrg_tb;
     if (w_current >= 0) list.push_back(w_current);
     if (ar_current >= 0) list.push_back(ar_current);
     foreach (list[i]) begin
-      if (tx_state[list[i] % SLOTS] == TX_QUEUED) tx_state[list[i] % SLOTS] = TX_DROPPED;
+      if (tx_state[list[i] % SLOTS] == TX_QUEUED) begin
+        tx_state[list[i] % SLOTS] = TX_DROPPED;
+        if (tx_write[list[i] % SLOTS] && tx_address_edge[list[i] % SLOTS] >= 0) halves_dropped++;
+      end
     end
     list = {b_queue, r_queue, b_shown, r_shown};
     foreach (list[i]) tx_state[list[i] % SLOTS] = TX_LOST;
@@ -1032,7 +1043,7 @@ module caltrg_tb;
     end
 
     // Responses appearing
-    if (checks_on && s_axil_bvalid_o === 1'b1 && (!prev_bvalid || b_taken) && !axi_reset_near(axi_edge)) begin
+    if (checks_on && s_axil_bvalid_o === 1'b1 && (!prev_bvalid || b_taken) && !axi_ports_held(axi_edge)) begin
       if (b_queue.size() == 0) begin
         fail("bvalid_o rose with no complete write waiting for a response");
       end else begin
@@ -1041,7 +1052,7 @@ module caltrg_tb;
         b_shown.push_back(id);
       end
     end
-    if (checks_on && s_axil_rvalid_o === 1'b1 && (!prev_rvalid || r_taken) && !axi_reset_near(axi_edge)) begin
+    if (checks_on && s_axil_rvalid_o === 1'b1 && (!prev_rvalid || r_taken) && !axi_ports_held(axi_edge)) begin
       if (r_queue.size() == 0) begin
         fail("rvalid_o rose with no read waiting for data");
       end else begin
@@ -1052,7 +1063,7 @@ module caltrg_tb;
     end
 
     // Responses held until taken
-    if (checks_on && !axi_reset_near(axi_edge)) begin
+    if (checks_on && !axi_ports_held(axi_edge)) begin
       if (prev_bvalid && !b_taken) begin
         if (s_axil_bvalid_o !== 1'b1) fail("bvalid_o fell before the response was taken");
         else if (s_axil_bresp_o !== prev_bresp) fail("bresp_o changed while waiting");
@@ -1063,9 +1074,9 @@ module caltrg_tb;
       end
     end
 
-    // AXI reset: the master drops everything. RUN clears one axi_clk edge before the other registers,
-    // so fe_ready_o must be 0 at a boundary by the edge where the thresholds change.
-    if (axi_reset_began) drop_transactions();
+    // AXI reset: what is still open at the edge that clears the readies is lost. RUN clears one axi_clk
+    // edge before the other registers, so fe_ready_o is 0 at a boundary before the thresholds change.
+    if (axi_pin_low && axi_edge == axi_low_edge + (axi_direct ? 0 : 2)) drop_transactions();
     if (axi_ports_held(axi_edge)) reg_value[0] = 0;
     if (axi_in_reset(axi_edge)) begin
       for (int i = 2; i <= 6; i++) reg_value[i] = reg_reset[i];
@@ -1227,8 +1238,17 @@ module caltrg_tb;
     return random_below(axi_delay_max + 1);
   endfunction
 
+  // A master may keep its requests up until the AXI reset clears the readies, so that they meet the
+  // 1st and 2nd edges after the pin is sampled low. Its response readies stay low meanwhile.
+  bit axi_hold_through_reset = 1'b0;
+
+  // Requests taken at the 1st and 2nd axi_clk edges after the pin is sampled low, by kind (register
+  // write, table write, read)
+  int taken_in_reset [3][2];
+  int halves_dropped = 0;
+
   function automatic void axi_drive();
-    if (!axi_rst_ni) begin
+    if (!axi_rst_ni && !(axi_hold_through_reset && !axi_direct && axi_edge < axi_low_edge + 2)) begin
       s_axil_awvalid_i = 1'b0;
       s_axil_wvalid_i = 1'b0;
       s_axil_arvalid_i = 1'b0;
@@ -1278,8 +1298,8 @@ module caltrg_tb;
       s_axil_araddr_i = axi_junk ? 13'(random_word()) : '0;
     end
 
-    s_axil_bready_i = bready_mode == 0 ? 1'b1 : chance(50);
-    s_axil_rready_i = rready_mode == 0 ? 1'b1 : chance(50);
+    s_axil_bready_i = axi_rst_ni && (bready_mode == 0 || chance(50));
+    s_axil_rready_i = axi_rst_ni && (rready_mode == 0 || chance(50));
   endfunction
 
   // One falling clk edge: account for the rising edge before it, check, then drive the next inputs
@@ -2300,7 +2320,7 @@ module caltrg_tb;
   endtask
 
   // A write that a reset meets at a given clk offset from its start
-  task automatic write_under_reset(input int which, input bit to_table, input int offset);
+  task automatic write_under_reset(input int which, input bit to_table, input int offset, input int data_delay = 0);
     int id;
     int entry;
     logic [12:0] address;
@@ -2312,22 +2332,27 @@ module caltrg_tb;
       address = 13'(4 * random_range(2, 6));
     end
     data = random_word();
+
+    // The gating bench forgets a write's first half at an edge with axi_rst_ni low, so a write whose
+    // halves are apart keeps the master that drops its requests when the pin falls
+    axi_hold_through_reset = which != 0 && data_delay == 0;
     if (offset < 0) begin
       if (which != 1) rst_ni = 1'b0;
       if (which != 0) axi_rst_ni = 1'b0;
       ticks(-offset);
-      write_start(address, data, 4'hF, 0, 0, id);
+      write_start(address, data, 4'hF, 0, data_delay, id);
       ticks(which == 0 ? COMPUTE_RESET_MIN + offset : 2 * AXI_RESET_MIN + offset);
       rst_ni = 1'b1;
       axi_rst_ni = 1'b1;
     end else begin
-      write_start(address, data, 4'hF, 0, 0, id);
+      write_start(address, data, 4'hF, 0, data_delay, id);
       ticks(offset);
       if (which == 0) pulse_compute_reset(COMPUTE_RESET_MIN + random_below(3));
       else if (which == 1) pulse_axi_reset(AXI_RESET_MIN + random_below(2));
       else pulse_both_resets();
     end
     wait_out_of_reset();
+    axi_hold_through_reset = 1'b0;
     while (tx_state[id % SLOTS] == TX_QUEUED || tx_state[id % SLOTS] == TX_PERFORMED) @(tick);
     read_check(address);
   endtask
@@ -2384,6 +2409,20 @@ module caltrg_tb;
 
     // A compute reset between the address and the data of a table write. HALTED falls at the 2nd edge
     // after the pin is sampled low and rises at the first edge out of reset, and the data edge decides.
+    // Data that come after the AXI reset has cleared the readies leave the write's address alone, and
+    // the write is dropped
+    for (int which = 1; which < 3; which++) begin
+      for (int offset = 0; offset <= 8; offset++) write_under_reset(which, 1'b1, offset, 3);
+    end
+    if (halves_dropped == 0) fail("no write had only its address taken when an AXI reset dropped it");
+
+    for (int kind = 0; kind < 2; kind++) begin
+      if (taken_in_reset[kind][0] == 0 || taken_in_reset[kind][1] == 0) begin
+        fail($sformatf("%s writes taken at the 1st and 2nd axi_clk edges of an AXI reset: %0d and %0d",
+                       kind == 0 ? "register" : "table", taken_in_reset[kind][0], taken_in_reset[kind][1]));
+      end
+    end
+
     split_write_around_reset(-1, 2, SLVERR);
     split_write_around_reset(-1, 3, SLVERR);
     split_write_around_reset(-3, 2, SLVERR);
@@ -2618,6 +2657,7 @@ module caltrg_tb;
     logic [12:0] address;
 
     // A negative offset starts the request that many edges after the pins fall
+    axi_hold_through_reset = which != 0;
     if (offset < 0) begin
       if (which != 1) rst_ni = 1'b0;
       if (which != 0) axi_rst_ni = 1'b0;
@@ -2639,6 +2679,7 @@ module caltrg_tb;
       pulse_reset(which);
     end
     wait_out_of_reset();
+    axi_hold_through_reset = 1'b0;
     while (tx_state[id % SLOTS] == TX_QUEUED || tx_state[id % SLOTS] == TX_PERFORMED) @(tick);
     read_check(address);
   endtask
@@ -2664,6 +2705,11 @@ module caltrg_tb;
     measure_access(1'b1, 1'b0, length);
     for (int offset = 0; offset <= length + 2; offset++) begin
       for (int which = 0; which < 3; which++) transfer_under_reset(which, 1'b0, offset);
+    end
+
+    if (taken_in_reset[2][0] == 0 || taken_in_reset[2][1] == 0) begin
+      fail($sformatf("reads taken at the 1st and 2nd axi_clk edges of an AXI reset: %0d and %0d", taken_in_reset[2][0],
+                     taken_in_reset[2][1]));
     end
 
     // A table read at each of the first axi_clk edges after a compute reset, with RUN at 0

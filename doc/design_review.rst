@@ -240,11 +240,11 @@ test or run record that covers each row, or says that none does.
        written.
      - The interface now states that a beat 0 can be accepted up to one edge
        after the write takes effect, and that event completes.
-     - partly: ``test=reset_axi`` clears ``RUN`` through the AXI reset at
-       a boundary with ``fe_ready_o`` high, and the event admitted completes,
-       but the bench accepts admission one edge later than stated, so the
-       exact edge is not checked; ``test=axi`` clears ``RUN`` inside an
-       event only
+     - ``test=axi`` clears ``RUN`` by a register write at a boundary and
+       offers beat 0 for each edge from c to c + 3, and ``test=reset_axi``
+       clears it through the AXI reset. The bench checks ``fe_ready_o`` at
+       every edge, so admission at c + 1 and refusal from c + 2 are judged at
+       their edges
    * - RV-6
      - low
      - The interface did not say at which edge ``HALTED`` is judged when a
@@ -254,8 +254,10 @@ test or run record that covers each row, or says that none does.
        is reset with the thresholds, one edge after ``RUN``.
      - ``SAT_LEVEL``: ``test=reset_table`` and ``test=reset_both`` read a
        register from 0x008 to 0x018 back after AXI resets. ``HALTED`` at a
-       split write is not covered by a test: no run changes ``HALTED``
-       between a table write's address and data
+       split write: ``test=tables`` lets it rise after the last event between
+       a table write's address and data, and ``test=reset_table`` lets a
+       compute reset clear it and raise it again there. The outcome is judged
+       at the data edge
    * - RV-7
      - low
      - The plan sized the fence at exactly 15% of the core, which does not

@@ -585,9 +585,12 @@ alone and with both together at every ``clk`` offset, and a table write whose
 address and data a compute reset separates. ``test=reset_both`` meets a table
 read and a register write with each reset alone and with both together, and
 ``test=reset_compute`` reads ``STATUS`` and both counters at every ``axi_clk``
-edge around a compute reset. A write whose address and data an AXI reset
-separates, and requests taken at the 1st and 2nd ``axi_clk`` edges after
-``axi_rst_ni`` is sampled low, are not exercised by a run.
+edge around a compute reset. In the AXI resets of ``test=reset_table`` and
+``test=reset_both`` the master keeps its requests up until the readies are
+cleared, so requests are taken at the 1st and 2nd ``axi_clk`` edges after the
+pin is sampled low, and ``test=reset_table`` also lets an AXI reset separate a
+table write's address from its data. A write whose halves are taken at
+different edges of an AXI reset's first two edges is not exercised by a run.
 
 In test mode (``test_mode_i`` = 1) both synchronizers are bypassed and the
 pins act as synchronous resets directly.

@@ -24,34 +24,75 @@ Bench runs
      - tables loaded, ``RUN`` set, no events, for the idle power window
    * - ``test=stalls`` (seeds 1 and 2)
      - random gaps on both streams, readout held until ten events wait and
-       ``fe_ready_o`` stays low
+       ``fe_ready_o`` stays low, ``RUN`` cleared with the buffer full
+       (``HALTED`` one edge later), the waiting beat 0 taken two edges after
+       word 47
    * - ``test=axi``
      - reset values, single requests between idle cycles with ``BREADY`` and
-       ``RREADY`` held and delayed, every SLVERR outcome, write before read
-       on one edge, counters after events (DR-1, RV-2, RV-5)
+       ``RREADY`` held and delayed, unaligned addresses, every SLVERR
+       outcome, ``WSTRB`` = 0, write before read on one edge with every strobe
+       pattern, a table write and read of different words on one edge, a
+       read between a write's halves, counter reads at and after the edge of
+       a trigger word, ``STATUS`` around every ``HALTED`` change, ``RUN``
+       cleared at a boundary with beat 0 offered for each edge from c to
+       c + 3, the first table access after ``HALTED`` rises (DR-1, RV-2,
+       RV-5)
    * - ``test=tables``
-     - all four tables loaded and read back, table access while running,
-       ``RUN`` set on the edge of a table read, ``HALTED`` right after an
-       event drains (DR-2, SR-4, RV-6)
+     - all four tables loaded and read back while register requests wait on
+       the other channel, every strobe pattern, table access while running,
+       ``RUN`` set on the edge of a table read and a table access at the
+       first edge after it, table reads at every edge of a draining pipeline,
+       ``HALTED`` rising between a table write's address and data (DR-2,
+       SR-4, RV-6)
    * - ``test=reset_table``
-     - each reset alone at every ``clk`` offset of a table write and of a
-       register write, then all 768 words read back (DR-3, RV-4)
+     - each reset alone and both together at every ``clk`` offset of a table
+       write and of a register write, with requests taken up to the edge that
+       clears the readies, a write whose data an AXI reset cuts off, a compute
+       reset between a table write's address and data, then all 768 words
+       read back (DR-3, RV-4, RV-6)
    * - ``test=config``
      - thresholds and limits written inside events, each event judged with
-       its own copies (DR-4)
+       its own copies, and a ``THRESHOLD_LOW`` write taking effect from two
+       edges before to two after the acceptance of beat 0 (DR-4)
    * - ``test=reset_compute``
      - ``rst_ni`` at random beats, with the front end restarting and the
-       readout model dropping its partial event, and an access in the first
-       cycle after the reset (DR-6, SR-5)
+       readout model dropping its partial event, beat 0 taken one edge after
+       the first edge out of reset, an access in the first cycle after the
+       reset, and ``STATUS`` and both counters read at every ``axi_clk`` edge
+       around a reset (DR-6, SR-5)
    * - ``test=reset_axi``
      - ``axi_rst_ni`` in mid-traffic and at an event boundary with
-       ``fe_ready_o`` high (SR-3, RV-1)
+       ``fe_ready_o`` high (SR-3, RV-1, RV-5)
    * - ``test=reset_both``
      - both resets at minimum length, alone and together, from a random
-       state and at each offset of a transfer between the clocks, and the
-       test-mode bypass (SR-1)
+       state and at each offset of a transfer between the clocks, table reads
+       started during the resets, and the test-mode bypass (SR-1)
    * - ``test=corners``
      - saturation and arithmetic corners of the ``corners`` case
+
+Edges checked
+-------------
+
+The bench keeps the state that the block's flip-flops are loaded from, as it
+stood before each rising edge: ``RUN``, the beat count, the events that hold
+readout room, the table accesses still pending, the events in the compute
+pipeline, ``HALTED`` and the two counters. From it we expect the value of
+``fe_ready_o`` and ``HALTED`` after every edge, so there is no tolerance
+window anywhere. ``fe_ready_o`` is compared in every cycle, both where it must
+be 0 and where it must be 1. ``STATUS`` and the counters are compared in every
+read with their value from before the edge that takes it, and every table
+access is judged by that value of ``HALTED``. Every response must appear at
+the exact ``axi_clk`` edge of its kind (*Interface of CALTRG*, section
+Request order), and while a table access waits for its memory all three
+readies must be 0. Every output is also compared again a quarter period after
+the falling edge, once the bench has driven the next inputs, and must not have
+moved.
+
+Several cases need a request at a chosen edge. The bench starts it four or
+three ``clk`` edges ahead, so that the master presents it at the next
+``axi_clk`` edge, and fails the run if the request is taken at another edge.
+A case that a run sets up must happen, so a placement that misses is a
+failure and not a note.
 
 Clock gates and calibration SRAMs
 ---------------------------------
@@ -215,22 +256,181 @@ mutant 0 would need that rule tied to the first ``clk`` edge after the
 request. Mutant 9 of seed 3 is a gating mutant like 13. Applied by hand, it
 fails the idle-gates check in all twelve runs of the gating bench.
 
-Known weaknesses of the bench
------------------------------
+Places where the bench checked less than the interface
+------------------------------------------------------
 
-A reading of the bench against *Interface of CALTRG* found these places
-where it checks less than the interface states. They are listed here and
-were not changed for this release.
+Two readings of the bench against *Interface of CALTRG* found the places
+below where it checked less than the interface states. The first three come
+from the earlier reading, the next one from the contention table, and the rest
+from a second, independent reading. Each is closed by a bench change, named
+with the run that now checks it, or stays open with its reason.
 
-- After a ``RUN`` write the bench accepts ``fe_ready_o`` at a boundary up to
-  the fourth ``clk`` edge, and after an AXI reset up to the second, while the
-  interface allows admission from the second edge only.
-- ``HALTED`` and the event counters are judged eight edges after a change,
-  so their exact edges, and a counter read at the edge that counts, are not
-  checked.
-- No run makes a table write and a table read of different words at one
-  edge, a table write while both resets are asserted, or a change of
-  ``HALTED`` between the address and the data of a table write.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Place
+     - Bench change, or reason it stays open
+   * - After a ``RUN`` write ``fe_ready_o`` was accepted at a boundary up to the
+       4th ``clk`` edge, after an AXI reset up to the 2nd, and it was never
+       required to be 1.
+     - Closed. ``fe_ready_o`` is expected at every edge, in every run. Beat 0
+       waits for ``RUN`` in ``test=tables``, and an AXI reset meets an open
+       boundary in ``test=reset_axi``.
+   * - ``HALTED`` and the counters were judged eight edges after a change,
+       and no counter was read at the edge that counts.
+     - Closed. Both are modelled at their edges. ``test=axi`` reads a counter
+       at the edge of a trigger word and at the ``clk`` and ``axi_clk`` edges
+       after it, and ``STATUS`` around every change of ``HALTED``.
+       ``test=stalls`` and ``test=reset_compute`` read them around the other
+       changes.
+   * - No run made a table write and a table read of different words at one
+       edge, a table write under both resets, or a change of ``HALTED``
+       between a table write's address and data.
+     - Closed. ``test=axi`` (one lane and two lanes), ``test=reset_table``
+       (both resets at every offset), and ``test=tables`` and
+       ``test=reset_table`` (``HALTED`` rising after the last event, and
+       falling and rising with a compute reset).
+   * - Contention rows without a run (different words at one edge, a counter
+       read while events complete) or checked only in part (table access after
+       ``RUN`` is cleared, refusals only; ``RUN`` cleared at a boundary, by the
+       AXI reset only).
+     - Closed. Every row of the contention table now names a run that checks
+       its outcome at its edge. ``test=axi`` clears ``RUN`` by a write at a
+       boundary with beat 0 offered for each edge from c to c + 3.
+   * - A table answer was accepted at the 1st to the 4th ``axi_clk`` edge.
+     - Closed. Each kind must answer at its own edge, in every run.
+   * - A table access just after a ``RUN`` write could get either answer,
+       and the write carried the stored word.
+     - Closed. ``test=tables`` places it at the first edge after the write
+       and writes the inverted word.
+   * - Table accesses and ``STATUS`` reads in a compute reset could get either
+       answer.
+     - Closed by the exact model. ``test=reset_table``, ``test=reset_both``
+       (table reads started during the resets) and ``test=reset_compute``.
+   * - Nothing checked that a table access holds off the other channels.
+     - Closed. All three readies must be 0 while a table access waits for its
+       memory, and ``test=tables`` sends register requests on the other
+       channel while the tables are loaded and read.
+   * - Every table write used ``WSTRB`` = 0xF, and ``WSTRB`` = 0 was never sent.
+     - Closed. ``test=tables`` writes table words with every strobe pattern,
+       ``test=axi`` uses them in the same-edge pairs and writes every
+       register with ``WSTRB`` = 0.
+   * - No request was taken at the 1st or 2nd ``axi_clk`` edge after
+       ``axi_rst_ni`` is sampled low.
+     - Closed in ``test=reset_table`` and ``test=reset_both``, where the
+       master keeps its requests up until the readies clear, and a write
+       whose data come later is dropped. Open for a write whose two halves
+       are taken at different edges among those two. The gating bench
+       forgets a held half at an edge with the pin low, so it would report the
+       memory cycle of such a write as unexpected.
+   * - At a compute reset ``fe_ready_o`` was allowed at the last edge in
+       reset, the other admission rules were off from the pin edge to three
+       edges after release, ``rd_valid_o`` was judged from the 3rd edge,
+       words taken at the 1st and 2nd edges were not compared, and readmission
+       was accepted up to eight edges after release.
+     - Closed. All of these are exact, and ``test=reset_compute`` requires
+       beat 0 one edge after the first edge out of reset.
+   * - The readout room of an event was freed four words early.
+     - Closed. It is held until the edge that takes word 47, and
+       ``test=stalls`` requires the waiting beat 0 two edges later.
+   * - The copy of a register write at the edge of beat 0 was never met.
+     - Closed. ``test=config`` completes a ``THRESHOLD_LOW`` write from two
+       edges before to two after that edge, with the values 0 and 0xFFFFFF,
+       which fix bit 0 of the word.
+   * - Every address was aligned, and 0x021 to 0x023 were decoded as unused.
+     - Closed. ``test=axi`` and ``test=tables`` fill bits [1:0] at random, and
+       the bench decodes the word address.
+   * - No read was taken between a write's address and data.
+     - Closed. ``test=axi``, with either half first, on a register and on a
+       table word.
+   * - A same-edge pair that missed its edge gave only a note.
+     - Closed. Such pairs are placed, and a miss fails the run.
+   * - No check found an output that follows an input within a cycle.
+     - Closed. Every output is compared again after the inputs are driven,
+       in every run.
+   * - The gating bench accepts a table memory cycle anywhere within 12
+       edges of the request, and matches reads and writes independently.
+     - Open. The rule belongs to the gating bench, which is changed on its
+       own. Seed 2's mutant 0 (see Mutants) rests on it.
+   * - The counters never wrap.
+     - Open. 2^32 events cannot be simulated, and the sign-off bench may not
+       force a start value.
+
+Working the cases through also showed that the interface was not exact
+about ``HALTED``. It gave its rise after a write that clears ``RUN`` as
+c + 2 in every case, but when ``fe_ready_o`` is already 0 at c (readout
+buffer full, or a table read pending) no beat 0 can follow and the RTL
+raises it at c + 1. The interface also gave no edge for the rise after the
+last event or after a compute reset. It now gives the rule that loads
+``HALTED`` and a table of the edges that follow from it, and the bench checks
+each of them.
+
+Failure checks
+--------------
+
+Each new check was seen to fail on a copy of the RTL with one deliberate
+fault, made in ``build/`` and never committed. The bench was built by hand as
+sign-off builds it and run with each plusargs entry of ``design.json``:
+
+.. code-block:: text
+
+   cp -r rtl build/bad_ready      # then the one edit in the table
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= \
+       --top-module caltrg_tb -o bench --Mdir build/bad_ready/obj -Ibuild/bad_ready \
+       <the kit models that tb/gating.py lists> <the files of design.json, from build/bad_ready> \
+       tb/caltrg_tb.sv
+   build/bad_ready/obj/bench +test=axi +seed=1 +period_ns=7.2727
+
+The same copies were run on the bench as it stood before these changes
+(release 1.3) for comparison. On the unchanged RTL both benches pass all
+twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 24 20
+
+   * - Fault
+     - Edit
+     - Runs that fail
+     - Before
+   * - ``fe_ready_o`` follows ``RUN`` one edge late
+     - ``open_boundary`` uses ``run`` through one more flip-flop
+     - all 12 (``fe_ready_o`` 0, expected 1)
+     - none
+   * - ``fe_ready_o`` loaded at the last edge in compute reset
+     - ``fe_ready_o`` cleared by ``reset_early`` alone
+     - ``reset_compute``, ``reset_both``
+     - none
+   * - ``RUN`` cleared one ``axi_clk`` edge late by the AXI reset
+     - ``run`` cleared by ``reset`` alone
+     - ``reset_axi``, ``reset_both``
+     - the same two
+   * - ``HALTED`` rises one edge late
+     - ``halted`` through a second flip-flop on its rise
+     - ``stalls`` (both), ``axi``, ``tables``
+     - none
+   * - ``EVENT_COUNT`` one edge late
+     - counts on ``trig_word_valid_o`` instead of ``fit_valid``
+     - ``axi``
+     - none
+   * - ``arready`` ignores a pending table access
+     - ``arready`` loaded without ``idle_next``
+     - all 12
+     - ``tables``, ``reset_table``, ``reset_both``
+   * - ``THRESHOLD_LOW`` copied one edge after beat 0
+     - copy taken on ``admit``
+     - ``config``, ``stalls`` (seed 2), ``reset_both``
+     - ``stalls`` (seed 2), ``reset_both``
+   * - table write complete at the edge that clears the readies is dropped
+     - ``write_table_start`` gated by ``reset_early``
+     - ``reset_table``
+     - none
+   * - ``fe_ready_o`` follows ``fe_valid_i`` within the cycle
+     - ``fe_ready_o`` masked at the top by a term of ``fe_valid_i`` and
+       ``fe_data_i``
+     - 11 of 12, with an output changing between edges
+     - 11 of 12, by the events it spoils
 
 Gate-level and layout checks
 ----------------------------

@@ -2036,9 +2036,9 @@ module caltrg_tb;
     read_check(ADDR_EVENT_COUNT);
     read_check(ADDR_TRIGGER_COUNT);
 
-    // RUN cleared by a write at an event boundary with beat 0 waiting. Offered at the next edge, it
-    // starts an event that completes; offered one edge later, it is refused. Reads and table accesses
-    // then meet HALTED at the edges around its rise.
+    // RUN cleared by a write at an event boundary with beat 0 waiting. Offered for the write's edge or
+    // the next one, beat 0 starts an event that completes, and offered later it is refused. Reads and
+    // table accesses then meet HALTED at the edges around its rise.
     bready_mode = 0;
     rready_mode = 0;
     axi_delay_max = 0;
@@ -2211,8 +2211,9 @@ module caltrg_tb;
       ticks(random_range(4, 20));
       lane = random_below(4);
       entry = lane * TABLE_WORDS + random_below(4);
-      // A table access at the first edge after the RUN write is refused. The write carries the inverted
-      // word, so that a write performed by mistake shows in the events and the read-back.
+      // A table read on the edge of the RUN write is performed, and a table access at the first edge
+      // after it is refused. The table write carries the inverted word, so that a write performed by
+      // mistake shows in the events and the read-back.
       target = axi_edge_from(clk_edge + 4);
       write_at(ADDR_CTRL, 32'h1, 4'hF, target, 0, id_write);
       if (i % 3 == 2) begin
@@ -2334,7 +2335,7 @@ module caltrg_tb;
     data = random_word();
 
     // The gating bench forgets a write's first half at an edge with axi_rst_ni low, so a write whose
-    // halves are apart keeps the master that drops its requests when the pin falls
+    // halves are apart gets the master that drops its requests when the pin falls.
     axi_hold_through_reset = which != 0 && data_delay == 0;
     if (offset < 0) begin
       if (which != 1) rst_ni = 1'b0;

@@ -14,7 +14,6 @@ module caltrg_tb;
   localparam int BUFFER_EVENTS = 10;
   localparam int COMPUTE_RESET_MIN = 4;
   localparam int AXI_RESET_MIN = 4;
-  localparam int TABLE_ANSWER_MAX = 4;
 
   localparam logic [12:0] ADDR_CTRL = 13'h000;
   localparam logic [12:0] ADDR_STATUS = 13'h004;
@@ -29,11 +28,8 @@ module caltrg_tb;
 
   // Bench bookkeeping
   localparam int SERIALS = 4096;
-  localparam int SLOTS = 1024;
+  localparam int SLOTS = 4096;
   localparam int NEVER = 1 << 30;
-
-  // HALTED and the counters are judged only once they have had this many clk edges to follow a change
-  localparam int SETTLE_EDGES = 8;
 
   // Address decode kinds
   localparam int KIND_RW = 0;
@@ -44,9 +40,7 @@ module caltrg_tb;
 
   // Read data rules
   localparam int DATA_EXACT = 0;
-  localparam int DATA_ANY = 1;
-  localparam int DATA_STATUS = 2;
-  localparam int DATA_TABLE = 3;
+  localparam int DATA_TABLE = 1;
 
   // Transaction states
   localparam int TX_QUEUED = 0;
@@ -213,6 +207,7 @@ module caltrg_tb;
   // Edge counts and reset tracking
   int clk_edge = 0;
   int axi_edge = 0;
+  int last_axi_clk_edge = 0;
   bit axi_tick = 1'b0;
   bit checks_on = 1'b0;
   int watchdog_edges = 400000;
@@ -229,17 +224,17 @@ module caltrg_tb;
   bit axi_reset_began = 1'b0;
   int axi_resets = 0;
 
-  // A ready loaded at the last edge in reset can only be used at the first edge out of it, so the
-  // readys are held from the 2nd edge after the pin is sampled low to the 1st edge after it is
-  // sampled high. Responses, rd_valid_o and the strobes stay 0 through the last edge in reset.
-  // In test mode the pins act directly, from the edge that samples them low to the one before they
-  // are sampled high
+  // An AXI ready loaded at the last edge in reset can only be used at the first edge out of it, so
+  // those readies are held from the 2nd edge after the pin is sampled low to the 1st edge after it
+  // is sampled high. fe_ready_o, HALTED, responses, rd_valid_o and the strobes stay 0 through the
+  // last edge in reset. In test mode the pins act directly, from the edge that samples them low to
+  // the one before they are sampled high.
   bit compute_direct = 1'b0;
   bit axi_direct = 1'b0;
 
   function automatic bit compute_ready_held(input int edge_number);
     if (compute_direct) return edge_number >= compute_low_edge && edge_number < compute_high_edge;
-    return edge_number >= compute_low_edge + 2 && edge_number <= compute_high_edge + 1;
+    return edge_number >= compute_low_edge + 2 && edge_number <= compute_high_edge + 2;
   endfunction
 
   function automatic bit compute_in_reset(input int edge_number);
@@ -274,7 +269,6 @@ module caltrg_tb;
   logic [31:0] reg_value [0:8];
   logic [31:0] reg_mask [0:8];
   logic [31:0] reg_reset [0:8];
-  int          run_quiet_edge = 0;
 
   function automatic void init_registers();
     reg_mask[0] = 32'h0000_0001;
@@ -312,9 +306,7 @@ module caltrg_tb;
 
   // Calibration tables as the bench expects them
   logic [31:0] table_value [0:TABLE_ENTRIES-1];
-  logic [31:0] table_other [0:TABLE_ENTRIES-1];
   bit          table_known [0:TABLE_ENTRIES-1];
-  bit          table_unsure [0:TABLE_ENTRIES-1];
 
   function automatic logic [12:0] table_address(input int entry);
     return ADDR_TABLE + 13'(32'h400 * (entry / TABLE_WORDS)) + 13'(4 * (entry % TABLE_WORDS));
@@ -334,7 +326,7 @@ module caltrg_tb;
       if (int'(address[9:2]) >= TABLE_WORDS) return KIND_TABLE_UNUSED;
       return KIND_TABLE;
     end
-    if (address > ADDR_TRIGGER_COUNT) return KIND_UNUSED;
+    if (address[12:2] > ADDR_TRIGGER_COUNT[12:2]) return KIND_UNUSED;
     index = int'(address[5:2]);
     if (index == 1 || index == 7 || index == 8) return KIND_RO;
     return KIND_RW;
@@ -356,6 +348,7 @@ module caltrg_tb;
   // Events admitted, by serial number
   int serial_next = 0;
   int event_case [SERIALS];
+  int event_low_bit [SERIALS];
   int admitted_in_stream = 0;
   int last_admit_in_stream = -1;
   bit measure_interval = 1'b0;
@@ -380,7 +373,8 @@ module caltrg_tb;
   int event_counter = 0;
   int trigger_counter = 0;
   int counter_clear_edge = -1;
-  int counter_change_edge = 0;
+  int event_counter_before = 0;
+  int trigger_counter_before = 0;
 
   // Readout model
   int readout_queue [$];
@@ -392,23 +386,36 @@ module caltrg_tb;
   bit rd_taken = 1'b0;
   int events_read = 0;
   int events_lost = 0;
+  int last_event_read_edge = -1;
 
-  // HALTED as the bench expects it, from RUN, the events in flight and the compute reset
+  // HALTED as the bench expects it. An event keeps the pipeline busy until the edge after the one
+  // that loads its trigger word, so HALTED can rise two edges after that word at the earliest.
   bit halted_model = 1'b0;
+  bit halted_before = 1'b0;
   int halted_change_edge = 0;
-  bit halted_after_reset = 1'b0;
-  int table_pending = 0;
-  int table_pending_edge = 0;
+  int pipeline_free_edge = 0;
+  bit ready_before = 1'b0;
+  int beat_before = 0;
 
-  // HALTED may already read 0 at the first edge in compute reset, so an access taken around that
-  // edge may get either answer. The end of a compute reset leaves the pipeline empty, so there
-  // HALTED must follow within one edge instead of the usual settling time.
-  function automatic int halted_judge();
-    if (clk_edge >= compute_low_edge + 2 && clk_edge <= compute_low_edge + 4) return -1;
-    if (halted_after_reset && clk_edge >= halted_change_edge + 2) return int'(halted_model);
-    if (clk_edge - halted_change_edge > SETTLE_EDGES) return int'(halted_model);
-    return -1;
-  endfunction
+  // Admission as the bench expects it. fe_ready_o is loaded at every edge from the state before that
+  // edge, so the state is sampled before the edge is accounted for.
+  bit ready_model = 1'b0;
+  string ready_reason = "power-up";
+  bit run_before = 1'b0;
+  int held_before = 0;
+  int pending_before = 0;
+
+  // A compute reset restarts the front-end model at the edge that samples the pin, while the block
+  // keeps its beat count and buffer until the first edge in reset, so the edge after still sees them
+  bit cut_active = 1'b0;
+  int cut_beat = 0;
+  int cut_held = 0;
+  int cut_readout [$];
+  int cut_readout_pos = 0;
+
+  // Table accesses answered OKAY hold admission from the edge that takes them to the edge that loads
+  // their response
+  int table_busy_ids [$];
 
   // AXI4-Lite master and the transactions it carries
   bit          tx_write [SLOTS];
@@ -428,11 +435,9 @@ module caltrg_tb;
   int          tx_expect_resp [SLOTS];
   int          tx_data_rule [SLOTS];
   logic [31:0] tx_expect_data [SLOTS];
-  logic [31:0] tx_expect_other [SLOTS];
   bit          tx_expect_known [SLOTS];
-  bit          tx_expect_unsure [SLOTS];
-  logic [31:0] tx_new_value [SLOTS];
-  bit          tx_table_counted [SLOTS];
+  int          tx_expect_latency [SLOTS];
+  int          tx_pending_end [SLOTS];
   int          tx_previous [SLOTS];
   int          tx_next = 0;
   int          last_write_id = -1;
@@ -474,6 +479,7 @@ module caltrg_tb;
   logic        prev_rvalid = 1'b0;
   logic [1:0]  prev_rresp = '0;
   logic [31:0] prev_rdata = '0;
+  logic [35:0] held_strobes = '0;
 
   // Case loading
   // A missing or short file leaves the sentinel in place
@@ -545,6 +551,13 @@ module caltrg_tb;
     serial_next++;
     event_case[serial % SERIALS] = send_list[fe_pos];
     fe_serial = serial;
+
+    // THRESHOLD_LOW at 0 or above every tower sum fixes bit 0 whatever the case gives
+    event_low_bit[serial % SERIALS] = -1;
+    if (reg_value[3] != case_setting(send_list[fe_pos], 1)) begin
+      if (reg_value[3] == 0) event_low_bit[serial % SERIALS] = 1;
+      else if (reg_value[3] > 32'h007F_FFFF) event_low_bit[serial % SERIALS] = 0;
+    end
     readout_queue.push_back(serial);
     if (measure_interval && last_admit_in_stream >= 0) begin
       if (clk_edge - last_admit_in_stream > interval_max) interval_max = clk_edge - last_admit_in_stream;
@@ -559,6 +572,8 @@ module caltrg_tb;
     item.serial = fe_serial;
     item.last_edge = clk_edge;
     item.word = case_word[send_list[fe_pos]];
+    if (event_low_bit[fe_serial % SERIALS] >= 0) item.word[0] = event_low_bit[fe_serial % SERIALS][0];
+    pipeline_free_edge = clk_edge + WORD_LATENCY + 2;
     energy_queue.push_back(item);
     word_queue.push_back(item);
     window_end_ns = $realtime;
@@ -585,10 +600,22 @@ module caltrg_tb;
   endfunction
 
   // Readout at an edge
-  function automatic void readout_edge();
-    int serial;
+  function automatic void check_word(input int serial, input int position);
     int index;
     logic [31:0] expected;
+    index = event_case[serial % SERIALS];
+    expected = case_readout[index * BEATS + position];
+    if (prev_rd_data !== expected) begin
+      fail($sformatf("event %0d (case event %0d) readout word %0d: expected 0x%08h, seen 0x%08h",
+                     serial, index, position, expected, prev_rd_data));
+    end
+    if (prev_rd_last !== (position == BEATS - 1)) begin
+      fail($sformatf("event %0d (case event %0d) readout word %0d: rd_last_o %b", serial, index,
+                     position, prev_rd_last));
+    end
+  endfunction
+
+  function automatic void readout_edge();
     rd_taken = rd_ready_i && prev_rd_valid;
     if (!rd_taken) return;
 
@@ -598,28 +625,32 @@ module caltrg_tb;
       return;
     end
 
-    // Words of the event that the reset cuts, taken before the reset acts
-    if (clk_edge > compute_low_edge && clk_edge < compute_low_edge + 3) return;
+    // Words of the events that the reset cuts, taken before the reset acts
+    if (clk_edge > compute_low_edge && clk_edge < compute_low_edge + 3) begin
+      if (cut_readout.size() == 0) begin
+        fail($sformatf("readout word 0x%08h taken with no event held when the compute reset began", prev_rd_data));
+        return;
+      end
+      check_word(cut_readout[0], cut_readout_pos);
+      cut_readout_pos++;
+      if (cut_readout_pos == BEATS) begin
+        void'(cut_readout.pop_front());
+        cut_readout_pos = 0;
+      end
+      return;
+    end
+
     if (readout_queue.size() == 0) begin
       fail($sformatf("readout word 0x%08h taken with no event expected", prev_rd_data));
       return;
     end
-    serial = readout_queue[0];
-    index = event_case[serial % SERIALS];
-    expected = case_readout[index * BEATS + readout_pos];
-    if (prev_rd_data !== expected) begin
-      fail($sformatf("event %0d (case event %0d) readout word %0d: expected 0x%08h, seen 0x%08h",
-                     serial, index, readout_pos, expected, prev_rd_data));
-    end
-    if (prev_rd_last !== (readout_pos == BEATS - 1)) begin
-      fail($sformatf("event %0d (case event %0d) readout word %0d: rd_last_o %b", serial, index,
-                     readout_pos, prev_rd_last));
-    end
+    check_word(readout_queue[0], readout_pos);
     readout_pos++;
     if (readout_pos == BEATS) begin
       void'(readout_queue.pop_front());
       readout_pos = 0;
       events_read++;
+      last_event_read_edge = clk_edge;
     end
   endfunction
 
@@ -630,7 +661,6 @@ module caltrg_tb;
     if (clk_edge == counter_clear_edge) begin
       event_counter = 0;
       trigger_counter = 0;
-      counter_change_edge = clk_edge;
     end
 
     // Until the first reset acts, the pipeline runs from whatever state it powered up in, so its
@@ -663,7 +693,6 @@ module caltrg_tb;
       words_seen++;
       event_counter++;
       if (trig_word_o[0]) trigger_counter++;
-      counter_change_edge = clk_edge;
       if (word_queue.size() == 0) begin
         fail($sformatf("trig_word_valid_o with no event pending (trig_word_o 0x%08h)", trig_word_o));
       end else begin
@@ -691,32 +720,66 @@ module caltrg_tb;
   // Results due before the block enters reset must still appear.
   function automatic void compute_reset_effects();
     expectation_t kept [$];
+    int last_result;
+    cut_active = !compute_direct;
+    cut_beat = fe_beat;
+    cut_held = readout_queue.size();
+    cut_readout = readout_queue;
+    cut_readout_pos = readout_pos;
     if (fe_beat != 0) begin
       events_lost++;
       fe_beat = 0;
     end
+    last_result = compute_direct ? clk_edge - 1 : clk_edge + 2;
     kept.delete();
     foreach (energy_queue[i]) begin
-      if (energy_queue[i].last_edge + ENERGY_LATENCY <= clk_edge + 2) kept.push_back(energy_queue[i]);
+      if (energy_queue[i].last_edge + ENERGY_LATENCY <= last_result) kept.push_back(energy_queue[i]);
     end
     energy_queue = kept;
     kept.delete();
     foreach (word_queue[i]) begin
-      if (word_queue[i].last_edge + WORD_LATENCY <= clk_edge + 2) kept.push_back(word_queue[i]);
+      if (word_queue[i].last_edge + WORD_LATENCY <= last_result) kept.push_back(word_queue[i]);
       else events_lost++;
     end
     word_queue = kept;
     readout_queue.delete();
     readout_pos = 0;
     counter_clear_edge = clk_edge + 3;
+    if (compute_direct) begin
+      event_counter = 0;
+      trigger_counter = 0;
+    end
   endfunction
 
   // Register and table model at the edge where a request is performed
+  function automatic void table_busy(input int id, input int latency);
+    int slot;
+    slot = id % SLOTS;
+    tx_expect_latency[slot] = latency;
+    tx_pending_end[slot] = tx_perform_clk[slot] + 2 * (latency - 1);
+    foreach (table_busy_ids[i]) if (table_busy_ids[i] == id) return;
+    table_busy_ids.push_back(id);
+  endfunction
+
+  function automatic int table_pending_count();
+    int kept [$];
+    foreach (table_busy_ids[i]) begin
+      if (tx_pending_end[table_busy_ids[i] % SLOTS] >= clk_edge) kept.push_back(table_busy_ids[i]);
+    end
+    table_busy_ids = kept;
+    return table_busy_ids.size();
+  endfunction
+
+  function automatic void count_taken_in_reset(input int kind);
+    int offset;
+    offset = axi_edge - axi_low_edge;
+    if (axi_pin_low && !axi_direct && (offset == 1 || offset == 2)) taken_in_reset[kind][offset - 1]++;
+  endfunction
+
   function automatic void perform_write(input int id);
     int slot;
     int kind;
     int index;
-    int judged;
     logic [31:0] merged;
     slot = id % SLOTS;
     tx_state[slot] = TX_PERFORMED;
@@ -725,37 +788,22 @@ module caltrg_tb;
     kind = decode(tx_addr[slot], index);
     tx_kind[slot] = kind;
     tx_index[slot] = index;
-    tx_table_counted[slot] = 1'b0;
+    tx_expect_latency[slot] = 1;
+    count_taken_in_reset(kind == KIND_TABLE ? 1 : 0);
     case (kind)
       KIND_RW: begin
         merged = byte_merge(reg_value[index], tx_data[slot], tx_strb[slot]) & reg_mask[index];
-        if (index == 0 && merged[0] != reg_value[0][0]) run_quiet_edge = clk_edge + 4;
         reg_value[index] = merged;
         tx_expect_resp[slot] = int'(OKAY);
       end
       KIND_TABLE: begin
-        judged = halted_judge();
-        merged = byte_merge(table_value[index], tx_data[slot], tx_strb[slot]);
-        tx_new_value[slot] = merged;
-        if (judged == 1) begin
+        if (halted_before) begin
           tx_expect_resp[slot] = int'(OKAY);
-          table_value[index] = merged;
+          table_value[index] = byte_merge(table_value[index], tx_data[slot], tx_strb[slot]);
           table_known[index] = table_known[index] || tx_strb[slot] == 4'hF;
-          table_unsure[index] = 1'b0;
-          tx_table_counted[slot] = 1'b1;
-          table_pending++;
-          table_pending_edge = clk_edge;
-        end else if (judged == 0) begin
-          tx_expect_resp[slot] = int'(SLVERR);
+          table_busy(id, 2);
         end else begin
-          tx_expect_resp[slot] = -1;
-          if (table_known[index] && !table_unsure[index]) begin
-            table_other[index] = merged;
-            table_unsure[index] = 1'b1;
-          end else begin
-            table_known[index] = 1'b0;
-            table_unsure[index] = 1'b0;
-          end
+          tx_expect_resp[slot] = int'(SLVERR);
         end
       end
       default: tx_expect_resp[slot] = int'(SLVERR);
@@ -767,7 +815,6 @@ module caltrg_tb;
     int slot;
     int kind;
     int index;
-    int judged;
     slot = id % SLOTS;
     tx_state[slot] = TX_PERFORMED;
     tx_perform_edge[slot] = axi_edge;
@@ -775,38 +822,33 @@ module caltrg_tb;
     kind = decode(tx_addr[slot], index);
     tx_kind[slot] = kind;
     tx_index[slot] = index;
-    tx_table_counted[slot] = 1'b0;
+    tx_expect_latency[slot] = 1;
+    count_taken_in_reset(2);
     tx_expect_data[slot] = '0;
     tx_data_rule[slot] = DATA_EXACT;
     tx_expect_resp[slot] = int'(OKAY);
     case (kind)
       KIND_RW: tx_expect_data[slot] = reg_value[index];
       KIND_RO: begin
-        if (index == 1) begin
-          judged = halted_judge();
-          if (judged < 0) tx_data_rule[slot] = DATA_STATUS;
-          else tx_expect_data[slot] = 32'(judged);
-        end else if (clk_edge - counter_change_edge <= SETTLE_EDGES || compute_reset_near(clk_edge)) begin
-          tx_data_rule[slot] = DATA_ANY;
-        end else begin
-          tx_expect_data[slot] = (index == 7) ? 32'(event_counter) : 32'(trigger_counter);
-        end
+        if (index == 1) tx_expect_data[slot] = 32'(halted_before);
+        else if (index == 7) tx_expect_data[slot] = 32'(event_counter_before);
+        else tx_expect_data[slot] = 32'(trigger_counter_before);
       end
       KIND_TABLE: begin
-        judged = halted_judge();
         tx_data_rule[slot] = DATA_TABLE;
         tx_expect_data[slot] = table_value[index];
-        tx_expect_other[slot] = table_other[index];
         tx_expect_known[slot] = table_known[index];
-        tx_expect_unsure[slot] = table_unsure[index];
-        if (judged == 1) begin
-          tx_table_counted[slot] = 1'b1;
-          table_pending++;
-          table_pending_edge = clk_edge;
-        end else if (judged == 0) begin
-          tx_expect_resp[slot] = int'(SLVERR);
+        if (halted_before) begin
+          table_busy(id, 3);
+
+          // A table write taken at this edge goes to its memory after the read
+          foreach (table_busy_ids[i]) begin
+            if (tx_write[table_busy_ids[i] % SLOTS] && tx_perform_clk[table_busy_ids[i] % SLOTS] == clk_edge) begin
+              table_busy(table_busy_ids[i], 4);
+            end
+          end
         end else begin
-          tx_expect_resp[slot] = -1;
+          tx_expect_resp[slot] = int'(SLVERR);
         end
       end
       default: tx_expect_resp[slot] = int'(SLVERR);
@@ -821,28 +863,23 @@ module caltrg_tb;
 
   function automatic string describe(input int id);
     int slot;
+    string kind;
     slot = id % SLOTS;
-    return $sformatf("%s %0d at 0x%04h%s%s", tx_write[slot] ? "write" : "read", id, tx_addr[slot],
+    kind = "read";
+    if (tx_write[slot]) kind = "write";
+    return $sformatf("%s %0d at 0x%04h%s%s", kind, id, tx_addr[slot],
                      tx_write[slot] ? $sformatf(" data 0x%08h strobes %b", tx_data[slot], tx_strb[slot]) : "",
                      tx_perform_edge[slot] >= 0 ? $sformatf(" (taken at clk edge %0d)", tx_perform_clk[slot]) : "");
   endfunction
 
   function automatic void write_response(input int id, input logic [1:0] resp);
     int slot;
-    int index;
     slot = id % SLOTS;
     tx_state[slot] = TX_DONE;
     tx_response_edge[slot] = axi_edge;
     if (resp != OKAY && resp != SLVERR) fail($sformatf("%s: bresp %b", describe(id), resp));
-    if (tx_expect_resp[slot] >= 0 && resp != 2'(tx_expect_resp[slot])) begin
+    if (resp != 2'(tx_expect_resp[slot])) begin
       fail($sformatf("%s: expected bresp %b, seen %b; %s", describe(id), 2'(tx_expect_resp[slot]), resp, reset_context()));
-    end
-    if (tx_kind[slot] == KIND_TABLE && tx_expect_resp[slot] < 0) begin
-      index = tx_index[slot];
-      if (table_unsure[index] && table_other[index] == tx_new_value[slot]) begin
-        if (resp == OKAY) table_value[index] = table_other[index];
-        table_unsure[index] = 1'b0;
-      end
     end
   endfunction
 
@@ -855,15 +892,6 @@ module caltrg_tb;
       if (!table_known[index]) begin
         table_value[index] = data;
         table_known[index] = 1'b1;
-        table_unsure[index] = 1'b0;
-      end
-    end else if (tx_expect_unsure[slot]) begin
-      if (data != tx_expect_data[slot] && data != tx_expect_other[slot]) begin
-        fail($sformatf("%s: table word is 0x%08h, expected 0x%08h or 0x%08h", describe(id), data,
-                       tx_expect_data[slot], tx_expect_other[slot]));
-      end else if (table_unsure[index] && table_other[index] == tx_expect_other[slot]) begin
-        table_value[index] = data;
-        table_unsure[index] = 1'b0;
       end
     end else if (data != tx_expect_data[slot]) begin
       fail($sformatf("%s: table word expected 0x%08h, seen 0x%08h", describe(id), tx_expect_data[slot], data));
@@ -876,7 +904,7 @@ module caltrg_tb;
     tx_state[slot] = TX_DONE;
     tx_response_edge[slot] = axi_edge;
     if (resp != OKAY && resp != SLVERR) fail($sformatf("%s: rresp %b", describe(id), resp));
-    if (tx_expect_resp[slot] >= 0 && resp != 2'(tx_expect_resp[slot])) begin
+    if (resp != 2'(tx_expect_resp[slot])) begin
       fail($sformatf("%s: expected rresp %b, seen %b; %s", describe(id), 2'(tx_expect_resp[slot]), resp, reset_context()));
     end
     if (resp != OKAY) begin
@@ -889,9 +917,7 @@ module caltrg_tb;
           fail($sformatf("%s: expected rdata 0x%08h, seen 0x%08h", describe(id), tx_expect_data[slot], data));
         end
       end
-      DATA_STATUS: if (data[31:1] != 0) fail($sformatf("%s: STATUS reads 0x%08h", describe(id), data));
-      DATA_TABLE: check_table_data(id, data);
-      default: ;
+      default: check_table_data(id, data);
     endcase
   endfunction
 
@@ -900,20 +926,14 @@ module caltrg_tb;
   function automatic void response_shown(input int id, input bit is_write);
     int slot;
     int latency;
+    string counted_from;
     slot = id % SLOTS;
+    counted_from = "taken";
+    if (is_write) counted_from = "complete";
     latency = axi_edge + 1 - tx_perform_edge[slot];
-    if (tx_kind[slot] == KIND_TABLE || tx_kind[slot] == KIND_TABLE_UNUSED) begin
-      if (latency < 1 || latency > TABLE_ANSWER_MAX) begin
-        fail($sformatf("%s: answered at the %0d. axi_clk edge after it was %s", describe(id), latency,
-                       is_write ? "complete" : "taken"));
-      end
-    end else if (latency != 1) begin
-      fail($sformatf("%s: register access answered at the %0d. axi_clk edge after it was %s", describe(id), latency,
-                     is_write ? "complete" : "taken"));
-    end
-    if (tx_table_counted[slot]) begin
-      tx_table_counted[slot] = 1'b0;
-      table_pending--;
+    if (latency != tx_expect_latency[slot]) begin
+      fail($sformatf("%s: answered at the %0d. axi_clk edge after it was %s, expected the %0d.", describe(id),
+                     latency, counted_from, tx_expect_latency[slot]));
     end
   endfunction
 
@@ -938,16 +958,13 @@ module caltrg_tb;
     if (w_current >= 0) list.push_back(w_current);
     if (ar_current >= 0) list.push_back(ar_current);
     foreach (list[i]) begin
-      if (tx_state[list[i] % SLOTS] == TX_QUEUED) tx_state[list[i] % SLOTS] = TX_DROPPED;
-    end
-    list = {b_queue, r_queue, b_shown, r_shown};
-    foreach (list[i]) begin
-      tx_state[list[i] % SLOTS] = TX_LOST;
-      if (tx_table_counted[list[i] % SLOTS]) begin
-        tx_table_counted[list[i] % SLOTS] = 1'b0;
-        table_pending--;
+      if (tx_state[list[i] % SLOTS] == TX_QUEUED) begin
+        tx_state[list[i] % SLOTS] = TX_DROPPED;
+        if (tx_write[list[i] % SLOTS] && tx_address_edge[list[i] % SLOTS] >= 0) halves_dropped++;
       end
     end
+    list = {b_queue, r_queue, b_shown, r_shown};
+    foreach (list[i]) tx_state[list[i] % SLOTS] = TX_LOST;
     aw_queue.delete();
     w_queue.delete();
     ar_queue.delete();
@@ -1026,7 +1043,7 @@ module caltrg_tb;
     end
 
     // Responses appearing
-    if (checks_on && s_axil_bvalid_o === 1'b1 && (!prev_bvalid || b_taken) && !axi_reset_near(axi_edge)) begin
+    if (checks_on && s_axil_bvalid_o === 1'b1 && (!prev_bvalid || b_taken) && !axi_ports_held(axi_edge)) begin
       if (b_queue.size() == 0) begin
         fail("bvalid_o rose with no complete write waiting for a response");
       end else begin
@@ -1035,7 +1052,7 @@ module caltrg_tb;
         b_shown.push_back(id);
       end
     end
-    if (checks_on && s_axil_rvalid_o === 1'b1 && (!prev_rvalid || r_taken) && !axi_reset_near(axi_edge)) begin
+    if (checks_on && s_axil_rvalid_o === 1'b1 && (!prev_rvalid || r_taken) && !axi_ports_held(axi_edge)) begin
       if (r_queue.size() == 0) begin
         fail("rvalid_o rose with no read waiting for data");
       end else begin
@@ -1046,7 +1063,7 @@ module caltrg_tb;
     end
 
     // Responses held until taken
-    if (checks_on && !axi_reset_near(axi_edge)) begin
+    if (checks_on && !axi_ports_held(axi_edge)) begin
       if (prev_bvalid && !b_taken) begin
         if (s_axil_bvalid_o !== 1'b1) fail("bvalid_o fell before the response was taken");
         else if (s_axil_bresp_o !== prev_bresp) fail("bresp_o changed while waiting");
@@ -1057,33 +1074,56 @@ module caltrg_tb;
       end
     end
 
-    // AXI reset: the master drops everything. RUN clears one axi_clk edge before the other registers,
-    // so fe_ready_o must be 0 at a boundary by the edge where the thresholds change.
-    if (axi_reset_began) drop_transactions();
-    if (axi_ports_held(axi_edge) && reg_value[0] != 0) begin
-      reg_value[0] = 0;
-      run_quiet_edge = clk_edge + 2;
-    end
+    // AXI reset: what is still open at the edge that clears the readies is lost. RUN clears one axi_clk
+    // edge before the other registers, so fe_ready_o is 0 at a boundary before the thresholds change.
+    if (axi_pin_low && axi_edge == axi_low_edge + (axi_direct ? 0 : 2)) drop_transactions();
+    if (axi_ports_held(axi_edge)) reg_value[0] = 0;
     if (axi_in_reset(axi_edge)) begin
       for (int i = 2; i <= 6; i++) reg_value[i] = reg_reset[i];
     end
   endfunction
 
+  // HALTED is loaded at every edge from the state before it. An open fe_ready_o at a boundary may take
+  // a beat 0 at this edge, so it counts as busy.
   function automatic void halted_update();
     bit halted;
-    halted = !run_bit() && fe_beat == 0 && word_queue.size() == 0 && !compute_in_reset(clk_edge);
+    halted = !compute_ready_held(clk_edge) && !run_before && !ready_before && beat_before == 0 &&
+             clk_edge >= pipeline_free_edge;
     if (halted != halted_model) begin
       halted_model = halted;
       halted_change_edge = clk_edge;
-      halted_after_reset = halted && compute_in_reset(clk_edge - 1);
     end
   endfunction
 
-  function automatic bit buffer_full();
-    int held;
-    held = readout_queue.size();
-    if (held > 0 && readout_pos >= BEATS - 4) held--;
-    return held >= BUFFER_EVENTS;
+  // State before the edge, for the registers that the block loads from it
+  function automatic void sample_state();
+    if (cut_active && clk_edge >= compute_low_edge + 2) cut_active = 1'b0;
+    if (compute_in_reset(clk_edge)) pipeline_free_edge = 0;
+    run_before = run_bit();
+    held_before = cut_active ? cut_held : readout_queue.size();
+    pending_before = table_pending_count();
+    ready_before = ready_model;
+    beat_before = cut_active ? cut_beat : fe_beat;
+    halted_before = halted_model;
+    event_counter_before = event_counter;
+    trigger_counter_before = trigger_counter;
+  endfunction
+
+  function automatic void ready_update();
+    int beat;
+    beat = cut_active ? cut_beat : fe_beat;
+    ready_model = 1'b0;
+    if (compute_ready_held(clk_edge)) ready_reason = "compute reset";
+    else if (beat != 0) begin
+      ready_model = 1'b1;
+      ready_reason = $sformatf("inside event %0d, beat %0d next", fe_serial, beat);
+    end else if (!run_before) ready_reason = "boundary with RUN at 0";
+    else if (held_before >= BUFFER_EVENTS) ready_reason = $sformatf("boundary with %0d events held", held_before);
+    else if (pending_before != 0) ready_reason = "boundary with a table access pending";
+    else begin
+      ready_model = 1'b1;
+      ready_reason = "boundary, admission open";
+    end
   endfunction
 
   // Output checks in every cycle
@@ -1098,32 +1138,17 @@ module caltrg_tb;
     if (trig_energy_valid_o === 1'b0 && trig_energy_o !== '0) fail("trig_energy_o not 0 without its strobe");
     if (trig_word_valid_o === 1'b0 && trig_word_o !== '0) fail("trig_word_o not 0 without its strobe");
 
-    if (compute_ready_held(clk_edge) && fe_ready_o !== 1'b0) fail("fe_ready_o high while the compute reset holds it");
-    if (compute_in_reset(clk_edge) && (rd_valid_o !== 1'b0 || trig_energy_valid_o !== 1'b0 || trig_word_valid_o !== 1'b0)) begin
-      fail("rd_valid_o or a trigger strobe high in compute reset");
+    if (compute_ready_held(clk_edge) && rd_valid_o !== 1'b0) fail("rd_valid_o high while the compute reset holds it");
+    if (compute_in_reset(clk_edge) && (trig_energy_valid_o !== 1'b0 || trig_word_valid_o !== 1'b0)) begin
+      fail("a trigger strobe high in compute reset");
     end
 
-    if (!compute_reset_near(clk_edge) && prev_rd_valid && !rd_taken) begin
+    if (!compute_ready_held(clk_edge) && prev_rd_valid && !rd_taken) begin
       if (rd_valid_o !== 1'b1) fail("rd_valid_o fell before the word was taken");
       else if (rd_data_o !== prev_rd_data || rd_last_o !== prev_rd_last) fail("rd_data_o or rd_last_o changed while waiting");
     end
 
-    if (!compute_reset_near(clk_edge)) begin
-      if (fe_beat != 0 && fe_ready_o !== 1'b1) begin
-        fail($sformatf("fe_ready_o low inside an event (beat %0d of event %0d next)", fe_beat, fe_serial));
-      end
-      if (fe_beat == 0 && fe_ready_o === 1'b1) begin
-        if (!run_bit() && clk_edge >= run_quiet_edge) fail("fe_ready_o high at an event boundary with RUN at 0");
-        if (buffer_full()) begin
-          fail($sformatf("fe_ready_o high at an event boundary with %0d events unread in the buffer",
-                         readout_queue.size()));
-        end
-        if (table_pending > 0 && clk_edge > table_pending_edge) begin
-          fail($sformatf("fe_ready_o high at an event boundary during a table access (%0d pending, taken at clk edge %0d)",
-                         table_pending, table_pending_edge));
-        end
-      end
-    end
+    if (fe_ready_o !== ready_model) fail($sformatf("fe_ready_o %b, expected %b (%s)", fe_ready_o, ready_model, ready_reason));
   endfunction
 
   function automatic void check_axi_outputs();
@@ -1141,6 +1166,14 @@ module caltrg_tb;
     if (axi_ports_held(axi_edge) && (s_axil_bvalid_o !== 1'b0 || s_axil_rvalid_o !== 1'b0)) begin
       fail("AXI response valid while the AXI reset holds it");
     end
+
+    // A table access holds off every channel until the edge that loads its response
+    foreach (table_busy_ids[i]) begin
+      if (tx_perform_clk[table_busy_ids[i] % SLOTS] <= clk_edge && clk_edge < tx_pending_end[table_busy_ids[i] % SLOTS] &&
+          (s_axil_awready_o !== 1'b0 || s_axil_wready_o !== 1'b0 || s_axil_arready_o !== 1'b0)) begin
+        fail($sformatf("AXI ready high while %s waits for its memory", describe(table_busy_ids[i])));
+      end
+    end
   endfunction
 
   // AXI outputs come from axi_clk flip-flops, so they hold between axi_clk edges
@@ -1153,6 +1186,7 @@ module caltrg_tb;
   endfunction
 
   function automatic void save_outputs();
+    held_strobes = {trig_energy_valid_o, trig_energy_o, trig_word_valid_o, trig_word_o};
     prev_fe_ready = fe_ready_o;
     prev_rd_valid = rd_valid_o;
     prev_rd_data = rd_data_o;
@@ -1204,8 +1238,17 @@ module caltrg_tb;
     return random_below(axi_delay_max + 1);
   endfunction
 
+  // A master may keep its requests up until the AXI reset clears the readies, so that they meet the
+  // 1st and 2nd edges after the pin is sampled low. Its response readies stay low meanwhile.
+  bit axi_hold_through_reset = 1'b0;
+
+  // Requests taken at the 1st and 2nd axi_clk edges after the pin is sampled low, by kind (register
+  // write, table write, read)
+  int taken_in_reset [3][2];
+  int halves_dropped = 0;
+
   function automatic void axi_drive();
-    if (!axi_rst_ni) begin
+    if (!axi_rst_ni && !(axi_hold_through_reset && !axi_direct && axi_edge < axi_low_edge + 2)) begin
       s_axil_awvalid_i = 1'b0;
       s_axil_wvalid_i = 1'b0;
       s_axil_arvalid_i = 1'b0;
@@ -1255,22 +1298,27 @@ module caltrg_tb;
       s_axil_araddr_i = axi_junk ? 13'(random_word()) : '0;
     end
 
-    s_axil_bready_i = bready_mode == 0 ? 1'b1 : chance(50);
-    s_axil_rready_i = rready_mode == 0 ? 1'b1 : chance(50);
+    s_axil_bready_i = axi_rst_ni && (bready_mode == 0 || chance(50));
+    s_axil_rready_i = axi_rst_ni && (rready_mode == 0 || chance(50));
   endfunction
 
   // One falling clk edge: account for the rising edge before it, check, then drive the next inputs
   always @(negedge clk_i) begin
     clk_edge++;
     axi_tick = axi_clk_i;
-    if (axi_tick) axi_edge++;
+    if (axi_tick) begin
+      axi_edge++;
+      last_axi_clk_edge = clk_edge;
+    end
     sample_resets();
+    sample_state();
 
     front_end_edge();
     readout_edge();
     trigger_edge();
     if (axi_tick) axi_edge_update();
     if (compute_reset_began) compute_reset_effects();
+    ready_update();
     halted_update();
 
     if (checks_on) begin
@@ -1291,6 +1339,18 @@ module caltrg_tb;
     ->tick;
   end
 
+  // Every output comes from a flip-flop, so none may follow the inputs that were just driven
+  always @(negedge clk_i) begin
+    #(period_ns / 4.0);
+    if (checks_on && ({fe_ready_o, rd_valid_o, rd_data_o, rd_last_o} !== {prev_fe_ready, prev_rd_valid, prev_rd_data, prev_rd_last} ||
+                      {s_axil_awready_o, s_axil_wready_o, s_axil_arready_o, s_axil_bvalid_o, s_axil_bresp_o, s_axil_rvalid_o,
+                       s_axil_rresp_o, s_axil_rdata_o} !== {prev_awready, prev_wready, prev_arready, prev_bvalid, prev_bresp,
+                                                            prev_rvalid, prev_rresp, prev_rdata} ||
+                      {trig_energy_valid_o, trig_energy_o, trig_word_valid_o, trig_word_o} !== held_strobes)) begin
+      fail("an output changed between clock edges, after the inputs were driven");
+    end
+  end
+
   // Sequencing helpers
   task automatic ticks(input int count);
     repeat (count) @(tick);
@@ -1301,9 +1361,13 @@ module caltrg_tb;
     finish_bench();
   endtask
 
+  // Address bits [1:0] are ignored by the slave, so some runs fill them at random
+  bit address_jitter = 1'b0;
+
   task automatic write_start(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobes,
                              input int delay_address, input int delay_data, output int id);
     int slot;
+    if (address_jitter) address[1:0] = 2'(random_word());
     id = tx_next;
     tx_next++;
     slot = id % SLOTS;
@@ -1318,7 +1382,6 @@ module caltrg_tb;
     tx_data_edge[slot] = -1;
     tx_perform_edge[slot] = -1;
     tx_response_edge[slot] = -1;
-    tx_table_counted[slot] = 1'b0;
     tx_previous[slot] = last_write_id;
     last_write_id = id;
     aw_queue.push_back(id);
@@ -1327,6 +1390,7 @@ module caltrg_tb;
 
   task automatic read_start(input logic [12:0] address, input int delay, output int id);
     int slot;
+    if (address_jitter) address[1:0] = 2'(random_word());
     id = tx_next;
     tx_next++;
     slot = id % SLOTS;
@@ -1340,7 +1404,6 @@ module caltrg_tb;
     tx_data_edge[slot] = -1;
     tx_perform_edge[slot] = -1;
     tx_response_edge[slot] = -1;
-    tx_table_counted[slot] = 1'b0;
     tx_previous[slot] = last_read_id;
     last_read_id = id;
     ar_queue.push_back(id);
@@ -1387,10 +1450,60 @@ module caltrg_tb;
     end
   endtask
 
+  // Requests placed at a chosen axi_clk edge, named by its clk edge. The master drives a new request
+  // after the next axi_clk edge, so it must be started at the 4th or 3rd clk edge before.
+  function automatic bit is_axi_edge(input int edge_number);
+    return (edge_number - last_axi_clk_edge) % 2 == 0;
+  endfunction
+
+  function automatic int axi_edge_from(input int edge_number);
+    return is_axi_edge(edge_number) ? edge_number : edge_number + 1;
+  endfunction
+
+  function automatic int axi_edge_until(input int edge_number);
+    return is_axi_edge(edge_number) ? edge_number : edge_number - 1;
+  endfunction
+
+  task automatic wait_to_place(input int edge_number);
+    if (!is_axi_edge(edge_number) || clk_edge > edge_number - 3) begin
+      give_up($sformatf("a request cannot be placed at clk edge %0d from clk edge %0d", edge_number, clk_edge));
+    end
+    while (clk_edge < edge_number - 4) @(tick);
+  endtask
+
+  task automatic read_at(input logic [12:0] address, input int edge_number, output int id);
+    wait_to_place(edge_number);
+    read_start(address, 0, id);
+  endtask
+
+  task automatic write_at(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                          input int edge_number, input int data_delay, output int id);
+    wait_to_place(edge_number);
+    write_start(address, data, strobes, 0, data_delay, id);
+  endtask
+
+  task automatic check_placed(input int id, input int edge_number);
+    wait_done(id, 400);
+    if (tx_perform_clk[id % SLOTS] != edge_number) begin
+      fail($sformatf("%s was meant to be taken at clk edge %0d", describe(id), edge_number));
+    end
+  endtask
+
+  // The outcome that the interface gives for a placed request, held against the bench's own model
+  function automatic void expect_outcome(input int id, input logic [1:0] resp, input logic [31:0] data);
+    int slot;
+    slot = id % SLOTS;
+    if (tx_expect_resp[slot] != int'(resp) || (!tx_write[slot] && resp == OKAY && tx_kind[slot] != KIND_TABLE &&
+                                               tx_expect_data[slot] != data)) begin
+      fail($sformatf("%s: the bench model expects response %b and data 0x%08h, the case gives %b and 0x%08h",
+                     describe(id), 2'(tx_expect_resp[slot]), tx_expect_data[slot], resp, data));
+    end
+  endfunction
+
   task automatic wait_halted();
     int start;
     start = clk_edge;
-    while (halted_judge() != 1) begin
+    while (!halted_model) begin
       @(tick);
       if (clk_edge - start > 4000) give_up("the pipeline never drained");
     end
@@ -1413,7 +1526,7 @@ module caltrg_tb;
     int id;
     id = -1;
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      if (!table_known[i] || table_unsure[i] || table_value[i] != case_table[i]) begin
+      if (!table_known[i] || table_value[i] != case_table[i]) begin
         write_start(table_address(i), case_table[i], 4'hF, -1, -1, id);
       end
     end
@@ -1601,6 +1714,9 @@ module caltrg_tb;
     int events [$];
     int admitted;
     int refused;
+    int target;
+    int id_write;
+    int id_read;
     load_tables();
 
     // Random gaps, stalls and backpressure
@@ -1635,7 +1751,34 @@ module caltrg_tb;
       fail($sformatf("%0d events admitted with rd_ready_i held low, the buffer holds %0d", admitted, BUFFER_EVENTS));
     end
     if (rd_valid_o !== 1'b1) fail("no readout word offered while the buffer is full and rd_ready_i is low");
+
+    // With the buffer full fe_ready_o is already 0, so clearing RUN raises HALTED one edge later
+    writer_pause = 1'b1;
+    bready_mode = 0;
+    rready_mode = 0;
+    axi_delay_max = 0;
+    ticks(20);
+    for (int trial = 0; trial < 2; trial++) begin
+      target = axi_edge_from(clk_edge + 4);
+      write_at(ADDR_CTRL, 32'h0, 4'hF, target, 0, id_write);
+      read_at(ADDR_STATUS, target + 2 * trial, id_read);
+      check_placed(id_write, target);
+      check_placed(id_read, target + 2 * trial);
+      expect_outcome(id_read, OKAY, 32'(trial));
+      write_word(ADDR_CTRL, 32'h1);
+    end
+    writer_pause = 1'b0;
+
+    // The first word 47 taken frees room, and the waiting beat 0 is taken two edges later
+    admitted = admitted_in_stream;
     readout_hold = 1'b0;
+    while (admitted_in_stream == admitted) begin
+      @(tick);
+      if (clk_edge > watchdog_edges - 1000) give_up("no event admitted after the buffer was read");
+    end
+    if (last_admit_in_stream != last_event_read_edge + 2) begin
+      fail($sformatf("word 47 taken at clk edge %0d, the waiting beat 0 at %0d", last_event_read_edge, last_admit_in_stream));
+    end
     readout_stall_percent = 20;
     finish_stream(400 * events.size() + 4000);
 
@@ -1654,12 +1797,24 @@ module caltrg_tb;
     int events [$];
     int id_write;
     int id_read;
+    int id_table;
     int entry;
+    int other;
     int field;
+    int target;
+    int word_edge;
+    int handled;
+    int found;
+    int reads_at_word;
+    int reads_after_word;
+    int reads_next_edge;
+    int reads_before_word;
+    int offer;
     logic [12:0] address;
     logic [12:0] unused_addresses [$];
 
     // Reset values
+    address_jitter = 1'b1;
     for (int i = 0; i <= 8; i++) begin
       idle_bus(1, 4);
       read_check(13'(4 * i));
@@ -1712,9 +1867,14 @@ module caltrg_tb;
       write_word(table_address(entry), random_word());
       read_check(table_address(entry));
     end
-    write_word(ADDR_CTRL, 32'h1);
-    ticks(2 * SETTLE_EDGES + 4);
-    read_check(ADDR_STATUS);
+    bready_mode = 0;
+    rready_mode = 0;
+    target = axi_edge_from(clk_edge + 4);
+    write_at(ADDR_CTRL, 32'h1, 4'hF, target, 0, id_write);
+    read_at(ADDR_STATUS, target, id_read);
+    check_placed(id_write, target);
+    check_placed(id_read, target);
+    expect_outcome(id_read, OKAY, 32'h1);
     for (int i = 0; i < 6; i++) begin
       entry = random_below(TABLE_ENTRIES);
       write_word(table_address(entry), random_word());
@@ -1723,41 +1883,138 @@ module caltrg_tb;
     write_word(ADDR_CTRL, 32'h0);
     wait_halted();
     read_check(ADDR_STATUS);
+
+    // HALTED falls at the edge after the write that sets RUN
+    target = axi_edge_from(clk_edge + 4);
+    write_at(ADDR_CTRL, 32'h1, 4'hF, target, 0, id_write);
+    read_at(ADDR_STATUS, target + 2, id_read);
+    check_placed(id_write, target);
+    check_placed(id_read, target + 2);
+    expect_outcome(id_read, OKAY, 32'h0);
+    write_word(ADDR_CTRL, 32'h0);
+    wait_halted();
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       if (table_known[i]) read_check(table_address(i));
     end
 
-    // Write and read taken together: the write goes first
-    for (int i = 0; i < 8; i++) begin
+    // Write and read taken together: the write goes first. The table words are loaded first, so that
+    // the read shows the written bytes merged into the stored word.
+    for (int i = 0; i < 12; i++) begin
       bready_mode = i % 2;
       rready_mode = i % 2;
-      if (i < 4) address = 13'(4 * random_range(2, 6));
-      else address = table_address(random_below(TABLE_ENTRIES));
-      write_start(address, random_word(), 4'hF, 0, 0, id_write);
-      read_start(address, 0, id_read);
-      wait_done(id_write, 400);
-      wait_done(id_read, 400);
-      if (tx_perform_edge[id_read % SLOTS] != tx_perform_edge[id_write % SLOTS]) begin
-        note($sformatf("write and read to 0x%04h were taken on different edges (%0d, %0d)", address,
-                       tx_perform_edge[id_write % SLOTS], tx_perform_edge[id_read % SLOTS]));
+      if (i < 4) begin
+        address = 13'(4 * random_range(2, 6));
+      end else begin
+        address = table_address(random_below(TABLE_ENTRIES));
+        write_word(address, random_word());
       end
+      target = axi_edge_from(clk_edge + 4);
+      write_at(address, random_word(), i < 6 ? 4'hF : 4'(random_range(0, 15)), target, 0, id_write);
+      read_at(address, target, id_read);
+      check_placed(id_write, target);
+      check_placed(id_read, target);
       idle_bus(1, 3);
+    end
+
+    // A read taken between the address and the data of a write returns the old value, whichever half
+    // comes first
+    bready_mode = 0;
+    rready_mode = 0;
+    for (int i = 0; i < 4; i++) begin
+      address = i < 2 ? 13'(4 * random_range(2, 6)) : table_address(random_below(TABLE_ENTRIES));
+      write_word(address, random_word());
+      target = axi_edge_from(clk_edge + 4);
+      wait_to_place(target);
+      if (i % 2 == 0) write_start(address, random_word(), 4'hF, 0, 3, id_write);
+      else write_start(address, random_word(), 4'hF, 3, 0, id_write);
+      read_at(address, target + 2, id_read);
+      check_placed(id_read, target + 2);
+
+      // A table read holds off the other half until its response is loaded
+      check_placed(id_write, i < 2 ? target + 6 : target + 8);
+      read_check(address);
+    end
+
+    // WSTRB = 0 changes nothing and is answered as any other write
+    for (int i = 0; i <= 8; i++) write_bytes(13'(4 * i), random_word(), 4'h0);
+    for (int i = 0; i <= 8; i++) read_check(13'(4 * i));
+
+    // Table write and table read of different words at one edge, in one lane and in two
+    bready_mode = 0;
+    rready_mode = 0;
+    for (int i = 0; i < 4; i++) begin
+      entry = random_below(TABLE_ENTRIES);
+      if (i % 2 == 0) other = (entry / TABLE_WORDS) * TABLE_WORDS + (entry % TABLE_WORDS + random_range(1, 191)) % TABLE_WORDS;
+      else other = (entry + TABLE_WORDS * random_range(1, 3)) % TABLE_ENTRIES;
+      target = axi_edge_from(clk_edge + 4);
+      write_at(table_address(entry), random_word(), 4'hF, target, 0, id_write);
+      read_at(table_address(other), target, id_read);
+      check_placed(id_write, target);
+      check_placed(id_read, target);
+      read_check(table_address(entry));
+      read_check(table_address(other));
     end
     bready_mode = 1;
     rready_mode = 1;
 
-    // Counters after events, with the bus idle
+    // Counters read at the edge that loads a trigger word, which returns the count without that event,
+    // and at the edges after it. Beat 0 is held so that pairs of events alternate their axi_clk phase.
     load_tables();
     events.delete();
-    for (int i = 0; i < 6; i++) events.push_back(i % case_events);
+    for (int i = 0; i < 10; i++) events.push_back(i % case_events);
     axi_delay_max = 2;
+    rready_mode = 0;
+    fe_pause = 1'b1;
     start_stream(events, 1'b0);
-    finish_stream(400 * events.size() + 4000);
-    ticks(200);
+    fork
+      for (int k = 0; k < 10; k++) begin
+        while (!(fe_beat == 0 && fe_pos == k && fe_released > k)) @(tick);
+        while (is_axi_edge(clk_edge) != k[1]) @(tick);
+        fe_pause = 1'b0;
+        while (admitted_in_stream <= k) @(tick);
+        fe_pause = 1'b1;
+      end
+    join_none
+    handled = -1;
+    reads_at_word = 0;
+    reads_after_word = 0;
+    reads_next_edge = 0;
+    reads_before_word = 0;
+    while (!stream_drained()) begin
+      found = -1;
+      foreach (word_queue[i]) begin
+        if (found < 0 && word_queue[i].serial > handled && word_queue[i].last_edge + WORD_LATENCY - 6 >= clk_edge) found = i;
+      end
+      if (found < 0) begin
+        @(tick);
+        if (clk_edge > watchdog_edges - 1000) give_up("events for the counter reads never completed");
+        continue;
+      end
+      handled = word_queue[found].serial;
+      word_edge = word_queue[found].last_edge + WORD_LATENCY;
+      if (is_axi_edge(word_edge)) begin
+        target = reads_at_word <= reads_after_word ? word_edge : word_edge + 2;
+      end else begin
+        target = reads_next_edge <= reads_before_word ? word_edge + 1 : word_edge - 1;
+      end
+      read_at(handled % 2 == 0 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT, target, id_read);
+      check_placed(id_read, target);
+      if (target == word_edge) reads_at_word++;
+      if (target == word_edge + 2) reads_after_word++;
+      if (target == word_edge + 1) reads_next_edge++;
+      if (target == word_edge - 1) reads_before_word++;
+    end
+    finish_stream(4000);
+    fe_pause = 1'b0;
+    rready_mode = 1;
+    if (reads_at_word == 0 || reads_after_word == 0 || reads_next_edge == 0) begin
+      fail($sformatf("counter reads: %0d at the edge of a trigger word, %0d at the axi_clk edge after it, %0d at the clk edge after it",
+                     reads_at_word, reads_after_word, reads_next_edge));
+    end
     read_check(ADDR_EVENT_COUNT);
     read_check(ADDR_TRIGGER_COUNT);
     read_check(ADDR_STATUS);
-    if (event_counter != 6) fail($sformatf("bench counted %0d trigger words, expected 6", event_counter));
+    if (event_counter != 10) fail($sformatf("bench counted %0d trigger words, expected 10", event_counter));
 
     // Clearing RUN stops admission at the next boundary
     events.delete();
@@ -1778,6 +2035,104 @@ module caltrg_tb;
     ticks(200);
     read_check(ADDR_EVENT_COUNT);
     read_check(ADDR_TRIGGER_COUNT);
+
+    // RUN cleared by a write at an event boundary with beat 0 waiting. Offered for the write's edge or
+    // the next one, beat 0 starts an event that completes, and offered later it is refused. Reads and
+    // table accesses then meet HALTED at the edges around its rise.
+    bready_mode = 0;
+    rready_mode = 0;
+    axi_delay_max = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      events.delete();
+      events.push_back(random_below(case_events));
+      events.push_back(random_below(case_events));
+      fe_pause = 1'b0;
+      start_stream(events, 1'b0);
+      while (admitted_in_stream == 0) @(tick);
+      fe_pause = 1'b1;
+      while (fe_pos == 0 || fe_released < 2 || word_queue.size() != 0 || clk_edge < pipeline_free_edge ||
+             fe_ready_o !== 1'b1) begin
+        @(tick);
+        if (clk_edge > watchdog_edges - 1000) give_up("no open boundary after the first event");
+      end
+      writer_pause = 1'b1;
+      ticks(20);
+      target = axi_edge_from(clk_edge + 4);
+      write_at(ADDR_CTRL, 32'h0, 4'hF, target, 0, id_write);
+      offer = trial == 2 ? 0 : trial == 3 ? 3 : 1 + trial % 2;
+      if (offer <= 1) begin
+        while (clk_edge < target + offer - 2) @(tick);
+        fe_pause = 1'b0;
+        while (fe_pos < 2) @(tick);
+        if (last_admit_in_stream != target + offer) begin
+          fail($sformatf("RUN cleared at clk edge %0d, beat 0 offered for edge %0d was taken at %0d", target,
+                         target + offer, last_admit_in_stream));
+        end
+        word_edge = word_queue[word_queue.size() - 1].last_edge + WORD_LATENCY;
+        case (trial)
+          0: begin
+            read_at(ADDR_STATUS, axi_edge_until(word_edge + 2), id_read);
+            check_placed(id_read, axi_edge_until(word_edge + 2));
+            expect_outcome(id_read, OKAY, 32'h0);
+          end
+          2: begin
+            read_at(ADDR_STATUS, axi_edge_from(word_edge + 3), id_read);
+            entry = random_below(TABLE_ENTRIES);
+            write_at(table_address(entry), case_table[entry], 4'hF, axi_edge_from(word_edge + 3), 0, id_table);
+            check_placed(id_read, axi_edge_from(word_edge + 3));
+            check_placed(id_table, axi_edge_from(word_edge + 3));
+            expect_outcome(id_read, OKAY, 32'h1);
+            expect_outcome(id_table, OKAY, 0);
+          end
+          default: begin
+            read_at(table_address(random_below(TABLE_ENTRIES)), axi_edge_until(word_edge + 2), id_read);
+            entry = random_below(TABLE_ENTRIES);
+            write_at(table_address(entry), case_table[entry], 4'hF, axi_edge_from(word_edge + 3), 0, id_table);
+            check_placed(id_read, axi_edge_until(word_edge + 2));
+            check_placed(id_table, axi_edge_from(word_edge + 3));
+            expect_outcome(id_read, SLVERR, 0);
+            expect_outcome(id_table, OKAY, 0);
+          end
+        endcase
+      end else begin
+        case (trial)
+          1: begin
+            read_at(ADDR_STATUS, target + 2, id_read);
+            entry = random_below(TABLE_ENTRIES);
+            write_at(table_address(entry), case_table[entry], 4'hF, target + 4, 0, id_table);
+          end
+          3: begin
+            read_at(table_address(random_below(TABLE_ENTRIES)), target + 2, id_read);
+            entry = random_below(TABLE_ENTRIES);
+            write_at(table_address(entry), case_table[entry], 4'hF, target + 4, 0, id_table);
+          end
+          default: read_at(table_address(random_below(TABLE_ENTRIES)), target + 4, id_read);
+        endcase
+        while (clk_edge < target + offer - 2) @(tick);
+        fe_pause = 1'b0;
+        if (trial == 5) begin
+          check_placed(id_read, target + 4);
+          expect_outcome(id_read, OKAY, 0);
+        end else begin
+          check_placed(id_read, target + 2);
+          check_placed(id_table, target + 4);
+          expect_outcome(id_read, trial == 1 ? OKAY : SLVERR, 0);
+          expect_outcome(id_table, OKAY, 0);
+        end
+        ticks(20);
+        if (admitted_in_stream != 1) begin
+          fail($sformatf("beat 0 offered %0d edges after RUN was cleared at clk edge %0d was taken", offer, target));
+        end
+      end
+      check_placed(id_write, target);
+      writer_pause = 1'b0;
+      finish_stream(4000);
+      writer_on = 1'b0;
+      write_word(ADDR_CTRL, 32'h0);
+      wait_halted();
+    end
+    bready_mode = 1;
+    rready_mode = 1;
   endtask
 
   task automatic run_tables();
@@ -1787,8 +2142,44 @@ module caltrg_tb;
     int id_table;
     int entry;
     int lane;
+    int target;
+    int rise_edge;
+    int address_edge;
+    int data_edge;
+    bit loading;
+    address_jitter = 1'b1;
+    axi_delay_max = 2;
+
+    // Register requests on the other channel meet every table access and must wait for it
+    loading = 1'b1;
+    fork
+      while (loading) begin
+        idle_bus(0, 3);
+        if (loading) read_check(13'(4 * random_below(9)));
+      end
+    join_none
     load_tables();
+    loading = 1'b0;
+    ticks(40);
+    loading = 1'b1;
+    fork
+      while (loading) begin
+        idle_bus(0, 3);
+        if (loading) write_word(13'(4 * random_range(2, 6)), random_word());
+      end
+    join_none
     read_tables();
+    loading = 1'b0;
+    ticks(40);
+    axi_delay_max = 0;
+
+    // Table writes with every byte strobe pattern, WSTRB = 0 included, each read back
+    for (int i = 0; i < 32; i++) begin
+      entry = random_below(TABLE_ENTRIES);
+      write_bytes(table_address(entry), random_word(), 4'(i % 16));
+      read_check(table_address(entry));
+    end
+    restore_tables();
 
     // Events on the loaded tables, with table accesses while they run
     events.delete();
@@ -1797,7 +2188,7 @@ module caltrg_tb;
     while (admitted_in_stream < 2) @(tick);
     for (int i = 0; i < 6; i++) begin
       entry = random_below(TABLE_ENTRIES);
-      write_word(table_address(entry), ~case_table[entry]);
+      write_bytes(table_address(entry), ~case_table[entry], i % 2 == 0 ? 4'hF : 4'h0);
       read_check(table_address(entry));
     end
     finish_stream(400 * events.size() + 4000);
@@ -1820,19 +2211,21 @@ module caltrg_tb;
       ticks(random_range(4, 20));
       lane = random_below(4);
       entry = lane * TABLE_WORDS + random_below(4);
+      // A table read on the edge of the RUN write is performed, and a table access at the first edge
+      // after it is refused. The table write carries the inverted word, so that a write performed by
+      // mistake shows in the events and the read-back.
+      target = axi_edge_from(clk_edge + 4);
+      write_at(ADDR_CTRL, 32'h1, 4'hF, target, 0, id_write);
       if (i % 3 == 2) begin
-        write_start(ADDR_CTRL, 32'h1, 4'hF, 0, 0, id_write);
-        write_start(table_address(entry), case_table[entry], 4'hF, 0, 0, id_table);
+        write_start(table_address(entry), ~case_table[entry], 4'hF, 0, 0, id_table);
+        check_placed(id_write, target);
         wait_done(id_table, 400);
+        expect_outcome(id_table, SLVERR, 0);
       end else begin
-        write_start(ADDR_CTRL, 32'h1, 4'hF, 0, 0, id_write);
-        read_start(table_address(entry), 0, id_read);
-        wait_done(id_write, 400);
-        wait_done(id_read, 400);
-        if (tx_perform_edge[id_read % SLOTS] != tx_perform_edge[id_write % SLOTS]) begin
-          note($sformatf("RUN write and table read taken on different edges (%0d, %0d)",
-                         tx_perform_edge[id_write % SLOTS], tx_perform_edge[id_read % SLOTS]));
-        end
+        read_at(table_address(entry), target + 2 * (i % 3), id_read);
+        check_placed(id_write, target);
+        check_placed(id_read, target + 2 * (i % 3));
+        expect_outcome(id_read, i % 3 == 0 ? OKAY : SLVERR, 0);
       end
       while (fe_pos <= i || word_queue.size() != 0) begin
         @(tick);
@@ -1887,6 +2280,31 @@ module caltrg_tb;
       wait_halted();
     end
 
+    // HALTED rises between the address and the data of a table write. The data edge decides, so the
+    // write is performed when its data come after the rise and refused when they come before.
+    bready_mode = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      events.delete();
+      events.push_back(random_below(case_events));
+      start_stream(events, 1'b0);
+      while (admitted_in_stream == 0) @(tick);
+      writer_on = 1'b0;
+      write_word(ADDR_CTRL, 32'h0);
+      while (fe_pos == 0) @(tick);
+      rise_edge = word_queue[word_queue.size() - 1].last_edge + WORD_LATENCY + 2;
+      address_edge = axi_edge_until(rise_edge) - 2 * (1 + trial / 2);
+      data_edge = trial % 2 == 0 ? axi_edge_until(rise_edge) : axi_edge_from(rise_edge + 1);
+      entry = random_below(TABLE_ENTRIES);
+      write_at(table_address(entry), ~case_table[entry], 4'hF, address_edge, (data_edge - address_edge) / 2, id_table);
+      check_placed(id_table, data_edge);
+      expect_outcome(id_table, trial % 2 == 0 ? SLVERR : OKAY, 0);
+      read_check(table_address(entry));
+      finish_stream(400);
+      wait_halted();
+    end
+    restore_tables();
+    bready_mode = 1;
+
     // Halted while events wait in the readout buffer
     readout_hold = 1'b1;
     events.delete();
@@ -1903,7 +2321,7 @@ module caltrg_tb;
   endtask
 
   // A write that a reset meets at a given clk offset from its start
-  task automatic write_under_reset(input int which, input bit to_table, input int offset);
+  task automatic write_under_reset(input int which, input bit to_table, input int offset, input int data_delay = 0);
     int id;
     int entry;
     logic [12:0] address;
@@ -1915,24 +2333,51 @@ module caltrg_tb;
       address = 13'(4 * random_range(2, 6));
     end
     data = random_word();
+
+    // The gating bench forgets a write's first half at an edge with axi_rst_ni low, so a write whose
+    // halves are apart gets the master that drops its requests when the pin falls.
+    axi_hold_through_reset = which != 0 && data_delay == 0;
     if (offset < 0) begin
-      if (which == 0) rst_ni = 1'b0;
-      else axi_rst_ni = 1'b0;
+      if (which != 1) rst_ni = 1'b0;
+      if (which != 0) axi_rst_ni = 1'b0;
       ticks(-offset);
-      write_start(address, data, 4'hF, 0, 0, id);
+      write_start(address, data, 4'hF, 0, data_delay, id);
       ticks(which == 0 ? COMPUTE_RESET_MIN + offset : 2 * AXI_RESET_MIN + offset);
       rst_ni = 1'b1;
       axi_rst_ni = 1'b1;
     end else begin
-      write_start(address, data, 4'hF, 0, 0, id);
+      write_start(address, data, 4'hF, 0, data_delay, id);
       ticks(offset);
       if (which == 0) pulse_compute_reset(COMPUTE_RESET_MIN + random_below(3));
-      else pulse_axi_reset(AXI_RESET_MIN + random_below(2));
+      else if (which == 1) pulse_axi_reset(AXI_RESET_MIN + random_below(2));
+      else pulse_both_resets();
     end
     wait_out_of_reset();
+    axi_hold_through_reset = 1'b0;
     while (tx_state[id % SLOTS] == TX_QUEUED || tx_state[id % SLOTS] == TX_PERFORMED) @(tick);
-    ticks(2 * SETTLE_EDGES);
     read_check(address);
+  endtask
+
+  task automatic split_write_around_reset(input int low_from_address, input int data_delay, input logic [1:0] resp);
+    int id;
+    int entry;
+    int address_edge;
+    int low_edge;
+    int data_edge;
+    entry = random_below(TABLE_ENTRIES);
+    address_edge = axi_edge_from(clk_edge + 8);
+    low_edge = address_edge + low_from_address;
+    data_edge = address_edge + 2 * data_delay;
+    while (clk_edge < data_edge + 2 || clk_edge < low_edge + COMPUTE_RESET_MIN) begin
+      if (clk_edge == address_edge - 4) write_start(table_address(entry), ~case_table[entry], 4'hF, 0, data_delay, id);
+      if (clk_edge == low_edge - 1) rst_ni = 1'b0;
+      if (clk_edge == low_edge - 1 + COMPUTE_RESET_MIN) rst_ni = 1'b1;
+      @(tick);
+    end
+    wait_out_of_reset();
+    check_placed(id, data_edge);
+    expect_outcome(id, resp, 0);
+    read_check(table_address(entry));
   endtask
 
   task automatic measure_access(input bit is_write, input bit to_table, output int length);
@@ -1954,7 +2399,7 @@ module caltrg_tb;
     axi_delay_max = 0;
     bready_mode = 0;
     rready_mode = 0;
-    for (int which = 0; which < 2; which++) begin
+    for (int which = 0; which < 3; which++) begin
       for (int to_table = 1; to_table >= 0; to_table--) begin
         measure_access(1'b1, to_table[0], length);
         for (int offset = -6; offset <= length + 2; offset++) begin
@@ -1962,6 +2407,27 @@ module caltrg_tb;
         end
       end
     end
+
+    // A compute reset between the address and the data of a table write. HALTED falls at the 2nd edge
+    // after the pin is sampled low and rises at the first edge out of reset, and the data edge decides.
+    // Data that come after the AXI reset has cleared the readies leave the write's address alone, and
+    // the write is dropped
+    for (int which = 1; which < 3; which++) begin
+      for (int offset = 0; offset <= 8; offset++) write_under_reset(which, 1'b1, offset, 3);
+    end
+    if (halves_dropped == 0) fail("no write had only its address taken when an AXI reset dropped it");
+
+    for (int kind = 0; kind < 2; kind++) begin
+      if (taken_in_reset[kind][0] == 0 || taken_in_reset[kind][1] == 0) begin
+        fail($sformatf("%s writes taken at the 1st and 2nd axi_clk edges of an AXI reset: %0d and %0d",
+                       kind == 0 ? "register" : "table", taken_in_reset[kind][0], taken_in_reset[kind][1]));
+      end
+    end
+
+    split_write_around_reset(-1, 2, SLVERR);
+    split_write_around_reset(-1, 3, SLVERR);
+    split_write_around_reset(-3, 2, SLVERR);
+    split_write_around_reset(-3, 3, OKAY);
     read_tables();
     restore_tables();
     read_tables();
@@ -1974,6 +2440,9 @@ module caltrg_tb;
 
   task automatic run_config();
     int events [$];
+    int target;
+    int offset;
+    int id;
     load_tables();
     all_events(events);
     axi_delay_max = 2;
@@ -1981,6 +2450,41 @@ module caltrg_tb;
     writer_delay_max = 24;
     start_stream(events, 1'b0);
     finish_stream(400 * events.size() + 4000);
+
+    // A THRESHOLD_LOW write that takes effect from two edges before to two edges after the one that
+    // accepts beat 0. The values 0 and 0xFFFFFF fix bit 0 of the word, so the copy edge shows in it.
+    axi_delay_max = 0;
+    bready_mode = 0;
+    write_word(ADDR_CTRL, 32'h0);
+    wait_halted();
+    for (int trial = 0; trial < 10; trial++) begin
+      offset = trial % 5 - 2;
+      events.delete();
+      events.push_back(random_below(case_events));
+      send_list = events;
+      fe_pos = 0;
+      fe_beat = 0;
+      fe_released = 0;
+      admitted_in_stream = 0;
+      last_admit_in_stream = -1;
+      configure(send_list[0]);
+      write_word(ADDR_THRESHOLD_LOW, trial < 5 ? 32'h0 : 32'hFF_FFFF);
+      write_word(ADDR_CTRL, 32'h1);
+      fe_pause = 1'b1;
+      fe_released = 1;
+      target = axi_edge_from(clk_edge + 8);
+      write_at(ADDR_THRESHOLD_LOW, trial < 5 ? 32'hFF_FFFF : 32'h0, 4'hF, target, 0, id);
+      while (clk_edge < target + offset - 2) @(tick);
+      fe_pause = 1'b0;
+      check_placed(id, target);
+      while (admitted_in_stream == 0) @(tick);
+      if (last_admit_in_stream != target + offset) begin
+        fail($sformatf("beat 0 meant for clk edge %0d was taken at %0d", target + offset, last_admit_in_stream));
+      end
+      finish_stream(4000);
+      write_word(ADDR_CTRL, 32'h0);
+      wait_halted();
+    end
   endtask
 
   // The first beat and an AXI access arrive in the first cycle after the compute reset ends
@@ -1997,14 +2501,19 @@ module caltrg_tb;
     admitted = admitted_in_stream;
     offering = fe_pos < send_list.size() && fe_released > fe_pos && run_bit() && !fe_pause;
     while (clk_edge < release_edge + 8) @(tick);
-    if (offering && fe_stall_percent == 0 && fe_gap_percent == 0 && admitted_in_stream == admitted) begin
-      fail("no event admitted in the first cycles after the compute reset ended");
+    if (offering && fe_gap_percent == 0 && (admitted_in_stream == admitted || last_admit_in_stream != release_edge + 4)) begin
+      fail($sformatf("beat 0 offered through a compute reset released at clk edge %0d was not taken at edge %0d",
+                     release_edge, release_edge + 4));
     end
     wait_done(id, 400);
   endtask
 
   task automatic run_reset_compute();
     int events [$];
+    int low_edge;
+    int target;
+    int id;
+    logic [12:0] address;
     load_tables();
     all_events(events);
     readout_stall_percent = 20;
@@ -2029,6 +2538,33 @@ module caltrg_tb;
     ticks(200);
     read_check(ADDR_EVENT_COUNT);
     read_check(ADDR_TRIGGER_COUNT);
+
+    // STATUS and the counters read at each axi_clk edge around a compute reset at minimum length,
+    // with RUN at 0 and one event counted before it
+    fe_stall_percent = 0;
+    readout_stall_percent = 0;
+    rready_mode = 0;
+    for (int trial = 0; trial < 3 * (COMPUTE_RESET_MIN + 7); trial++) begin
+      events.delete();
+      events.push_back(random_below(case_events));
+      start_stream(events, 1'b0);
+      finish_stream(4000);
+      write_word(ADDR_CTRL, 32'h0);
+      wait_halted();
+      address = trial % 3 == 0 ? ADDR_STATUS : trial % 3 == 1 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT;
+      low_edge = clk_edge + 8;
+      if (!is_axi_edge(low_edge + trial / 3)) low_edge++;
+      target = low_edge + trial / 3;
+      while (clk_edge < target + 2 || clk_edge < low_edge + COMPUTE_RESET_MIN) begin
+        if (clk_edge == target - 4) read_start(address, 0, id);
+        if (clk_edge == low_edge - 1) rst_ni = 1'b0;
+        if (clk_edge == low_edge - 1 + COMPUTE_RESET_MIN) rst_ni = 1'b1;
+        @(tick);
+      end
+      wait_out_of_reset();
+      check_placed(id, target);
+    end
+    rready_mode = 1;
   endtask
 
   // AXI reset: the first access after it reads CTRL, which must be 0
@@ -2120,6 +2656,14 @@ module caltrg_tb;
   task automatic transfer_under_reset(input int which, input bit table_read, input int offset);
     int id;
     logic [12:0] address;
+
+    // A negative offset starts the request that many edges after the pins fall
+    axi_hold_through_reset = which != 0;
+    if (offset < 0) begin
+      if (which != 1) rst_ni = 1'b0;
+      if (which != 0) axi_rst_ni = 1'b0;
+      ticks(-offset);
+    end
     if (table_read) begin
       address = table_address(random_below(TABLE_ENTRIES));
       read_start(address, 0, id);
@@ -2127,11 +2671,17 @@ module caltrg_tb;
       address = 13'(4 * random_range(2, 6));
       write_start(address, random_word(), 4'hF, 0, 0, id);
     end
-    ticks(offset);
-    pulse_reset(which);
+    if (offset < 0) begin
+      ticks(2 * AXI_RESET_MIN + offset);
+      rst_ni = 1'b1;
+      axi_rst_ni = 1'b1;
+    end else begin
+      ticks(offset);
+      pulse_reset(which);
+    end
     wait_out_of_reset();
+    axi_hold_through_reset = 1'b0;
     while (tx_state[id % SLOTS] == TX_QUEUED || tx_state[id % SLOTS] == TX_PERFORMED) @(tick);
-    ticks(2 * SETTLE_EDGES);
     read_check(address);
   endtask
 
@@ -2150,12 +2700,17 @@ module caltrg_tb;
     bready_mode = 0;
     rready_mode = 0;
     measure_access(1'b0, 1'b1, length);
-    for (int offset = 0; offset <= length + 2; offset++) begin
+    for (int offset = -6; offset <= length + 2; offset++) begin
       for (int which = 0; which < 3; which++) transfer_under_reset(which, 1'b1, offset);
     end
     measure_access(1'b1, 1'b0, length);
     for (int offset = 0; offset <= length + 2; offset++) begin
       for (int which = 0; which < 3; which++) transfer_under_reset(which, 1'b0, offset);
+    end
+
+    if (taken_in_reset[2][0] == 0 || taken_in_reset[2][1] == 0) begin
+      fail($sformatf("reads taken at the 1st and 2nd axi_clk edges of an AXI reset: %0d and %0d", taken_in_reset[2][0],
+                     taken_in_reset[2][1]));
     end
 
     // A table read at each of the first axi_clk edges after a compute reset, with RUN at 0
@@ -2183,7 +2738,6 @@ module caltrg_tb;
       for (int i = 0; i < 3; i++) events.push_back(random_below(case_events));
       start_stream(events, 1'b0);
       finish_stream(400 * events.size() + 4000);
-      ticks(2 * SETTLE_EDGES);
       read_check(ADDR_EVENT_COUNT);
     end
     writer_on = 1'b0;
@@ -2219,9 +2773,7 @@ module caltrg_tb;
     init_registers();
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       table_known[i] = 1'b0;
-      table_unsure[i] = 1'b0;
       table_value[i] = '0;
-      table_other[i] = '0;
     end
     load_case(case_name);
     power_on();

@@ -191,12 +191,16 @@ module caltrg_gating_tb;
       end
     end
 
-    // An AXI reset loses the responses, while a table access already taken may still reach its memory
+    // An AXI reset loses the responses, while a table access already taken may still reach its memory. A
+    // half-taken write is dropped only at the edge that clears the readies, since its other half can still
+    // complete it at the 1st or 2nd edge after the pin is sampled low.
     if (!bench.axi_rst_ni) begin
-      aw_held = 1'b0;
-      w_held = 1'b0;
       write_request.lost = 1'b1;
       read_request.lost = 1'b1;
+    end
+    if (bench.test_mode_i ? !bench.axi_rst_ni : axi_pin_low[1]) begin
+      aw_held = 1'b0;
+      w_held = 1'b0;
     end
     axi_pin_low = {axi_pin_low[0], !bench.axi_rst_ni};
   endfunction

@@ -15,7 +15,9 @@ IR-2 and found them sound. Rows CG-1 and CG-2 come from the review of the
 clock-gate arrangement of release 1.2, and rows CG-3 to CG-8 from the review
 of the balance below the gates and the ungated lanes of release 1.3. The
 plan was fixed after each review.
-Later changes to the architecture are reviewed the same way, and their
+Rows VR-1 and VR-2 came up when the bench was made to check every outcome
+at the edge that the interface gives, and record where the interface itself
+was corrected. Later changes to the architecture are reviewed the same way, and their
 findings are added to this table. The last column names the bench run, model
 test or run record that covers each row, or says that none does.
 
@@ -371,6 +373,32 @@ test or run record that covers each row, or says that none does.
        counted as balancing.
      - The name pattern takes ``clkdelay_`` as well.
      - ``make own-clock-power``
+   * - VR-1
+     - low
+     - With the bench holding ``HALTED`` to its edge, ``test=stalls`` cleared
+       ``RUN`` with the readout buffer full and saw ``HALTED`` rise at c + 1,
+       where the interface gave c + 2 in every case. With ``fe_ready_o``
+       already 0 at c no beat 0 can follow, and the interface's own load rule
+       gives c + 1.
+     - The interface now states the rule that loads ``HALTED`` and a table of
+       the edges that follow from it, including the rise after the last event
+       (w + 2) and after a compute reset (H + 3), which it did not give. The
+       RTL is unchanged. A table access can be performed one ``axi_clk`` edge
+       earlier in that case, which is safe because no event can be admitted.
+     - ``test=stalls`` (both seeds), ``test=axi``, ``test=tables``,
+       ``test=reset_compute``
+   * - VR-2
+     - low
+     - The interface gave no ``clk`` edge for the memory cycle of a table
+       access, so the gating bench accepted a cycle up to 12 edges late, and
+       said that ``fe_ready_o`` is 1 at a boundary "only when" its conditions
+       hold, which left its rise open.
+     - The interface gives the memory cycle's edge (``clk`` edge 1 after the
+       edge that takes the request, 5 for a write taken beside a read), says
+       "exactly when" for ``fe_ready_o`` and when a table access counts as
+       pending. The RTL is unchanged.
+     - gating bench (table cycles, every run; ``make gating-mutants``), every
+       bench run for ``fe_ready_o``
 
 The reviewers also recomputed and found sound the lane arithmetic widths, the
 register-file schedule at every depth from 2 to 6, the readout buffer of 24

@@ -1712,6 +1712,16 @@ module caltrg_tb;
       write_word(table_address(entry), random_word());
       read_check(table_address(entry));
     end
+
+    // Partial strobes on every lane, each byte left out in turn
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int kept = 0; kept < 4; kept++) begin
+        entry = lane * TABLE_WORDS + random_below(TABLE_WORDS);
+        write_word(table_address(entry), random_word());
+        write_bytes(table_address(entry), random_word(), ~(4'b0001 << kept));
+        read_check(table_address(entry));
+      end
+    end
     write_word(ADDR_CTRL, 32'h1);
     ticks(2 * SETTLE_EDGES + 4);
     read_check(ADDR_STATUS);
@@ -2194,6 +2204,81 @@ module caltrg_tb;
     read_tables();
   endtask
 
+  // Directed events on unit tables
+  // With pedestal 0 and gain 1.0 in every word, an end energy is the ADC value of its range, so the
+  // readout words follow from the ADC values alone. The trigger words were worked out by hand from
+  // the interface: a line that ends exactly at -128 in both views, range 2 one count below SAT_LEVEL
+  // on every even plus end, and views whose slope is -1 (Q8.8), which truncation alone puts there.
+  localparam logic [31:0] UNIT_TABLE_WORD = 32'h1000_0000;
+  localparam int UNIT_EVENTS = 3;
+  localparam logic [31:0] UNIT_WORDS [UNIT_EVENTS] = '{32'hFDF9_017C, 32'h0002_007F, 32'hFFFD_007C};
+
+  function automatic void set_end(input int index, input int layer, input int crystal, input int side,
+                                  input logic [47:0] adcs);
+    case_beat[index * BEATS + 6 * layer + crystal / 2][96 * (crystal % 2) + 48 * side +: 48] = adcs;
+  endfunction
+
+  function automatic logic [16:0] unit_energy(input logic [47:0] adcs);
+    for (int r = 0; r < 3; r++) begin
+      if (adcs[12*r +: 12] < reg_reset[2][11:0]) return 17'(adcs[12*r +: 12]);
+    end
+    return 17'(adcs[47:36]);
+  endfunction
+
+  function automatic logic [15:0] unit_crystal(input logic [95:0] ends);
+    logic [16:0] sum;
+    sum = unit_energy(ends[47:0]) + unit_energy(ends[95:48]);
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  task automatic run_unit_events();
+    int events [$];
+    int id;
+    int base;
+    logic [191:0] beat;
+
+    writer_on = 1'b0;
+    write_word(ADDR_CTRL, 32'h0);
+    wait_halted();
+    for (int i = 0; i < TABLE_ENTRIES; i++) write_start(table_address(i), UNIT_TABLE_WORD, 4'hF, -1, -1, id);
+    wait_done(id, 40 * TABLE_ENTRIES);
+
+    base = case_events;
+    for (int e = 0; e < UNIT_EVENTS; e++) begin
+      for (int b = 0; b < BEATS; b++) case_beat[(base + e) * BEATS + b] = '0;
+      for (int f = 0; f < CONFIG_WORDS; f++) case_config[(base + e) * CONFIG_WORDS + f] = reg_reset[2 + f];
+      case_word[base + e] = UNIT_WORDS[e];
+      events.push_back(base + e);
+    end
+
+    // Line through x = 0.25 at the first layer and 0 at the second, in both views
+    for (int z = 0; z < 4; z++) begin
+      set_end(base, z, 0, 0, 48'(z < 2 ? 768 : 1024));
+      if (z < 2) set_end(base, z, 1, 0, 48'(256));
+    end
+
+    // Ranges 0 and 1 saturated, range 2 at 0xFFE, range 3 at 100
+    for (int z = 0; z < 8; z++) begin
+      for (int c = 0; c < 12; c += 2) set_end(base + 1, z, c, 1, {12'd100, 12'hFFE, 12'hFFF, 12'hFFF});
+    end
+
+    // Centroid 768/303 = 2.53 counts at the first layer, 0 at the second
+    for (int z = 0; z < 4; z++) begin
+      set_end(base + 2, z, 0, 0, 48'(300));
+      if (z < 2) set_end(base + 2, z, 1, 0, 48'(3));
+    end
+
+    for (int e = 0; e < UNIT_EVENTS; e++) begin
+      for (int b = 0; b < BEATS; b++) begin
+        beat = case_beat[(base + e) * BEATS + b];
+        case_readout[(base + e) * BEATS + b] = {unit_crystal(beat[191:96]), unit_crystal(beat[95:0])};
+      end
+    end
+
+    start_stream(events, 1'b0);
+    finish_stream(400 * events.size() + 4000);
+  endtask
+
   task automatic run_corners();
     int events [$];
     load_tables();
@@ -2201,6 +2286,7 @@ module caltrg_tb;
     axi_delay_max = 1;
     start_stream(events, 1'b0);
     finish_stream(400 * events.size() + 4000);
+    run_unit_events();
   endtask
 
   // Main sequence

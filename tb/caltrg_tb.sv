@@ -1657,6 +1657,7 @@ module caltrg_tb;
     int entry;
     int field;
     logic [12:0] address;
+    logic [31:0] data;
     logic [12:0] unused_addresses [$];
 
     // Reset values
@@ -1713,12 +1714,14 @@ module caltrg_tb;
       read_check(table_address(entry));
     end
 
-    // Partial strobes on every lane, each byte left out in turn
+    // Partial strobes on every lane, each byte left out in turn. The second write inverts every
+    // bit, so a masked bit that is written anyway shows in the read.
     for (int lane = 0; lane < 4; lane++) begin
       for (int kept = 0; kept < 4; kept++) begin
         entry = lane * TABLE_WORDS + random_below(TABLE_WORDS);
-        write_word(table_address(entry), random_word());
-        write_bytes(table_address(entry), random_word(), ~(4'b0001 << kept));
+        data = random_word();
+        write_word(table_address(entry), data);
+        write_bytes(table_address(entry), ~data, ~(4'b0001 << kept));
         read_check(table_address(entry));
       end
     end
@@ -2288,6 +2291,33 @@ module caltrg_tb;
     finish_stream(400 * events.size() + 4000);
     run_unit_events();
   endtask
+
+  // Reset pulses keep the minimum lengths of the interface, which the equivalence proofs of the
+  // mutant survivors assume at the pins
+  int compute_low_samples = 0;
+  int axi_low_samples = 0;
+
+  always @(posedge clk_i) begin
+    if (!rst_ni) begin
+      compute_low_samples++;
+    end else begin
+      if (compute_low_samples != 0 && compute_low_samples < COMPUTE_RESET_MIN) begin
+        fail($sformatf("rst_ni low at only %0d clk edges", compute_low_samples));
+      end
+      compute_low_samples = 0;
+    end
+  end
+
+  always @(posedge axi_clk_i) begin
+    if (!axi_rst_ni) begin
+      axi_low_samples++;
+    end else begin
+      if (axi_low_samples != 0 && axi_low_samples < AXI_RESET_MIN) begin
+        fail($sformatf("axi_rst_ni low at only %0d axi_clk edges", axi_low_samples));
+      end
+      axi_low_samples = 0;
+    end
+  end
 
   // Main sequence
   initial begin

@@ -33,6 +33,21 @@ gating:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/mutants
 
+# Equivalence proofs of the mutant survivors that neither a port nor a gate enable shows. They
+# run outside CI, and a proof that fails, errs or times out fails the target.
+PROOFS := $(patsubst tests/formal/%.sby,%,$(wildcard tests/formal/*.sby))
+
+proofs: $(addprefix proof-,$(PROOFS))
+
+proof-%: FORCE
+	@mkdir -p build/formal
+	@cd tests/formal && sby -f $*.sby -d ../../build/formal/$* > ../../build/formal/$*.log 2>&1; \
+	  status=$$?; \
+	  echo "$$(tail -n 1 ../../build/formal/$*.log)"; \
+	  exit $$status
+
+FORCE:
+
 include flow/flow.mk
 include scripts/checks.mk
 

@@ -109,111 +109,295 @@ Mutants
 -------
 
 Sign-off's mutant check counts the sign-off bench alone. The figures below
-come from
-``signoff run signoff/caltrg.toml --only lock,design,bench,coverage,mutants``
-with ``-j 2`` for the default draw and ``-j 1 --seed N`` for the others.
-Every run passed both bars (26 of 30 and 14 of 20). Coverage was 100% of
-lines and branches, with the one excluded line.
+come from the six draws on the bench of commit 4f0409c::
+
+   signoff run signoff/caltrg.toml --only design,bench,coverage,mutants -j 2 --out build/signoff/final-default
+   signoff run signoff/caltrg.toml --only design,bench,coverage,mutants -j 2 --seed N --out build/signoff/final-sN
+
+with ``N`` from 1 to 5. Every run passed both bars (26 of 30 and 14 of 20),
+and coverage stayed at 100% of lines and branches with the one excluded
+line. The last column gives the same draw on the bench before the checks
+below (commit 3e560ae, ``-j 4``), where seed 4 missed the first bar. On the
+new bench all twelve runs pass (``signoff run signoff/caltrg.toml --only
+design,bench -j 2 --out build/signoff/function``, 22 s with the build), and
+so do the twelve runs of the gating bench on the unchanged RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 20 44
+   :widths: 14 18 18 26 24
 
    * - Draw
      - All modules
      - Control logic
      - Survivors
+     - Before, all and control
    * - default
      - 28 of 30 (93.3%)
      - 19 of 20 (95%)
-     - 13 and 20 (all), 95 (control), described below
+     - 13, 20, 95
+     - 28 of 30, 19 of 20
    * - seed 1
      - 29 of 30 (96.7%)
      - 19 of 20 (95%)
-     - 5: the layer-sum ``reader_busy`` held at 0. 99: the
-       parked-weight mutant 95 again
+     - 5, 99
+     - 29 of 30, 19 of 20
    * - seed 2
      - 27 of 30 (90%)
      - 20 of 20 (100%)
-     - 0: lane 2's ``!table_taken`` inverted, which moves the table memory
-       cycle one edge later. 12: ``moment_busy`` left out of
-       ``pipeline_busy``. 27: ``tower_threshold_high`` loaded with every read
-       instead of the first
+     - 0, 12, 27
+     - 27 of 30, 20 of 20
    * - seed 3
      - 27 of 30 (90%)
      - 18 of 20 (90%)
-     - 0: ``centroid_z[0]`` stuck at 0 in the fit's ``layer_shift``. 9:
-       ``compute_reset_early`` stuck at 1 in ``compute_resetting``, which
-       holds every compute gate open. 21: reset value of lane 3's
-       ``table_valid`` inverted. 91: ``~reset`` stuck at 1 in ``rvalid_next``.
-       108: the ``tower_threshold_high`` copy of seed 2's mutant 27
+     - 0, 9, 21, 91, 108
+     - 27 of 30, 18 of 20
+   * - seed 4
+     - 28 of 30 (93.3%)
+     - 20 of 20 (100%)
+     - 8, 18
+     - 25 of 30, 20 of 20
+   * - seed 5
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%)
+     - 10, 28, 108, 109
+     - 27 of 30, 18 of 20
 
-The bench figures were the same in every run: event interval 48 cycles,
-energy latency 11 and trigger latency 53.
-
-The three survivors of the default draw change nothing at the ports, so no
-port test can catch them. Each was applied by hand to a copy of the RTL and
-run through ``tb/gating.py --rtl``:
+Each survivor has one answer, listed in this order of preference: a bench
+check that fails with the mutant applied, a check of the gating bench on a
+patch of the mutant, or a proof that the block's outputs do not change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 12 40 48
 
-   * - Mutant (default draw)
-     - Caught by
-     - Why the ports do not show it
-   * - 13: AXI gate enable stuck at 1 (``axi_gate``)
-     - AXI gate, in all twelve runs
-     - Every AXI register holds its value through its own enable, or reloads
-       the same value, while the gate would be closed. ``reset_late`` can keep
-       a stale 1 in the original, but only while no table access is pending,
-       when ``table_reset`` has nothing to clear.
-   * - 20: ``table_strobe & !table_write`` stuck at 1 in lane 2's
-       ``sram_read``
-     - strobe pairs, from the first checked cycle (``idle``, ``tables`` and
-       ``axi`` were tried)
-     - The read strobe matters only with the enable. A table write then
-       becomes a write-through read, which loads the macro output with the
-       written word, and the lane's capture register is loaded again by the
-       next read before the AXI slave or the lane pipeline uses it.
-   * - the same read strobe raised with every table strobe, writes included
-       (applied by hand only)
-     - strobe pairs, in the table writes of all twelve runs
-     - as above
-   * - fit gate enable stuck at 1 (applied by hand only)
-     - idle gates, in all twelve runs
-     - not examined, it was applied to see the idle-gates check fail
-   * - 95: ``layer_valid && layer_first`` inverted for ``parked_s``
-     - none, it is equivalent (see below)
-     - no output can differ
+   * - Mutant
+     - Change
+     - Answer
+   * - default 13
+     - AXI gate enable stuck at 1
+     - AXI gate check of the gating bench, patch ``default-13``
+   * - default 20
+     - ``table_strobe & !table_write`` stuck at 1 in lane 2's ``sram_read``
+     - strobe pairs check of the gating bench, patch ``default-20``
+   * - default 95, seed 1 99
+     - ``layer_valid && layer_first`` inverted as the load condition of ``parked_s``
+     - listed, proof undecided
+   * - seed 1 5
+     - the layer-sum ``reader_busy`` held at 0
+     - listed, see below
+   * - seed 2 0
+     - lane 2's ``!table_taken`` inverted, so the table memory cycle comes one edge later
+     - table-cycle check of the gating bench, tied to the first edge after the request, patch ``seed2-0``
+   * - seed 2 12
+     - ``moment_busy`` left out of ``pipeline_busy``
+     - listed, proof undecided
+   * - seed 2 27, seed 3 108
+     - ``tower_threshold_high`` loaded at every edge of the reader clock instead of with the first read
+     - listed, proof undecided
+   * - seed 3 0
+     - ``centroid_z[0]`` stuck at 0 in ``centroid_z == 3'd2``, so ``layer_shift`` is also set for layer 3
+     - listed, proof undecided
+   * - seed 3 9
+     - ``compute_reset_early`` stuck at 1 in ``compute_resetting``, which holds every compute gate open
+     - idle gates check of the gating bench, patch ``seed3-9``
+   * - seed 3 21
+     - reset value of lane 3's ``table_valid`` inverted
+     - listed, no proof
+   * - seed 3 91
+     - ``~reset`` stuck at 1 in ``rvalid_next``
+     - proof ``seed3-91``
+   * - seed 4 8
+     - ``held_energy[0]`` inverted at its flop output
+     - listed, proof undecided
+   * - seed 4 18
+     - ``table_pending`` stuck at 1 in the AXI gate enable
+     - AXI gate check of the gating bench, patch ``seed4-18``
+   * - seed 5 10
+     - ``held_peak_crystal[0]`` inverted at its flop output
+     - listed, proof undecided
+   * - seed 5 28
+     - ``parked_x[4]`` inverted at its flop output
+     - listed, no test
+   * - seed 5 108
+     - the compute reset no longer clears ``fit_valid``
+     - proof ``seed5-108``
+   * - seed 5 109
+     - load condition of the moment unit's ``layer_threshold`` inverted
+     - proof ``seed5-109``
 
-Mutant 95 makes ``parked_s[1]`` load the layer weight at every fit edge except
-the one after a first layer (``z`` 0 or 1) arrives, instead of only at that
-edge. The register ``weight`` is loaded only with ``centroid_valid``. The moment
-unit raises ``centroid_valid`` at step 5, and from step 5 the step count goes
-to 6 or 1, so the next edge clears it, and ``moment_busy`` keeps the reader
-clock running for that edge. The edge that takes layer ``z + 1`` into
-``weight`` therefore always sees ``layer_valid`` at 0, and there the mutant
-loads ``parked_s[1]`` with the weight of layer ``z``. ``parked_s[1]`` is read
-only by the shifts that come with layers 1 and 2, and at those edges both
-designs hold the weight of layer 0 and of layer 1 respectively. The values
-that ``parked_s[0]`` adds to the sums of layers 2 and 3 are then the same, and
-so are every sum, quotient and trigger word. ``parked_s[1]`` holds other
-values in the two designs at other times, but never at an edge that reads it.
-The layer-spacing check confirms the
-premise in all twelve runs, and with the mutant applied by hand all twelve
-runs pass.
+Bench checks
+~~~~~~~~~~~~
 
-The other survivors look like busy terms that another busy term covers (5,
-12), copies reloaded before they are used (27, 108), a parked-weight shift at
-a layer after which nothing reads it (seed 3's 0), a valid chain in lane 3 of
-which only the busy term is read (21), a reset term that the early reset
-stage covers (91) and a table memory cycle moved within its slot (seed 2's
-0). They have not been worked through and have no new test yet. The
-table-cycle rule of the gating bench accepts the later cycle, so seed 2's
-mutant 0 would need that rule tied to the first ``clk`` edge after the
-request. Mutant 9 of seed 3 is a gating mutant like 13. Applied by hand, it
-fails the idle-gates check in all twelve runs of the gating bench.
+Two additions to the sign-off bench killed four survivors of the seeds that
+had never been drawn.
+
+- ``test=axi`` writes one word of every lane in full and then writes its
+  inverse with each byte strobe left out in turn, and reads the word back. A
+  bit that the mask should keep but the memory writes anyway shows in the
+  read (seed 4, mutant 13).
+- ``test=corners`` ends with three directed events on unit tables, where
+  every word holds pedestal 0 and gain 1.0, so an end energy is the ADC value
+  of its range and the bench forms the readout words itself. The trigger
+  words were worked out from *Interface of CALTRG*, sections Calibration,
+  Shower-axis fit and Trigger word, and the reference model gives the same
+  words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 26 38
+
+   * - Event
+     - Trigger word
+     - What it pins down
+   * - layers 0 and 1 at ``x`` = 64, layers 2 and 3 at 0 (Q8.8)
+     - ``0xFDF9017C``
+     - slope −32, both lines end at exactly −128, so both views are contained
+       (seed 4, mutant 15)
+   * - every even plus end at ADC values 0xFFF, 0xFFF, 0xFFE, 100
+     - ``0x0002007F``
+     - range 2 lies one count below ``SAT_LEVEL`` and is chosen (seed 5,
+       mutant 23)
+   * - layers 0 and 1 at ``x`` = 2 (3 of 303 in crystal 1), layers 2 and 3
+       at 0
+     - ``0xFFFD007C``
+     - ``w·x`` = 606 has bit 1 set, and the slope of −1 in Q8.8 truncates to 0
+       if that bit is lost (seed 4, mutant 19)
+
+Repeating each mutant's run of ``build/signoff/final-s4`` and
+``build/signoff/final-s5`` with its ``mutants/runs/NUMBER.log.cmd`` gives:
+
+.. code-block:: text
+
+   seed 4, 13: read 154 at 0x12ec (taken at clk edge 2395): table word expected 0x7b255325, seen 0x7b255327
+   seed 4, 15: event 53 (case event 53): trig_word_o expected 0xfdf9017c, seen 0xfdf9015c
+   seed 4, 19: event 55 (case event 55): trig_word_o expected 0xfffd007c, seen 0x0001007c
+   seed 5, 23: event 54 (case event 54) readout word 0: expected 0x00000ffe, seen 0x00000064
+
+Gating patches
+~~~~~~~~~~~~~~
+
+Survivors that change only a clock-gate enable or a calibration SRAM strobe
+are kept as patches in ``tests/cases/mutants/``, named after the draw and the
+mutant number. Each applies the mutant's change with ``patch -p1`` to a copy
+of the repository, and the gating bench must fail on it. Seed 4's mutant 18,
+``table_pending`` stuck at 1 in the AXI gate enable, fails the AXI gate check
+in all twelve runs (``python3 tb/gating.py --rtl COPY/rtl --out
+build/gating-seed4-18 -j 2``). The patches of the default draw's 13 and 20,
+seed 2's 0 and seed 3's 9 come with the gating bench.
+
+Equivalence proofs
+~~~~~~~~~~~~~~~~~~
+
+Where neither a port nor a gate enable differs, we prove that the mutant
+changes no output. ``make proofs`` runs every ``tests/formal/*.sby`` with SBY
+outside CI. Each proof reads the RTL of the whole block with ``read_slang``,
+and every port except the scan and test-mode pins is a free input. The SRAM read data are
+free as well, and so are a few data registers where a proof cuts them, which
+only widens what the proof covers. The gating cells are modelled as a latch
+and an AND, with ``multiclock on``, so the gates act as on silicon. All
+flops start at 0, as in sign-off's own proofs.
+
+A proof keeps the mutant's version of the changed register, or of the
+changed term, beside the RTL and asserts that the two agree at every edge at
+which the RTL reads them. The reads are few and named in each file, so the
+two designs hold the same state at every other flop, and their outputs are
+equal.
+
+The proofs assume two rules of *Interface of CALTRG*: each reset pin is low
+for at least four edges of its clock (section Resets), and ``test_mode_i`` is
+0 (section Ports). The bench now fails a run in which either reset pin is
+sampled low at fewer edges than that. It was seen to fail on a copy whose
+compute reset pulse was cut to two edges (``rst_ni low at only 2 clk
+edges``, ``test=reset_compute``). Nothing inside the block is assumed,
+because every proof holds the whole block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 16 26
+
+   * - Proof
+     - Assertion
+     - Engine
+     - Result
+   * - ``seed3-91``
+     - the mutant's ``rvalid_next`` equals the RTL's at every edge of the
+       AXI clock
+     - ``abc pdr``
+     - PASS, 1 s
+   * - ``seed5-108``
+     - the mutant's ``fit_valid`` equals the RTL's at every ``clk`` edge out
+       of compute reset
+     - ``abc pdr``
+     - PASS, 1 s
+   * - ``seed5-109``
+     - each bit of the mutant's ``layer_threshold`` equals the RTL's at every
+       edge that takes a layer sum
+     - ``abc pdr``
+     - PASS, 2 s
+
+``make -j 2 proofs`` passed in 4 s of wall time with the three proofs above.
+It fails when a proof fails, errs or times out (900 s each). It was seen to
+fail twice: on a copy of the proof of seed 3's mutant 91 that
+held the mutant with ``~reset_early`` stuck at 1 instead, which changes
+``rvalid`` (``make proof-bad-91``, FAIL at step 7), and on the proof of
+mutant 95 with a 20 s time-out (``make proof-short-95``, TIMEOUT, exit 2).
+Neither copy was kept.
+
+A test-mode switch in mid-run is outside the proofs.
+
+Listed survivors
+~~~~~~~~~~~~~~~~
+
+Where a proof ran out of time, its files are kept in ``tests/formal/open/``,
+outside ``make proofs``, with the same layout as the proofs that pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Mutant
+     - Why it stays listed
+   * - default 95, seed 1 99
+     - ``open/default-95`` holds the moment unit and the whole pipeline ahead
+       of it, so that the order and spacing of layers need no assumption. It
+       timed out after 900 s. The layer-spacing check of the gating bench
+       holds in all twelve runs on the unchanged RTL.
+   * - seed 1 5
+     - Its effect on ``HALTED`` is the subject of ``open/seed1-5``, which
+       timed out after 900 s. Its effect on the reader gate is an enable that
+       is lower at edges where ``moment_busy`` already holds the gate open or
+       where no reader register changes. The gating rules only catch an enable that is
+       high while idle, and a rule that requires the gate open at the two edges
+       after every read-bus word would describe this RTL, not the interface.
+   * - seed 2 12
+     - ``open/seed2-12`` timed out after 900 s.
+   * - seed 2 27, seed 3 108
+     - Design review row DR-4 asks whether a register write between the reads
+       of one event reaches it. ``test=config`` writes the thresholds inside
+       events, and the mutant passes it: ``tower_threshold_high`` is reloaded
+       from the register file's copy, which is taken at an event's first read
+       from the input stage's copy of beat 0. ``open/seed2-27``, which would
+       also cover a compute reset at the edge of a first read, timed out after
+       1200 s.
+   * - seed 3 0
+     - ``open/seed3-0`` timed out after 1200 s.
+   * - seed 3 21
+     - No proof yet. It needs two copies of lane 3 that read the same
+       calibration data, and the proof model gives every macro its own free
+       read data.
+   * - seed 4 8, seed 5 10
+     - The inverted flop output is fed back while the register holds, so the
+       stored bit toggles at every reader edge between ``tower_valid`` and
+       ``fit_valid``, and the word sees the right value because that count is
+       fixed. ``open/seed4-8`` timed out after 900 s, and ``open/seed5-10``
+       also timed out after 900 s.
+   * - seed 5 28
+     - We expect a port to show it. Bit 4 of ``parked_x[1]`` toggles at every
+       fit edge while it holds, so the value shifted into the sums depends on how many
+       fit edges lie between a view's first layer and its shift. That count
+       changes with a one-cycle stall between layers 0 and 1 while the previous
+       event's fit runs, and the error of 16 in ``w·x`` reaches the word only
+       at a slope or containment boundary. No bench run makes such an event.
 
 Known weaknesses of the bench
 -----------------------------

@@ -2209,9 +2209,9 @@ module caltrg_tb;
 
   // Directed events on unit tables
   // With pedestal 0 and gain 1.0 in every word, an end energy is the ADC value of its range, so the
-  // readout words follow from the ADC values alone. The trigger words were worked out by hand from
-  // the interface: a line that ends exactly at -128 in both views, range 2 one count below SAT_LEVEL
-  // on every even plus end, and views whose slope is -1 (Q8.8), which truncation alone puts there.
+  // readout words follow from the ADC values alone. The trigger words follow from the interface: a
+  // line that ends exactly at -128 in both views, range 2 one count below SAT_LEVEL on every even
+  // plus end, and views whose slope is -1 (Q8.8), which truncation alone puts there.
   localparam logic [31:0] UNIT_TABLE_WORD = 32'h1000_0000;
   localparam int UNIT_EVENTS = 3;
   localparam logic [31:0] UNIT_WORDS [UNIT_EVENTS] = '{32'hFDF9_017C, 32'h0002_007F, 32'hFFFD_007C};
@@ -2265,7 +2265,7 @@ module caltrg_tb;
       for (int c = 0; c < 12; c += 2) set_end(base + 1, z, c, 1, {12'd100, 12'hFFE, 12'hFFF, 12'hFFF});
     end
 
-    // Centroid 768/303 = 2.53 counts at the first layer, 0 at the second
+    // Centroid 256 * 3 / 303, truncated to 2 (Q8.8), at the first layer and 0 at the second
     for (int z = 0; z < 4; z++) begin
       set_end(base + 2, z, 0, 0, 48'(300));
       if (z < 2) set_end(base + 2, z, 1, 0, 48'(3));

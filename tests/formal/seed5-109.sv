@@ -16,7 +16,7 @@ module proof_seed5_109 (
   // It is read only at the edge that takes a layer sum into the divider
   always @(posedge dut.reader_clock) begin
     if (dut.moments.layer_pending) begin
-      assert (layer_threshold_mutant == dut.moments.layer_threshold);
+      for (int i = 0; i < 20; i++) assert (layer_threshold_mutant[i] == dut.moments.layer_threshold[i]);
     end
   end
 

@@ -27,8 +27,8 @@ module proof_seed3_0 (
   // parked_s[0] and parked_x[0] are read only with the second layer of a view (z 2 or 3)
   always @(posedge dut.fit_clock) begin
     if (dut.fit.layer_valid && dut.fit.layer_z[2:1] == 2'd1) begin
-      assert (parked_weight_mutant == dut.fit.parked_s[0]);
-      assert (parked_centroid_mutant == dut.fit.parked_x[0]);
+      for (int i = 0; i < 20; i++) assert (parked_weight_mutant[i] == dut.fit.parked_s[0][i]);
+      for (int i = 0; i < 32; i++) assert (parked_centroid_mutant[i] == dut.fit.parked_x[0][i]);
     end
   end
 

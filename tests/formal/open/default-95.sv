@@ -16,7 +16,7 @@ module proof_default_95 (
   // Its only reader is the shift into parked_s[0]
   always @(posedge dut.fit_clock) begin
     if (dut.fit.layer_valid && dut.fit.layer_shift) begin
-      assert (parked_weight_mutant == dut.fit.parked_s[1]);
+      for (int i = 0; i < 20; i++) assert (parked_weight_mutant[i] == dut.fit.parked_s[1][i]);
     end
   end
 

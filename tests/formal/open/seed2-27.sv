@@ -16,7 +16,7 @@ module proof_seed2_27 (
   // The trigger unit reads it only at the edge that takes tower_valid
   always @(posedge dut.reader_clock) begin
     if (dut.tower_valid) begin
-      assert (threshold_high_mutant == dut.tower_threshold_high);
+      for (int i = 0; i < 24; i++) assert (threshold_high_mutant[i] == dut.tower_threshold_high[i]);
     end
   end
 

@@ -776,6 +776,14 @@ module caltrg_tb;
     if (axi_pin_low && !axi_direct && (offset == 1 || offset == 2)) taken_in_reset[kind][offset - 1]++;
   endfunction
 
+  // A write completed at the 2nd edge of an AXI reset whose address came at the 1st
+  function automatic void count_split_in_reset(input int id);
+    if (axi_pin_low && !axi_direct && axi_edge - axi_low_edge == 2 && tx_address_edge[id % SLOTS] == axi_edge - 1 &&
+        tx_data_edge[id % SLOTS] == axi_edge) begin
+      split_in_reset++;
+    end
+  endfunction
+
   function automatic void perform_write(input int id);
     int slot;
     int kind;
@@ -790,6 +798,7 @@ module caltrg_tb;
     tx_index[slot] = index;
     tx_expect_latency[slot] = 1;
     count_taken_in_reset(kind == KIND_TABLE ? 1 : 0);
+    count_split_in_reset(id);
     case (kind)
       KIND_RW: begin
         merged = byte_merge(reg_value[index], tx_data[slot], tx_strb[slot]) & reg_mask[index];
@@ -1246,6 +1255,7 @@ module caltrg_tb;
   // write, table write, read)
   int taken_in_reset [3][2];
   int halves_dropped = 0;
+  int split_in_reset = 0;
 
   function automatic void axi_drive();
     if (!axi_rst_ni && !(axi_hold_through_reset && !axi_direct && axi_edge < axi_low_edge + 2)) begin
@@ -2347,9 +2357,9 @@ module caltrg_tb;
     end
     data = random_word();
 
-    // The gating bench forgets a write's first half at an edge with axi_rst_ni low, so a write whose
-    // halves are apart gets the master that drops its requests when the pin falls.
-    axi_hold_through_reset = which != 0 && data_delay == 0;
+    // A write whose halves are two or more axi_clk edges apart gets the master that drops its requests
+    // when the pin falls, so that its data are never offered into the reset.
+    axi_hold_through_reset = which != 0 && data_delay <= 1;
     if (offset < 0) begin
       if (which != 1) rst_ni = 1'b0;
       if (which != 0) axi_rst_ni = 1'b0;
@@ -2428,6 +2438,13 @@ module caltrg_tb;
     for (int which = 1; which < 3; which++) begin
       for (int offset = 0; offset <= 8; offset++) write_under_reset(which, 1'b1, offset, 3);
     end
+
+    // Halves one axi_clk edge apart, so that the address and the data fall on the 1st and 2nd edges
+    // after the pin is sampled low and the write is complete at the edge that clears the readies
+    for (int which = 1; which < 3; which++) begin
+      for (int offset = 0; offset <= 8; offset++) write_under_reset(which, 1'b1, offset, 1);
+    end
+    if (split_in_reset == 0) fail("no write had its address and data taken at the 1st and 2nd edges of an AXI reset");
     if (halves_dropped == 0) fail("no write had only its address taken when an AXI reset dropped it");
 
     for (int kind = 0; kind < 2; kind++) begin

@@ -598,8 +598,8 @@ edge around a compute reset. In the AXI resets of ``test=reset_table`` and
 ``test=reset_both`` the master keeps its requests up until the readies are
 cleared, so requests are taken at the 1st and 2nd ``axi_clk`` edges after the
 pin is sampled low, and ``test=reset_table`` also lets an AXI reset separate a
-table write's address from its data. A write whose halves are taken at
-different edges of an AXI reset's first two edges is not exercised by a run.
+table write's address from its data and takes a table write's address and
+data at the 1st and 2nd edges of an AXI reset.
 
 In test mode (``test_mode_i`` = 1) both synchronizers are bypassed and the
 pins act as synchronous resets directly.

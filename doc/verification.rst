@@ -604,10 +604,13 @@ with the run that now checks it, or stays open with its reason.
        ``axi_rst_ni`` is sampled low.
      - Closed in ``test=reset_table`` and ``test=reset_both``, where the
        master keeps its requests up until the readies clear, and a write
-       whose data come later is dropped. Open for a write whose two halves
-       are taken at different edges among those two. The gating bench
-       forgets a held half at an edge with the pin low, so it would report the
-       memory cycle of such a write as unexpected.
+       whose data come later is dropped. ``test=reset_table`` also takes a
+       table write's address at the 1st edge and its data at the 2nd, and
+       fails if no write does so. The write is performed. The gating bench
+       used to forget a held half at any edge with the pin low and reported
+       that write's memory cycle as unexpected (4 failures in
+       ``test=reset_table``). It now drops a held half at the edge that clears
+       the readies.
    * - At a compute reset ``fe_ready_o`` was allowed at the last edge in
        reset, the other admission rules were off from the pin edge to three
        edges after release, ``rd_valid_o`` was judged from the 3rd edge,
@@ -635,8 +638,9 @@ with the run that now checks it, or stays open with its reason.
        in every run.
    * - The gating bench accepts a table memory cycle anywhere within 12
        edges of the request, and matches reads and writes independently.
-     - Open. The rule belongs to the gating bench, which is changed on its
-       own. Seed 2's mutant 0 (see Mutants) rests on it.
+     - Closed. The gating bench holds each memory cycle to the edge that the
+       interface now gives (see Clock gates and calibration SRAMs), and seed
+       2's mutant 0 fails it.
    * - The counters never wrap.
      - Open. 2^32 events cannot be simulated, and the sign-off bench may not
        force a start value.

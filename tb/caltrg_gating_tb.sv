@@ -243,4 +243,26 @@ module caltrg_gating_tb;
     if (axi_active()) last_axi_activity = edge_number;
   end
 
+  // Layer order at the fit
+  // The fit's proofs assume these of its inputs at its own clock edges from its first reset on,
+  // so they are checked there and not at clk edges. A reset starts the order again at layer 0.
+  bit fit_reset_seen = 1'b0;
+  bit fit_centroid_before = 1'b0;
+  int fit_next_layer = 0;
+
+  always @(posedge bench.dut.fit_clock) begin
+    if (fit_reset_seen && bench.dut.fit.centroid_valid && fit_centroid_before) begin
+      bench.fail("fit took layer results at two of its edges in a row");
+    end
+    if (fit_reset_seen && bench.dut.fit.centroid_valid && !bench.dut.fit.reset &&
+        int'(bench.dut.fit.centroid_z) != fit_next_layer) begin
+      bench.fail($sformatf("fit took layer %0d where layer %0d was due", bench.dut.fit.centroid_z, fit_next_layer));
+    end
+
+    if (bench.dut.fit.reset) fit_reset_seen = 1'b1;
+    fit_centroid_before = bench.dut.fit.centroid_valid;
+    if (bench.dut.fit.reset) fit_next_layer = 0;
+    else if (bench.dut.fit.centroid_valid) fit_next_layer = (int'(bench.dut.fit.centroid_z) + 1) % 8;
+  end
+
 endmodule

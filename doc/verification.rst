@@ -142,6 +142,23 @@ count, so it ends in ``BENCH FAIL``.
      - The moment unit's layer strobe (``centroid_valid``) is never high at
        two ``clk`` edges in a row. The parked-weight argument below rests on
        it.
+   * - fit layers
+     - At the fit's own clock edges (``fit_clock``), from the first edge with
+       the fit's ``reset`` high, ``centroid_valid`` is never high at two edges
+       in a row, and a layer taken out of reset carries the ``centroid_z``
+       after that of the layer taken before it, counted from 0 after each
+       reset and from 7 back to 0. The proofs ``default-95`` and ``seed3-0``
+       assume both rules.
+
+The fit layers check samples at ``fit_clock`` because the proofs count the
+fit's own edges, and these can be fewer than the ``clk`` edges of the layer
+spacing check. It passes all twelve runs on the unchanged RTL
+(``python3 tb/gating.py --out build/gating -j 2``). It fails eleven of them
+(all but ``test=idle``, which has no layers) on two copies of the RTL that
+were not committed. With ``centroid_valid_next`` also set at step 6 of the
+moment unit it reports ``fit took layer results at two of its edges in a
+row``, and with ``centroid_z`` loaded as ``{layer_z[2:1], 1'b0}`` it reports
+``fit took layer 0 where layer 1 was due``.
 
 The table-cycle rule used to accept a memory cycle anywhere up to 12
 ``clk`` edges after the request, so a cycle one edge late passed. The
@@ -322,7 +339,7 @@ patch of the mutant, or a proof that the block's outputs do not change.
      - strobe pairs check of the gating bench, patch ``default-20-lane-2-read-strobe``
    * - default 95, seed 1 99
      - ``layer_valid && layer_first`` inverted as the load condition of ``parked_s``
-     - listed, proof undecided
+     - proof ``default-95`` on the fit unit
    * - seed 1 5
      - the layer-sum ``reader_busy`` held at 0
      - listed, see below
@@ -337,7 +354,7 @@ patch of the mutant, or a proof that the block's outputs do not change.
      - listed, proof undecided
    * - seed 3 0
      - ``centroid_z[0]`` stuck at 0 in ``centroid_z == 3'd2``, so ``layer_shift`` is also set for layer 3
-     - listed, proof undecided
+     - proof ``seed3-0`` on the fit unit
    * - seed 3 9
      - ``compute_reset_early`` stuck at 1 in ``compute_resetting``, which holds every compute gate open
      - idle gates check of the gating bench, patch ``seed-3-09-compute-reset-early``
@@ -449,8 +466,23 @@ for at least four edges of its clock (section Resets), and ``test_mode_i`` is
 0 (section Ports). The bench now fails a run in which either reset pin is
 sampled low at fewer edges than that. It was seen to fail on a copy whose
 compute reset pulse was cut to two edges (``rst_ni low at only 2 clk
-edges``, ``test=reset_compute``). Nothing inside the block is assumed,
-because every proof holds the whole block.
+edges``, ``test=reset_compute``). Nothing inside the block is assumed by
+these proofs, because they hold the whole block.
+
+The whole-block proofs of the two fit survivors ran out of time, so
+``default-95`` and ``seed3-0`` hold the fit unit alone on its own clock,
+with every input free. Its flops start at any value, and the assumptions and
+assertions apply from the first edge with ``reset`` high. Two rules of the
+layer strobe are assumed instead of the pipeline that makes them: no layer
+result at two fit edges in a row, and the layers of an event in the order
+``z`` = 0 to 7, starting again at 0 after a reset. The fit layers check of
+the gating bench asserts both. The first rule matters because mutant 95
+loads ``parked_s[1]`` only at edges without a first layer, so it needs an
+edge between layers 0 and 1 (and 1 and 2) at which the weight of the earlier
+layer is still held. The second puts layer 0 ahead of layer 1 and layer 2
+right after layer 1. Seed 3's mutant 0 only shifts the same ``parked_s[1]``
+into ``parked_s[0]`` a second time at layer 3, which the order alone makes
+harmless.
 
 .. list-table::
    :header-rows: 1
@@ -475,14 +507,36 @@ because every proof holds the whole block.
        edge that takes a layer sum
      - ``abc pdr``
      - PASS, 2 s
+   * - ``default-95``
+     - the mutant's ``parked_s[1]`` equals the RTL's at every fit edge that
+       shifts it into ``parked_s[0]``, its only reader (fit unit, both layer
+       rules assumed)
+     - ``abc pdr``
+     - PASS, 1 s
+   * - ``seed3-0``
+     - the mutant's ``parked_s[0]`` and ``parked_x[0]`` equal the RTL's at
+       every fit edge of a second layer of a view (``z`` 2 or 3), where the
+       sums read them (fit unit, layer order assumed)
+     - ``abc pdr``
+     - PASS, 1 s
 
-``make -j 2 proofs`` passed in 4 s of wall time with the three proofs above.
-It fails when a proof fails, errs or times out (900 s each). It was seen to
+``make -j 2 proofs`` passed in 5 s of wall time with the five proofs above.
+It fails when a proof fails, errs or times out (600 s for the fit-unit
+proofs, 900 s for the others). It was seen to
 fail twice: on a copy of the proof of seed 3's mutant 91 that
 held the mutant with ``~reset_early`` stuck at 1 instead, which changes
-``rvalid`` (``make proof-bad-91``, FAIL at step 7), and on the proof of
-mutant 95 with a 20 s time-out (``make proof-short-95``, TIMEOUT, exit 2).
+``rvalid`` (``make proof-bad-91``, FAIL at step 7), and on the earlier
+whole-block proof of mutant 95 with a 20 s time-out (``make proof-short-95``, TIMEOUT, exit 2).
 Neither copy was kept.
+
+The two fit-unit proofs were seen to fail on copies made in ``build/``,
+each in about 1 s with a counterexample of three to five steps:
+``default-95`` without the spacing rule, ``default-95`` without the order
+rule, ``seed3-0`` without the order rule, and ``seed3-0`` with the mutant's
+``layer_shift`` set for layer 2 alone, which leaves layer 2's sums the
+previous event's parked layer. A cover run of ``default-95`` with both rules
+(smtbmc z3, depth 12) reached the shift of layer 2 at step 7, so the rules
+leave the asserted edges reachable.
 
 A test-mode switch in mid-run is outside the proofs.
 
@@ -498,11 +552,6 @@ outside ``make proofs``, with the same layout as the proofs that pass.
 
    * - Mutant
      - Why it stays listed
-   * - default 95, seed 1 99
-     - ``open/default-95`` holds the moment unit and the whole pipeline ahead
-       of it, so that the order and spacing of layers need no assumption. It
-       timed out after 900 s. The layer-spacing check of the gating bench
-       holds in all twelve runs on the unchanged RTL.
    * - seed 1 5
      - Its effect on ``HALTED`` is the subject of ``open/seed1-5``, which
        timed out after 900 s. Its effect on the reader gate is an enable that
@@ -520,8 +569,6 @@ outside ``make proofs``, with the same layout as the proofs that pass.
        from the input stage's copy of beat 0. ``open/seed2-27``, which would
        also cover a compute reset at the edge of a first read, timed out after
        1200 s.
-   * - seed 3 0
-     - ``open/seed3-0`` timed out after 1200 s.
    * - seed 3 21
      - No proof yet. It needs two copies of lane 3 that read the same
        calibration data, and the proof model gives every macro its own free

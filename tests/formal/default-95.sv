@@ -1,22 +1,29 @@
-// Default draw, mutant 95 (seed 1, mutant 99): the load condition of parked_s inverted, so that
-// parked_s[1] takes the layer weight at every fit edge except the one after a first layer
+// Default draw, mutant 95 (seed 1, mutant 99), on the fit unit: the mutant's parked_s[1] beside
+// the RTL's, equal at every shift into parked_s[0], which is its only reader
 module proof_default_95 (
-`include "ports.svh"
+`include "fit_ports.svh"
 );
 
-`include "dut.svh"
+`include "fit.svh"
 
-  // parked_s[1] as the mutant loads it
-  logic [19:0] parked_weight_mutant;
-
-  always_ff @(posedge dut.fit_clock) begin
-    if (!(dut.fit.layer_valid && dut.fit.layer_first)) parked_weight_mutant <= dut.fit.weight;
+  // Premises
+  // Layer results never come at two fit edges in a row, and the layers of an event come in
+  // the order z = 0 to 7.
+  always_comb begin
+    if (reset_seen && centroid_before) assume (!centroid_valid);
+    if (reset_seen && centroid_valid && !reset) assume (centroid_z == next_layer);
   end
 
-  // Its only reader is the shift into parked_s[0]
-  always @(posedge dut.fit_clock) begin
-    if (dut.fit.layer_valid && dut.fit.layer_shift) begin
-      for (int i = 0; i < 20; i++) assert (parked_weight_mutant[i] == dut.fit.parked_s[1][i]);
+  // parked_s[1] as the mutant loads it
+  logic [caltrg_pkg::LAYER_SUM_W-1:0] parked_weight_mutant;
+
+  always_ff @(posedge clk) begin
+    if (!(fit.layer_valid && fit.layer_first)) parked_weight_mutant <= fit.weight;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && fit.layer_valid && fit.layer_shift) begin
+      assert (parked_weight_mutant == fit.parked_s[1]);
     end
   end
 

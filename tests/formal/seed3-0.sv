@@ -1,34 +1,39 @@
-// Seed 3, mutant 0: centroid_z[0] stuck at 0 in 'centroid_z == 3'd2', so that layer_shift is also
-// set for layer 3
+// Seed 3, mutant 0, on the fit unit: the mutant's layer_shift, set also for layer 3, and the
+// parked_s[0] and parked_x[0] that it loads beside the RTL's, equal at every edge of a second
+// layer of a view (z 2 or 3), the only edges at which the sums read them
 module proof_seed3_0 (
-`include "ports.svh"
+`include "fit_ports.svh"
 );
 
-`include "dut.svh"
+`include "fit.svh"
 
-  // layer_shift and the first parked layer as the mutant loads them
-  logic        layer_shift_mutant;
-  logic [19:0] parked_weight_mutant;
-  logic [31:0] parked_centroid_mutant;
+  // Premise
+  // The layers of an event come in the order z = 0 to 7.
+  always_comb begin
+    if (reset_seen && centroid_valid && !reset) assume (centroid_z == next_layer);
+  end
 
-  always_ff @(posedge dut.fit_clock) begin
-    if (dut.fit.centroid_valid) begin
-      layer_shift_mutant <= (dut.fit.centroid_z == 3'd1) || (dut.fit.centroid_z[2:1] == 2'd1);
+  // layer_shift and parked layer as the mutant loads them
+  logic                               layer_shift_mutant;
+  logic [caltrg_pkg::LAYER_SUM_W-1:0] parked_weight_mutant;
+  logic [31:0]                        parked_centroid_mutant;
+
+  always_ff @(posedge clk) begin
+    if (centroid_valid) layer_shift_mutant <= (centroid_z == 3'd1) || (centroid_z[2:1] == 2'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (fit.layer_valid && layer_shift_mutant) begin
+      parked_weight_mutant <= fit.parked_s[1];
+      parked_centroid_mutant <= fit.parked_x[1];
     end
   end
 
-  always_ff @(posedge dut.fit_clock) begin
-    if (dut.fit.layer_valid && layer_shift_mutant) begin
-      parked_weight_mutant <= dut.fit.parked_s[1];
-      parked_centroid_mutant <= dut.fit.parked_x[1];
-    end
-  end
-
-  // parked_s[0] and parked_x[0] are read only with the second layer of a view (z 2 or 3)
-  always @(posedge dut.fit_clock) begin
-    if (dut.fit.layer_valid && dut.fit.layer_z[2:1] == 2'd1) begin
-      for (int i = 0; i < 20; i++) assert (parked_weight_mutant[i] == dut.fit.parked_s[0][i]);
-      for (int i = 0; i < 32; i++) assert (parked_centroid_mutant[i] == dut.fit.parked_x[0][i]);
+  // Every read goes through one of the second-layer selects
+  always @(posedge clk) begin
+    if (reset_seen && fit.layer_valid && fit.second != '0) begin
+      assert (parked_weight_mutant == fit.parked_s[0]);
+      assert (parked_centroid_mutant == fit.parked_x[0]);
     end
   end
 

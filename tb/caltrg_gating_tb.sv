@@ -205,6 +205,26 @@ module caltrg_gating_tb;
     axi_pin_low = {axi_pin_low[0], !bench.axi_rst_ni};
   endfunction
 
+  // Word spacing on the reader clock
+  // The trigger unit's proofs assume that fit_valid, out of compute reset, comes exactly 42 reader
+  // edges after the last tower_valid, so the held fields always see the same number of edges.
+  localparam int WORD_SPACING = 42;
+  int reader_edge = 0;
+  int tower_reader_edge = NEVER;
+  int tower_clk_edge = NEVER;
+
+  always @(posedge bench.dut.reader_clock) begin
+    reader_edge++;
+    if (bench.dut.fit_valid && !bench.dut.compute_reset && reader_edge - tower_reader_edge != WORD_SPACING) begin
+      bench.fail($sformatf("fit_valid %0d reader edges (%0d clk edges) after the last tower_valid, not %0d",
+                           reader_edge - tower_reader_edge, bench.clk_edge - tower_clk_edge, WORD_SPACING));
+    end
+    if (bench.dut.tower_valid) begin
+      tower_reader_edge = reader_edge;
+      tower_clk_edge = bench.clk_edge;
+    end
+  end
+
   // Both sides in one process, so that a request and its memory cycle are counted in one order at a shared edge
   always @(posedge bench.clk_i) begin
     bit near_reset;

@@ -142,6 +142,10 @@ count, so it ends in ``BENCH FAIL``.
      - The moment unit's layer strobe (``centroid_valid``) is never high at
        two ``clk`` edges in a row. The parked-weight argument below rests on
        it.
+   * - word spacing
+     - Out of compute reset, ``fit_valid`` is sampled exactly 42 edges of the
+       reader clock after the last edge that sampled ``tower_valid``. The
+       proofs of the trigger unit assume it.
 
 The table-cycle rule used to accept a memory cycle anywhere up to 12
 ``clk`` edges after the request, so a cycle one edge late passed. The
@@ -349,13 +353,13 @@ patch of the mutant, or a proof that the block's outputs do not change.
      - proof ``seed3-91``
    * - seed 4 8
      - ``held_energy[0]`` inverted at its flop output
-     - listed, proof undecided
+     - proof ``seed4-8`` on the trigger unit, word-spacing check of the gating bench
    * - seed 4 18
      - ``table_pending`` stuck at 1 in the AXI gate enable
      - AXI gate check of the gating bench, patch ``seed-4-18-axi-gate-table-pending``
    * - seed 5 10
      - ``held_peak_crystal[0]`` inverted at its flop output
-     - listed, proof undecided
+     - proof ``seed5-10`` on the trigger unit, word-spacing check of the gating bench
    * - seed 5 28
      - ``parked_x[4]`` inverted at its flop output
      - listed, no test
@@ -431,9 +435,9 @@ Equivalence proofs
 
 Where neither a port nor a gate enable differs, we prove that the mutant
 changes no output. ``make proofs`` runs every ``tests/formal/*.sby`` with SBY
-outside CI. Each proof reads the RTL of the whole block with ``read_slang``,
-and every port except the scan and test-mode pins is a free input. The SRAM read data are
-free as well, and so are a few data registers where a proof cuts them, which
+outside CI. Each proof except those of the trigger unit (below) reads the
+RTL of the whole block with ``read_slang``, and every port except the scan
+and test-mode pins is a free input. The SRAM read data are free as well, and so are a few data registers where a proof cuts them, which
 only widens what the proof covers. The gating cells are modelled as a latch
 and an AND, with ``multiclock on``, so the gates act as on silicon. All
 flops start at 0, as in sign-off's own proofs.
@@ -449,8 +453,32 @@ for at least four edges of its clock (section Resets), and ``test_mode_i`` is
 0 (section Ports). The bench now fails a run in which either reset pin is
 sampled low at fewer edges than that. It was seen to fail on a copy whose
 compute reset pulse was cut to two edges (``rst_ni low at only 2 clk
-edges``, ``test=reset_compute``). Nothing inside the block is assumed,
-because every proof holds the whole block.
+edges``, ``test=reset_compute``). A proof that holds the whole block
+assumes nothing inside it.
+
+The proofs ``seed4-8`` and ``seed5-10`` hold the trigger unit alone, which
+proves in seconds where the whole block ran out of time. ``trigger_pair.sv``
+drives two copies of ``caltrg_trigger`` from the same free inputs on one clock
+and asserts at every step that ``trig_energy_o``, ``trig_word_o``, both
+strobes, ``event_count``, ``trigger_count`` and ``reader_busy`` are equal.
+Each script applies its mutant to the second copy with Yosys's ``mutate`` at
+the place that sign-off reports (the ``$dff`` of ``held_energy`` or
+``held_peak_crystal``, pin ``Q``, bit 0), so the proof covers the mutant
+itself and not a model of it.
+
+Either mutant inverts a flop output that also feeds the flop's hold path, so
+the stored bit toggles at every edge while the register holds, and the word
+reads the right value only after an even number of edges. The two proofs
+therefore assume one rule on the unit's inputs: out of compute reset,
+``fit_valid`` comes exactly 42 edges of the unit's clock after the last
+``tower_valid``. In the block that clock is the reader clock. Section
+Latency of *Interface of CALTRG* gives 53 − 11 = 42 ``clk`` edges, and the
+reader gate passes all of them, because the unit's own ``reader_busy``
+holds the gate open from the edge after ``tower_valid`` through the edge
+after ``fit_valid``. A compute reset in between clears the fit unit, so that event
+gives no ``fit_valid``, and the next event loads the held fields again. The
+word-spacing check of the gating bench asserts the rule, and it holds in all
+twelve runs on the unchanged RTL.
 
 .. list-table::
    :header-rows: 1
@@ -475,14 +503,50 @@ because every proof holds the whole block.
        edge that takes a layer sum
      - ``abc pdr``
      - PASS, 2 s
+   * - ``seed4-8``
+     - every output of the trigger unit equals that of its mutated copy at
+       every edge, under the word-spacing premise
+     - ``abc pdr``
+     - PASS, 2 s
+   * - ``seed5-10``
+     - every output of the trigger unit equals that of its mutated copy at
+       every edge, under the word-spacing premise
+     - ``abc pdr``
+     - PASS, 2 s
 
-``make -j 2 proofs`` passed in 4 s of wall time with the three proofs above.
-It fails when a proof fails, errs or times out (900 s each). It was seen to
+``make -j 2 proofs`` passed in 6 s of wall time with the five proofs above.
+It fails when a proof fails, errs or times out (900 s for a whole-block
+proof, 600 s for one of the trigger unit). It was seen to
 fail twice: on a copy of the proof of seed 3's mutant 91 that
 held the mutant with ``~reset_early`` stuck at 1 instead, which changes
 ``rvalid`` (``make proof-bad-91``, FAIL at step 7), and on the proof of
 mutant 95 with a 20 s time-out (``make proof-short-95``, TIMEOUT, exit 2).
 Neither copy was kept.
+
+The trigger-unit proofs were seen to fail on copies under ``build/`` that
+were not kept, each run with ``sby -f``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Input
+     - Result
+   * - ``seed4-8`` and ``seed5-10`` with a spacing of 41 or 43 edges
+     - FAIL, ``trig_word_o`` differs (and ``trigger_count`` for ``seed4-8``)
+   * - ``seed4-8`` with the premise left out
+     - FAIL, ``trig_word_o`` and ``trigger_count`` differ
+   * - ``seed4-8`` with the mutant moved to bit 0 of the ``$dff`` of
+       ``trig_word_o``
+     - FAIL, ``trig_word_o`` differs
+   * - ``seed5-10`` with a spacing of 44 edges
+     - PASS, since only an even count hides the toggling bit
+
+The word-spacing check fails in eleven of the twelve runs of
+``python3 tb/gating.py --rtl build/rtl-late-fit/rtl`` on a copy whose fit unit
+delays ``fit_valid`` by one edge (``fit_valid 43 reader edges (43 clk edges)
+after the last tower_valid, not 42``). ``test=idle`` passes there, because it
+sends no event.
 
 A test-mode switch in mid-run is outside the proofs.
 
@@ -526,12 +590,6 @@ outside ``make proofs``, with the same layout as the proofs that pass.
      - No proof yet. It needs two copies of lane 3 that read the same
        calibration data, and the proof model gives every macro its own free
        read data.
-   * - seed 4 8, seed 5 10
-     - The inverted flop output is fed back while the register holds, so the
-       stored bit toggles at every reader edge between ``tower_valid`` and
-       ``fit_valid``, and the word sees the right value because that count is
-       fixed. ``open/seed4-8`` timed out after 900 s, and ``open/seed5-10``
-       also timed out after 900 s.
    * - seed 5 28
      - We expect a port to show it. Bit 4 of ``parked_x[1]`` toggles at every
        fit edge while it holds, so the value shifted into the sums depends on how many

@@ -358,7 +358,7 @@ patch of the mutant, or a proof that the block's outputs do not change.
      - listed, proof undecided
    * - seed 5 28
      - ``parked_x[4]`` inverted at its flop output
-     - listed, no test
+     - directed event with a one-beat stall at beat 12 in ``test=corners``
    * - seed 5 108
      - the compute reset no longer clears ``fit_valid``
      - proof ``seed5-108``
@@ -369,14 +369,14 @@ patch of the mutant, or a proof that the block's outputs do not change.
 Bench checks
 ~~~~~~~~~~~~
 
-Two additions to the sign-off bench killed four survivors of the seeds that
+Two additions to the sign-off bench killed five survivors of the seeds that
 had never been drawn.
 
 - ``test=axi`` writes one word of every lane in full and then writes its
   inverse with each byte strobe left out in turn, and reads the word back. A
   bit that the mask should keep but the memory writes anyway shows in the
   read (seed 4, mutant 13).
-- ``test=corners`` ends with three directed events on unit tables, where
+- ``test=corners`` ends with four directed events on unit tables, where
   every word holds pedestal 0 and gain 1.0, so an end energy is the ADC value
   of its range and the bench forms the readout words itself. The trigger
   words were worked out from *Interface of CALTRG*, sections Calibration,
@@ -403,6 +403,18 @@ had never been drawn.
      - ``0xFFFD007C``
      - ``w·x`` = 606 has bit 1 set, and the slope of −1 in Q8.8 truncates to 0
        if that bit is lost (seed 4, mutant 19)
+   * - layers 0 and 1 at ``x`` = 0, layers 2 and 3 at 32, with beat 12 held
+       back for one cycle
+     - ``0x0205007C``
+     - slope exactly 16 in both views, so a first layer that gains 16 in
+       ``w·x`` while it waits drops one view to Q3.4 slope 0 (seed 5,
+       mutant 28)
+
+The fourth event follows the third while the fit of the third still runs, so
+the fit clock runs at every edge, and beat 12 (the first of layer 2) is held
+back for one cycle. The parked first layers then wait an odd number of edges
+before layers 2 and 3 join them, where every other event gives an even number.
+The word comes from the reference model.
 
 Repeating each mutant's run of ``build/signoff/final-s4`` and
 ``build/signoff/final-s5`` with its ``mutants/runs/NUMBER.log.cmd`` gives:
@@ -413,6 +425,7 @@ Repeating each mutant's run of ``build/signoff/final-s4`` and
    seed 4, 15: event 53 (case event 53): trig_word_o expected 0xfdf9017c, seen 0xfdf9015c
    seed 4, 19: event 55 (case event 55): trig_word_o expected 0xfffd007c, seen 0x0001007c
    seed 5, 23: event 54 (case event 54) readout word 0: expected 0x00000ffe, seen 0x00000064
+   seed 5, 28: event 56 (case event 56): trig_word_o expected 0x0205007c, seen 0x0201007c
 
 Gating patches
 ~~~~~~~~~~~~~~
@@ -532,13 +545,6 @@ outside ``make proofs``, with the same layout as the proofs that pass.
        ``fit_valid``, and the word sees the right value because that count is
        fixed. ``open/seed4-8`` timed out after 900 s, and ``open/seed5-10``
        also timed out after 900 s.
-   * - seed 5 28
-     - We expect a port to show it. Bit 4 of ``parked_x[1]`` toggles at every
-       fit edge while it holds, so the value shifted into the sums depends on how many
-       fit edges lie between a view's first layer and its shift. That count
-       changes with a one-cycle stall between layers 0 and 1 while the previous
-       event's fit runs, and the error of 16 in ``w·x`` reaches the word only
-       at a slope or containment boundary. No bench run makes such an event.
 
 Places where the bench checked less than the interface
 ------------------------------------------------------

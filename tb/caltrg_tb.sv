@@ -2765,10 +2765,11 @@ module caltrg_tb;
   // With pedestal 0 and gain 1.0 in every word, an end energy is the ADC value of its range, so the
   // readout words follow from the ADC values alone. The trigger words follow from the interface: a
   // line that ends exactly at -128 in both views, range 2 one count below SAT_LEVEL on every even
-  // plus end, and views whose slope is -1 (Q8.8), which truncation alone puts there.
+  // plus end, views whose slope is -1 (Q8.8), which truncation alone puts there, and a slope of
+  // exactly 16 (Q8.8) in both views, which any error in the sums moves to another Q3.4 step.
   localparam logic [31:0] UNIT_TABLE_WORD = 32'h1000_0000;
-  localparam int UNIT_EVENTS = 3;
-  localparam logic [31:0] UNIT_WORDS [UNIT_EVENTS] = '{32'hFDF9_017C, 32'h0002_007F, 32'hFFFD_007C};
+  localparam int UNIT_EVENTS = 4;
+  localparam logic [31:0] UNIT_WORDS [UNIT_EVENTS] = '{32'hFDF9_017C, 32'h0002_007F, 32'hFFFD_007C, 32'h0205_007C};
 
   function automatic void set_end(input int index, input int layer, input int crystal, input int side,
                                   input logic [47:0] adcs);
@@ -2825,6 +2826,12 @@ module caltrg_tb;
       if (z < 2) set_end(base + 2, z, 1, 0, 48'(3));
     end
 
+    // Line through x = 0 at the first layer and 0.125 at the second, in both views
+    for (int z = 0; z < 4; z++) begin
+      set_end(base + 3, z, 0, 0, 48'(z < 2 ? 1024 : 896));
+      if (z >= 2) set_end(base + 3, z, 1, 0, 48'(128));
+    end
+
     for (int e = 0; e < UNIT_EVENTS; e++) begin
       for (int b = 0; b < BEATS; b++) begin
         beat = case_beat[(base + e) * BEATS + b];
@@ -2833,6 +2840,18 @@ module caltrg_tb;
     end
 
     start_stream(events, 1'b0);
+
+    // The last event arrives while the fit of the one before still runs, so the fit clock runs at
+    // every edge. Holding its layer 2 back for one beat makes the parked first layers wait an odd
+    // number of edges, which shows a parked bit that flips while it holds.
+    fork
+      begin
+        while (fe_pos != UNIT_EVENTS - 1) @(tick);
+        fe_hold_beat = 12;
+        while (fe_beat != 12) @(tick);
+        fe_hold_beat = -1;
+      end
+    join_none
     finish_stream(400 * events.size() + 4000);
   endtask
 

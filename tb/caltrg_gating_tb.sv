@@ -227,6 +227,17 @@ module caltrg_gating_tb;
     end
     centroid_before = bench.dut.centroid_valid;
 
+    // Premises of the busy-term proofs
+    if (last_compute_reset != NEVER && bench.dut.input_stage.first_beat && !bench.dut.beat_valid &&
+        bench.dut.lane_busy == '0 &&
+        (bench.dut.register_file.write_layer != 3'd0 || bench.dut.register_file.write_pair != 3'd0)) begin
+      bench.fail($sformatf("register file at layer %0d pair %0d with the input at an event boundary and no beat in flight",
+                           bench.dut.register_file.write_layer, bench.dut.register_file.write_pair));
+    end
+    if (last_compute_reset != NEVER && bench.dut.tower_valid && (bench.dut.fit.running || bench.dut.fit_valid)) begin
+      bench.fail("tower sum arrived while the fit of the event before was still running");
+    end
+
     // The clock process raises both clocks before either is seen, so axi_clk_i is already high at a shared edge
     if (bench.axi_clk_i) track_requests();
 

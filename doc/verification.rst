@@ -142,6 +142,14 @@ count, so it ends in ``BENCH FAIL``.
      - The moment unit's layer strobe (``centroid_valid``) is never high at
        two ``clk`` edges in a row. The parked-weight argument below rests on
        it.
+   * - write position
+     - At an event boundary (beat count 0) with no beat accepted at the last
+       edge and every lane idle, the register file's ``write_layer`` and
+       ``write_pair`` are both 0. The proofs of seed 1's 5 and seed 2's 12
+       assume it.
+   * - fit overlap
+     - ``tower_valid`` is never high while the fit still runs the event
+       before (``running`` or ``fit_valid``). The same two proofs assume it.
 
 The table-cycle rule used to accept a memory cycle anywhere up to 12
 ``clk`` edges after the request, so a cycle one edge late passed. The
@@ -325,13 +333,13 @@ patch of the mutant, or a proof that the block's outputs do not change.
      - listed, proof undecided
    * - seed 1 5
      - the layer-sum ``reader_busy`` held at 0
-     - listed, see below
+     - proof ``seed1-5``
    * - seed 2 0
      - lane 2's ``!table_taken`` inverted, so the table memory cycle comes one edge later
      - table-cycle check of the gating bench, tied to the first edge after the request, patch ``seed-2-00-lane-2-table-taken``
    * - seed 2 12
      - ``moment_busy`` left out of ``pipeline_busy``
-     - listed, proof undecided
+     - proof ``seed2-12``
    * - seed 2 27, seed 3 108
      - ``tower_threshold_high`` loaded at every edge of the reader clock instead of with the first read
      - listed, proof undecided
@@ -449,8 +457,18 @@ for at least four edges of its clock (section Resets), and ``test_mode_i`` is
 0 (section Ports). The bench now fails a run in which either reset pin is
 sampled low at fewer edges than that. It was seen to fail on a copy whose
 compute reset pulse was cut to two edges (``rst_ni low at only 2 clk
-edges``, ``test=reset_compute``). Nothing inside the block is assumed,
-because every proof holds the whole block.
+edges``, ``test=reset_compute``).
+
+The busy terms of seed 1's 5 and seed 2's 12 depend on how far the input
+stage, the register file and the fit have got, and a proof of the whole
+block did not finish in 900 s. Their proofs therefore cut every register of
+9 bits or more (except ``trig_word_o`` in ``seed1-5``) and all of the AXI,
+readout and quotient state, which leaves about 50 control registers, and
+they assume two rules that the gating bench checks in all twelve runs
+(write position and fit overlap, see Clock gates and calibration SRAMs).
+Without them PDR had to learn that the beat count and the register file's
+write position move together, and that a fit ends before the next tower
+sum. Nothing else inside the block is assumed.
 
 .. list-table::
    :header-rows: 1
@@ -475,14 +493,42 @@ because every proof holds the whole block.
        edge that takes a layer sum
      - ``abc pdr``
      - PASS, 2 s
+   * - ``seed1-5``
+     - the next ``HALTED`` with the mutant's ``pipeline_busy`` equals the
+       RTL's at every ``clk`` edge, and wherever the mutant's reader gate
+       enable is 0 and ``layer_busy`` is 1, every valid and strobe behind the
+       reader gate and every load condition there is 0, so no reader register
+       changes (write position and fit overlap assumed)
+     - ``abc pdr``
+     - PASS, 41 s
+   * - ``seed2-12``
+     - the next ``HALTED`` with the mutant's ``pipeline_busy`` equals the
+       RTL's at every ``clk`` edge (write position and fit overlap assumed)
+     - ``abc pdr``
+     - PASS, 3 s
 
-``make -j 2 proofs`` passed in 4 s of wall time with the three proofs above.
-It fails when a proof fails, errs or times out (900 s each). It was seen to
+``make -j 1 proofs`` passed in 248 s of wall time with the five proofs
+above, of which ``seed1-5`` took 237 s. Its time varies between runs of PDR
+(41 s in an earlier run). It fails when a proof fails, errs or times out
+(600 s for ``seed1-5`` and ``seed2-12``, 900 s for the others). It was seen to
 fail twice: on a copy of the proof of seed 3's mutant 91 that
 held the mutant with ``~reset_early`` stuck at 1 instead, which changes
 ``rvalid`` (``make proof-bad-91``, FAIL at step 7), and on the proof of
 mutant 95 with a 20 s time-out (``make proof-short-95``, TIMEOUT, exit 2).
 Neither copy was kept.
+
+The two newer proofs were each seen to fail on a copy with a bad input.
+``seed1-5`` with ``moment_busy`` also left out of the mutant's reader enable
+failed its reader-gate assertion at step 31 (``abc pdr``, 3 s). ``seed2-12``
+with the assertion widened to ``pipeline_busy`` itself at every edge, without
+the conditions of ``HALTED``, failed at step 43 (``abc bmc3``). The two gating checks were seen to fail on copies of
+the RTL. With ``write_layer`` reset to 1 the write position check fails in all
+twelve runs (``register file at layer 1 pair 0 with the input at an event
+boundary and no beat in flight``, ``test=idle`` at ``clk`` edge 2). With
+``PHASE_OUTPUT`` raised from 33 to 63 the fit overlap check fails in nine of
+them (``tower sum arrived while the fit of the event before was still
+running``, ``test=workload`` at ``clk`` edge 4770). On the unchanged RTL both
+hold in all twelve runs (``python3 tb/gating.py --out build/gating -j 2``).
 
 A test-mode switch in mid-run is outside the proofs.
 
@@ -503,15 +549,6 @@ outside ``make proofs``, with the same layout as the proofs that pass.
        of it, so that the order and spacing of layers need no assumption. It
        timed out after 900 s. The layer-spacing check of the gating bench
        holds in all twelve runs on the unchanged RTL.
-   * - seed 1 5
-     - Its effect on ``HALTED`` is the subject of ``open/seed1-5``, which
-       timed out after 900 s. Its effect on the reader gate is an enable that
-       is lower at edges where ``moment_busy`` already holds the gate open or
-       where no reader register changes. The gating rules only catch an enable that is
-       high while idle, and a rule that requires the gate open at the two edges
-       after every read-bus word would describe this RTL, not the interface.
-   * - seed 2 12
-     - ``open/seed2-12`` timed out after 900 s.
    * - seed 2 27, seed 3 108
      - Design review row DR-4 asks whether a register write between the reads
        of one event reaches it. ``test=config`` writes the thresholds inside

@@ -509,7 +509,7 @@ sum. Nothing else inside the block is assumed.
 
 ``make -j 1 proofs`` passed in 248 s of wall time with the five proofs
 above, of which ``seed1-5`` took 237 s. Its time varies between runs of PDR
-(41 s in an earlier run). It fails when a proof fails, errs or times out
+(41 s and 115 s in two other runs). It fails when a proof fails, errs or times out
 (600 s for ``seed1-5`` and ``seed2-12``, 900 s for the others). It was seen to
 fail twice: on a copy of the proof of seed 3's mutant 91 that
 held the mutant with ``~reset_early`` stuck at 1 instead, which changes

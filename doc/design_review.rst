@@ -67,7 +67,8 @@ test or run record that covers each row, or says that none does.
        changed that event's result.
      - Every event takes its own copy at its first beat and carries it to
        the stages that use it.
-     - ``test=config``
+     - ``test=config``, and proof ``seed2-27`` for the copies behind the
+       input stage
    * - DR-5
      - medium
      - The trigger word fields added up to 31 bits, so bit 31 was a constant

@@ -142,6 +142,11 @@ count, so it ends in ``BENCH FAIL``.
      - The moment unit's layer strobe (``centroid_valid``) is never high at
        two ``clk`` edges in a row. The parked-weight argument below rests on
        it.
+   * - lane clock after reset
+     - A lane clock edge that follows one with ``compute_reset`` high sees
+       ``compute_reset``, ``compute_reset_early`` or ``beat_valid`` high, and
+       one that follows an edge with ``compute_reset_early`` high alone sees
+       ``compute_reset`` high. The proof ``seed3-21`` assumes both.
 
 The table-cycle rule used to accept a memory cycle anywhere up to 12
 ``clk`` edges after the request, so a cycle one edge late passed. The
@@ -334,7 +339,7 @@ patch of the mutant, or a proof that the block's outputs do not change.
      - listed, proof undecided
    * - seed 2 27, seed 3 108
      - ``tower_threshold_high`` loaded at every edge of the reader clock instead of with the first read
-     - listed, proof undecided
+     - proof ``seed2-27``
    * - seed 3 0
      - ``centroid_z[0]`` stuck at 0 in ``centroid_z == 3'd2``, so ``layer_shift`` is also set for layer 3
      - listed, proof undecided
@@ -343,7 +348,7 @@ patch of the mutant, or a proof that the block's outputs do not change.
      - idle gates check of the gating bench, patch ``seed-3-09-compute-reset-early``
    * - seed 3 21
      - reset value of lane 3's ``table_valid`` inverted
-     - listed, no proof
+     - proof ``seed3-21``, with the lane clock check of the gating bench
    * - seed 3 91
      - ``~reset`` stuck at 1 in ``rvalid_next``
      - proof ``seed3-91``
@@ -433,8 +438,10 @@ Where neither a port nor a gate enable differs, we prove that the mutant
 changes no output. ``make proofs`` runs every ``tests/formal/*.sby`` with SBY
 outside CI. Each proof reads the RTL of the whole block with ``read_slang``,
 and every port except the scan and test-mode pins is a free input. The SRAM read data are
-free as well, and so are a few data registers where a proof cuts them, which
-only widens what the proof covers. The gating cells are modelled as a latch
+not free. The macro model has no driver on its read data, which
+``read_slang`` takes as x and ``setundef -zero`` then sets to 0, so these
+proofs see every table word as 0. A few data registers are free where a
+proof cuts them, which only widens what the proof covers. The gating cells are modelled as a latch
 and an AND, with ``multiclock on``, so the gates act as on silicon. All
 flops start at 0, as in sign-off's own proofs.
 
@@ -449,8 +456,8 @@ for at least four edges of its clock (section Resets), and ``test_mode_i`` is
 0 (section Ports). The bench now fails a run in which either reset pin is
 sampled low at fewer edges than that. It was seen to fail on a copy whose
 compute reset pulse was cut to two edges (``rst_ni low at only 2 clk
-edges``, ``test=reset_compute``). Nothing inside the block is assumed,
-because every proof holds the whole block.
+edges``, ``test=reset_compute``). A whole-block proof assumes nothing inside the
+block. The unit proofs ``seed2-27`` and ``seed3-21`` are described below.
 
 .. list-table::
    :header-rows: 1
@@ -475,9 +482,22 @@ because every proof holds the whole block.
        edge that takes a layer sum
      - ``abc pdr``
      - PASS, 2 s
+   * - ``seed2-27``
+     - each bit of the mutant's ``tower_threshold_high`` equals the RTL's at
+       every reader edge that takes ``tower_valid``
+     - ``abc pdr``
+     - PASS, 238 s
+   * - ``seed3-21``
+     - the mutant's ``lane_busy`` of lane 3 equals the RTL's at every lane
+       clock edge outside a compute reset, and each bit of its
+       ``end_energy`` equals the RTL's at every edge that takes lane 0's
+       ``end_valid``
+     - ``abc pdr``
+     - PASS, 100 to 309 s
 
-``make -j 2 proofs`` passed in 4 s of wall time with the three proofs above.
-It fails when a proof fails, errs or times out (900 s each). It was seen to
+``make -j 2 proofs`` passed in 310 s of wall time with the five proofs above.
+It fails when a proof fails, errs or times out (900 s for the whole block,
+600 s for a unit proof). It was seen to
 fail twice: on a copy of the proof of seed 3's mutant 91 that
 held the mutant with ``~reset_early`` stuck at 1 instead, which changes
 ``rvalid`` (``make proof-bad-91``, FAIL at step 7), and on the proof of
@@ -485,6 +505,67 @@ mutant 95 with a 20 s time-out (``make proof-short-95``, TIMEOUT, exit 2).
 Neither copy was kept.
 
 A test-mode switch in mid-run is outside the proofs.
+
+Proofs of units
+~~~~~~~~~~~~~~~
+
+Where the whole block ran out of time, a proof holds only the units that
+contain the mutant. Their inputs are free, so the proof covers every
+sequence the rest of the block can give them, and a premise is added only
+where a mutant would show with some input that the block never gives. Every
+premise is a check of the gating bench.
+
+``seed2-27`` holds the register file and the layer-sum unit as the block
+connects them, each on its own gate cell with the enable terms of the two
+units. The remaining enable terms, the end energies, the event copies of the
+input stage and the compute reset are free at every ``clk`` edge, so the
+proof needs no premise. The register file takes its copies only at an
+event's first read, so every read of the event carries the value that the
+first read loaded. This answers design review row DR-4 for the copies behind
+the input stage. The input stage's copy of ``THRESHOLD_HIGH`` may change at
+any edge between the reads of an event, as a register write would change
+it, and the mutant's copy, which takes every read, still agrees with the
+RTL's where the trigger unit reads it.
+
+``seed3-21`` holds lane 3 and lane 0 on one clock, which stands for the
+edges of the lane clock. Beside lane 3 it rebuilds the stage valids and data
+registers behind ``table_valid`` with the mutant's reset value. Both read
+the same table data register, which is cut to a free value at every edge.
+After a reset the mutant's ``table_valid`` stays at 1 until the next lane
+edge, so it reaches ``lane_busy`` (and through it ``HALTED`` and the lane
+gate) unless that edge takes a beat or starts another reset. The proof
+assumes this of the lane clock, and the lane-clock check of the gating bench
+asserts it. With a beat, the extra valid runs ahead of the beat's own valids
+inside a ``lane_busy`` that is already high, and every data register it
+loads is loaded again by the beat before the register file takes
+``end_energy``. Lane 3's own ``end_valid`` has no reader.
+
+Both proofs were seen to fail on a bad input, and the new gating check as
+well. None of the copies was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Bad input
+     - Result
+   * - ``seed2-27`` on a copy of the RTL whose register file takes its
+       copies at every read, as a register write would reach them
+     - FAIL at step 137, 2 s
+   * - ``seed3-21`` without the premise after a reset edge, or without the
+       one after ``compute_reset_early`` alone
+     - FAIL at step 4 (``lane_busy``), 1 s each
+   * - ``seed3-21`` with the rebuilt ``end_energy`` loaded by the partial
+       stage's valid instead of the product stage's
+     - FAIL at step 8 (``end_energy``), 1 s
+   * - gating bench on a copy whose lane gate stays open one ``clk`` edge
+       after the compute reset
+     - ``lane clock ran after a compute reset with no beat and no reset``,
+       all twelve runs
+   * - gating bench on a copy whose ``compute_reset_early`` comes from the
+       first synchronizer flop, two edges ahead of ``compute_reset``
+     - ``lane clock edge after compute_reset_early alone did not see
+       compute_reset`` in three runs, and every run fails
 
 Listed survivors
 ~~~~~~~~~~~~~~~~
@@ -512,20 +593,8 @@ outside ``make proofs``, with the same layout as the proofs that pass.
        after every read-bus word would describe this RTL, not the interface.
    * - seed 2 12
      - ``open/seed2-12`` timed out after 900 s.
-   * - seed 2 27, seed 3 108
-     - Design review row DR-4 asks whether a register write between the reads
-       of one event reaches it. ``test=config`` writes the thresholds inside
-       events, and the mutant passes it: ``tower_threshold_high`` is reloaded
-       from the register file's copy, which is taken at an event's first read
-       from the input stage's copy of beat 0. ``open/seed2-27``, which would
-       also cover a compute reset at the edge of a first read, timed out after
-       1200 s.
    * - seed 3 0
      - ``open/seed3-0`` timed out after 1200 s.
-   * - seed 3 21
-     - No proof yet. It needs two copies of lane 3 that read the same
-       calibration data, and the proof model gives every macro its own free
-       read data.
    * - seed 4 8, seed 5 10
      - The inverted flop output is fed back while the register holds, so the
        stored bit toggles at every reader edge between ``tower_valid`` and

@@ -205,6 +205,25 @@ module caltrg_gating_tb;
     axi_pin_low = {axi_pin_low[0], !bench.axi_rst_ni};
   endfunction
 
+  // Lane clock around a compute reset
+  // Lane 3's table_valid is left at its reset value until the next lane edge, so after an edge in
+  // reset the gate must stay shut until a beat or another reset comes, and compute_reset_early
+  // alone must be followed by compute_reset.
+  bit lane_reset_before;
+  bit lane_early_before;
+
+  always @(posedge bench.dut.lane_clock) begin
+    if (bench.checks_on && lane_reset_before &&
+        !(bench.dut.compute_reset || bench.dut.compute_reset_early || bench.dut.beat_valid)) begin
+      bench.fail("lane clock ran after a compute reset with no beat and no reset");
+    end
+    if (bench.checks_on && lane_early_before && !bench.dut.compute_reset) begin
+      bench.fail("lane clock edge after compute_reset_early alone did not see compute_reset");
+    end
+    lane_reset_before = bench.dut.compute_reset;
+    lane_early_before = bench.dut.compute_reset_early && !bench.dut.compute_reset;
+  end
+
   // Both sides in one process, so that a request and its memory cycle are counted in one order at a shared edge
   always @(posedge bench.clk_i) begin
     bit near_reset;

@@ -18,7 +18,8 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
-// The read data is left undriven, so the proof takes it as a free input at every step.
+// The read data has no driver. The reader drives it with x, and setundef -zero in the proofs makes
+// it 0, so a proof that needs free table data cuts the register behind the macro.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,

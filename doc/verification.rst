@@ -480,9 +480,13 @@ Where neither a port nor a gate enable differs, we prove that the mutant
 changes no output. ``make proofs`` runs every ``tests/formal/*.sby`` with SBY
 outside CI. The whole-block proofs read the RTL of the block with
 ``read_slang``, and every port except the scan and test-mode pins is a free
-input. The SRAM read data are not free. The macro model has no driver on its
-read data, which ``read_slang`` takes as x and ``setundef -zero`` then sets
-to 0, so these proofs see every table word as 0. A few data registers are
+input. The macro model has no driver on its read data, which ``read_slang``
+takes as x. The proofs of seed 3's 91 and seed 5's 108 and 109 first turn
+every undriven bit into a free input at every step (``setundef -undriven
+-anyseq``), so the SRAM read data are free there. A first version of these
+scripts went straight to ``setundef -zero`` and saw every table word as 0;
+they passed both ways. ``seed1-5`` and ``seed2-12`` cut the registers behind
+the macros, and ``seed3-21`` cuts lane 3's table word. A few data registers are
 free where a proof cuts them, which only widens what the proof covers. The gating cells are modelled as a latch
 and an AND, with ``multiclock on``, so the gates act as on silicon. All
 flops start at 0, as in sign-off's own proofs.

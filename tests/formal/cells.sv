@@ -1,5 +1,4 @@
-// Kit cells as the proofs see them: the gating latch and AND, and the calibration SRAM with free
-// read data.
+// Kit cells as the proofs see them: the gating latch and AND, and the calibration SRAM
 
 module sg13g2_slgcp_1 (
   output logic GCLK,
@@ -18,8 +17,8 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
-// The read data has no driver. The reader drives it with x, and setundef -zero in the proofs makes
-// it 0, so a proof that needs free table data cuts the register behind the macro.
+// The read data has no driver. The whole-block proofs turn undriven bits into free inputs at every
+// step (setundef -undriven -anyseq) before any other undefined value is set to 0.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,

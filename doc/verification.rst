@@ -464,14 +464,14 @@ Repeating each mutant's run of ``build/signoff/final-s4`` and
 Gating patches
 ~~~~~~~~~~~~~~
 
-Survivors that change only a clock-gate enable or a calibration SRAM strobe
-are kept as patches in ``tests/cases/mutants/``, named after the draw and the
-mutant number. Each applies the mutant's change with ``patch -p1`` to a copy
-of the repository, and the gating bench must fail on it. Seed 4's mutant 18,
-``table_pending`` stuck at 1 in the AXI gate enable, fails the AXI gate check
-in all twelve runs (``python3 tb/gating.py --rtl COPY/rtl --out
-build/gating-seed-4-18 -j 2``). The patches of the default draw's 13 and 20,
-seed 2's 0 and seed 3's 9 come with the gating bench.
+The five survivors that change only a clock-gate enable or a calibration
+SRAM strobe are patches in ``tests/cases/mutants/``, and ``make
+gating-mutants`` fails unless the gating bench fails on each (see Clock gates
+and calibration SRAMs). Seed 4's mutant 18, ``table_pending`` stuck at 1 in
+the AXI gate enable, fails the AXI gate check in all twelve runs. Seed 1's
+mutant 5 also lowers the reader gate's enable, but only at edges where
+nothing behind the gate changes, so no gating rule that follows the
+interface can see it, and its answer is a proof.
 
 Equivalence proofs
 ~~~~~~~~~~~~~~~~~~
@@ -747,18 +747,25 @@ well. None of the copies was kept.
      - ``lane clock edge after compute_reset_early alone did not see
        compute_reset`` in three runs, and every run fails
 
-Listed survivors
-~~~~~~~~~~~~~~~~
+Limits of the answers
+~~~~~~~~~~~~~~~~~~~~~
 
-Where a proof ran out of time, its files are kept in ``tests/formal/open/``,
-outside ``make proofs``, with the same layout as the proofs that pass.
+Every survivor of the six draws has one of the answers above, and none is
+left without one. What the answers rest on:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Mutant
-     - Why it stays listed
+- The premises of the unit proofs (layer spacing and order, word spacing,
+  write position, fit overlap, lane clock after reset) are checked by the
+  gating bench in its twelve runs, which is simulation. They are not proved
+  for every input of the block.
+- The reader-gate half of ``seed1-5`` asserts that every valid, strobe and
+  load condition behind the reader gate is 0 where the mutant's enable drops.
+  That list of registers was drawn up by reading the three units behind the
+  gate, and no tool checks that it is complete.
+- The whole-block proofs start from flops at 0, as sign-off's own proofs do,
+  and keep ``test_mode_i`` at 0. A test-mode switch in mid-run is outside
+  them.
+- The gating patches apply each mutant to lane 2 through the ``LANE``
+  parameter, where the mutant tool changes one flattened instance.
 
 Places where the bench checked less than the interface
 ------------------------------------------------------

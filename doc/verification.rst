@@ -284,18 +284,16 @@ Mutants
 -------
 
 Sign-off's mutant check counts the sign-off bench alone. The figures below
-come from the six draws on the bench of commit 4f0409c::
+come from the six draws on the bench of commit dec5649, whose sign-off bench
+and RTL are those of the release::
 
-   signoff run signoff/caltrg.toml --only design,bench,coverage,mutants -j 2 --out build/signoff/final-default
-   signoff run signoff/caltrg.toml --only design,bench,coverage,mutants -j 2 --seed N --out build/signoff/final-sN
+   signoff run signoff/caltrg.toml --only design,bench,coverage,mutants -j 2 --out build/signoff/default
+   signoff run signoff/caltrg.toml --only design,bench,coverage,mutants -j 2 --seed N --out build/signoff/sN
 
 with ``N`` from 1 to 5. Every run passed both bars (26 of 30 and 14 of 20),
 and coverage stayed at 100% of lines and branches with the one excluded
-line. The last column gives the same draw on the bench before the checks
-below (commit 3e560ae, ``-j 4``), where seed 4 missed the first bar. On the
-new bench all twelve runs pass (``signoff run signoff/caltrg.toml --only
-design,bench -j 2 --out build/signoff/function``, 22 s with the build), and
-so do the twelve runs of the gating bench on the unchanged RTL.
+line. The last column gives the same draw on the bench of release 1.3
+(commit 3e560ae, ``-j 4``), where seed 4 missed the first bar.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +303,7 @@ so do the twelve runs of the gating bench on the unchanged RTL.
      - All modules
      - Control logic
      - Survivors
-     - Before, all and control
+     - Release 1.3, all and control
    * - default
      - 28 of 30 (93.3%)
      - 19 of 20 (95%)
@@ -332,9 +330,9 @@ so do the twelve runs of the gating bench on the unchanged RTL.
      - 8, 18
      - 25 of 30, 20 of 20
    * - seed 5
-     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
      - 18 of 20 (90%)
-     - 10, 28, 108, 109
+     - 10, 108, 109
      - 27 of 30, 18 of 20
 
 Each survivor has one answer, listed in this order of preference: a bench

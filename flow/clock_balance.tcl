@@ -90,13 +90,14 @@ proc caltrg_by_name { objects } {
   return [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $objects]
 }
 
-# The groups: each gate on the free trunk, and the registers of each leaf
-# net on no gate. A group is {kind cell-or-net sinks}.
-proc caltrg_balance_groups { port } {
+# The groups below a net: each gate that it reaches through repeaters, and
+# the registers of each leaf net on the way. A group is
+# {kind cell-or-net sinks}.
+proc caltrg_net_groups { net } {
   set sinks {}
   set leaves {}
   set gates {}
-  caltrg_walk_clock [get_nets $port] sinks leaves gates
+  caltrg_walk_clock $net sinks leaves gates
   set groups {}
   foreach gate [caltrg_by_name $gates] {
     set pins [caltrg_gate_sinks $gate]
@@ -193,20 +194,7 @@ proc caltrg_cell_location { cell } {
 # that is still short. The gate itself takes the delay that its latest
 # group needs, so that the groups below share it.
 proc caltrg_balance_gate { gate target } {
-  set sinks {}
-  set leaves {}
-  set nested {}
-  caltrg_walk_clock [caltrg_output_net $gate] sinks leaves nested
-  set groups {}
-  foreach inner [caltrg_by_name $nested] {
-    set pins [caltrg_gate_sinks $inner]
-    if { [llength $pins] > 0 } {
-      lappend groups [list gate $inner $pins]
-    }
-  }
-  foreach net [caltrg_by_name $leaves] {
-    lappend groups [list leaf $net [caltrg_leaf_sinks $net]]
-  }
+  set groups [caltrg_net_groups [caltrg_output_net $gate]]
   if { [llength $groups] == 0 } {
     return 0
   }
@@ -240,7 +228,7 @@ proc caltrg_balance_gate { gate target } {
 # the tree may keep (ns at slow)
 proc caltrg_balance_clock { port spread } {
   estimate_parasitics -placement
-  set groups [caltrg_balance_groups $port]
+  set groups [caltrg_net_groups [get_nets $port]]
   set latest 0.0
   foreach group $groups {
     foreach pin [lindex $group 2] {
@@ -266,7 +254,7 @@ proc caltrg_balance_clock { port spread } {
     }
   }
 
-  set means [lmap group [caltrg_balance_groups $port] { caltrg_mean_arrival [lindex $group 2] }]
+  set means [lmap group [caltrg_net_groups [get_nets $port]] { caltrg_mean_arrival [lindex $group 2] }]
   puts [format "Clock balance %s: %d cells, group means %.3f to %.3f ns, target %.3f" \
     $port $inserted [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
   return $inserted

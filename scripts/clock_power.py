@@ -417,17 +417,23 @@ def classify(sources, nets, cells, sinks):
     return parts, ungated, feeds
 
 
-def numbers(text, tag, expected, width):
-    """Rows '<tag> <id> <values...>' of a session, all of the expected ids."""
+def session_rows(text, tag, kinds, key=r'\d+'):
+    """Rows '<tag> <key> <values...>' of a session by key, each value read by its kind."""
     found = {}
-    for line in re.findall(rf'^{tag} \d+ .*$', text, re.M):
+    for line in re.findall(rf'^{tag} {key} .*$', text, re.M):
         fields = line[len(tag) + 1:].split()
-        if len(fields) != 1 + width:
+        if len(fields) != 1 + len(kinds):
             raise CannotRun(f'unreadable line: {line}')
         try:
-            found[fields[0]] = [float(word) for word in fields[1:]]
+            found[fields[0]] = [kind(word) for kind, word in zip(kinds, fields[1:])]
         except ValueError:
             raise CannotRun(f'unreadable line: {line}') from None
+    return found
+
+
+def numbers(text, tag, expected, width):
+    """Rows '<tag> <id> <values...>' of a session, all of the expected ids."""
+    found = session_rows(text, tag, [float] * width)
     missing = [number for number in expected if number not in found]
     if missing:
         raise CannotRun(f'no {tag} line for {len(missing)} of {len(expected)}, first id {missing[0]}')
@@ -461,15 +467,7 @@ def measure(folder, arguments, name, corner, vcd, cells, nets, sinks, drivers, r
         raise CannotRun(f'{percent:.1f}% of pins annotated from the {name} VCD, under {ANNOTATED_MIN_PCT:.0f}%')
 
     # Nets: capacitance, pin capacitance, wire capacitance, density, duty, source
-    net_rows = {}
-    for line in re.findall(r'^net \d+ .*$', text, re.M):
-        fields = line.split()
-        if len(fields) != 8:
-            raise CannotRun(f'unreadable line: {line}')
-        try:
-            net_rows[fields[1]] = [float(word) for word in fields[2:7]] + [fields[7]]
-        except ValueError:
-            raise CannotRun(f'unreadable line: {line}') from None
+    net_rows = session_rows(text, 'net', [float] * 5 + [str])
     missing = [net for net in nets if net not in net_rows]
     if missing:
         raise CannotRun(f'no capacitance or activity of {len(missing)} clock nets, first {nets[missing[0]]}')
@@ -478,15 +476,7 @@ def measure(folder, arguments, name, corner, vcd, cells, nets, sinks, drivers, r
         raise CannotRun(f"clock nets {', '.join(unknown[:3])} have no activity from the VCD or the clock")
 
     # Parts: count, internal, switching, leakage, total
-    summed = {}
-    for line in re.findall(r'^part .*$', text, re.M):
-        fields = line.split()
-        if len(fields) != 7:
-            raise CannotRun(f'unreadable line: {line}')
-        try:
-            summed[fields[1]] = [int(fields[2]), *(float(word) for word in fields[3:])]
-        except ValueError:
-            raise CannotRun(f'unreadable line: {line}') from None
+    summed = session_rows(text, 'part', [int] + [float] * 4, key=r'\S+')
     counted = sum(values[0] for values in summed.values())
     if counted != instances:
         raise CannotRun(f'the {name} session at {corner} summed {counted} instances of {instances}')

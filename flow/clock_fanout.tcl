@@ -84,6 +84,23 @@ proc caltrg_latest_arrival { pins } {
   return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
 }
 
+# replace_cell drops the estimated wire of the net that drives the swapped
+# cell, which then reads as its pins alone, so every arrival below it came
+# out early (0.07 ns at a register-file leaf). Both nets of the cell are
+# estimated again right after the swap, before any delay is read. That gives
+# the slews and arrivals of a new estimate_parasitics -placement to the last
+# digit, at 16 ms a swap instead of 3 s.
+proc caltrg_swap_cell { name master } {
+  set cell [get_cells $name]
+  replace_cell $cell $master
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net ne "" } {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+
 # Sizing runs from the leaves up, because a buffer's load holds the input
 # pins of the buffers below it.
 proc caltrg_size_clock_buffers { } {
@@ -141,14 +158,16 @@ proc caltrg_size_clock_buffers { } {
           if { $cell eq $original } {
             break
           }
-          replace_cell [get_cells $name] $cell
+          caltrg_swap_cell $name $cell
           if { [get_property $output slew_max] <= $::caltrg_clock_slew && \
             [caltrg_latest_arrival $sinks] - $before <= $::caltrg_clock_step } {
             set chosen $cell
             break
           }
         }
-        replace_cell [get_cells $name] $chosen
+        if { $chosen ne [[$inst getMaster] getName] } {
+          caltrg_swap_cell $name $chosen
+        }
       }
 
       # Any buffer gets larger while its slew is over the limit
@@ -157,7 +176,7 @@ proc caltrg_size_clock_buffers { } {
         if { [get_property $output slew_max] <= $::caltrg_clock_slew } {
           break
         }
-        replace_cell [get_cells $name] $cell
+        caltrg_swap_cell $name $cell
         set chosen $cell
       }
       dict incr resized $chosen

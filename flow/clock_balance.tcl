@@ -14,9 +14,12 @@ set ::caltrg_delay_cells {{sg13g2_dlygate4sd3_1 0.60} {sg13g2_dlygate4sd2_1 0.28
 # A group within this of its target is left as it is (ns)
 set ::caltrg_balance_tolerance 0.04
 
-# Spread that the balance leaves at the slow corner on placement estimates
-# (ns). The specification's target is 0.35 ns on the routed clock, and a
-# routed tree of release 1.2 came out within 0.02 ns of its estimate.
+# Each group is padded to this far below the latest register (ns at slow on
+# placement estimates), which is not the spread that the tree keeps. The
+# balance only adds delay, so a group above the target stays there, and a
+# leaf net below a padded gate can stay up to caltrg_leaf_tolerance short of
+# it. On release 1.3's placement the registers spread over 0.37 ns at the
+# tree stage, and routing widens a tree by about 0.06 ns more.
 set ::caltrg_clock_spread 0.28
 
 # Leaf nets below a padded gate are padded on their own only when this
@@ -266,8 +269,8 @@ proc caltrg_balance_clock { port spread } {
 # at no cost in latency, as long as no group below it passes the target and
 # every edge stays within the clock slew limit. Sizing runs from the leaves
 # up, so that the many buffers next to the gates take the slack first.
-# A resized cell keeps its net's old estimate, which no longer fits the new
-# pins, so the design is estimated again after each change.
+# replace_cell drops the estimated wire of the net that drives the resized
+# cell, so the design is estimated again after each change.
 proc caltrg_free_buffers { net depth levels_var } {
   upvar $levels_var levels
   foreach pin [caltrg_net_loads $net] {

@@ -14,9 +14,12 @@ set ::caltrg_delay_cells {{sg13g2_dlygate4sd3_1 0.60} {sg13g2_dlygate4sd2_1 0.28
 # A group within this of its target is left as it is (ns)
 set ::caltrg_balance_tolerance 0.04
 
-# Spread that the balance leaves at the slow corner on placement estimates
-# (ns). The specification's target is 0.35 ns on the routed clock, and a
-# routed tree of release 1.2 came out within 0.02 ns of its estimate.
+# Each group is padded to this far below the latest register (ns at slow on
+# placement estimates), which is not the spread that the tree keeps. The
+# balance only adds delay, so a group above the target stays there, and a
+# leaf net below a padded gate can stay up to caltrg_leaf_tolerance short of
+# it. On release 1.3's placement the registers spread over 0.37 ns at the
+# tree stage, and routing widens a tree by about 0.06 ns more.
 set ::caltrg_clock_spread 0.28
 
 # Leaf nets below a padded gate are padded on their own only when this
@@ -90,13 +93,14 @@ proc caltrg_by_name { objects } {
   return [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $objects]
 }
 
-# The groups: each gate on the free trunk, and the registers of each leaf
-# net on no gate. A group is {kind cell-or-net sinks}.
-proc caltrg_balance_groups { port } {
+# The groups below a net: each gate that it reaches through repeaters, and
+# the registers of each leaf net on the way. A group is
+# {kind cell-or-net sinks}.
+proc caltrg_net_groups { net } {
   set sinks {}
   set leaves {}
   set gates {}
-  caltrg_walk_clock [get_nets $port] sinks leaves gates
+  caltrg_walk_clock $net sinks leaves gates
   set groups {}
   foreach gate [caltrg_by_name $gates] {
     set pins [caltrg_gate_sinks $gate]
@@ -193,20 +197,7 @@ proc caltrg_cell_location { cell } {
 # that is still short. The gate itself takes the delay that its latest
 # group needs, so that the groups below share it.
 proc caltrg_balance_gate { gate target } {
-  set sinks {}
-  set leaves {}
-  set nested {}
-  caltrg_walk_clock [caltrg_output_net $gate] sinks leaves nested
-  set groups {}
-  foreach inner [caltrg_by_name $nested] {
-    set pins [caltrg_gate_sinks $inner]
-    if { [llength $pins] > 0 } {
-      lappend groups [list gate $inner $pins]
-    }
-  }
-  foreach net [caltrg_by_name $leaves] {
-    lappend groups [list leaf $net [caltrg_leaf_sinks $net]]
-  }
+  set groups [caltrg_net_groups [caltrg_output_net $gate]]
   if { [llength $groups] == 0 } {
     return 0
   }
@@ -240,7 +231,7 @@ proc caltrg_balance_gate { gate target } {
 # the tree may keep (ns at slow)
 proc caltrg_balance_clock { port spread } {
   estimate_parasitics -placement
-  set groups [caltrg_balance_groups $port]
+  set groups [caltrg_net_groups [get_nets $port]]
   set latest 0.0
   foreach group $groups {
     foreach pin [lindex $group 2] {
@@ -266,7 +257,7 @@ proc caltrg_balance_clock { port spread } {
     }
   }
 
-  set means [lmap group [caltrg_balance_groups $port] { caltrg_mean_arrival [lindex $group 2] }]
+  set means [lmap group [caltrg_net_groups [get_nets $port]] { caltrg_mean_arrival [lindex $group 2] }]
   puts [format "Clock balance %s: %d cells, group means %.3f to %.3f ns, target %.3f" \
     $port $inserted [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
   return $inserted
@@ -278,8 +269,8 @@ proc caltrg_balance_clock { port spread } {
 # at no cost in latency, as long as no group below it passes the target and
 # every edge stays within the clock slew limit. Sizing runs from the leaves
 # up, so that the many buffers next to the gates take the slack first.
-# A resized cell keeps its net's old estimate, which no longer fits the new
-# pins, so the design is estimated again after each change.
+# replace_cell drops the estimated wire of the net that drives the resized
+# cell, so the design is estimated again after each change.
 proc caltrg_free_buffers { net depth levels_var } {
   upvar $levels_var levels
   foreach pin [caltrg_net_loads $net] {

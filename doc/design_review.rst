@@ -338,7 +338,10 @@ test or run record that covers each row, or says that none does.
        balance's 0.28 ns and the target of 0.35 ns.
      - Listed as missed with its figure. The spread is below release 1.2's
        0.705 ns, and a tighter balance costs cells below the gates that run
-       under load.
+       under load. The latest register sat on a leaf that the leaf sizing
+       had made too small on stale estimates. With fresh estimates the
+       placed tree spreads over 0.371 ns and the routed one over 0.417 ns
+       (*Clock leaf sizing on fresh estimates*).
      - ``scripts/clock_skew.py`` in ``make signoff``, sign-off ``slack``
        (``clock_skew_ns``)
    * - CG-6

@@ -193,6 +193,25 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - 0
      - 41,712 at synthesis
      - 625,014
+   * - :doc:`tree-sizing` (leaf sizing on fresh estimates, release 1.3's
+       placement)
+     - clock tree and its repair
+     - +0.861 (placement estimates)
+     - 0
+     - +0.051
+     - not routed
+     - not routed
+     - 41,712 at synthesis
+     - not reported
+   * - :doc:`tree-sizing` (candidate build of commit 5a77093)
+     - GDS, whole sign-off, ``SIGNOFF FAIL`` on ``record`` alone
+     - +0.127
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 41,712 at synthesis
+     - 624,067
 
 Slack, hold and area of the rows from the working build on are sign-off's,
 on the extracted final database; the working build's sign-off also passed 27 other checks and

@@ -212,6 +212,15 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - 0
      - 41,712 at synthesis
      - 624,067
+   * - :doc:`release-1.4` (release 1.4, build of commit e5012a4)
+     - GDS, whole sign-off and ``--release``, both ``SIGNOFF PASS``
+     - +0.127
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 41,712 at synthesis
+     - 624,067
 
 Slack, hold and area of the rows from the working build on are sign-off's,
 on the extracted final database; the working build's sign-off also passed 27 other checks and
@@ -222,7 +231,7 @@ RTL freeze is at commit 1257aa0. One RTL change followed it, with a report as
 its reason: each lane's own beat-index register (review row IR-3, commit
 61a8eca). The outline is frozen with the RTL (die 1,567.20 x 990.36 um, core
 1,547.04 x 967.68 um). ``runs/signoff.csv`` holds the figures of release
-1.3, written by ``signoff run --record`` on the database of the candidate's
-build (the first ECO pass of the flow of commit c5c87f5, its split nets
-renamed), and the release build's sign-off runs compared with it and passed
-the record check with the same figures to the last digit.
+1.4, written by ``signoff run --record`` on the database of the candidate
+build of commit 5a77093, whose flow files are the release's, and the release
+build's sign-off runs compared with it and passed the record check with the
+same figures to the last digit.

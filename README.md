@@ -22,7 +22,7 @@ readout.
 `signoff run signoff/caltrg.toml --release` on the same database. Both ended
 in `SIGNOFF PASS`, and every own script passed. `signoff/pending` is empty.
 Records: *Release 1.4* and *Clock leaf sizing on fresh estimates*, in
-`runs/`, and the verification notes in `doc/verification.rst`. The sign-off
+`runs/`, and *Verification of CALTRG* in `doc/`. The sign-off
 command's `lock` check does not apply to a checkout outside the project's
 folder and was run on its own in the project (pass). Releases 1.3 (commit
 aeb887a), 1.2 (commit e0c3efe) and 1.1 (commit ea78f6c) were signed off as

@@ -54,6 +54,7 @@ proof-%: FORCE
 FORCE:
 
 include flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 
 # Landing checks

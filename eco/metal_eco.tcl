@@ -152,23 +152,108 @@ proc free_spares { masters } {
   return $spares
 }
 
-# The spare with the least summed distance to the cells that it joins
+# Metal2 over the spares
+# A spare that had no connection when the block was routed may have another
+# net's Metal2 or via right over its pin. The held wires cannot move in the
+# route below, so such a spare is taken only when no clear one is left.
+set bucket [expr { 5 * $dbu }]
+set spare_buckets [dict create]
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    set box [$inst getBBox]
+    for { set x [expr { [$box xMin] / $bucket }] } { $x <= [$box xMax] / $bucket } { incr x } {
+      for { set y [expr { [$box yMin] / $bucket }] } { $y <= [$box yMax] / $bucket } { incr y } {
+        dict set spare_buckets $x,$y {}
+      }
+    }
+  }
+}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net isSpecial] || $wire eq "NULL" } {
+    continue
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" || [[$via getBottomLayer] getName] ni {Metal1 Metal2} } {
+          continue
+        }
+      } elseif { [[$shape getTechLayer] getName] ne "Metal2" } {
+        continue
+      }
+      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      for { set x [expr { [$shape xMin] / $bucket }] } { $x <= [$shape xMax] / $bucket } { incr x } {
+        for { set y [expr { [$shape yMin] / $bucket }] } { $y <= [$shape yMax] / $bucket } { incr y } {
+          if { [dict exists $spare_buckets $x,$y] } {
+            dict lappend spare_buckets $x,$y [list [$net getName] {*}$rect]
+          }
+        }
+      }
+    }
+  }
+}
+
+# Signal pins of a spare under Metal2 of other nets, its tie nets aside
+proc covered_pins { spare } {
+  global spare_buckets bucket
+  set covered {}
+  foreach iterm [$spare getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set own ""
+    if { [$iterm getNet] ne "NULL" } {
+      set own [[$iterm getNet] getName]
+    }
+    set pin [$iterm getBBox]
+    set key "[expr { [$pin xMin] / $bucket }],[expr { [$pin yMin] / $bucket }]"
+    if { ![dict exists $spare_buckets $key] } {
+      continue
+    }
+    foreach shape [dict get $spare_buckets $key] {
+      lassign $shape name x0 y0 x1 y1
+      if { $name ne $own && $x1 > [$pin xMin] && $x0 < [$pin xMax] && $y1 > [$pin yMin] && \
+        $y0 < [$pin yMax] } {
+        lappend covered "[[$iterm getMTerm] getName] under $name"
+        break
+      }
+    }
+  }
+  return $covered
+}
+
+# The spare with the least summed distance to the cells that it joins, of
+# those with clear pins
 proc nearest_spare { masters cells } {
-  set best NULL
+  set ranked {}
   foreach spare [free_spares $masters] {
     set sum 0
     foreach cell $cells {
       incr sum [distance [location $spare] [location $cell]]
     }
-    if { $best eq "NULL" || $sum < $best_sum } {
-      set best $spare
-      set best_sum $sum
-    }
+    lappend ranked [list $sum $spare]
   }
-  if { $best eq "NULL" } {
+  if { [llength $ranked] == 0 } {
     utl::error FLW 942 "No free spare of $masters"
   }
-  return $best
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set spare [lindex $entry 1]
+    set covered [covered_pins $spare]
+    if { [llength $covered] == 0 } {
+      return $spare
+    }
+    puts "Spare [$spare getName] passed over: [join $covered {, }]"
+  }
+  set spare [lindex [lsort -integer -index 0 $ranked] 0 1]
+  puts "No spare of $masters has clear pins, [$spare getName] taken"
+  return $spare
 }
 
 # Each input pin of the spare goes from its tie to the given net, and the

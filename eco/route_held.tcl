@@ -15,23 +15,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $work/patched.def
 set block [ord::get_db_block]
 
-# Changed nets, and held nets that an earlier pass released
+set file [open $work/touched.txt]
 set touched [dict create]
-set released [dict create]
-foreach list {touched released} {
-  if { ![file exists $work/$list.txt] } {
-    continue
-  }
-  set file [open $work/$list.txt]
-  foreach name [split [string trim [read $file]] "\n"] {
-    if { $name ne "" } {
-      dict set touched $name 1
-      dict set $list $name 1
-    }
-  }
-  close $file
+foreach name [split [string trim [read $file]] "\n"] {
+  dict set touched $name 1
 }
-file delete $work/retry
+close $file
 
 # Held nets
 set held 0
@@ -81,73 +70,14 @@ source [file join [file dirname [info script]] .. flow route_layers.tcl]
 set_routing_layers -signal Metal2-Metal4
 set drc_report $work/route_drc.rpt
 
-# A held wire can cover the pin of a spare that had no connection when the
-# block was routed, and the router cannot reach that pin then. Each pass
-# routes with a few search-and-repair iterations, and every held net that a
-# remaining violation names is released for the next pass, which starts
-# again from the DEF, unless it has wiring on Metal5 or above, which must
-# stay as released. A released net keeps its wires as plain routes, so the
-# router only moves it where it is in the way.
-proc violations { report } {
-  if { ![file exists $report] } {
-    return {}
-  }
-  set file [open $report]
-  set text [read $file]
-  close $file
-  return [regexp -all -inline {violation type[^\n]*\n[^\n]*srcs:[^\n]*} $text]
-}
-
-proc upper_layers { net } {
-  foreach special [$net getSWires] {
-    foreach box [$special getWires] {
-      if { [$box isVia] } {
-        set via [$box getTechVia]
-        if { $via eq "NULL" } {
-          set via [$box getBlockVia]
-        }
-        set layer [$via getTopLayer]
-      } else {
-        set layer [$box getTechLayer]
-      }
-      if { [$layer getRoutingLevel] >= 5 } {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
 global_route -allow_congestion -congestion_report_file $work/congestion.rpt
-file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter $::env(CALTRG_ECO_ITERATIONS) -verbose 1
-set found [violations $drc_report]
-puts "Detailed-route violations: [llength $found]"
 
-set release {}
-foreach violation $found {
-  foreach { - name } [regexp -all -inline {net:(\S+)} $violation] {
-    set net [$block findNet $name]
-    if { $net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND} || \
-      [lsearch -exact $release $name] >= 0 } {
-      continue
-    }
-    if { [upper_layers $net] } {
-      puts "Held net $name blocks a changed net but has wiring on Metal5 or above"
-      continue
-    }
-    lappend release $name
-  }
-}
-if { [llength $release] > 0 } {
-  puts "Held nets to release: [join $release {, }]"
-  set file [open $work/released.txt a]
-  puts $file [join $release "\n"]
+set violations 0
+if { [file exists $drc_report] } {
+  set file [open $drc_report]
+  set violations [regexp -all {violation type} [read $file]]
   close $file
-  close [open $work/retry w]
 }
-
-set file [open $work/routed.txt w]
-puts $file [join [dict keys $touched] "\n"]
-close $file
+puts "Detailed-route violations: $violations"
 write_def $work/routed.def

@@ -38,6 +38,14 @@ metal-eco: $(FLOW_FINAL)
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/metal_eco.tcl RUN_LOG_NAME_STEM=7_1_change
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/route_held.tcl RUN_LOG_NAME_STEM=7_2_route
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/splice.tcl RUN_LOG_NAME_STEM=7_3_splice
+
+	# Spare diodes on changed nets over the antenna rule, at most two rounds
+	for round in 1 2; do \
+	  test -s $(ECO_WORK)/antenna_nets.txt || break; \
+	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/diodes.tcl RUN_LOG_NAME_STEM=7_3_diodes_$$round || exit 1; \
+	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/route_held.tcl RUN_LOG_NAME_STEM=7_2_route_$$round || exit 1; \
+	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/splice.tcl RUN_LOG_NAME_STEM=7_3_splice_$$round || exit 1; \
+	done
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 

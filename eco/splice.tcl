@@ -115,6 +115,17 @@ foreach statement $statements {
 puts "Nets spliced: $spliced of [llength $touched]"
 
 # Antennas of the new wires
-check_antennas -report_file $::env(REPORTS_DIR)/metal_antennas.log
+# Nets over the rule are listed for a spare diode and another route.
+set over {}
+foreach name $touched {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" && [check_antennas -net $name] > 0 } {
+    lappend over $name
+  }
+}
+set file [open $work/antenna_nets.txt w]
+puts $file [join $over "\n"]
+close $file
+puts "Changed nets over the antenna rule: [llength $over]"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

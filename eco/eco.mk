@@ -41,7 +41,7 @@ metal-eco: $(FLOW_FINAL)
 
 	# Spare diodes on changed nets over the antenna rule, at most two rounds
 	for round in 1 2; do \
-	  test -s $(ECO_WORK)/antenna_nets.txt || break; \
+	  grep -q . $(ECO_WORK)/antenna_nets.txt || break; \
 	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/diodes.tcl RUN_LOG_NAME_STEM=7_3_diodes_$$round || exit 1; \
 	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/route_held.tcl RUN_LOG_NAME_STEM=7_2_route_$$round || exit 1; \
 	  $(ECO_RUN) RUN_SCRIPT=$(ECO_DIR)/splice.tcl RUN_LOG_NAME_STEM=7_3_splice_$$round || exit 1; \

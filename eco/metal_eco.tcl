@@ -127,9 +127,14 @@ report_state "After the change, changed nets estimated"
 # A changed net over its limit gets the nearest free spare buffer beside its
 # driver, and its loads more than 50 um from the driver move behind it.
 proc violating_nets {} {
+  global work
+  report_check_types -max_slew -max_capacitance -violators > $work/electrical.rpt
+  set file [open $work/electrical.rpt]
+  set lines [split [read $file] "\n"]
+  close $file
   set nets [dict create]
   set section ""
-  foreach line [split [report_check_types -max_slew -max_capacitance -violators] "\n"] {
+  foreach line $lines {
     if { [regexp {^max (slew|capacitance)} $line -> section] || ![string match "*VIOLATED*" $line] } {
       continue
     }

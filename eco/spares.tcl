@@ -211,8 +211,8 @@ proc nearest_spare { masters cells } {
 
 # Each input pin of the spare goes from its tie to the given net, and the
 # given load pins move to a new net on the spare's output. Spare cells are
-# dont_touch, which odb enforces on every connect, so the flag is cleared
-# for the change and set again.
+# dont_touch, which odb enforces on every connect, so the flags of the cells
+# and nets involved are cleared for the change and set again.
 set changed_cells {}
 proc connect_spare { spare inputs loads purpose } {
   global used_spares changed_cells
@@ -220,6 +220,21 @@ proc connect_spare { spare inputs loads purpose } {
   dict set used_spares [$spare getName] 1
   lappend changed_cells [$spare getName]
   $spare setDoNotTouch false
+  set flagged_nets {}
+  foreach iterm [concat [$spare getITerms] $loads] {
+    if { [$iterm getNet] ne "NULL" } {
+      lappend flagged_nets [$iterm getNet]
+    }
+  }
+  foreach { pin net } $inputs {
+    lappend flagged_nets $net
+  }
+  set flagged_nets [lsort -unique $flagged_nets]
+  set flags {}
+  foreach flagged $flagged_nets {
+    lappend flags [$flagged isDoNotTouch]
+    $flagged setDoNotTouch false
+  }
   foreach { pin net } $inputs {
     set iterm [$spare findITerm $pin]
     if { [$iterm getNet] ne "NULL" } {
@@ -251,6 +266,9 @@ proc connect_spare { spare inputs loads purpose } {
     $inst setDoNotTouch $flagged
   }
   $spare setDoNotTouch true
+  foreach flagged $flagged_nets flag $flags {
+    $flagged setDoNotTouch $flag
+  }
   set pins {}
   foreach { pin input } $inputs {
     lappend pins "$pin=[$input getName]"

@@ -3,9 +3,10 @@
 # The router moves neighbouring wires, clock trunks included, whatever their
 # wire type or dont_touch flag. Here every other routed net becomes a special
 # net whose shapes are special wires, which the router treats as fixed, and
-# only the changed nets are routed. This runs on the DEF, because the same
-# conversion on the .odb crashed the router. The changed nets' wiring is then
-# copied into the database by splice.tcl.
+# only the changed nets are routed. This runs in a scratch session read from
+# the DEF, since the router is known to crash on the same conversion made on
+# an .odb. The changed nets' wiring is then copied into the database by
+# splice.tcl.
 set work $::env(CALTRG_ECO_WORK)
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

@@ -221,6 +221,16 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - 0
      - 41,712 at synthesis
      - 624,067
+   * - :doc:`metal-eco` (release 1.6 on the release 1.5 candidate's
+       routed database)
+     - GDS of the variant ``metal``, no sign-off
+     - +0.713 (the stage's extraction)
+     - 0
+     - +0.083
+     - not run
+     - 0 on the changed nets
+     - 7 cells reconnected
+     - not reported
 
 Slack, hold and area of the rows from the working build on are sign-off's,
 on the extracted final database; the working build's sign-off also passed 27 other checks and

@@ -266,6 +266,96 @@ TopMetal2, which belongs to the chip. Signal routing stays on Metal5 and
 below. Because the SRAMs block Metal1 to Metal4, signals cross them only on
 Metal5 between the straps.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.5 the layout carries spare cells, so that a change of
+function found after the masks are made can be fixed in the metal masks
+alone. Such a change of this block's logic is most often a gate or two in a
+comparison or a strobe, now and then a new register, and the new wires can
+be long because the spare is not where the logic is. Every group therefore
+holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Kind
+     - Cell
+     - Serves
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - inversion, and with the NAND an AND of any polarity
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - any two-input function in two levels
+   * - ``and2``, ``or2``
+     - ``sg13g2_and2_2``, ``sg13g2_or2_2``
+     - a qualifying term in one cell
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - a polarity or parity fix
+   * - ``mux2``
+     - ``sg13g2_mux2_2``
+     - a select, or a register's hold path
+   * - ``buf4``, ``buf8``
+     - ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - a long new net, or a load split off a crowded one
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - hold on a new short path
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - a new register, of the kind that the block uses after scan
+   * - ``diode0``, ``diode1``
+     - ``sg13g2_antennanp``
+     - an antenna fix on a rerouted net, which a metal-only change cannot
+       add otherwise
+   * - ``tie0`` to ``tie2``
+     - ``sg13g2_tielo``
+     - hold every input of the group low
+
+Every input of a spare is connected to one of its group's three tie cells,
+eight inputs to a tie cell at most, because the kit limits every output to a
+fanout of 8. The flip-flop's clock and reset are tied low as well, so it sits
+in reset and never toggles. Outputs are left open. Each instance is named
+``spare_<group>_<kind>`` (for example ``spare_17_and2`` or
+``spare_17_tie1``), and scripts find them by the ``spare_`` prefix. The
+gates and ties are ``dont_touch``, so no repair resizes, removes or reuses
+them. The flip-flop stays free, because the tree builder stops on a
+``dont_touch`` flip-flop (ODB-0370), and the flow's repair and clock scripts
+pass over every ``spare_`` cell by name.
+
+The groups are placed after global placement, where the logic already
+shows where the gaps to cover are. A group takes two rows of about 34 µm.
+Groups stand on a diamond lattice with rows 95 µm apart and a group every
+220 µm along a row, shifted by 110 µm from row to row. Lattice points over an
+SRAM, its halo, a blocked channel or the register-file fence are dropped.
+Then the logic cell farthest from any group gets a group next to it, until
+every logic cell is within 94 µm (Manhattan, from the cell's centre to the
+group's outline) of a group. That leaves 6 µm of the 100 µm target to the
+legalizer. A cell in the middle of the register-file fence is about 135 µm
+from the fence's edge, and the fence is exclusive, so it gets groups of its
+own, in the fence's group: the fewest columns and rows of a grid over the
+fence whose half-spacings keep every point within the same 94 µm. The
+readout channel between the readout SRAMs holds logic and is covered like
+the rest. The SRAMs and the blocked channels hold no logic and get no group.
+
+An ECO that needs a register connects the spare flip-flop's ``CLK`` to the
+nearest leaf net of the tree with fewer than 8 sinks, or drives it from the
+group's ``buf4`` hung on a leaf net, and its ``RESET_B`` to the reset net of
+the registers next to it. ``SCE`` and ``SCD`` stay tied low, so the new
+register is left out of the scan chains. It then captures its functional
+input in shift as well, and faults in its input cone are not observed
+through scan. The revision's sign-off lists such a flip-flop as an exception
+of its frozen clock tree.
+
+Spares are counted as what they are: standard cells in the utilization and
+in the cell area, and members of the register-file fence where they stand in
+it. The share of spares, the mix of every group, the ties and the farthest
+logic cell are measured on the placed and the final databases by the
+project's own spare-cell check.
+
 Scan
 ----
 

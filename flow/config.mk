@@ -64,9 +64,17 @@ export CALTRG_FENCE_MAX_SHARE = 0.14
 export PRE_IO_PLACEMENT_TCL = $(CALTRG_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CALTRG_FLOW)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(CALTRG_FLOW)/scan_enable_hold.tcl
-export POST_GLOBAL_PLACE_TCL = $(CALTRG_FLOW)/scan_enable_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(CALTRG_FLOW)/place_post.tcl
 export POST_RESIZE_TCL = $(CALTRG_FLOW)/group_buffers.tcl
 export CALTRG_SCAN_CHAINS = 8
+
+# Spare cells, placed after global placement (spares.tcl). Groups stand on a
+# diamond lattice of 110 um by 95 um, and more are added until every logic
+# cell lies within 94 um of a group, which leaves 6 um of the 100 um target
+# for legalization. The fence gets a grid of its own.
+export CALTRG_SPARE_PITCH = 110 95
+export CALTRG_SPARE_REACH = 94
+export CALTRG_SPARE_LIMIT = 100
 export CALTRG_ASYNC_PORTS = rst_ni axi_rst_ni
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
@@ -89,6 +97,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(CALTRG_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CALTRG_FLOW)/route_repair.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export CALTRG_ANTENNA_MARGIN = 30
+# Setup target of +0.40 ns at the slow corner, with 0.05 ns of margin
+export CALTRG_SETUP_MARGIN = 0.45
 
 # Detailed route and fill
 export MIN_ROUTING_LAYER = Metal2

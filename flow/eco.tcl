@@ -122,8 +122,9 @@ step_done open
 # sit on paths that the functional mode also times at 137.5 MHz, where the
 # shift SDC cannot see their cost. With 0.1 ns, when the shift pass still came
 # last, it delayed fe_valid_i into the input clock gate and left func setup
-# at -0.143 ns; the functional pass now follows it and sees such a cost. Setup is repaired with 0.05 ns of margin,
-# since the nets that repair changes are judged on estimates. Later rounds
+# at -0.143 ns; the functional pass now follows it and sees such a cost. Setup is repaired up to
+# the release's target of +0.40 ns with 0.05 ns of margin, since the nets
+# that repair changes are judged on estimates. Later rounds
 # repair hold with 0.05 ns: they start from extracted hold slack, and with
 # 0.1 ns each round would again delay every endpoint that the first left
 # between 0.05 and 0.1 ns, and the rounds would not settle.
@@ -134,7 +135,7 @@ if { $mode ne "caltrg_func" } {
 } else {
   set ::env(HOLD_SLACK_MARGIN) 0.05
 }
-set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(SETUP_SLACK_MARGIN) $::env(CALTRG_SETUP_MARGIN)
 # Electrical limits with some margin, since rerouted nets run longer than
 # their guides. The limits hold in every mode and are repaired in the
 # functional pass, which comes last; repair there also mends the fanout that
@@ -156,7 +157,7 @@ set electrical_margin [expr { $round == 1 ? 20 : 0 }]
 if { $mode eq "caltrg_func" } {
   set split 0
   foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] ne "sg13g2_antennanp" } {
+    if { [[$inst getMaster] getName] ne "sg13g2_antennanp" || [string match spare_* [$inst getName]] } {
       continue
     }
     set net [[$inst findITerm A] getNet]

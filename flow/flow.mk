@@ -30,7 +30,7 @@ FLOW_SYNTH_INPUTS := $(FLOW_ROOT)/design.json $(FLOW_RTL) $(FLOW_SDC) \
   $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl
 FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_DIR)/,caltrg.tcl tracks.tcl fastroute.tcl floorplan_netlist.tcl clock_gates.tcl \
   scan_swap.tcl macro_place.tcl fence.tcl rows.tcl pdn.tcl)
-FLOW_PLACE_INPUTS := $(addprefix $(FLOW_DIR)/,pins.tcl scan_stitch.tcl group_buffers.tcl \
+FLOW_PLACE_INPUTS := $(addprefix $(FLOW_DIR)/,pins.tcl scan_stitch.tcl group_buffers.tcl place_post.tcl spares.tcl \
   scan_enable_hold.tcl scan_enable_release.tcl)
 
 # Input digests

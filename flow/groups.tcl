@@ -6,9 +6,9 @@
 # 235 um so. A buffer, inverter or delay cell therefore joins the group of
 # its loads, from the leaves upward. One named under a unit joins only a group
 # that holds that unit, because group_buffers.tcl later adds every cell of a
-# unit named in a group.
+# unit named in a group. Spare cells keep the group that spares.tcl gives them.
 proc caltrg_joinable { inst } {
-  return [expr { [$inst getGroup] eq "NULL" && \
+  return [expr { [$inst getGroup] eq "NULL" && ![string match spare_* [$inst getName]] && \
     [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] }]
 }
 

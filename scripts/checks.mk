@@ -4,7 +4,7 @@ OWN_PYTHON ?= python3
 OWN_RESULTS ?= build/flow/results/ihp-sg13g2/caltrg/base
 OWN_REPORTS ?= build/flow/reports/ihp-sg13g2/caltrg/base
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS := scan-shift reset-unknowns idle-power layout-power utilization clock-skew regfile-region top-metal2 \
+OWN_CHECKS := scan-shift reset-unknowns idle-power layout-power utilization clock-skew regfile-region top-metal2 spare-cells \
   clock-slew-limit
 
 .PHONY: own-checks own-checks-selftest own-checks-faults own-clock-power $(addprefix own-,$(OWN_CHECKS))
@@ -40,6 +40,9 @@ own-clock-skew:
 
 own-regfile-region:
 	$(OWN_PYTHON) scripts/regfile_region.py --odb $(OWN_RESULTS)/6_final.odb --netlist $(OWN_RESULTS)/1_2_yosys.v
+
+own-spare-cells:
+	$(OWN_PYTHON) scripts/spare_cells.py --placed $(OWN_RESULTS)/3_place.odb --final $(OWN_RESULTS)/6_final.odb
 
 own-top-metal2:
 	$(OWN_PYTHON) scripts/top_metal2.py --gds $(OWN_RESULTS)/6_final.gds --odb $(OWN_RESULTS)/6_final.odb

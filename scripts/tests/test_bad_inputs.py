@@ -158,6 +158,21 @@ write_db {{{bad}}}
                  r', 1 outside')
 
 
+@pytest.mark.parametrize('fault', ['missing', 'untied'])
+def test_spare_cells_broken_group(tmp_path, fault):
+    bad = tmp_path / f'{fault}.odb'
+    edit = ('odb::dbInst_destroy [$block findInst spare_0_and2]' if fault == 'missing' else
+            '[[$block findInst spare_0_xor2] findITerm B] disconnect')
+    openroad_tcl(f"""
+read_db {{{latest_database()}}}
+set block [ord::get_db_block]
+{edit}
+write_db {{{bad}}}
+""", tmp_path)
+    assert_fails(run_script('spare_cells.py', '--placed', flow_file('3_place.odb'), '--final', bad, work=tmp_path),
+                 r'; 1 problems$')
+
+
 def test_clock_skew_without_tree(tmp_path):
     assert_fails(run_script('clock_skew.py', '--odb', flow_file('3_place.odb'), '--estimate', work=tmp_path),
                  r'no clock tree: clk_i drives')

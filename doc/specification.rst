@@ -327,7 +327,10 @@ them. The flip-flop stays free, because the tree builder stops on a
 pass over every ``spare_`` cell by name.
 
 The groups are placed after global placement, where the logic already
-shows where the gaps to cover are. A group takes two rows of about 34 µm.
+shows where the gaps to cover are. A group takes two rows of about 34 µm on
+legal sites, clear of the tap cells, and is placed FIRM, so the detailed
+placer moves the logic out of its way. A group left free to legalize with
+the logic was once moved 94 µm from its site.
 Groups stand on a diamond lattice with rows 95 µm apart and a group every
 220 µm along a row, shifted by 110 µm from row to row. Lattice points over an
 SRAM, its halo, a blocked channel or the register-file fence are dropped.

@@ -263,36 +263,81 @@ if { $worst > $::env(CALTRG_SPARE_LIMIT) } {
   utl::error FLW 932 [format "a cell is still %.1f um from every spare group" $worst]
 }
 
+# Rows and the tap cells on them
+set row_orients [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  dict set row_orients $row_y [$row getOrient]
+}
+set fixed [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst isFixed] && ![[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# A cell goes at the cursor, or just past a tap cell that it would overlap,
+# and returns where the next cell may start
+proc place_spare { inst x y } {
+  global fixed row_orients
+  set width [[$inst getMaster] getWidth]
+  if { [dict exists $fixed $y] } {
+    foreach span [lsort -integer -index 0 [dict get $fixed $y]] {
+      lassign $span x0 x1
+      if { $x < $x1 && $x + $width > $x0 } {
+        set x $x1
+      }
+    }
+  }
+  $inst setOrient [dict get $row_orients $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  return [expr { $x + $width }]
+}
+
 # Groups
-# Cells go in two rows from the group's corner and are legalized with the
-# rest. Spare gates and tie cells are dont_touch, so no repair resizes,
-# removes or reuses them. The flip-flop stays free, because the tree builder
-# stops on a dont_touch flip-flop (ODB-0370), and the clock scripts pass over
-# it by its name.
+# Each group fills two rows from its corner, on legal sites, and is FIRM, so
+# the detailed placer moves the logic out of its way and not the group: left
+# free, one group was moved 94 um from its site. Spare gates and tie cells
+# are dont_touch, so no repair resizes, removes or reuses them. The
+# flip-flop stays free, because the tree builder stops on a dont_touch
+# flip-flop (ODB-0370), and the clock scripts pass over it by its name.
 set sites [lsort -real -index 0 [lsort -real -index 1 $sites]]
+set site_dbu [expr { round($site_width * $dbu) }]
+set row_dbu [expr { round($row_height * $dbu) }]
+set core_x0_dbu [expr { round($core_x0 * $dbu) }]
+set core_y0_dbu [expr { round($core_y0 * $dbu) }]
+set group_dbu [expr { round($group_width * $dbu) }]
 set fenced_count 0
 set count 0
 set spares {}
 foreach site $sites {
   lassign $site x y fenced
   set prefix spare_$count
-  set left [expr { $core_x0 + round(($x - $group_width / 2 - $core_x0) / $site_width) * $site_width }]
-  set bottom [expr { $core_y0 + round(($y - $row_height - $core_y0) / $row_height) * $row_height }]
-  set cursor 0.0
-  set row 0
+  set left [expr { $core_x0_dbu + round(($x - $group_width / 2 - $core_x0) / $site_width) * $site_dbu }]
+  set bottom [expr { $core_y0_dbu + round(($y - $row_height - $core_y0) / $row_height) * $row_dbu }]
+  if { ![dict exists $row_orients $bottom] || ![dict exists $row_orients [expr { $bottom + $row_dbu }]] } {
+    utl::error FLW 933 "spare group $count at $x $y has no two rows"
+  }
+  set cursor $left
+  set row_y $bottom
   set inputs {}
   set group_insts {}
+  set masters {}
   foreach {kind master_name} $kinds {
-    set master [$db findMaster $master_name]
-    set width [expr { [$master getWidth] / double($dbu) }]
-    if { $cursor + $width > $group_width } {
-      set cursor 0.0
-      incr row
+    lappend masters $kind [$db findMaster $master_name]
+  }
+  for { set tie_index 0 } { $tie_index < 3 } { incr tie_index } {
+    lappend masters tie$tie_index $tie_master
+  }
+  foreach {kind master} $masters {
+    if { $cursor + [$master getWidth] > $left + $group_dbu && $row_y == $bottom } {
+      set cursor $left
+      set row_y [expr { $bottom + $row_dbu }]
     }
     set inst [odb::dbInst_create $block $master ${prefix}_$kind]
-    $inst setLocation [expr { round(($left + $cursor) * $dbu) }] [expr { round(($bottom + $row * $row_height) * $dbu) }]
-    $inst setPlacementStatus PLACED
-    set cursor [expr { $cursor + $width }]
+    set cursor [place_spare $inst $cursor $row_y]
     lappend group_insts $inst
     foreach iterm [$inst getITerms] {
       if { [$iterm isInputSignal] } {
@@ -302,25 +347,19 @@ foreach site $sites {
   }
 
   # Ties
-  set tie_index 0
-  for { set first 0 } { $first < [llength $inputs] } { incr first $tie_fanout } {
-    set tie [odb::dbInst_create $block $tie_master ${prefix}_tie$tie_index]
+  set ties [lrange $group_insts end-2 end]
+  if { [llength $inputs] > [llength $ties] * $tie_fanout } {
+    utl::error FLW 934 "a spare group has [llength $inputs] inputs for [llength $ties] tie cells"
+  }
+  for { set tie_index 0 } { $tie_index < [llength $ties] } { incr tie_index } {
+    set tie [lindex $ties $tie_index]
     set net [odb::dbNet_create $block ${prefix}_tie${tie_index}_net]
     [$tie findITerm L_LO] connect $net
+    set first [expr { $tie_index * $tie_fanout }]
     foreach iterm [lrange $inputs $first [expr { $first + $tie_fanout - 1 }]] {
       $iterm connect $net
     }
     $net setDoNotTouch 1
-    set width [expr { [$tie_master getWidth] / double($dbu) }]
-    if { $cursor + $width > $group_width } {
-      set cursor 0.0
-      incr row
-    }
-    $tie setLocation [expr { round(($left + $cursor) * $dbu) }] [expr { round(($bottom + $row * $row_height) * $dbu) }]
-    $tie setPlacementStatus PLACED
-    set cursor [expr { $cursor + $width }]
-    lappend group_insts $tie
-    incr tie_index
   }
 
   if { $fenced } {
@@ -341,4 +380,4 @@ foreach inst $spares {
 }
 
 puts [format "Spare groups: %d, %d of them in the register-file fence, %d cells each; farthest logic cell %.1f um" \
-  $count $fenced_count [expr { [llength $kinds] / 2 + $tie_index }] $worst]
+  $count $fenced_count [expr { [llength $kinds] / 2 + 3 }] $worst]

@@ -1819,6 +1819,8 @@ module caltrg_tb;
     int reads_after_word;
     int reads_next_edge;
     int reads_before_word;
+    int trigger_reads_at_word;
+    int trigger_reads_next_edge;
     int offer;
     logic [12:0] address;
     logic [31:0] data;
@@ -1981,7 +1983,8 @@ module caltrg_tb;
     rready_mode = 1;
 
     // Counters read at the edge that loads a trigger word, which returns the count without that event,
-    // and at the edges after it. Beat 0 is held so that pairs of events alternate their axi_clk phase.
+    // and at the edges after it. Beat 0 is held so that pairs of events alternate their axi_clk phase,
+    // and the counter read swaps every four events, so that each counter meets every position.
     load_tables();
     events.delete();
     for (int i = 0; i < 10; i++) events.push_back(i % case_events);
@@ -2003,6 +2006,8 @@ module caltrg_tb;
     reads_after_word = 0;
     reads_next_edge = 0;
     reads_before_word = 0;
+    trigger_reads_at_word = 0;
+    trigger_reads_next_edge = 0;
     while (!stream_drained()) begin
       found = -1;
       foreach (word_queue[i]) begin
@@ -2020,7 +2025,12 @@ module caltrg_tb;
       end else begin
         target = reads_next_edge <= reads_before_word ? word_edge + 1 : word_edge - 1;
       end
-      read_at(handled % 2 == 0 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT, target, id_read);
+      address = handled % 2 == (handled / 4) % 2 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT;
+      if (address == ADDR_TRIGGER_COUNT && word_queue[found].word[0]) begin
+        if (target == word_edge) trigger_reads_at_word++;
+        if (target == word_edge + 1) trigger_reads_next_edge++;
+      end
+      read_at(address, target, id_read);
       check_placed(id_read, target);
       if (target == word_edge) reads_at_word++;
       if (target == word_edge + 2) reads_after_word++;
@@ -2033,6 +2043,10 @@ module caltrg_tb;
     if (reads_at_word == 0 || reads_after_word == 0 || reads_next_edge == 0) begin
       fail($sformatf("counter reads: %0d at the edge of a trigger word, %0d at the axi_clk edge after it, %0d at the clk edge after it",
                      reads_at_word, reads_after_word, reads_next_edge));
+    end
+    if (trigger_reads_at_word == 0 || trigger_reads_next_edge == 0) begin
+      fail($sformatf("TRIGGER_COUNT reads of a word with bit 0 set: %0d at its edge, %0d at the clk edge after it",
+                     trigger_reads_at_word, trigger_reads_next_edge));
     end
     read_check(ADDR_EVENT_COUNT);
     read_check(ADDR_TRIGGER_COUNT);
@@ -2570,15 +2584,18 @@ module caltrg_tb;
     read_check(ADDR_TRIGGER_COUNT);
 
     // STATUS and the counters read at each axi_clk edge around a compute reset at minimum length,
-    // with RUN at 0 and one event counted before it
+    // with RUN at 0 and one event counted before it. The event has bit 0 set, so that both counters
+    // fall from 1.
     fe_stall_percent = 0;
     readout_stall_percent = 0;
     rready_mode = 0;
     for (int trial = 0; trial < 3 * (COMPUTE_RESET_MIN + 7); trial++) begin
       events.delete();
       events.push_back(random_below(case_events));
+      for (int i = 0; i < case_events && !case_word[events[0]][0]; i++) events[0] = (events[0] + 1) % case_events;
       start_stream(events, 1'b0);
       finish_stream(4000);
+      if (trigger_counter == 0) fail("no event with bit 0 set before the compute reset");
       write_word(ADDR_CTRL, 32'h0);
       wait_halted();
       address = trial % 3 == 0 ? ADDR_STATUS : trial % 3 == 1 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT;
@@ -2605,6 +2622,10 @@ module caltrg_tb;
     read_start(ADDR_CTRL, 0, id);
     wait_done(id, 400);
     wait_out_of_reset();
+
+    // With RUN cleared by the reset, HALTED rises once the pipeline has drained
+    wait_halted();
+    read_check(ADDR_STATUS);
     writer_pause = 1'b0;
   endtask
 

@@ -551,7 +551,10 @@ they assume two rules that the gating bench checks in all twelve runs
 (write position and fit overlap, see Clock gates and calibration SRAMs).
 Without them PDR had to learn that the beat count and the register file's
 write position move together, and that a fit ends before the next tower
-sum. Nothing else inside the block is assumed.
+sum. Nothing else inside the block is assumed. Both proofs take the two
+premises and the next ``HALTED`` of the RTL and of the mutant from one file,
+``halted_next.svh``, so they rest on the same text. Each file then gives
+only its mutant's ``pipeline_busy`` and its assertions.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +609,7 @@ sum. Nothing else inside the block is assumed.
        reader gate and every load condition there is 0, so no reader register
        changes (write position and fit overlap assumed)
      - ``abc pdr``
-     - PASS, 41 s
+     - PASS, 41 to 237 s (163 s with ``halted_next.svh``)
    * - ``seed2-12``
      - the next ``HALTED`` with the mutant's ``pipeline_busy`` equals the
        RTL's at every ``clk`` edge (write position and fit overlap assumed)
@@ -673,7 +676,11 @@ The two newer proofs were each seen to fail on a copy with a bad input.
 ``seed1-5`` with ``moment_busy`` also left out of the mutant's reader enable
 failed its reader-gate assertion at step 31 (``abc pdr``, 3 s). ``seed2-12``
 with the assertion widened to ``pipeline_busy`` itself at every edge, without
-the conditions of ``HALTED``, failed at step 43 (``abc bmc3``). The two gating checks were seen to fail on copies of
+the conditions of ``HALTED``, failed at step 43 (``abc bmc3``, ``mode bmc``,
+depth 60). Both were run again once the proofs shared ``halted_next.svh``,
+on copies under ``build/`` that were not kept. ``seed1-5`` failed the same
+assertion at step 41 (PDR found a longer trace, 3 s), and ``seed2-12`` failed
+at step 43 again (2 s). The two gating checks were seen to fail on copies of
 the RTL. With ``write_layer`` reset to 1 the write position check fails in all
 twelve runs (``register file at layer 1 pair 0 with the input at an event
 boundary and no beat in flight``, ``test=idle`` at ``clk`` edge 2). With

@@ -6,32 +6,10 @@ module proof_seed2_12 (
 
 `include "dut.svh"
 
-  // Premise, asserted by the write position check of the gating bench: at an event boundary with
-  // no beat in flight, the register file writes layer 0, pair 0 next
-  always_comb begin
-    if (dut.input_stage.first_beat && !dut.beat_valid && !(|dut.lane_busy)) begin
-      assume (dut.register_file.write_layer == 3'd0 && dut.register_file.write_pair == 3'd0);
-    end
-  end
+`include "halted_next.svh"
 
-  // Premise, asserted by the fit overlap check of the gating bench: a tower sum never arrives
-  // while the fit of the event before is still running
-  always_comb begin
-    if (dut.tower_valid) begin
-      assume (!dut.fit.running && !dut.fit_valid);
-    end
-  end
-
-  // HALTED as the mutant would load it
-  logic pipeline_busy_mutant;
-  logic halted_next;
-  logic halted_next_mutant;
-
+  // Pipeline busy of the mutant
   assign pipeline_busy_mutant = (|dut.lane_busy) | dut.regfile_busy | dut.layer_busy | dut.fit_busy | dut.trigger_busy;
-  assign halted_next = !dut.run & !dut.fe_ready_o & dut.input_stage.first_beat & !dut.beat_valid
-                       & !dut.pipeline_busy;
-  assign halted_next_mutant = !dut.run & !dut.fe_ready_o & dut.input_stage.first_beat & !dut.beat_valid
-                              & !pipeline_busy_mutant;
 
   always @(posedge clk_i) begin
     assert (halted_next_mutant == halted_next);

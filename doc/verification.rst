@@ -679,8 +679,9 @@ with the assertion widened to ``pipeline_busy`` itself at every edge, without
 the conditions of ``HALTED``, failed at step 43 (``abc bmc3``, ``mode bmc``,
 depth 60). Both were run again once the proofs shared ``halted_next.svh``,
 on copies under ``build/`` that were not kept. ``seed1-5`` failed the same
-assertion at step 41 (PDR found a longer trace, 3 s), and ``seed2-12`` failed
-at step 43 again (2 s). The two gating checks were seen to fail on copies of
+assertion at step 41 in 3 s. The same bad input on the old text still fails
+at step 31, so PDR only found a longer trace on the new text. ``seed2-12``
+failed at step 43 again (2 s). The two gating checks were seen to fail on copies of
 the RTL. With ``write_layer`` reset to 1 the write position check fails in all
 twelve runs (``register file at layer 1 pair 0 with the input at an event
 boundary and no beat in flight``, ``test=idle`` at ``clk`` edge 2). With

@@ -38,8 +38,8 @@ gating-mutants:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/mutants
 
-# Equivalence proofs of the mutant survivors that neither a port nor a gate enable shows. They
-# run outside CI, and a proof that fails, errs or times out fails the target.
+# Equivalence proofs of the mutant survivors that neither a port nor a gate enable shows, and the
+# counters' wrap. They run outside CI, and a proof that fails, errs or times out fails the target.
 PROOFS := $(patsubst tests/formal/%.sby,%,$(wildcard tests/formal/*.sby))
 
 proofs: $(addprefix proof-,$(PROOFS))

@@ -628,7 +628,8 @@ only its mutant's ``pipeline_busy`` and its assertions.
      - ``abc pdr``
      - PASS, 100 to 309 s
 
-``make -j 2 proofs`` runs the eleven proofs above. ``seed2-27``,
+``make -j 2 proofs`` runs the eleven proofs above and ``counter-wrap``
+(see Counter wrap). ``seed2-27``,
 ``seed3-21`` and ``seed1-5`` take minutes and the others seconds, and the
 times of PDR vary from run to run and with the load of the machine. The
 target fails when a proof fails, errs or times out (900 s for a whole-block
@@ -875,8 +876,9 @@ with the run that now checks it, or stays open with its reason.
        interface now gives (see Clock gates and calibration SRAMs), and seed
        2's mutant 0 fails it.
    * - The counters never wrap.
-     - Open. 2^32 events cannot be simulated, and the sign-off bench may not
-       force a start value.
+     - Closed by the proof ``counter-wrap`` on the trigger unit (see Counter
+       wrap below). 2^32 events cannot be simulated, and the sign-off bench
+       may not force a start value.
 
 Working the cases through also showed that the interface was not exact
 about ``HALTED``. It gave its rise after a write that clears ``RUN`` as
@@ -886,6 +888,45 @@ raises it at c + 1. The interface also gave no edge for the rise after the
 last event or after a compute reset. It now gives the rule that loads
 ``HALTED`` and a table of the edges that follow from it, and the bench checks
 each of them.
+
+Counter wrap
+~~~~~~~~~~~~
+
+No run comes near 2^32 trigger words, so the wrap of ``EVENT_COUNT`` and
+``TRIGGER_COUNT`` is proved on the trigger unit, which holds both counters
+(``tests/formal/counter-wrap.sby``, in ``make proofs``). The proof is at unit
+level. The AXI slave returns ``event_count`` and ``trigger_count`` unchanged,
+and the bench checks that path at every counter read.
+
+The unit's inputs are free at every edge and its flops start at any value,
+so the proof covers every count, 2^32 - 1 included, and it assumes nothing.
+At every edge it asserts that a compute reset clears both counters, that
+they change only at an edge that loads ``trig_word_valid_o`` with 1, and
+that there ``EVENT_COUNT`` grows by one and ``TRIGGER_COUNT`` by bit 0 of
+``trig_word_o``, modulo 2^32. Two further assertions name the wrap itself:
+from 2^32 - 1 the next count is 0. The step after the wrap, from 0 to 1, is
+the general rule again. It runs on ``abc pdr``, with any failing trace
+replayed on z3 (``aigsmt z3``), and passes in about 1 s
+(``make proof-counter-wrap``).
+
+The proof was seen to fail on mutated copies of ``caltrg_trigger`` under
+``build/``, run with ``sby -f`` and not kept. Each failed in under 1 s with a
+trace of two steps that starts at the count named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Copy
+     - Result
+   * - ``EVENT_COUNT`` saturates at 2^32 - 1
+     - FAIL at step 1, the +1 rule and the wrap of ``EVENT_COUNT``
+   * - ``TRIGGER_COUNT`` goes from 2^32 - 1 to 1, skipping 0
+     - FAIL at step 1, the +1 rule and the wrap of ``TRIGGER_COUNT``
+   * - ``TRIGGER_COUNT`` saturates at 2^32 - 1
+     - FAIL at step 1, the same two assertions
+   * - ``EVENT_COUNT`` goes from 0 to 2
+     - FAIL at step 1, the +1 rule
 
 Failure checks
 --------------

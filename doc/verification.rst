@@ -59,10 +59,11 @@ Bench runs
        readout model dropping its partial event, beat 0 taken one edge after
        the first edge out of reset, an access in the first cycle after the
        reset, and ``STATUS`` and both counters read at every ``axi_clk`` edge
-       around a reset (DR-6, SR-5)
+       around a reset that follows an event with bit 0 set (DR-6, SR-5)
    * - ``test=reset_axi``
      - ``axi_rst_ni`` in mid-traffic and at an event boundary with
-       ``fe_ready_o`` high (SR-3, RV-1, RV-5)
+       ``fe_ready_o`` high, and ``STATUS`` once ``HALTED`` has risen after
+       each reset (SR-3, RV-1, RV-5)
    * - ``test=reset_both``
      - both resets at minimum length, alone and together, from a random
        state and at each offset of a transfer between the clocks, table reads
@@ -609,7 +610,7 @@ only its mutant's ``pipeline_busy`` and its assertions.
        reader gate and every load condition there is 0, so no reader register
        changes (write position and fit overlap assumed)
      - ``abc pdr``
-     - PASS, 41 to 237 s (163 s with ``halted_next.svh``)
+     - PASS, 32 to 237 s (32 and 163 s with ``halted_next.svh``)
    * - ``seed2-12``
      - the next ``HALTED`` with the mutant's ``pipeline_busy`` equals the
        RTL's at every ``clk`` edge (write position and fit overlap assumed)
@@ -629,7 +630,8 @@ only its mutant's ``pipeline_busy`` and its assertions.
      - PASS, 100 to 309 s
 
 ``make -j 2 proofs`` runs the eleven proofs above and ``counter-wrap``
-(see Counter wrap). ``seed2-27``,
+(see Counter wrap). With ``-j 3`` all twelve passed in 4 min 12 s, the
+longest ``seed2-27`` (250 s). ``seed2-27``,
 ``seed3-21`` and ``seed1-5`` take minutes and the others seconds, and the
 times of PDR vary from run to run and with the load of the machine. The
 target fails when a proof fails, errs or times out (900 s for a whole-block
@@ -888,6 +890,163 @@ raises it at c + 1. The interface also gave no edge for the rise after the
 last event or after a compute reset. It now gives the rule that loads
 ``HALTED`` and a table of the edges that follow from it, and the bench checks
 each of them.
+
+Reading of the admission and HALTED model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's model of ``fe_ready_o``, ``HALTED`` and the two counters was read
+once more against *Interface of CALTRG*, sections Front-end stream,
+Registers, Outcomes, Request order, Resets and Latency. Three places checked
+less than the interface and are fixed in the bench. The others are readings
+that we keep, and in four of them (items 9, 10, 11 and 14) the interface text
+itself leaves the case open. The RTL is unchanged.
+
+A fix was seen to fail on a copy of the RTL with one fault, made under
+``build/`` and not kept, with the bench built and run as in Failure checks
+below. Each copy was also run on the bench before the fix. On the unchanged
+RTL all twelve runs pass (``make function``, 82 s), and so does the gating
+bench, which includes the bench (``python3 tb/gating.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 22 28 24
+
+   * - 
+     - Bench
+     - Interface
+     - Fixed or kept
+     - Run
+   * - 1
+     - In ``test=axi`` the counter read alternated with each event, and with
+       the ``axi_clk`` phases of the events this left ``TRIGGER_COUNT`` read
+       only one ``clk`` edge before a word and one ``axi_clk`` edge after
+       it.
+     - Both counters change at the edge that loads ``trig_word_valid_o``
+       with 1 (Registers).
+     - Fixed. The counter read swaps every four events, and the run fails
+       unless ``TRIGGER_COUNT`` is read at the edge of a word with bit 0 set
+       and at the ``clk`` edge after one.
+     - A copy whose ``TRIGGER_COUNT`` counts one edge late passed all twelve
+       runs before and now fails ``test=axi`` (``expected rdata 0x00000005,
+       seen 0x00000004``).
+   * - 2
+     - The model lets ``HALTED`` rise once an AXI reset has cleared ``RUN``,
+       but no run read ``STATUS`` or made a table access between such a reset
+       and the next ``CTRL`` write (a temporary print counted none in the
+       twelve runs).
+     - The AXI reset clears ``RUN`` (Resets), and ``HALTED`` follows ``RUN``
+       by its rule (Registers).
+     - Fixed. ``test=reset_axi`` waits for ``HALTED`` after each AXI reset
+       and reads ``STATUS``.
+     - A copy whose ``HALTED`` takes ``RUN`` from a register that only
+       ``CTRL`` writes load passed all twelve runs before and now fails
+       ``test=reset_axi`` (``read 779 at 0x0004 ... expected rdata
+       0x00000001, seen 0x00000000``).
+   * - 3
+     - ``test=reset_compute`` reads each counter once at each ``axi_clk``
+       offset of a reset, after one drawn event, so ``TRIGGER_COUNT`` fell
+       from 1 only where that event had bit 0 set (8 of 11 offsets with the
+       committed case, the two around the clearing edge among them).
+     - The counters are cleared at the first edge in reset, the 3rd after
+       the pin is sampled low (Resets).
+     - Fixed. Every trial sends an event with bit 0 set, and the run fails
+       if it finds none.
+     - A copy that clears ``TRIGGER_COUNT`` one edge late fails
+       ``test=reset_compute`` with either bench (``expected rdata
+       0x00000000, seen 0x00000001``). With the search inverted the run
+       fails with ``no event with bit 0 set``.
+   * - 4
+     - ``HALTED`` is predicted at every ``clk`` edge and compared where a
+       ``STATUS`` read or a table access is taken, at ``axi_clk`` edges.
+     - ``HALTED`` is a ``clk`` flip-flop that the AXI side samples (Resets).
+     - Kept. No port shows it at the other edges.
+     - ``test=axi``, ``test=tables``, ``test=reset_compute``
+   * - 5
+     - The ``HALTED`` rule has no term for a beat accepted at the edge
+       before.
+     - It is one of the conditions that load ``HALTED`` with 1 (Registers).
+     - Kept. Any beat but beat 47 leaves the beat count off 0, and beat 47
+       opens the pipeline window, so the term is implied.
+     - all twelve
+   * - 6
+     - An event is in the pipeline until 55 edges after its last beat, from
+       the expected edge of its word and not from the strobe seen.
+     - Until the edge after the one that loads its ``trig_word_valid_o``
+       (Registers), which is edge 53 (Latency).
+     - Kept. Every strobe must come at exactly that edge, so the two cannot
+       differ in a run that passes.
+     - all twelve
+   * - 7
+     - The counters count the strobes seen and bit 0 of the words seen.
+     - Trigger words sent, and those with bit 0 set (Registers).
+     - Kept. Each strobe must belong to an event due at that edge and each
+       word must equal the expected one, so the counts agree in a run that
+       passes.
+     - all twelve
+   * - 8
+     - Inside or at a boundary is judged from the beat count after the edge,
+       and ``RUN``, room and pending accesses from the state before it, so
+       the edge that accepts beat 0 loads ``fe_ready_o`` with 1.
+     - ``fe_ready_o`` is 1 after beat 0 is accepted and is loaded from the
+       state before the edge (Front-end stream).
+     - Kept. The interface's own cases need this reading. A beat 0 taken at
+       c + 1 after ``RUN`` is cleared must be followed by the rest of its
+       event, and events come every 48 cycles.
+     - ``test=axi``, ``test=workload``
+   * - 9
+     - ``fe_ready_o`` and ``HALTED`` are held at 0 from the 2nd ``clk`` edge
+       after the pin is sampled low through the 2nd after it is sampled
+       high.
+     - The ``HALTED`` rule asks that the compute logic be out of reset, and
+       "in reset" starts at the 3rd edge, while the first effect and the
+       fall of ``HALTED`` are given at the 2nd (Registers, Resets).
+     - Kept. The wording is ambiguous, and the bench follows the edges that
+       the tables give.
+     - ``test=reset_compute``
+   * - 10
+     - In test mode every effect of a reset pin holds from the edge that
+       samples it low to the edge before the one that samples it high.
+     - The pins act as synchronous resets directly (Resets). No edges are
+       given.
+     - Kept. The interface is ambiguous here, and the reading is what a
+       synchronous reset does.
+     - ``test=reset_both``
+   * - 11
+     - ``RUN`` is 0 after the edge that clears the AXI readies, whatever a
+       write taken at that edge carries.
+     - ``RUN`` is cleared at that edge, yet a register written by a request
+       taken there returns to its reset value one edge later (Resets). For
+       ``CTRL`` the second reading leaves ``RUN`` at 1 for one ``axi_clk``
+       cycle, which would open ``fe_ready_o``.
+     - Kept. The interface is ambiguous, and no run writes ``CTRL`` at that
+       edge, since the writes of the reset runs go to ``SAT_LEVEL`` to
+       ``SLOPE_LIMIT``.
+     - none
+   * - 12
+     - A table read taken at the edge that clears the AXI readies counts as
+       pending.
+     - It has no lasting effect (Resets).
+     - Kept. ``RUN`` is cleared at the same edge and the readies stay 0
+       until after the read's window ends, so no port can differ.
+     - none
+   * - 13
+     - A table write is pending until the edge that loads its response.
+     - The same (Front-end stream).
+     - Kept. No run can check it, because a table write needs ``HALTED`` at
+       1, so ``RUN`` is 0, and only a later write can set ``RUN``. The RTL
+       keeps ``table_pending`` one ``axi_clk`` edge longer, which no port
+       shows.
+     - none
+   * - 14
+     - The front end drops ``fe_valid_i`` from the edge after ``rst_ni`` is
+       sampled low, so no beat is offered at the 1st or 2nd edge after it,
+       although ``fe_ready_o`` can still be 1 there.
+     - The link receivers restart at beat 0 whenever ``rst_ni`` is asserted
+       (Front-end stream), and a transfer at the 2nd edge still takes place
+       (Resets), with no outcome given for a beat.
+     - Kept. The interface is ambiguous for a beat at those edges, and the
+       bench follows the front end that it describes.
+     - ``test=reset_compute``
 
 Counter wrap
 ~~~~~~~~~~~~

@@ -68,3 +68,26 @@ own-checks-selftest:
 own-checks-faults:
 	OWN_RESULTS=$(abspath $(OWN_RESULTS)) OWN_REPORTS=$(abspath $(OWN_REPORTS)) \
 	  $(OWN_PYTHON) -m pytest -q -p no:cacheprovider scripts/tests
+
+# Release fingerprint and mask report
+# A metal-only ECO on the release must leave every instance and every layer
+# under Metal1 as the fingerprint holds them. The fingerprint is written from
+# the release build and committed with it.
+OWN_FINGERPRINT ?= eco/release-1.5.fingerprint.gz
+OWN_METAL_RESULTS ?= build/flow/results/ihp-sg13g2/caltrg/metal
+OWN_MASKS ?= build/masks
+OWN_LAYOUT_JOBS ?= 2
+
+.PHONY: fingerprint fingerprint-check masks
+
+fingerprint:
+	$(OWN_PYTHON) scripts/layout_fingerprint.py write --odb $(OWN_RESULTS)/6_final.odb --gds $(OWN_RESULTS)/6_final.gds \
+	  --fingerprint $(OWN_FINGERPRINT) --jobs $(OWN_LAYOUT_JOBS)
+
+fingerprint-check:
+	$(OWN_PYTHON) scripts/layout_fingerprint.py compare --odb $(OWN_RESULTS)/6_final.odb --gds $(OWN_RESULTS)/6_final.gds \
+	  --fingerprint $(OWN_FINGERPRINT) --jobs $(OWN_LAYOUT_JOBS)
+
+masks:
+	$(OWN_PYTHON) scripts/mask_report.py --gds $(OWN_METAL_RESULTS)/6_final.gds --base-gds $(OWN_RESULTS)/6_final.gds \
+	  --fingerprint $(OWN_FINGERPRINT) --report $(OWN_MASKS)/report.txt --jobs $(OWN_LAYOUT_JOBS)

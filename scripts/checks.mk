@@ -59,15 +59,16 @@ own-clock-power:
 
 # Each script against a bad input. The quick set takes under a minute. The
 # scan and power faults need a Verilator build or whole-netlist power sessions,
-# and the clock power faults the results of own-layout-power, so they are left
-# to the second.
+# the clock power faults the results of own-layout-power, and the fingerprint
+# and mask faults on the routed block hash the whole GDS, so they are left to
+# the second. Test files go to the build folder.
 own-checks-selftest:
 	OWN_RESULTS=$(abspath $(OWN_RESULTS)) OWN_REPORTS=$(abspath $(OWN_REPORTS)) \
-	  $(OWN_PYTHON) -m pytest -q -p no:cacheprovider -m "not slow" scripts/tests
+	  $(OWN_PYTHON) -m pytest -q -p no:cacheprovider --basetemp=$(abspath $(OWN_WORK))/pytest -m "not slow" scripts/tests
 
 own-checks-faults:
 	OWN_RESULTS=$(abspath $(OWN_RESULTS)) OWN_REPORTS=$(abspath $(OWN_REPORTS)) \
-	  $(OWN_PYTHON) -m pytest -q -p no:cacheprovider scripts/tests
+	  $(OWN_PYTHON) -m pytest -q -p no:cacheprovider --basetemp=$(abspath $(OWN_WORK))/pytest scripts/tests
 
 # Release fingerprint and mask report
 # A metal-only ECO on the release must leave every instance and every layer

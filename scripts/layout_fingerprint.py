@@ -446,14 +446,15 @@ def compare(arguments):
     kinds = compare_instances(fingerprint.instances, instances)
     for kind, entries in kinds.items():
         if entries:
-            differences.append(f'{len(entries)} instances {kind}, the first {min(len(entries), LISTED)}:')
+            noun = 'instance' if len(entries) == 1 else 'instances'
+            differences.append(f'{len(entries)} {noun} {kind}, the first {min(len(entries), LISTED)}:')
             differences += [f'  {entry}' for entry in entries[:LISTED]]
 
     # Front-end layers
     expected = {key: value for key, value in fingerprint.layers.items() if value[0] == 'front-end'}
     layer_lines = compare_layers(expected, layers, names, expected.keys() | layers.keys())
     if layer_lines:
-        differences.append(f'{len(layer_lines)} front-end layers differ:')
+        differences.append(f'{len(layer_lines)} front-end {"layer differs" if len(layer_lines) == 1 else "layers differ"}:')
         differences += [f'  {line}' for line in layer_lines]
 
     for line in differences:

@@ -1,2 +1,2 @@
 def pytest_configure(config):
-    config.addinivalue_line('markers', 'slow: needs a Verilator build or power sessions of the whole netlist')
+    config.addinivalue_line('markers', 'slow: needs a Verilator build, power sessions of the whole netlist or hashes of the whole layout')

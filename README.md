@@ -155,7 +155,19 @@ signoff/caltrg.toml`, `make own-checks` and `make own-clock-power` (the
 standard cells' idle and sustained power by part and the average over the
 trigger rate, a report that reads the runs of `make own-layout-power`).
 `flow/report_trunk.tcl` lists the free clock trunk's cells and routed
-length. From a clean checkout `make final` takes about 50 minutes on 8
+length.
+
+A change after a release is made as a metal-only ECO, so it must leave the
+release's cells and every layer under Metal1 as they were. `make fingerprint`
+writes the release's layout fingerprint, `eco/release-1.5.fingerprint.gz`,
+which is committed with the release. It holds every instance with its master,
+place and orientation, the die and core, and a hash of each GDS layer's
+merged shapes. `make fingerprint-check` holds the current build to it. `make
+masks` compares the GDS of the metal revision (flow variant `metal`) with the
+fingerprint and with the rebuilt base, writes the layers that differ to
+`build/masks/report.txt`, and fails when one of them lies under Metal1.
+On release 1.4 the fingerprint takes about 1.5 minutes to write, the check
+about 50 seconds and the mask report about 2.5 minutes, on 2 processes. From a clean checkout `make final` takes about 50 minutes on 8
 threads (about 20 of them the ECO's two rounds), and the sign-off run with
 the own scripts about 37 minutes more.
 

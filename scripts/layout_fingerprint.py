@@ -89,6 +89,10 @@ def kit_metal_stack(path=None):
     return {symbols[name] for name in names}
 
 
+def plural(count, noun, nouns=None):
+    return f'{count} {noun if count == 1 else nouns or noun + "s"}'
+
+
 def layer_name(names, key):
     if key in names:
         return names[key]
@@ -446,15 +450,14 @@ def compare(arguments):
     kinds = compare_instances(fingerprint.instances, instances)
     for kind, entries in kinds.items():
         if entries:
-            noun = 'instance' if len(entries) == 1 else 'instances'
-            differences.append(f'{len(entries)} {noun} {kind}, the first {min(len(entries), LISTED)}:')
+            differences.append(f'{plural(len(entries), "instance")} {kind}, the first {min(len(entries), LISTED)}:')
             differences += [f'  {entry}' for entry in entries[:LISTED]]
 
     # Front-end layers
     expected = {key: value for key, value in fingerprint.layers.items() if value[0] == 'front-end'}
     layer_lines = compare_layers(expected, layers, names, expected.keys() | layers.keys())
     if layer_lines:
-        differences.append(f'{len(layer_lines)} front-end {"layer differs" if len(layer_lines) == 1 else "layers differ"}:')
+        differences.append(f'{plural(len(layer_lines), "front-end layer differs", "front-end layers differ")}:')
         differences += [f'  {line}' for line in layer_lines]
 
     for line in differences:

@@ -5,7 +5,7 @@ import argparse
 from pathlib import Path
 
 from check_tools import CannotRun, main_guard, need, verdict
-from layout_fingerprint import Digests, gds_digests, kit_layer_names, kit_metal_stack, layer_name, parse
+from layout_fingerprint import Digests, gds_digests, kit_layer_names, kit_metal_stack, layer_name, parse, plural
 
 
 def differing(expected, actual, metal_stack, names):
@@ -54,7 +54,7 @@ def report(arguments):
     lines = [f'Mask report of {arguments.gds}', f'{len(revision_layers)} layers in the revision, '
              f'{len(fingerprint.layers)} in the fingerprint, {len(base_layers)} in the rebuilt base', '']
     for title, rows in comparisons:
-        lines += [f'{title}: {len(rows)} layers differ'] + table(rows) + ['']
+        lines += [f'{title}: {plural(len(rows), "layer differs", "layers differ")}'] + table(rows) + ['']
 
     # Masks are named by the kit's layer, whatever datatype changed.
     masks = sorted({row[0].split('.')[0] for _, rows in comparisons for row in rows})
@@ -68,8 +68,10 @@ def report(arguments):
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text(text)
     print(text, end='')
-    return verdict('masks', not front_end, f'{len(masks)} masks to remake ({", ".join(masks) or "none"}), '
-                                           f'{len(front_end)} front-end layers differ; report {arguments.report}')
+    return verdict('masks', not front_end,
+                   f'{plural(len(masks), "mask")} to remake ({", ".join(masks) or "none"}), '
+                   f'{plural(len(front_end), "front-end layer differs", "front-end layers differ")}; '
+                   f'report {arguments.report}')
 
 
 def main():

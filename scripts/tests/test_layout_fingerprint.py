@@ -216,6 +216,18 @@ def test_small_bad_fingerprint(small, tmp_path, fault):
                             '--report', tmp_path / 'report.txt', work=tmp_path), r': FAIL \(cannot run: .*' + reason)
 
 
+@pytest.mark.parametrize('kind', ['database', 'GDS'])
+def test_small_unreadable_layout(small, tmp_path, kind):
+    database, gds, path = small
+    bad = tmp_path / ('bad.odb' if kind == 'database' else 'bad.gds')
+    bad.write_bytes(b'caltrg' * 1000)
+    inputs = (bad, gds) if kind == 'database' else (database, bad)
+    assert_fails(fingerprint('compare', *inputs, path, tmp_path), r': FAIL \(cannot run: ')
+    if kind == 'GDS':
+        assert_fails(run_script('mask_report.py', '--gds', bad, '--base-gds', gds, '--fingerprint', path,
+                                '--report', tmp_path / 'report.txt', work=tmp_path), r': FAIL \(cannot run: ')
+
+
 # Release layout
 # These need the flow's 6_final.odb and 6_final.gds in OWN_RESULTS and take
 # a minute or two each.

@@ -324,7 +324,7 @@ def write_fingerprint(path, database_lines, dbu, metal_stack, layers, sources):
         '# Front-end layers are every GDS layer outside the metal stack, which is Metal1 and every via and',
         '# metal above it in the kit\'s connectivity. They cover wells, implants, Activ, GatPoly, Cont and',
         '# the cells\' marker and text layers, and a metal-only ECO must leave each of them as it is.',
-        '# Each hash is over the merged polygons and the texts of the flattened top cell.',
+        f'# Each hash is over the merged polygons and the texts of the flattened top cell (KLayout {kdb.__version__}).',
         'metal-stack ' + ' '.join(str(layer) for layer in sorted(metal_stack)),
         'front-end-layers ' + ' '.join(f'{layer}/{datatype}' for layer, datatype in front_end),
         f'gds-dbu {dbu:g}',

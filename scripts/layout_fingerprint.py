@@ -412,8 +412,8 @@ def compare_layers(expected, actual, names, keys):
             continue
         shapes_before = before[-2] if before else 0
         shapes_after = after[-2] if after else 0
-        differences.append(f'{key[0]}/{key[1]} {layer_name(names, key)}: shapes {shapes_before} -> {shapes_after}'
-                           + ('' if before and after else ', layer only in ' + ('the GDS' if after else 'the fingerprint')))
+        only = '' if before and after else ', layer only in ' + ('the GDS' if after else 'the fingerprint')
+        differences.append(f'{key[0]}/{key[1]} {layer_name(names, key)}: shapes {shapes_before} -> {shapes_after}{only}')
     return differences
 
 

@@ -24,7 +24,8 @@ def differing(expected, actual, metal_stack, names):
 
 def table(rows):
     lines = [f'  {"Layer":<22} {"GDS":<8} {"Class":<10} {"Shapes before":>14} {"Shapes after":>14}']
-    lines += [f'  {name:<22} {number:<8} {kind:<10} {before:>14} {after:>14}' for name, number, kind, before, after in rows]
+    for name, number, kind, before, after in rows:
+        lines.append(f'  {name:<22} {number:<8} {kind:<10} {before:>14} {after:>14}')
     return lines if rows else ['  none']
 
 

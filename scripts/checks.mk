@@ -62,12 +62,36 @@ own-clock-power:
 
 # Each script against a bad input. The quick set takes under a minute. The
 # scan and power faults need a Verilator build or whole-netlist power sessions,
-# and the clock power faults the results of own-layout-power, so they are left
-# to the second.
+# the clock power faults the results of own-layout-power, and the fingerprint
+# and mask faults on the routed block hash the whole GDS, so they are left to
+# the second. Test files go to the build folder.
 own-checks-selftest:
 	OWN_RESULTS=$(abspath $(OWN_RESULTS)) OWN_REPORTS=$(abspath $(OWN_REPORTS)) \
-	  $(OWN_PYTHON) -m pytest -q -p no:cacheprovider -m "not slow" scripts/tests
+	  $(OWN_PYTHON) -m pytest -q -p no:cacheprovider --basetemp=$(abspath $(OWN_WORK))/pytest -m "not slow" scripts/tests
 
 own-checks-faults:
 	OWN_RESULTS=$(abspath $(OWN_RESULTS)) OWN_REPORTS=$(abspath $(OWN_REPORTS)) \
-	  $(OWN_PYTHON) -m pytest -q -p no:cacheprovider scripts/tests
+	  $(OWN_PYTHON) -m pytest -q -p no:cacheprovider --basetemp=$(abspath $(OWN_WORK))/pytest scripts/tests
+
+# Release fingerprint and mask report
+# A metal-only ECO on the release must leave every instance and every layer
+# under Metal1 as the fingerprint holds them. The fingerprint is written from
+# the release build and committed with it.
+OWN_FINGERPRINT ?= eco/release-1.5.fingerprint.gz
+OWN_METAL_RESULTS ?= build/flow/results/ihp-sg13g2/caltrg/metal
+OWN_MASKS ?= build/masks
+OWN_LAYOUT_JOBS ?= 2
+
+.PHONY: fingerprint fingerprint-check masks
+
+fingerprint:
+	$(OWN_PYTHON) scripts/layout_fingerprint.py write --odb $(OWN_RESULTS)/6_final.odb --gds $(OWN_RESULTS)/6_final.gds \
+	  --fingerprint $(OWN_FINGERPRINT) --jobs $(OWN_LAYOUT_JOBS)
+
+fingerprint-check:
+	$(OWN_PYTHON) scripts/layout_fingerprint.py compare --odb $(OWN_RESULTS)/6_final.odb --gds $(OWN_RESULTS)/6_final.gds \
+	  --fingerprint $(OWN_FINGERPRINT) --jobs $(OWN_LAYOUT_JOBS)
+
+masks:
+	$(OWN_PYTHON) scripts/mask_report.py --gds $(OWN_METAL_RESULTS)/6_final.gds --base-gds $(OWN_RESULTS)/6_final.gds \
+	  --fingerprint $(OWN_FINGERPRINT) --report $(OWN_MASKS)/report.txt --jobs $(OWN_LAYOUT_JOBS)

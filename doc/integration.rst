@@ -181,6 +181,20 @@ TopMetal1 pins to its cells, with every pin fed as an ideal supply
 (0.04%, 0.44 mV, in release 1.3 at the sustained load of 50.6 mW), and the chip
 grid may drop no more than the rest of the 2.5% to those pins.
 
+Spare cells
+-----------
+
+From release 1.5 the block carries spare cells for changes made in the
+metal layers alone. They stand in groups of 16 cells (inverter, NAND2, NOR2,
+AND2, OR2, XOR2, MUX2, two buffers, a delay cell, a scan flip-flop, two
+antenna diodes and three tie-low cells) over the whole standard-cell area
+and in the register-file fence, so that every logic cell lies within 100 µm
+of a group. Their names start with ``spare_``. They are in the GDS, the LEF's
+blockages and the netlists like any other cell, with their inputs tied low
+and their outputs open, so the chip's LVS and timing see them as ordinary
+cells that do nothing. *CALTRG design specification* (Floorplan, Spare
+cells) gives the mix, the placement and how an ECO uses them.
+
 What was not checked
 --------------------
 

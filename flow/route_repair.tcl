@@ -16,18 +16,6 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Antennas first
-# A diode is one more load on its net, and repair here used to come before
-# the diodes, so no repair saw them. In release 1.4 the register-file net
-# crystal_odd[4] ran about 600 um from a sg13g2_nand2_1 to a reader buffer,
-# got 5 diodes in three passes, and at 177 fF set the block's setup at
-# +0.127 ns, with nothing left to repair it. Now the diodes go in first, and
-# repair below resizes or buffers their drivers where timing needs it. The
-# margin makes repair act on nets within 30% of the limit as well, since the
-# detailed routes run longer than the guides.
-repair_antennas -iterations 5 -ratio_margin $::env(CALTRG_ANTENNA_MARGIN)
-estimate_parasitics -global_routing
-
 # Slew, capacitance and fanout
 global_route -start_incremental
 repair_design_helper
@@ -35,7 +23,8 @@ caltrg_legalize_on_routes congestion_repair_design.rpt
 
 # Setup, then hold
 # Setup is repaired up to the release's target of +0.40 ns with 0.05 ns to
-# spare, so no path is left close to the clock for the ECO to find.
+# spare, here and in the ECO, where the diodes of the antenna repair below
+# are seen on extracted parasitics.
 global_route -start_incremental
 set ::env(SETUP_SLACK_MARGIN) $::env(CALTRG_SETUP_MARGIN)
 repair_timing_helper -setup
@@ -48,7 +37,11 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Buffers that repair added can break the rule again on their own nets
+# The margin makes repair act on nets within 30% of the limit as well, since
+# the detailed routes run longer than the guides. The diodes come after the
+# timing repair, because repair_design after repair_antennas stops with
+# EST-0104 (inconsistent parasitics state), even after a fresh global route
+# and estimate. Their load is repaired in the ECO.
 repair_antennas -iterations 5 -ratio_margin $::env(CALTRG_ANTENNA_MARGIN)
 
 check_placement -verbose

@@ -10,9 +10,12 @@ export WORK_HOME ?= $(CALTRG_ROOT)/build/flow
 export NUM_CORES ?= 4
 
 # Sources
+# A patched copy of the sources (the ECO's) brings its own design.json, whose
+# paths are from the project root as well.
+CALTRG_DESIGN ?= $(CALTRG_ROOT)/design.json
 export VERILOG_FILES ?= $(addprefix $(CALTRG_ROOT)/,$(shell python3 -c \
   "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
-  $(CALTRG_ROOT)/design.json))
+  $(CALTRG_DESIGN)))
 export SDC_FILE ?= $(CALTRG_ROOT)/constraints/caltrg_func.sdc
 
 # SRAM views, from the PDK

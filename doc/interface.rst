@@ -197,11 +197,13 @@ Trigger word
    * - Bits
      - Field
    * - 1:0
-     - energy: ``T ≥ THRESHOLD_LOW`` (bit 0), ``T ≥ THRESHOLD_HIGH`` (bit 1)
+     - energy: ``T ≥ THRESHOLD_LOW`` (bit 0), ``T ≥ THRESHOLD_HIGH`` (bit 1,
+       see below)
    * - 3:2
      - view valid: x view (bit 2), y view (bit 3)
    * - 4
-     - in cone: both views valid and ``|slope| ≤ SLOPE_LIMIT`` in both
+     - in cone: both views valid and ``|slope| ≤ SLOPE_LIMIT`` in both (see
+       below)
    * - 6:5
      - contained: x view (bit 5), y view (bit 6)
    * - 9:7
@@ -216,6 +218,35 @@ Trigger word
      - y slope, Q3.4, formed alike
 
 ``trig_energy_o`` equals bits 1:0 of the same event's word.
+
+The trigger logic downstream of the block takes bits 1 and 4 as subsets of
+bit 0. Release 1.6, the metal-only revision of release 1.5, makes them so.
+Release 1.5 and earlier releases compare without bit 0, so a threshold scan
+that programs ``THRESHOLD_HIGH`` below ``THRESHOLD_LOW`` can raise bit 1
+alone, and an event in cone below ``THRESHOLD_LOW`` still sets bit 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Bit
+     - Release 1.5 and earlier
+     - Release 1.6
+   * - 1
+     - ``T ≥ THRESHOLD_HIGH``
+     - ``T ≥ THRESHOLD_HIGH`` and bit 0
+   * - 4
+     - both views valid and ``|slope| ≤ SLOPE_LIMIT`` in both
+     - the same, and bit 0
+
+Both releases compare with the event's own copies of the registers.
+Everything else is the same in both releases: the other fields,
+``trig_energy_o`` (bits 1:0 of the word), ``TRIGGER_COUNT`` (words with bit 0
+set), the strobes and the latencies. For example, with ``THRESHOLD_LOW`` = 0x8000,
+``THRESHOLD_HIGH`` = 0x4000 and ``T`` = 0x6000, bits 1:0 are 10 in release
+1.5 and 00 in release 1.6. With ``THRESHOLD_HIGH`` at or above
+``THRESHOLD_LOW`` bit 1 is the same in both, while bit 4 differs for every
+event in cone whose ``T`` lies below ``THRESHOLD_LOW``.
 
 Latency
 -------

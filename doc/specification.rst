@@ -363,3 +363,56 @@ and the flow through global placement with an early sign-off on the placed
 database. ``make signoff`` rebuilds the block from a clean checkout to GDS
 and runs the command and the scripts. Every target still missed is listed in
 signoff/pending with its figure until it is met.
+
+Metal-only revision
+-------------------
+
+Release 1.5 is the taped-out design. Release 1.6 changes its function by a
+metal-only ECO on release 1.5's routed database: bits 1 and 4 of the trigger
+word become subsets of bit 0 (*Interface of CALTRG*, Trigger word). At gate
+level this is two AND gates. One sits on the ``energy_bits[1]`` net, which
+feeds both ``held_energy[1]`` and ``trig_energy_o[1]``, and takes the low
+comparison as its second input. The other sits at the D input of
+``trig_word_o[4]`` and takes the D input of ``trig_word_o[0]``. No register,
+strobe or latency changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
+     - Release 1.5
+     - Release 1.6
+   * - bits 1 and 4
+     - compared without bit 0
+     - subsets of bit 0
+   * - RTL, model, cases, bench
+     - ``rtl/``, ``model/``, ``tests/cases/``, ``tb/`` as they stand
+     - the same with ``eco/trigger_subset.patch`` applied
+   * - synthesis
+     - ``make synth``
+     - ``make eco-synth``
+   * - sign-off configuration
+     - ``signoff/caltrg.toml``
+     - ``signoff/caltrg_metal.toml``, with the same locked limits
+
+Release 1.5's RTL and scripts stay as they are, so that make rebuilds its
+database. The change to the RTL, the reference model, the generated cases and
+the bench is therefore kept as one patch, and ``make eco-source`` applies it
+to a copy of the sources in ``build/eco/source``. The copy starts from an
+empty folder each time, and a hunk that does not apply exactly fails the
+target. The copy gets its own ``design.json``, because sign-off reads every
+path in it from the project root and runs the bench there. Its paths point
+into the copy, and the bench is given the copy's case folder
+(``CALTRG_CASES``). ``make eco-synth`` runs the flow's own synthesis on the
+copy (``CALTRG_DESIGN`` names the copy's ``design.json``) in
+``build/eco/flow``, and that netlist is the revision's reference for
+equivalence. To change the revision, apply the patch to a checkout, edit,
+regenerate the cases with the patched ``tests/gen_cases.py`` and write the
+patch again with ``git diff`` from the repository root.
+
+CI runs the revision's model tests, checks its cases against its generator
+(``make eco-model``) and runs its bench, coverage and mutants
+(``make eco-mutants``). ``make eco-bench-old`` runs the revision's bench and
+cases on release 1.5's RTL and passes only when the bench fails there, which
+shows that the bench tells the two rules apart.

@@ -38,7 +38,8 @@ ECO_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 eco-synth: eco-source
 	$(ECO_ORFS) clean_synth
 	$(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	grep -A5 "=== design hierarchy ===" $(ECO_FLOW)/reports/ihp-sg13g2/caltrg/base/synth_stat.txt | tail -1
+	set -o pipefail; $(PYTHON) $(FLOW_DIR)/outline.py $(ECO_FLOW)/results/ihp-sg13g2/caltrg/base/1_2_yosys.v \
+	  $(FLOW_SLOW_LIBS) | tee $(ECO_FLOW)/reports/ihp-sg13g2/caltrg/base/synth_area.txt
 
 # RTL and bench of the revision on the sign-off command
 eco-function: eco-source

@@ -961,3 +961,110 @@ reset.
 Gate-level simulation of the synthesized and final netlists, equivalence
 and the four-state, scan-shift and power scripts on the final layout are
 part of ``make signoff``. Their results are in the run records in ``runs/``.
+
+Release 1.6
+-----------
+
+Release 1.6 makes bits 1 and 4 of the trigger word subsets of bit 0
+(*Interface of CALTRG*, Trigger word). Its RTL, model, cases and bench are
+release 1.5's with ``eco/trigger_subset.patch`` applied, and they are
+checked on that copy with ``signoff/caltrg_metal.toml`` (*CALTRG design
+specification*, Metal-only revision). The patch changes the bench in three
+places:
+
+- The four unit-table events of ``test=corners`` expect bit 4 clear where
+  bit 0 is clear (``0xFDF9016C``, ``0x0002007F``, ``0xFFFD006C``,
+  ``0x0205006C``, from the patched model).
+- Where ``THRESHOLD_LOW`` is 0xFFFFFF at an event's copy edge, the bench
+  clears bits 0, 1 and 4 of the expected word. Where it is 0, bit 0 is set
+  and bits 1 and 4 are those of the case word, which is only known when the
+  case word has bit 0 set. The copy-edge trials of ``test=config`` therefore
+  draw such events, and any other event fails the run.
+- The case folder is ``CALTRG_CASES``, by default ``tests/cases/``, because
+  sign-off runs the bench in the project root and the patched cases lie in
+  the copy.
+
+The generator adds three ``corners`` events on a shower in cone:
+``THRESHOLD_HIGH`` one below the tower sum with ``THRESHOLD_LOW`` one above
+it (word bits 4, 1 and 0 all clear), at it (all set), and the two thresholds
+in the normal order (bits 4 and 0 set). With release 1.5's RTL the patched
+bench fails nine of its twelve runs (*Release 1.6 function on a patched
+copy*, in ``runs/``), and with the patched RTL it passes all twelve.
+
+Mutants of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+The six draws of the Mutants section were run on the patched copy:
+
+.. code-block:: text
+
+   make eco-mutants NUM_CORES=6
+   signoff run signoff/caltrg_metal.toml --only design,bench,coverage,mutants -j 6 --seed N --out build/signoff/metal-sN
+
+The default draw of release 1.5 was run beside it with ``make mutants
+NUM_CORES=6``.
+
+Every draw passed both bars with coverage at 100% of lines and branches
+(one excluded line), and every draw left exactly the survivors of release
+1.5 (the Mutants section, whose RTL and bench are those of release 1.5). The
+default draw of release 1.5 gave the same 28 of 30, 19 of 20 and survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 26 24
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+     - Release 1.5, all and control
+   * - default
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 13, 20, 95
+     - 28 of 30, 19 of 20
+   * - seed 1
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+     - 5, 99
+     - 29 of 30, 19 of 20
+   * - seed 2
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 0, 12, 27
+     - 27 of 30, 20 of 20
+   * - seed 3
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - 0, 9, 21, 91, 108
+     - 27 of 30, 18 of 20
+   * - seed 4
+     - 28 of 30 (93.3%)
+     - 20 of 20 (100%)
+     - 8, 18
+     - 28 of 30, 20 of 20
+   * - seed 5
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - 10, 108, 109
+     - 29 of 30, 18 of 20
+
+No survivor is new, so the revision needs no new test. The answers of the
+Mutants section stand, and seed 4's 8 and seed 5's 10 lie in the trigger
+unit that the patch changes. ``held_energy[0]`` now also feeds bit 4, and
+its stored bit still reads right after the even number of edges that the
+spacing rule gives, so we ran both trigger-unit proofs again on the copy,
+where their scripts read the patched ``caltrg_trigger.sv``:
+
+.. code-block:: text
+
+   cd build/eco/source/tests/formal && sby -f seed4-8.sby -d ../../../formal/seed4-8
+   SBY [../../../formal/seed4-8] DONE (PASS, rc=0)        (2 s)
+   SBY [../../../formal/seed5-10] DONE (PASS, rc=0)       (2 s)
+
+No draw placed a mutant on either new AND gate. The old RTL is itself the
+mutant that drops both, and ``make eco-bench-old`` shows the bench failing on
+each bit alone: on bit 1 in the ``config`` events and on bit 4 in the
+``random`` and ``corners`` events. The gating bench and the other proofs
+were not run on the copy, because the patch touches neither the gates nor
+the units that they cover.

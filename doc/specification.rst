@@ -367,13 +367,13 @@ signoff/pending with its figure until it is met.
 Metal-only revision
 -------------------
 
-Release 1.5 is the taped-out design. Release 1.6 changes its function by a
+Release 1.5 is frozen for tape-out. Release 1.6 changes its function by a
 metal-only ECO on release 1.5's routed database: bits 1 and 4 of the trigger
 word become subsets of bit 0 (*Interface of CALTRG*, Trigger word). At gate
-level this is two AND gates. One sits on the ``energy_bits[1]`` net, which
-feeds both ``held_energy[1]`` and ``trig_energy_o[1]``, and takes the low
-comparison as its second input. The other sits at the D input of
-``trig_word_o[4]`` and takes the D input of ``trig_word_o[0]``. No register,
+level this is two AND gates. One gates the ``energy_bits[1]`` net, which
+feeds both ``held_energy[1]`` and ``trig_energy_o[1]``, with the low
+comparison ``energy_bits[0]``. The other gates the D input of
+``trig_word_o[4]`` with the D input of ``trig_word_o[0]``. No register,
 strobe or latency changes.
 
 .. list-table::
@@ -401,15 +401,17 @@ database. The change to the RTL, the reference model, the generated cases and
 the bench is therefore kept as one patch, and ``make eco-source`` applies it
 to a copy of the sources in ``build/eco/source``. The copy starts from an
 empty folder each time, and a hunk that does not apply exactly fails the
-target. The copy gets its own ``design.json``, because sign-off reads every
-path in it from the project root and runs the bench there. Its paths point
+target. The copy gets its own ``design.json`` (written by
+``eco/source_design.py``), because sign-off reads every path in it from the
+project root and runs the bench there. Its paths point
 into the copy, and the bench is given the copy's case folder
 (``CALTRG_CASES``). ``make eco-synth`` runs the flow's own synthesis on the
 copy (``CALTRG_DESIGN`` names the copy's ``design.json``) in
 ``build/eco/flow``, and that netlist is the revision's reference for
 equivalence. To change the revision, apply the patch to a checkout, edit,
-regenerate the cases with the patched ``tests/gen_cases.py`` and write the
-patch again with ``git diff`` from the repository root.
+regenerate the cases with the patched ``tests/gen_cases.py``, write the
+patch again with ``git diff`` from the repository root, and check out the
+release's files again.
 
 CI runs the revision's model tests, checks its cases against its generator
 (``make eco-model``) and runs its bench, coverage and mutants

@@ -49,13 +49,35 @@ failing lines:
 
 Config event 27 is a copy-edge trial in which ``THRESHOLD_LOW`` = 0xFFFFFF
 clears bit 0, so release 1.5's bit 4 stands out alone. On the patched RTL the
-same bench passes (``make eco-function``, ``-j 3``):
+same bench passes (the command of ``make eco-function``, at ``-j 3``):
 
 .. code-block:: text
 
    signoff run signoff/caltrg_metal.toml --only design,bench -j 3 --out build/signoff/metal-function
    PASS  design       14 of 14 items passed, 1 s
    PASS  bench        16 of 16 items passed, 77 s
+
+Failure checks
+--------------
+
+Each new check was seen to fail once on a bad input, made under ``build/``
+and not kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Input
+     - Result
+   * - ``make eco-source`` with a patch whose RTL hunk expects ``>`` for ``>=``
+     - fails, ``Hunk #1 FAILED at 42``
+   * - ``make eco-source`` with the same hunk's header three lines off
+     - fails on ``Hunk #1 succeeded at 42 (offset -3 lines)``
+   * - ``make eco-model`` with a patch that leaves out the ``random`` case
+     - fails, the committed case disagrees with the patched model
+   * - the patched bench with the copy-edge trials drawing any event
+     - ``test=config`` fails with ``case event 18 has bit 0 clear, so its
+       bits 1 and 4 under THRESHOLD_LOW 0 are unknown``
 
 Synthesis
 ---------
@@ -93,6 +115,16 @@ are those of ``flow/outline.py`` and, for the trigger unit, of Yosys's
 The resynthesized trigger unit is not the two-gate change of the ECO,
 because ABC maps the unit again. It is the reference of the revision's
 equivalence check, and the layout ECO is judged against it there.
+
+CI
+--
+
+``make ci`` now also runs ``make eco-model`` (4 s) and ``make eco-mutants``
+(3 min 43 s on its own at ``-j 6``). One whole run,
+``taskset -c 0-5 make ci NUM_CORES=6 FLOW_CORES=6`` from an empty
+``build/flow`` and ``build/eco``, passed in 20 min 24 s. It ran
+``eco-mutants`` with no synthesized netlist of the copy present, so
+``design``, ``bench``, ``coverage`` and ``mutants`` need only the sources.
 
 Not run
 -------

@@ -221,6 +221,15 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - 0
      - 41,712 at synthesis
      - 624,067
+   * - :doc:`eco-function` (release 1.6's patched copy, commit b5b1cf6)
+     - synthesis, and ``design``, ``bench``, ``coverage``, ``mutants``
+     - not timed
+     - not timed
+     - not run
+     - not placed
+     - not placed
+     - 41,708 at synthesis
+     - 519,824 at synthesis
 
 Slack, hold and area of the rows from the working build on are sign-off's,
 on the extracted final database; the working build's sign-off also passed 27 other checks and

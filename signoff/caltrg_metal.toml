@@ -14,13 +14,11 @@ related_clocks = [["clk", "axi_clk"]]
 [vars]
 design_file = "build/eco/source/design.json"
 
-# Function
+# synth is the patched copy's own synthesis (make eco-synth). The database and
+# GDS come from the layout ECO on release 1.5's routed design (FLOW_VARIANT
+# metal).
 [files]
 synth = "build/eco/flow/results/ihp-sg13g2/caltrg/base/1_2_yosys.v"
-
-# Layout
-# The revised database and its GDS, from the ECO on release 1.5's routed
-# design (FLOW_VARIANT metal). [frozen] and the revision's goals go with them.
 odb = "build/flow/results/ihp-sg13g2/caltrg/metal/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/caltrg/metal/6_final.gds"
 
@@ -79,3 +77,7 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each resp
 what = "unread_input"
 names = ["s_axil_araddr_i[0]", "s_axil_araddr_i[1]", "s_axil_awaddr_i[0]", "s_axil_awaddr_i[1]"]
 reason = "every register and table word is 32 bits wide, so the byte offset of the address is ignored, as the interface specifies"
+
+# Layout ECO
+# [frozen] against release 1.5's routed database and the revision's own goals
+# belong here, beside the layout scripts in eco/.

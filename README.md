@@ -142,8 +142,12 @@ It runs the model's unit tests, checks that the committed cases are what
 mutant patches on it (`make gating-mutants`), runs
 `signoff run signoff/caltrg.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through global placement with the placement, floorplan and
-scan checks, and runs the early sign-off on the placed database, in about
-ten minutes.
+scan checks, and runs the early sign-off on the placed database. It also
+checks release 1.6's function on its patched copy: the model tests and cases
+(`make eco-model`) and `signoff run signoff/caltrg_metal.toml --only
+design,bench,coverage,mutants` (`make eco-mutants`). On 6 threads
+(`NUM_CORES=6 FLOW_CORES=6`) it took 20 minutes, of which release 1.6's
+checks took about 4.
 
 Other targets: `make function` (RTL and bench only), `make proofs` (the
 equivalence proofs of mutant survivors, outside CI), `make synth`, `make
@@ -155,7 +159,11 @@ signoff/caltrg.toml`, `make own-checks` and `make own-clock-power` (the
 standard cells' idle and sustained power by part and the average over the
 trigger rate, a report that reads the runs of `make own-layout-power`).
 `flow/report_trunk.tcl` lists the free clock trunk's cells and routed
-length. From a clean checkout `make final` takes about 50 minutes on 8
+length. Release 1.6's function has `make eco-source` (the patch in `eco/`
+applied to a copy in `build/eco/source`), `make eco-synth`, `make
+eco-function` and `make eco-bench-old` (the revision's bench on release
+1.5's RTL, which must fail), described in *CALTRG design specification*,
+Metal-only revision. From a clean checkout `make final` takes about 50 minutes on 8
 threads (about 20 of them the ECO's two rounds), and the sign-off run with
 the own scripts about 37 minutes more.
 

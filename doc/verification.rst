@@ -150,16 +150,6 @@ count, so it ends in ``BENCH FAIL``.
        after that of the layer taken before it, counted from 0 after each
        reset and from 7 back to 0. The proofs ``default-95`` and ``seed3-0``
        assume both rules.
-
-The fit layers check samples at ``fit_clock`` because the proofs count the
-fit's own edges, and these can be fewer than the ``clk`` edges of the layer
-spacing check. It passes all twelve runs on the unchanged RTL
-(``python3 tb/gating.py --out build/gating -j 2``). It fails eleven of them
-(all but ``test=idle``, which has no layers) on two copies of the RTL that
-were not committed. With ``centroid_valid_next`` also set at step 6 of the
-moment unit it reports ``fit took layer results at two of its edges in a
-row``, and with ``centroid_z`` loaded as ``{layer_z[2:1], 1'b0}`` it reports
-``fit took layer 0 where layer 1 was due``.
    * - word spacing
      - Out of compute reset, ``fit_valid`` is sampled exactly 42 edges of the
        reader clock after the last edge that sampled ``tower_valid``. The
@@ -177,6 +167,16 @@ row``, and with ``centroid_z`` loaded as ``{layer_z[2:1], 1'b0}`` it reports
        ``compute_reset``, ``compute_reset_early`` or ``beat_valid`` high, and
        one that follows an edge with ``compute_reset_early`` high alone sees
        ``compute_reset`` high. The proof ``seed3-21`` assumes both.
+
+The fit layers check samples at ``fit_clock`` because the proofs count the
+fit's own edges, and these can be fewer than the ``clk`` edges of the layer
+spacing check. It passes all twelve runs on the unchanged RTL
+(``python3 tb/gating.py --out build/gating -j 2``). It fails eleven of them
+(all but ``test=idle``, which has no layers) on two copies of the RTL that
+were not committed. With ``centroid_valid_next`` also set at step 6 of the
+moment unit it reports ``fit took layer results at two of its edges in a
+row``, and with ``centroid_z`` loaded as ``{layer_z[2:1], 1'b0}`` it reports
+``fit took layer 0 where layer 1 was due``.
 
 The table-cycle rule used to accept a memory cycle anywhere up to 12
 ``clk`` edges after the request, so a cycle one edge late passed. The

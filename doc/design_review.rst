@@ -15,7 +15,7 @@ IR-2 and found them sound. Rows CG-1 and CG-2 come from the review of the
 clock-gate arrangement of release 1.2, and rows CG-3 to CG-8 from the review
 of the balance below the gates and the ungated lanes of release 1.3. The
 plan was fixed after each review.
-Rows VR-1 and VR-2 came up when the bench was made to check every outcome
+Rows VR-1 to VR-3 came up when the bench was made to check every outcome
 at the edge that the interface gives, and record where the interface itself
 was corrected. Later changes to the architecture are reviewed the same way, and their
 findings are added to this table. The last column names the bench run, model
@@ -403,6 +403,25 @@ test or run record that covers each row, or says that none does.
        pending. The RTL is unchanged.
      - gating bench (table cycles, every run; ``make gating-mutants``), every
        bench run for ``fe_ready_o``
+   * - VR-3
+     - low
+     - Read with the Resets table, where the compute logic is in reset from
+       the 3rd edge after ``rst_ni`` is sampled low, the rules for
+       ``fe_ready_o`` and ``HALTED`` ("out of reset") gave their normal values
+       at the 2nd edge, where the RTL and the ``HALTED`` table load 0. The note
+       on the AXI reset said that a register written at the edge that clears
+       the readies returns to its reset value one edge later. For ``CTRL``
+       that would hold ``RUN`` at 1 for one ``axi_clk`` cycle and open
+       ``fe_ready_o``, while the RTL loads ``RUN`` with 0 at that edge.
+     - Corrected in the interface: both rules load 0 from the 2nd edge after
+       ``rst_ni`` is sampled low through the 2nd after it is sampled high,
+       and a ``CTRL`` write at the edge that clears the readies leaves
+       ``RUN`` at 0. The edges of a test-mode reset and the outcome of a beat
+       at the 1st or 2nd edge of a compute reset were missing and are now
+       given, which completes the text. The RTL is unchanged.
+     - ``test=reset_compute`` (``HALTED`` read at every edge of a reset,
+       beats offered at the 1st and 2nd edges), ``test=reset_table``
+       (``RUN`` written around an AXI reset), ``test=reset_both`` (test mode)
 
 The reviewers also recomputed and found sound the lane arithmetic widths, the
 register-file schedule at every depth from 2 to 6, the readout buffer of 24

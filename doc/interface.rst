@@ -102,15 +102,25 @@ ends is beat 0, and after every 48 accepted beats the next one is beat 0
 again. The front-end link receivers share ``rst_ni`` and restart at beat 0
 whenever it is asserted.
 
+A beat offered at the 1st or 2nd edge after ``rst_ni`` is sampled low is
+accepted if ``fe_ready_o`` is 1 there, because ``fe_ready_o`` is first loaded
+with 0 at the 2nd edge. Such a beat is lost with the event that the reset
+cuts. It gives no readout word and no trigger output, and it does not count
+toward the event that starts after the reset.
+
 ``fe_ready_o`` is loaded at every edge from the state before that edge:
 
 * Inside an event (after beat 0 is accepted and until beat 47 is accepted)
   ``fe_ready_o`` is 1, so the front end may send at any rate and the block
   never stalls it.
 * At an event boundary ``fe_ready_o`` is 1 exactly when ``CTRL.RUN`` is 1, the
-  readout buffer has room for a whole event, no table access is pending, and
-  the compute logic is out of reset. A table access is pending from the
-  ``axi_clk`` edge that takes it until the edge that loads its response.
+  readout buffer has room for a whole event and no table access is pending.
+  A table access is pending from the ``axi_clk`` edge that takes it until the
+  edge that loads its response.
+* The two rules above do not apply around a compute reset. ``fe_ready_o`` is
+  loaded with 0 at every edge from the 2nd after ``rst_ni`` is sampled low
+  through the 2nd after it is sampled high, inside an event as well, and by
+  the rules again from the 3rd edge after it is sampled high.
 * With ``RUN`` at 1, an empty readout path and beats offered back to back, an
   event is accepted every 48 cycles.
 
@@ -314,22 +324,25 @@ same way: after a write of ``RUN`` = 1 at edge c, ``fe_ready_o`` can rise at
 edge c + 1, and the first beat 0 is accepted at edge c + 2 at the earliest.
 Clearing or setting ``RUN`` inside an event has no effect on that event.
 
-``HALTED`` is 1 when ``RUN`` is 0, no event is in the compute pipeline
-(input, lanes, register file, layer sums, moments, fit and trigger), and the
-compute logic is out of reset. Events may still wait in the readout buffer.
+``HALTED`` is 1 when ``RUN`` is 0 and no event is in the compute pipeline
+(input, lanes, register file, layer sums, moments, fit and trigger), outside
+a compute reset. Events may still wait in the readout buffer.
 Clearing ``RUN`` stops admission at the next event boundary. An event whose
 first beat was accepted is always completed.
 
 ``HALTED`` is a ``clk`` flip-flop, loaded at every edge from the state before
 it. It is loaded with 1 when, before that edge, ``RUN`` is 0, the front end
 is at an event boundary with ``fe_ready_o`` at 0, no beat was accepted at the
-edge before, no event is in the compute pipeline and the compute logic is out
-of reset. An open ``fe_ready_o`` counts as busy because a beat 0 could be
-accepted at that very edge. An event is in the pipeline until the edge after
-the one that loads its ``trig_word_valid_o`` with 1. The table gives the
-edges that follow from this rule. c is the edge at which a ``CTRL`` write
-takes effect, w the edge that loads the last event's ``trig_word_valid_o``
-with 1, and L and H the edges at which ``rst_ni`` is sampled low and high.
+edge before and no event is in the compute pipeline. Like ``fe_ready_o``, it
+is loaded with 0 at every edge from the 2nd after ``rst_ni`` is sampled low
+through the 2nd after it is sampled high (L + 2 to H + 2 below), whatever
+the state, and by this rule from H + 3. An open ``fe_ready_o`` counts as busy
+because a beat 0 could be accepted at that very edge. An event is in the
+pipeline until the edge after the one that loads its ``trig_word_valid_o``
+with 1. The table gives the edges that follow from this rule. c is the edge
+at which a ``CTRL`` write takes effect, w the edge that loads the last
+event's ``trig_word_valid_o`` with 1, and L and H the edges at which
+``rst_ni`` is sampled low and high.
 
 .. list-table::
    :header-rows: 1
@@ -557,10 +570,11 @@ can be accepted at the first edge out of reset. ``fe_ready_o`` and
 ``HALTED`` are loaded from the state before the first edge out of reset, so
 with ``RUN`` at 1 ``fe_ready_o`` is 1 from that edge and the first beat is
 accepted one edge later. A transfer at the 2nd edge after the pin is sampled
-low (the edge that clears the readies) still takes place, and its outcome is
-given below. ``HALTED`` is a ``clk`` flip-flop that the AXI side samples, so a
-table access accepted at the first edge of a compute reset may still see it
-at 1, in which case it is performed. Notes on each reset alone:
+low (the edge that clears the readies) still takes place. Its outcome is
+given below, and for a front-end beat in Front-end stream. ``HALTED`` is a
+``clk`` flip-flop that the AXI side samples, so a table access accepted at
+the first edge of a compute reset may still see it at 1, in which case it is
+performed. Notes on each reset alone:
 
 * ``rst_ni`` alone: the compute side starts again at beat 0 with ``RUN`` as
   it was, so with ``RUN`` at 1 it admits events again at once. An event cut by
@@ -581,10 +595,13 @@ at 1, in which case it is performed. Notes on each reset alone:
   copies and completes, and the readout stream goes on. No event is admitted
   until ``RUN`` is set again. A table write that was accepted is performed in
   its memory, also one that becomes complete at the edge that clears the
-  readies. Any other request taken at that edge has no lasting effect (a
-  register that it writes returns to its reset value one edge later). A
-  response not yet taken, or not yet given, is lost. A write of which only
-  the address or only the data was taken is dropped.
+  readies. Any other request taken at that edge has no lasting effect. A
+  write of ``SAT_LEVEL``, a threshold or a limit taken there is performed and
+  returns to the reset value one edge later. A write of ``CTRL`` taken there
+  leaves ``RUN`` at 0, because ``RUN`` is loaded with 0 at that same edge,
+  so ``fe_ready_o`` stays 0. A response not yet taken, or not yet given, is
+  lost. A write of which only the address or only the data was taken is
+  dropped.
 * Both resets together: each acts as above in its own domain. The tables keep
   their contents, and a table access accepted before the AXI reset's 2nd edge
   reaches its memory even while the compute side is in reset.
@@ -602,4 +619,10 @@ table write's address from its data and takes a table write's address and
 data at the 1st and 2nd edges of an AXI reset.
 
 In test mode (``test_mode_i`` = 1) both synchronizers are bypassed and the
-pins act as synchronous resets directly.
+pins act as synchronous resets directly. Every effect in the table above,
+the first effect included, then applies at each edge that samples the pin
+low, from the first such edge through the last, which is the last edge in
+reset. ``CTRL`` and the other registers are cleared at the same edges. The
+AXI readies, ``fe_ready_o`` and ``HALTED`` are loaded by their rules from the
+first edge that samples the pin high, so the first transfer at a port of
+that domain is accepted one edge after it.

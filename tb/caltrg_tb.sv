@@ -345,6 +345,10 @@ module caltrg_tb;
   bit fe_junk = 1'b0;
   int fe_hold_beat = -1;
 
+  // A front end that goes on offering beats at the 1st and 2nd edges after rst_ni is sampled low
+  bit fe_through_reset = 1'b0;
+  int beats_lost_in_reset [2];
+
   // Events admitted, by serial number
   int serial_next = 0;
   int event_case [SERIALS];
@@ -581,6 +585,15 @@ module caltrg_tb;
 
   function automatic void front_end_edge();
     fe_taken = fe_valid_i && prev_fe_ready;
+
+    // A beat taken at the 1st or 2nd edge after rst_ni is sampled low is lost with the cut event.
+    // It still moves the block's beat count, which fe_ready_o at the 1st edge is loaded from.
+    if (fe_taken && !compute_direct && clk_edge > compute_low_edge && clk_edge <= compute_low_edge + 2) begin
+      cut_beat = (cut_beat + 1) % BEATS;
+      beats_lost_in_reset[clk_edge - compute_low_edge - 1]++;
+      return;
+    end
+
     if (!fe_taken) begin
       if (measure_interval && fe_valid_i && fe_beat == 0 && last_admit_in_stream >= 0) boundary_refusals++;
       return;
@@ -1219,7 +1232,7 @@ module caltrg_tb;
 
   function automatic void front_end_drive();
     bit offer;
-    if (!rst_ni) begin
+    if (!rst_ni && !(fe_through_reset && !compute_direct && clk_edge < compute_low_edge + 2)) begin
       fe_valid_i = 1'b0;
       fe_data_i = '0;
       return;
@@ -2358,7 +2371,8 @@ module caltrg_tb;
   endtask
 
   // A write that a reset meets at a given clk offset from its start
-  task automatic write_under_reset(input int which, input bit to_table, input int offset, input int data_delay = 0);
+  task automatic write_under_reset(input int which, input bit to_table, input int offset, input int data_delay = 0,
+                                  input bit to_ctrl = 1'b0);
     int id;
     int entry;
     logic [12:0] address;
@@ -2367,9 +2381,9 @@ module caltrg_tb;
       entry = random_below(TABLE_ENTRIES);
       address = table_address(entry);
     end else begin
-      address = 13'(4 * random_range(2, 6));
+      address = to_ctrl ? ADDR_CTRL : 13'(4 * random_range(2, 6));
     end
-    data = random_word();
+    data = to_ctrl ? 32'h1 : random_word();
 
     // A write whose halves are two or more axi_clk edges apart gets the master that drops its requests
     // when the pin falls, so that its data are never offered into the reset.
@@ -2432,6 +2446,7 @@ module caltrg_tb;
   task automatic run_reset_table();
     int events [$];
     int length;
+    int ctrl_in_reset;
     load_tables();
     axi_delay_max = 0;
     bready_mode = 0;
@@ -2480,6 +2495,18 @@ module caltrg_tb;
     if (events.size() > 8) events = events[0:7];
     start_stream(events, 1'b1);
     finish_stream(400 * events.size() + 4000);
+
+    // RUN written to 1 around an AXI reset alone, while halted. A write taken at the edge that clears
+    // the readies leaves RUN at 0, so fe_ready_o stays 0.
+    write_word(ADDR_CTRL, 32'h0);
+    wait_halted();
+    ctrl_in_reset = taken_in_reset[0][1];
+    for (int offset = -6; offset <= length + 2; offset++) begin
+      write_under_reset(1, 1'b0, offset, 0, 1'b1);
+      write_word(ADDR_CTRL, 32'h0);
+      wait_halted();
+    end
+    if (taken_in_reset[0][1] == ctrl_in_reset) fail("no CTRL write taken at the edge that clears the AXI readies");
   endtask
 
   task automatic run_config();
@@ -2612,6 +2639,23 @@ module caltrg_tb;
       check_placed(id, target);
     end
     rready_mode = 1;
+
+    // Beats offered at the 1st and 2nd edges after rst_ni is sampled low are taken while fe_ready_o
+    // is 1, and nothing of them may reach the readout or the trigger outputs
+    fe_through_reset = 1'b1;
+    all_events(events);
+    start_stream(events, 1'b1);
+    for (int i = 0; i < 6; i++) begin
+      ticks(random_range(20, 160));
+      if (fe_pos >= send_list.size()) break;
+      compute_reset_in_traffic(COMPUTE_RESET_MIN);
+    end
+    fe_through_reset = 1'b0;
+    finish_stream(400 * events.size() + 4000);
+    if (beats_lost_in_reset[0] == 0 || beats_lost_in_reset[1] == 0) begin
+      fail($sformatf("beats taken at the 1st and 2nd edges after rst_ni was sampled low: %0d and %0d",
+                     beats_lost_in_reset[0], beats_lost_in_reset[1]));
+    end
   endtask
 
   // AXI reset: the first access after it reads CTRL, which must be 0

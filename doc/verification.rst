@@ -898,14 +898,25 @@ The bench's model of ``fe_ready_o``, ``HALTED`` and the two counters was read
 once more against *Interface of CALTRG*, sections Front-end stream,
 Registers, Outcomes, Request order, Resets and Latency. Three places checked
 less than the interface and are fixed in the bench. The others are readings
-that we keep, and in four of them (items 9, 10, 11 and 14) the interface text
-itself leaves the case open. The RTL is unchanged.
+that we keep. In four of them (items 9, 10, 11 and 14) the interface text
+itself left the case open. We read what the RTL does in each, and the
+interface now gives the outcome with its edge. Items 11 and 14 got new bench
+checks, and items 9 and 10 were already checked. The RTL is unchanged.
 
 A fix was seen to fail on a copy of the RTL with one fault, made under
 ``build/`` and not kept, with the bench built and run as in Failure checks
 below. Each copy was also run on the bench before the fix. On the unchanged
 RTL all twelve runs pass (``make function``, 82 s), and so does the gating
-bench, which includes the bench (``python3 tb/gating.py``).
+bench, which includes the bench (``python3 tb/gating.py``). With the checks
+of items 11 and 14 added they pass again (``make function NUM_CORES=2``,
+bench 16 of 16 items in 86 s, and
+``python3 tb/gating.py --out build/gating -j 2``). Each of the two new runs
+also guards its own stimulus. On a copy of
+the bench whose ``CTRL`` writes meet a compute reset instead, and whose front
+end drops its beats as before, ``test=reset_table`` fails with ``no CTRL
+write taken at the edge that clears the AXI readies`` and
+``test=reset_compute`` with ``beats taken at the 1st and 2nd edges after
+rst_ni was sampled low: 0 and 0``.
 
 .. list-table::
    :header-rows: 1
@@ -997,31 +1008,46 @@ bench, which includes the bench (``python3 tb/gating.py``).
      - ``fe_ready_o`` and ``HALTED`` are held at 0 from the 2nd ``clk`` edge
        after the pin is sampled low through the 2nd after it is sampled
        high.
-     - The ``HALTED`` rule asks that the compute logic be out of reset, and
-       "in reset" starts at the 3rd edge, while the first effect and the
-       fall of ``HALTED`` are given at the 2nd (Registers, Resets).
-     - Kept. The wording is ambiguous, and the bench follows the edges that
-       the tables give.
-     - ``test=reset_compute``
+     - Both are loaded with 0 at every edge from L + 2 through H + 2 and by
+       their rules from H + 3 (Front-end stream, Registers). The rules used
+       to say "out of reset", which against "in reset" from the 3rd edge
+       gave their normal values at L + 2.
+     - Closed. The RTL clears both with ``reset_early`` or ``reset``, which
+       is what the bench holds. The interface was corrected (review row
+       VR-3).
+     - ``test=reset_compute``. Copies that clear ``HALTED`` with ``reset``
+       alone (rule at L + 2) or ``reset_early`` alone (rule at H + 2) fail
+       it (``expected rdata 0x00000000, seen 0x00000001``), and one that
+       clears ``fe_ready_o`` with ``reset`` alone fails it and
+       ``test=reset_both`` (``fe_ready_o 1, expected 0``).
    * - 10
      - In test mode every effect of a reset pin holds from the edge that
        samples it low to the edge before the one that samples it high.
-     - The pins act as synchronous resets directly (Resets). No edges are
-       given.
-     - Kept. The interface is ambiguous here, and the reading is what a
-       synchronous reset does.
-     - ``test=reset_both``
+     - Every effect in the Resets table applies at each edge that samples
+       the pin low, and the readies, ``fe_ready_o`` and ``HALTED`` follow
+       their rules from the first edge that samples it high (Resets).
+     - Closed. In test mode ``reset_early`` and ``reset`` are both the
+       inverted pin. The interface was completed.
+     - ``test=reset_both`` (``fe_ready_o``, the readies and ``RUN`` around
+       each test-mode reset). A copy whose test-mode ``reset_early`` comes
+       one edge late fails it (``fe_ready_o 0, expected 1``). ``HALTED``,
+       the counters and the trigger outputs are not exercised at these
+       edges, since no run reads ``STATUS`` or sends events across a
+       test-mode reset.
    * - 11
      - ``RUN`` is 0 after the edge that clears the AXI readies, whatever a
        write taken at that edge carries.
-     - ``RUN`` is cleared at that edge, yet a register written by a request
-       taken there returns to its reset value one edge later (Resets). For
-       ``CTRL`` the second reading leaves ``RUN`` at 1 for one ``axi_clk``
-       cycle, which would open ``fe_ready_o``.
-     - Kept. The interface is ambiguous, and no run writes ``CTRL`` at that
-       edge, since the writes of the reset runs go to ``SAT_LEVEL`` to
-       ``SLOPE_LIMIT``.
-     - none
+     - A ``CTRL`` write taken at that edge leaves ``RUN`` at 0, and only the
+       other registers return to their reset values one edge later
+       (Resets).
+     - Closed. The RTL loads ``RUN`` with 0 on ``reset_early`` or
+       ``reset`` ahead of any write. The interface was corrected (review
+       row VR-3). ``test=reset_table`` now writes ``RUN`` = 1 at every
+       offset around an AXI reset alone, with the block halted, and fails
+       unless one such write is taken at the edge that clears the readies.
+     - ``test=reset_table``. A copy whose ``RUN`` takes a ``CTRL`` write at
+       that edge passed all twelve runs before and now fails it
+       (``fe_ready_o 1, expected 0 (boundary with RUN at 0)``).
    * - 12
      - A table read taken at the edge that clears the AXI readies counts as
        pending.
@@ -1041,12 +1067,21 @@ bench, which includes the bench (``python3 tb/gating.py``).
      - The front end drops ``fe_valid_i`` from the edge after ``rst_ni`` is
        sampled low, so no beat is offered at the 1st or 2nd edge after it,
        although ``fe_ready_o`` can still be 1 there.
-     - The link receivers restart at beat 0 whenever ``rst_ni`` is asserted
-       (Front-end stream), and a transfer at the 2nd edge still takes place
-       (Resets), with no outcome given for a beat.
-     - Kept. The interface is ambiguous for a beat at those edges, and the
-       bench follows the front end that it describes.
-     - ``test=reset_compute``
+     - A beat offered there is accepted while ``fe_ready_o`` is 1 and is
+       lost with the cut event. It gives no readout word or trigger output
+       and does not count toward the next event (Front-end stream).
+     - Closed. The RTL takes such a beat into its beat count and lanes, and
+       ``reset`` clears both from the 3rd edge. The interface was
+       completed. After its other trials, ``test=reset_compute`` lets the
+       front end go on offering beats at the 1st and 2nd edges of six
+       resets in traffic, moves the model's beat count with each beat
+       taken there, and fails unless beats are taken at both edges.
+     - ``test=reset_compute``. Two copies passed all twelve runs before and
+       now fail it. One keeps ``fe_ready_o`` open at the 2nd edge when a beat
+       is taken there (``fe_ready_o 1, expected 0 (compute reset)``). The
+       other clears the beat count only at the 2nd edge and lets a beat
+       taken there win, so the beat counts toward the next event
+       (``readout word 0: expected 0x00340006, seen 0x004701eb``).
 
 Counter wrap
 ~~~~~~~~~~~~

@@ -616,7 +616,10 @@ edge around a compute reset. In the AXI resets of ``test=reset_table`` and
 cleared, so requests are taken at the 1st and 2nd ``axi_clk`` edges after the
 pin is sampled low, and ``test=reset_table`` also lets an AXI reset separate a
 table write's address from its data and takes a table write's address and
-data at the 1st and 2nd edges of an AXI reset.
+data at the 1st and 2nd edges of an AXI reset. ``test=reset_table`` also
+writes ``RUN`` = 1 at every offset around an AXI reset alone, and
+``test=reset_compute`` lets the front end offer beats at the 1st and 2nd
+edges after ``rst_ni`` is sampled low.
 
 In test mode (``test_mode_i`` = 1) both synchronizers are bypassed and the
 pins act as synchronous resets directly. Every effect in the table above,

@@ -17,7 +17,11 @@ of the balance below the gates and the ungated lanes of release 1.3. The
 plan was fixed after each review.
 Rows VR-1 and VR-2 came up when the bench was made to check every outcome
 at the edge that the interface gives, and record where the interface itself
-was corrected. Later changes to the architecture are reviewed the same way, and their
+was corrected. Rows ER-1 to ER-11 come from a review of the spare cells of
+release 1.5 and of the metal-only change of release 1.6, made with the
+requirements, the specification and the interface, and measured on the
+databases of a release 1.5 candidate and of release 1.4. Later changes to
+the architecture are reviewed the same way, and their
 findings are added to this table. The last column names the bench run, model
 test or run record that covers each row, or says that none does.
 
@@ -404,6 +408,157 @@ test or run record that covers each row, or says that none does.
      - gating bench (table cycles, every run; ``make gating-mutants``), every
        bench run for ``fe_ready_o``
 
+   * - ER-1
+     - medium
+     - ``[frozen] layers`` names the layers that must stay as they are. Listing
+       there the layers that the ECO changes (Metal1 to Metal4 and their vias)
+       fails the check by construction, and leaves Metal5, ``Via4``,
+       ``TopVia1`` and ``TopMetal1``, which carry the grid, unchecked.
+     - The revision's ``[frozen]`` table takes the rebuilt release 1.5
+       database as ``start``, keeps ``base_layers``, ``pins``, ``outline``,
+       ``ports`` and ``clock_tree``, and lists under ``layers`` Metal5,
+       ``Via4``, ``TopVia1``, ``TopMetal1`` and every other layer that the
+       layout stage holds. It goes into the revision's configuration with
+       the layout stage.
+     - revision sign-off, check ``frozen``
+   * - ER-2
+     - high
+     - With nothing committed from the shipped layout, a rebuild of release
+       1.5 in which one cell sits one site away passes ``base_layers`` and
+       the mask report, since both compare the revision with that rebuild.
+       The new metal masks would then be drawn for base layers that were
+       never made.
+     - ``make fingerprint`` writes every instance with its master, place and
+       orientation and a hash of each GDS layer from the release build, and
+       the fingerprint is committed with the release. The layout stage
+       compares the rebuilt database with it first (``make
+       fingerprint-check``) and stops on any difference.
+     - fingerprint comparison at the start of the layout stage; its failing
+       run on an instance moved one site
+       (``test_release_instance_moved_one_site`` in ``make
+       own-checks-faults``)
+   * - ER-3
+     - medium
+     - With the new rule committed in ``rtl/``, CI would place a layout that
+       is never made, and release 1.5's database could no longer be rebuilt
+       from main, which the metal-only change starts from.
+     - ``rtl/``, the flow and ``signoff/caltrg.toml`` stay those of release
+       1.5. The change is ``eco/trigger_subset.patch``, which ``make
+       eco-source`` applies to a copy, and ``make eco-synth`` synthesizes
+       that copy on its own. ``make signoff`` runs both configurations once
+       the layout stage is in; today it runs the release's alone.
+     - CI (``make ci`` places from ``rtl/`` and runs ``eco-model`` and
+       ``eco-mutants`` on the copy); ``make signoff`` with both
+       configurations
+   * - ER-4
+     - low
+     - Without groups of its own, the register-file fence is exclusive and
+       its cells can reach only groups outside it. On the candidate's placed
+       database the fence is 269.8 × 340.2 µm, its middle lies 134.9 µm from
+       its nearest edge and 183.9 µm from the nearest group outside, and its
+       farthest cell 187.1 µm, against the target of 100 µm.
+     - The fence gets a grid of groups in its own region group (2 columns
+       by 4 rows on the candidate), and cells in the fence count only those
+       groups. The candidate's farthest logic cell is then 93.7 µm from a
+       group.
+     - release 1.5 build, own check ``spare_cells.py`` on the placed and
+       final databases
+   * - ER-5
+     - medium
+     - A ``dont_touch`` spare flip-flop stops the tree builder (ODB-0370),
+       and an ``[[allow]]`` entry for spares matches nothing in the netlist,
+       which fails ``structure``.
+     - Spare gates and ties are ``dont_touch``, the flip-flops stay free,
+       and the configuration has no ``[[allow]]`` entry for spares, which
+       sign-off does not need. The candidate built its tree with all 81
+       spare flip-flops free and no ODB-0370.
+     - release 1.5 build, own check ``spare_cells.py`` (``dont_touch`` on
+       every spare but the flip-flop); sign-off ``structure``
+   * - ER-6
+     - high
+     - The plan gates the ``trigger/energy_bits[1]`` net on the grounds that
+       it feeds both ``held_energy[1]`` and ``trig_energy_o[1]``. In the
+       netlist it feeds ``held_energy[1]`` alone. ``trig_energy_o[1]``'s D
+       comes from ``trigger/_1418_``, a NOR2 that takes the comparison from
+       the net ahead of the inverter that drives ``energy_bits[1]``
+       (``trigger/_0706_`` on the candidate's routed database and in release
+       1.4). With ``THRESHOLD_LOW`` = 0xBE1D, ``THRESHOLD_HIGH`` = 0xBE1B and
+       ``T`` = 0xBE1C (the patched ``corners`` case), word bits 1:0 become 00
+       while ``trig_energy_o`` stays 10.
+     - Open. One spare OR2 on ``trigger/_0706_`` with the inverted low
+       comparison (``trigger/_0227_``) gates both loads, or the two D pins
+       are gated each with its own bit 0. The layout stage should find the
+       net from the D pins of ``held_energy[1]`` and ``trig_energy_o[1]``,
+       not by name.
+     - revision sign-off, checks ``equiv`` (next state of
+       ``trig_energy_o[1]``) and ``gatesim`` (the patched ``corners`` case
+       with ``THRESHOLD_HIGH`` below ``THRESHOLD_LOW``)
+   * - ER-7
+     - medium
+     - CI's placement checks fail on the spares. On the candidate's
+       global-placement database, ``flow/check_place.tcl`` stops at
+       ``check_setup`` (81 unclocked register pins, every one a
+       ``spare_*_flop/CLK``), and ``flow/check_floorplan.py`` fails "every
+       scan flop on a chain" (3,580 of 3,661) and "scan_en_i drives every
+       SCE" (81 not driven). Every landing after release 1.5's spares would
+       fail ``ci-place``.
+     - Open. Both checks pass over ``spare_`` flip-flops whose pins are on
+       their group's tie nets, as the flow's scripts already do by name, and
+       over a spare flip-flop that an ECO has put to use out of scan.
+     - CI ``ci-place``; each check must still fail on a real flip-flop left
+       off a chain or unclocked
+   * - ER-8
+     - medium
+     - An ECO register is to be clocked from the nearest leaf net with fewer
+       than 8 sinks. On the candidate's tree, the nearest such leaves to
+       ``trig_energy_o[1]`` (19 to 37 µm) lie below gates of the moments
+       and layer-sum units, and those to ``trig_word_o[4]`` (58 to 96 µm)
+       below gates of the fit unit. The trigger unit's own ``reader_clock``
+       is first found 108 µm away. A register there takes another unit's
+       enable and misses the edges that the trigger needs.
+     - Open. The rule should take a leaf of the same clock and below the
+       same gate as the registers that feed or read the new register.
+     - revision sign-off, check ``equiv`` (clock gates are proved as
+       enables)
+   * - ER-9
+     - high
+     - The fingerprint holds every layer's hash, but ``make
+       fingerprint-check`` compares only the instances and the layers under
+       Metal1, and the mask report fails only under Metal1. A rebuild that
+       routes one Metal5 wire on another track (after a router update, say)
+       passes both, and ``[frozen]`` compares with that rebuild, so the
+       revision would keep the shipped Metal5 mask beside lower metal drawn
+       for another Metal5.
+     - Open. The comparison at the start of the layout stage should also
+       hold every layer that ``[frozen] layers`` names to the fingerprint's
+       hash, and stop on a difference.
+     - none yet; a fault case with a Metal5 shape added to the rebuilt base
+       would cover it
+   * - ER-10
+     - medium
+     - Metal5 is frozen but carries signals. In release 1.4's routed
+       database 2,454 signal nets use it (343 mm), 167 of them in the band
+       between the trigger's energy logic (x ≈ 830 to 890 µm) and
+       ``trig_word_o[4]``'s flip-flop (x = 1,536 µm on the candidate), which
+       the new bit-0 net of about 720 µm must cross. The router moves
+       neighbouring wires whatever their wire type, so a plain incremental
+       route can change Metal5 and fail ``frozen``.
+     - Open. The layout stage routes the changed nets on Metal1 to Metal4
+       with every other net held as special wiring, as the closing notes of
+       the sign-off command describe for ECOs.
+     - revision sign-off, check ``frozen`` (``layers``)
+   * - ER-11
+     - low
+     - An ECO register is to take its ``RESET_B`` from the registers next to
+       it, but all 3,580 flip-flops of release 1.4 have ``RESET_B`` on a tie
+       cell, since the block clears synchronously. Such a register starts
+       unknown after reset.
+     - Open. The plan should say that a new register is cleared through its
+       D logic with its unit's synchronized reset (a spare AND or NOR), and
+       that its ``RESET_B`` is tied high.
+     - four-state reset run (``scripts/reset_unknowns.py``) and ``gatesim``
+       on the revision
+
 The reviewers also recomputed and found sound the lane arithmetic widths, the
 register-file schedule at every depth from 2 to 6, the readout buffer of 24
 addresses per event and 10 events, the table map, the SRAM read stage, the
@@ -444,3 +599,24 @@ flip-flops, and none sits in front of a gate. The ``SCE`` pins of all 80
 gates trace to ``scan_en_i``, whose tree after repair has 644 buffers,
 depth 8, fanout 8 at most and no electrical violation, and every root
 gate's enable still includes its domain's reset.
+
+The review behind rows ER-1 to ER-11 was worked through on the
+placed and globally routed databases of a release 1.5 candidate and on
+release 1.4's routed database, since release 1.5 has no final database yet.
+The candidate carries 81 groups (8 in the fence) of 16 cells, 1,296 cells
+or 2.72% of 47,589 at placement, with the farthest logic cell 93.7 µm from
+a group. Its 243 tie nets each hold exactly 8 inputs, the kit's fanout
+limit, and no two groups overlap. On release 1.4 at slow with its
+extracted parasitics, the D pins that the new gates feed keep +3.195 ns
+(``trig_word_o[4]``), +3.237 ns (``trig_energy_o[1]``) and +4.250 ns
+(``held_energy[1]``) of setup and at least +0.456 ns of hold, and the
+output budgets are untouched because the gates sit ahead of the
+flip-flops, which leaves ample room for a gate and a net of about 720 µm.
+The review also found sound the reset case (``held_energy`` is loaded by
+the same event's ``tower_valid`` before its ``fit_valid``, and each new
+term is 0 while its strobe's valid is 0, so no X reaches an output), and the
+threshold scan with ``THRESHOLD_HIGH`` below ``THRESHOLD_LOW``: release
+1.6 then gives bits 1:0 of 00 or 11 in both the word and
+``trig_energy_o``, and ``TRIGGER_COUNT`` still counts bit 0 as before. The
+layout stage, the release 1.5 build and the revision's sign-off were not
+run.

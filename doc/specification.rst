@@ -344,14 +344,19 @@ fence whose half-spacings keep every point within the same 94 µm. The
 readout channel between the readout SRAMs holds logic and is covered like
 the rest. The SRAMs and the blocked channels hold no logic and get no group.
 
-An ECO that needs a register connects the spare flip-flop's ``CLK`` to the
-nearest leaf net of the tree with fewer than 8 sinks, or drives it from the
-group's ``buf4`` hung on a leaf net, and its ``RESET_B`` to the reset net of
-the registers next to it. ``SCE`` and ``SCD`` stay tied low, so the new
-register is left out of the scan chains. It then captures its functional
-input in shift as well, and faults in its input cone are not observed
-through scan. The revision's sign-off lists such a flip-flop as an exception
-of its frozen clock tree.
+An ECO that needs a register connects the spare flip-flop's ``CLK`` to a
+leaf net of the same clock, below the same clock gate as the registers that
+feed it or read it, so that it sees their insertion delay and their enable.
+The nearest leaf with fewer than 8 sinks is not enough: near the trigger it
+belongs to the moments or the fit unit. The block's flip-flops have no
+asynchronous reset (their ``RESET_B`` is tied high), so the new register's
+``RESET_B`` goes to the tie-high net of a neighbouring register and a reset
+goes into its ``D`` logic from the unit's synchronized reset. ``SCE`` and
+``SCD`` stay tied low, so the new register is left out of the scan chains.
+It then captures its functional input in shift as well, and faults in its
+input cone are not observed through scan. The revision's sign-off lists
+such a flip-flop as an exception of its frozen clock tree, and the flow's
+placement and scan checks pass over every ``spare_`` flip-flop.
 
 Spares are counted as what they are: standard cells in the utilization and
 in the cell area, and members of the register-file fence where they stand in

@@ -236,8 +236,10 @@ def main():
     check('supply pins on TopMetal1', supply_pins == {'TopMetal1'}, ', '.join(sorted(supply_pins)) or 'none')
 
     # Scan chains
+    # Spare flip-flops stay out of the chains by design, used or not
     scan_flops = {inst.getName(): inst for inst in block.getInsts()
-                  if inst.getMaster().findMTerm('SCD') is not None and inst.getMaster().findMTerm('CLK') is not None}
+                  if inst.getMaster().findMTerm('SCD') is not None and inst.getMaster().findMTerm('CLK') is not None
+                  and not inst.getName().startswith('spare_')}
     chained = set()
     chain_rows = []
     mixed = 0
@@ -278,7 +280,7 @@ def main():
     unreached = 0
     for inst in block.getInsts():
         sce = inst.findITerm('SCE')
-        if sce is None:
+        if sce is None or inst.getName().startswith('spare_'):
             continue
         net = sce.getNet()
         net = through_buffers(net, lambda n: any(b.getName() == 'scan_en_i' for b in n.getBTerms())) if net else None

@@ -18,6 +18,24 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
   -multiple_clock -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
+
+# Spare flip-flops have their clock pin tied low by design, so they are the
+# one kind of unclocked register that may stand. Any other pin in that list,
+# or any other warning, still fails.
+set kept {}
+set spare_clocks 0
+foreach line [split $setup_report "\n"] {
+  if { [regexp {^\s+spare_\d+_flop/CLK$} $line] } {
+    incr spare_clocks
+  } else {
+    lappend kept $line
+  }
+}
+if { $spare_clocks > 0 } {
+  set kept [lsearch -all -inline -not -regexp $kept "^Warning: There are $spare_clocks unclocked register/latch pins\\.$"]
+}
+puts "Spare flip-flops with a tied clock: $spare_clocks"
+set setup_report [string trim [join $kept "\n"]]
 if { $setup_report ne "" } {
   puts $setup_report
   lappend failures "check_setup"

@@ -89,7 +89,7 @@ fingerprint:
 	  --fingerprint $(OWN_FINGERPRINT) --jobs $(OWN_LAYOUT_JOBS)
 
 fingerprint-check:
-	$(OWN_PYTHON) scripts/layout_fingerprint.py compare --odb $(OWN_RESULTS)/6_final.odb --gds $(OWN_RESULTS)/6_final.gds \
+	$(OWN_PYTHON) scripts/layout_fingerprint.py compare --all-layers --odb $(OWN_RESULTS)/6_final.odb --gds $(OWN_RESULTS)/6_final.gds \
 	  --fingerprint $(OWN_FINGERPRINT) --jobs $(OWN_LAYOUT_JOBS)
 
 masks:

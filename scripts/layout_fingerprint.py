@@ -419,7 +419,7 @@ def compare_layers(expected, actual, names, keys):
 
 def compare(arguments):
     fingerprint = parse(need(arguments.fingerprint, 'fingerprint'))
-    database_lines, dbu, metal_stack, layers = collect(arguments, front_end_only=True)
+    database_lines, dbu, metal_stack, layers = collect(arguments, front_end_only=not arguments.all_layers)
     if metal_stack != fingerprint.metal_stack:
         raise CannotRun(f'the kit\'s metal stack {sorted(metal_stack)} is not the fingerprint\'s '
                         f'{sorted(fingerprint.metal_stack)}')
@@ -453,17 +453,23 @@ def compare(arguments):
             differences.append(f'{plural(len(entries), "instance")} {kind}, the first {min(len(entries), LISTED)}:')
             differences += [f'  {entry}' for entry in entries[:LISTED]]
 
-    # Front-end layers
-    expected = {key: value for key, value in fingerprint.layers.items() if value[0] == 'front-end'}
+    # Layers
+    # A metal-only revision keeps the front-end layers. Its start, the rebuilt
+    # release, must equal the shipped layout on the metal layers as well,
+    # because the revision's metal masks are drawn as changes to those.
+    kinds_compared = 'layers' if arguments.all_layers else 'front-end layers'
+    expected = {key: value for key, value in fingerprint.layers.items()
+                if arguments.all_layers or value[0] == 'front-end'}
     layer_lines = compare_layers(expected, layers, names, expected.keys() | layers.keys())
     if layer_lines:
-        differences.append(f'{plural(len(layer_lines), "front-end layer differs", "front-end layers differ")}:')
+        differences.append(f'{len(layer_lines)} {kinds_compared} differ:' if len(layer_lines) > 1
+                           else f'1 {kinds_compared[:-1]} differs:')
         differences += [f'  {line}' for line in layer_lines]
 
     for line in differences:
         print(line)
     changed = sum(len(entries) for entries in kinds.values())
-    summary = (f'{len(instances)} instances ({changed} differ), {len(layers)} front-end layers '
+    summary = (f'{len(instances)} instances ({changed} differ), {len(layers)} {kinds_compared} '
                f'({len(layer_lines)} differ) against {arguments.fingerprint}')
     return verdict('fingerprint', not differences, summary)
 
@@ -475,6 +481,7 @@ def main():
     parser.add_argument('--gds', required=True)
     parser.add_argument('--fingerprint', required=True)
     parser.add_argument('--jobs', type=int, default=2)
+    parser.add_argument('--all-layers', action='store_true', help='compare the metal layers too')
     arguments = parser.parse_args()
     main_guard('fingerprint', lambda: (write if arguments.action == 'write' else compare)(arguments))
 

@@ -43,8 +43,9 @@ def run_script(script, *arguments, work):
     return result.returncode, verdicts[-1], result.stdout
 
 
-def fingerprint(action, odb, gds, path, work):
-    return run_script('layout_fingerprint.py', action, '--odb', odb, '--gds', gds, '--fingerprint', path, work=work)
+def fingerprint(action, odb, gds, path, work, *options):
+    return run_script('layout_fingerprint.py', action, '--odb', odb, '--gds', gds, '--fingerprint', path, *options,
+                      work=work)
 
 
 def assert_passes(outcome):
@@ -176,6 +177,15 @@ def test_small_metal_shape_added(small, tmp_path):
     database, _, path = small
     assert_passes(fingerprint('compare', database, small_gds(tmp_path / 'metal.gds', 'Metal2.drawing'), path,
                               tmp_path))
+
+
+def test_small_metal_shape_added_all_layers(small, tmp_path):
+    # A rebuilt release is held to the shipped layout on every layer
+    database, gds, path = small
+    assert_passes(fingerprint('compare', database, gds, path, tmp_path, '--all-layers'))
+    assert_fails(fingerprint('compare', database, small_gds(tmp_path / 'metal.gds', 'Metal2.drawing'), path,
+                             tmp_path, '--all-layers'),
+                 r'^1 layer differs', rf'^  {KIT["Metal2.drawing"][0]}/0 Metal2\.drawing: shapes 0 -> 1')
 
 
 def corrupt(text, fault):

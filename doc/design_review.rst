@@ -521,11 +521,12 @@ test or run record that covers each row, or says that none does.
        scan flop on a chain" (3,580 of 3,661) and "scan_en_i drives every
        SCE" (81 not driven). Every landing after release 1.5's spares would
        fail ``ci-place``.
-     - Open. Both checks pass over ``spare_`` flip-flops whose pins are on
-       their group's tie nets, as the flow's scripts already do by name, and
-       over a spare flip-flop that an ECO has put to use out of scan.
-     - CI ``ci-place``; each check must still fail on a real flip-flop left
-       off a chain or unclocked
+     - Both checks now pass over ``spare_`` flip-flops, used or not.
+       ``check_place.tcl`` sets aside only the ``spare_*_flop/CLK`` lines of
+       the unclocked-pin warning, and any other line still fails.
+       ``check_floorplan.py`` leaves spare flip-flops out of the chain and
+       scan-enable counts. Both pass on the candidate's global placement.
+     - CI ``ci-place``
    * - ER-8
      - medium
      - An ECO register is to be clocked from the nearest leaf net with fewer
@@ -535,10 +536,11 @@ test or run record that covers each row, or says that none does.
        below gates of the fit unit. The trigger unit's own ``reader_clock``
        is first found 108 µm away. A register there takes another unit's
        enable and misses the edges that the trigger needs.
-     - Open. The rule should take a leaf of the same clock and below the
-       same gate as the registers that feed or read the new register.
+     - The specification (Floorplan, Spare cells) now takes a leaf net of
+       the same clock, below the same gate as the registers that feed or
+       read the new register. The change of release 1.6 needs no register.
      - revision sign-off, check ``equiv`` (clock gates are proved as
-       enables)
+       enables), for any later change that uses a spare flip-flop
    * - ER-9
      - high
      - The fingerprint holds every layer's hash, but ``make
@@ -548,11 +550,14 @@ test or run record that covers each row, or says that none does.
        passes both, and ``[frozen]`` compares with that rebuild, so the
        revision would keep the shipped Metal5 mask beside lower metal drawn
        for another Metal5.
-     - Open. The comparison at the start of the layout stage should also
-       hold every layer that ``[frozen] layers`` names to the fingerprint's
-       hash, and stop on a difference.
-     - none yet; a fault case with a Metal5 shape added to the rebuilt base
-       would cover it
+     - ``make fingerprint-check``, which the layout stage runs first,
+       compares every layer with the fingerprint (``compare --all-layers``),
+       so a rebuild that differs on any metal layer stops the stage. The
+       mask report still fails only under Metal1 and lists the metal layers
+       that differ.
+     - fault test ``test_small_metal_shape_added_all_layers`` (a Metal2
+       shape added passes the front-end comparison and fails with every
+       layer)
    * - ER-10
      - medium
      - Metal5 is frozen but carries signals. In release 1.4's routed
@@ -572,9 +577,9 @@ test or run record that covers each row, or says that none does.
        it, but all 3,580 flip-flops of release 1.4 have ``RESET_B`` on a tie
        cell, since the block clears synchronously. Such a register starts
        unknown after reset.
-     - Open. The plan should say that a new register is cleared through its
-       D logic with its unit's synchronized reset (a spare AND or NOR), and
-       that its ``RESET_B`` is tied high.
+     - The specification (Floorplan, Spare cells) now says that a new
+       register's ``RESET_B`` goes to a neighbour's tie-high net and its
+       reset into its ``D`` logic from the unit's synchronized reset.
      - four-state reset run (``scripts/reset_unknowns.py``) and ``gatesim``
        on the revision
 

@@ -31,7 +31,9 @@ def read_report(path):
 
 
 def scan_flops(netlist):
-    return len(re.findall(r'^\s*sg13g2_sdf\w+\s', Path(netlist).read_text(), re.M))
+    """Scan flip-flops of the netlist, less the spares, which stay out of the chains."""
+    names = re.findall(r'^\s*sg13g2_sdf\w+\s+\\?(\S+)', Path(netlist).read_text(), re.M)
+    return sum(1 for name in names if not name.startswith('spare_'))
 
 
 def check(arguments):

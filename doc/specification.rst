@@ -266,6 +266,104 @@ TopMetal2, which belongs to the chip. Signal routing stays on Metal5 and
 below. Because the SRAMs block Metal1 to Metal4, signals cross them only on
 Metal5 between the straps.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.5 the layout carries spare cells, so that a change of
+function found after the masks are made can be fixed in the metal masks
+alone. Such a change of this block's logic is most often a gate or two in a
+comparison or a strobe, now and then a new register, and the new wires can
+be long because the spare is not where the logic is. Every group therefore
+holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Kind
+     - Cell
+     - Serves
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - inversion, and with the NAND an AND of any polarity
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - any two-input function in two levels
+   * - ``and2``, ``or2``
+     - ``sg13g2_and2_2``, ``sg13g2_or2_2``
+     - a qualifying term in one cell
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - a polarity or parity fix
+   * - ``mux2``
+     - ``sg13g2_mux2_2``
+     - a select, or a register's hold path
+   * - ``buf4``, ``buf8``
+     - ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - a long new net, or a load split off a crowded one
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - hold on a new short path
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - a new register, of the kind that the block uses after scan
+   * - ``diode0``, ``diode1``
+     - ``sg13g2_antennanp``
+     - an antenna fix on a rerouted net, which a metal-only change cannot
+       add otherwise
+   * - ``tie0`` to ``tie2``
+     - ``sg13g2_tielo``
+     - hold every input of the group low
+
+Every input of a spare is connected to one of its group's three tie cells,
+eight inputs to a tie cell at most, because the kit limits every output to a
+fanout of 8. The flip-flop's clock and reset are tied low as well, so it sits
+in reset and never toggles. Outputs are left open. Each instance is named
+``spare_<group>_<kind>`` (for example ``spare_17_and2`` or
+``spare_17_tie1``), and scripts find them by the ``spare_`` prefix. The
+gates and ties are ``dont_touch``, so no repair resizes, removes or reuses
+them. The flip-flop stays free, because the tree builder stops on a
+``dont_touch`` flip-flop (ODB-0370), and the flow's repair and clock scripts
+pass over every ``spare_`` cell by name.
+
+The groups are placed after global placement, where the logic already
+shows where the gaps to cover are. A group takes two rows of about 34 µm on
+legal sites, clear of the tap cells, and is placed FIRM, so the detailed
+placer moves the logic out of its way. A group left free to legalize with
+the logic was once moved 94 µm from its site.
+Groups stand on a diamond lattice with rows 95 µm apart and a group every
+220 µm along a row, shifted by 110 µm from row to row. Lattice points over an
+SRAM, its halo, a blocked channel or the register-file fence are dropped.
+Then the logic cell farthest from any group gets a group next to it, until
+every logic cell is within 94 µm (Manhattan, from the cell's centre to the
+group's outline) of a group. That leaves 6 µm of the 100 µm target to the
+legalizer. A cell in the middle of the register-file fence is about 135 µm
+from the fence's edge, and the fence is exclusive, so it gets groups of its
+own, in the fence's group: the fewest columns and rows of a grid over the
+fence whose half-spacings keep every point within the same 94 µm. The
+readout channel between the readout SRAMs holds logic and is covered like
+the rest. The SRAMs and the blocked channels hold no logic and get no group.
+
+An ECO that needs a register connects the spare flip-flop's ``CLK`` to a
+leaf net of the same clock, below the same clock gate as the registers that
+feed it or read it, so that it sees their insertion delay and their enable.
+The nearest leaf with fewer than 8 sinks is not enough: near the trigger it
+belongs to the moments or the fit unit. The block's flip-flops have no
+asynchronous reset (their ``RESET_B`` is tied high), so the new register's
+``RESET_B`` goes to the tie-high net of a neighbouring register and a reset
+goes into its ``D`` logic from the unit's synchronized reset. ``SCE`` and
+``SCD`` stay tied low, so the new register is left out of the scan chains.
+It then captures its functional input in shift as well, and faults in its
+input cone are not observed through scan. The revision's sign-off lists
+such a flip-flop as an exception of its frozen clock tree, and the flow's
+placement and scan checks pass over every ``spare_`` flip-flop.
+
+Spares are counted as what they are: standard cells in the utilization and
+in the cell area, and members of the register-file fence where they stand in
+it. The share of spares, the mix of every group, the ties and the farthest
+logic cell are measured on the placed and the final databases by the
+project's own spare-cell check.
+
 Scan
 ----
 
@@ -363,3 +461,59 @@ and the flow through global placement with an early sign-off on the placed
 database. ``make signoff`` rebuilds the block from a clean checkout to GDS
 and runs the command and the scripts. Every target still missed is listed in
 signoff/pending with its figure until it is met.
+
+Metal-only revision
+-------------------
+
+Release 1.5 is frozen for tape-out. Release 1.6 changes its function by a
+metal-only ECO on release 1.5's routed database: bits 1 and 4 of the trigger
+word become subsets of bit 0 (*Interface of CALTRG*, Trigger word). At gate
+level this is two AND gates. One gates the ``energy_bits[1]`` net, which
+feeds both ``held_energy[1]`` and ``trig_energy_o[1]``, with the low
+comparison ``energy_bits[0]``. The other gates the D input of
+``trig_word_o[4]`` with the D input of ``trig_word_o[0]``. No register,
+strobe or latency changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
+     - Release 1.5
+     - Release 1.6
+   * - bits 1 and 4
+     - compared without bit 0
+     - subsets of bit 0
+   * - RTL, model, cases, bench
+     - ``rtl/``, ``model/``, ``tests/cases/``, ``tb/`` as they stand
+     - the same with ``eco/trigger_subset.patch`` applied
+   * - synthesis
+     - ``make synth``
+     - ``make eco-synth``
+   * - sign-off configuration
+     - ``signoff/caltrg.toml``
+     - ``signoff/caltrg_metal.toml``, with the same locked limits
+
+Release 1.5's RTL and scripts stay as they are, so that make rebuilds its
+database. The change to the RTL, the reference model, the generated cases and
+the bench is therefore kept as one patch, and ``make eco-source`` applies it
+to a copy of the sources in ``build/eco/source``. The copy starts from an
+empty folder each time, and a hunk that does not apply exactly fails the
+target. The copy gets its own ``design.json`` (written by
+``eco/source_design.py``), because sign-off reads every path in it from the
+project root and runs the bench there. Its paths point
+into the copy, and the bench is given the copy's case folder
+(``CALTRG_CASES``). ``make eco-synth`` runs the flow's own synthesis on the
+copy (its RTL list is given to the flow on the command line, so the flow's
+files stay those of release 1.5) in
+``build/eco/flow``, and that netlist is the revision's reference for
+equivalence. To change the revision, apply the patch to a checkout, edit,
+regenerate the cases with the patched ``tests/gen_cases.py``, write the
+patch again with ``git diff`` from the repository root, and check out the
+release's files again.
+
+CI runs the revision's model tests, checks its cases against its generator
+(``make eco-model``) and runs its bench, coverage and mutants
+(``make eco-mutants``). ``make eco-bench-old`` runs the revision's bench and
+cases on release 1.5's RTL and passes only when the bench fails there, which
+shows that the bench tells the two rules apart.

@@ -59,10 +59,11 @@ Bench runs
        readout model dropping its partial event, beat 0 taken one edge after
        the first edge out of reset, an access in the first cycle after the
        reset, and ``STATUS`` and both counters read at every ``axi_clk`` edge
-       around a reset (DR-6, SR-5)
+       around a reset that follows an event with bit 0 set (DR-6, SR-5)
    * - ``test=reset_axi``
      - ``axi_rst_ni`` in mid-traffic and at an event boundary with
-       ``fe_ready_o`` high (SR-3, RV-1, RV-5)
+       ``fe_ready_o`` high, and ``STATUS`` once ``HALTED`` has risen after
+       each reset (SR-3, RV-1, RV-5)
    * - ``test=reset_both``
      - both resets at minimum length, alone and together, from a random
        state and at each offset of a transfer between the clocks, table reads
@@ -149,16 +150,6 @@ count, so it ends in ``BENCH FAIL``.
        after that of the layer taken before it, counted from 0 after each
        reset and from 7 back to 0. The proofs ``default-95`` and ``seed3-0``
        assume both rules.
-
-The fit layers check samples at ``fit_clock`` because the proofs count the
-fit's own edges, and these can be fewer than the ``clk`` edges of the layer
-spacing check. It passes all twelve runs on the unchanged RTL
-(``python3 tb/gating.py --out build/gating -j 2``). It fails eleven of them
-(all but ``test=idle``, which has no layers) on two copies of the RTL that
-were not committed. With ``centroid_valid_next`` also set at step 6 of the
-moment unit it reports ``fit took layer results at two of its edges in a
-row``, and with ``centroid_z`` loaded as ``{layer_z[2:1], 1'b0}`` it reports
-``fit took layer 0 where layer 1 was due``.
    * - word spacing
      - Out of compute reset, ``fit_valid`` is sampled exactly 42 edges of the
        reader clock after the last edge that sampled ``tower_valid``. The
@@ -176,6 +167,16 @@ row``, and with ``centroid_z`` loaded as ``{layer_z[2:1], 1'b0}`` it reports
        ``compute_reset``, ``compute_reset_early`` or ``beat_valid`` high, and
        one that follows an edge with ``compute_reset_early`` high alone sees
        ``compute_reset`` high. The proof ``seed3-21`` assumes both.
+
+The fit layers check samples at ``fit_clock`` because the proofs count the
+fit's own edges, and these can be fewer than the ``clk`` edges of the layer
+spacing check. It passes all twelve runs on the unchanged RTL
+(``python3 tb/gating.py --out build/gating -j 2``). It fails eleven of them
+(all but ``test=idle``, which has no layers) on two copies of the RTL that
+were not committed. With ``centroid_valid_next`` also set at step 6 of the
+moment unit it reports ``fit took layer results at two of its edges in a
+row``, and with ``centroid_z`` loaded as ``{layer_z[2:1], 1'b0}`` it reports
+``fit took layer 0 where layer 1 was due``.
 
 The table-cycle rule used to accept a memory cycle anywhere up to 12
 ``clk`` edges after the request, so a cycle one edge late passed. The
@@ -551,7 +552,10 @@ they assume two rules that the gating bench checks in all twelve runs
 (write position and fit overlap, see Clock gates and calibration SRAMs).
 Without them PDR had to learn that the beat count and the register file's
 write position move together, and that a fit ends before the next tower
-sum. Nothing else inside the block is assumed.
+sum. Nothing else inside the block is assumed. Both proofs take the two
+premises and the next ``HALTED`` of the RTL and of the mutant from one file,
+``halted_next.svh``, so they rest on the same text. Each file then gives
+only its mutant's ``pipeline_busy`` and its assertions.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +610,7 @@ sum. Nothing else inside the block is assumed.
        reader gate and every load condition there is 0, so no reader register
        changes (write position and fit overlap assumed)
      - ``abc pdr``
-     - PASS, 41 s
+     - PASS, 32 to 237 s (32 and 163 s with ``halted_next.svh``)
    * - ``seed2-12``
      - the next ``HALTED`` with the mutant's ``pipeline_busy`` equals the
        RTL's at every ``clk`` edge (write position and fit overlap assumed)
@@ -625,7 +629,9 @@ sum. Nothing else inside the block is assumed.
      - ``abc pdr``
      - PASS, 100 to 309 s
 
-``make -j 2 proofs`` runs the eleven proofs above. ``seed2-27``,
+``make -j 2 proofs`` runs the eleven proofs above and ``counter-wrap``
+(see Counter wrap). With ``-j 3`` all twelve passed in 4 min 12 s, the
+longest ``seed2-27`` (250 s). ``seed2-27``,
 ``seed3-21`` and ``seed1-5`` take minutes and the others seconds, and the
 times of PDR vary from run to run and with the load of the machine. The
 target fails when a proof fails, errs or times out (900 s for a whole-block
@@ -673,7 +679,12 @@ The two newer proofs were each seen to fail on a copy with a bad input.
 ``seed1-5`` with ``moment_busy`` also left out of the mutant's reader enable
 failed its reader-gate assertion at step 31 (``abc pdr``, 3 s). ``seed2-12``
 with the assertion widened to ``pipeline_busy`` itself at every edge, without
-the conditions of ``HALTED``, failed at step 43 (``abc bmc3``). The two gating checks were seen to fail on copies of
+the conditions of ``HALTED``, failed at step 43 (``abc bmc3``, ``mode bmc``,
+depth 60). Both were run again once the proofs shared ``halted_next.svh``,
+on copies under ``build/`` that were not kept. ``seed1-5`` failed the same
+assertion at step 41 in 3 s. The same bad input on the old text still fails
+at step 31, so PDR only found a longer trace on the new text. ``seed2-12``
+failed at step 43 again (2 s). The two gating checks were seen to fail on copies of
 the RTL. With ``write_layer`` reset to 1 the write position check fails in all
 twelve runs (``register file at layer 1 pair 0 with the input at an event
 boundary and no beat in flight``, ``test=idle`` at ``clk`` edge 2). With
@@ -867,8 +878,9 @@ with the run that now checks it, or stays open with its reason.
        interface now gives (see Clock gates and calibration SRAMs), and seed
        2's mutant 0 fails it.
    * - The counters never wrap.
-     - Open. 2^32 events cannot be simulated, and the sign-off bench may not
-       force a start value.
+     - Closed by the proof ``counter-wrap`` on the trigger unit (see Counter
+       wrap below). 2^32 events cannot be simulated, and the sign-off bench
+       may not force a start value.
 
 Working the cases through also showed that the interface was not exact
 about ``HALTED``. It gave its rise after a write that clears ``RUN`` as
@@ -878,6 +890,237 @@ raises it at c + 1. The interface also gave no edge for the rise after the
 last event or after a compute reset. It now gives the rule that loads
 ``HALTED`` and a table of the edges that follow from it, and the bench checks
 each of them.
+
+Reading of the admission and HALTED model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's model of ``fe_ready_o``, ``HALTED`` and the two counters was read
+once more against *Interface of CALTRG*, sections Front-end stream,
+Registers, Outcomes, Request order, Resets and Latency. Three places checked
+less than the interface and are fixed in the bench. The others are readings
+that we keep. In four of them (items 9, 10, 11 and 14) the interface text
+itself left the case open. We read what the RTL does in each, and the
+interface now gives the outcome with its edge. Items 11 and 14 got new bench
+checks, and items 9 and 10 were already checked. The RTL is unchanged.
+
+A fix was seen to fail on a copy of the RTL with one fault, made under
+``build/`` and not kept, with the bench built and run as in Failure checks
+below. Each copy was also run on the bench before the fix. On the unchanged
+RTL all twelve runs pass (``make function``, 82 s), and so does the gating
+bench, which includes the bench (``python3 tb/gating.py``). With the checks
+of items 11 and 14 added they pass again (``make function NUM_CORES=2``,
+bench 16 of 16 items in 86 s, and
+``python3 tb/gating.py --out build/gating -j 2``). Each of the two new runs
+also guards its own stimulus. On a copy of
+the bench whose ``CTRL`` writes meet a compute reset instead, and whose front
+end drops its beats as before, ``test=reset_table`` fails with ``no CTRL
+write taken at the edge that clears the AXI readies`` and
+``test=reset_compute`` with ``beats taken at the 1st and 2nd edges after
+rst_ni was sampled low: 0 and 0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 22 28 24
+
+   * - 
+     - Bench
+     - Interface
+     - Fixed or kept
+     - Run
+   * - 1
+     - In ``test=axi`` the counter read alternated with each event, and with
+       the ``axi_clk`` phases of the events this left ``TRIGGER_COUNT`` read
+       only one ``clk`` edge before a word and one ``axi_clk`` edge after
+       it.
+     - Both counters change at the edge that loads ``trig_word_valid_o``
+       with 1 (Registers).
+     - Fixed. The counter read swaps every four events, and the run fails
+       unless ``TRIGGER_COUNT`` is read at the edge of a word with bit 0 set
+       and at the ``clk`` edge after one.
+     - A copy whose ``TRIGGER_COUNT`` counts one edge late passed all twelve
+       runs before and now fails ``test=axi`` (``expected rdata 0x00000005,
+       seen 0x00000004``).
+   * - 2
+     - The model lets ``HALTED`` rise once an AXI reset has cleared ``RUN``,
+       but no run read ``STATUS`` or made a table access between such a reset
+       and the next ``CTRL`` write (a temporary print counted none in the
+       twelve runs).
+     - The AXI reset clears ``RUN`` (Resets), and ``HALTED`` follows ``RUN``
+       by its rule (Registers).
+     - Fixed. ``test=reset_axi`` waits for ``HALTED`` after each AXI reset
+       and reads ``STATUS``.
+     - A copy whose ``HALTED`` takes ``RUN`` from a register that only
+       ``CTRL`` writes load passed all twelve runs before and now fails
+       ``test=reset_axi`` (``read 779 at 0x0004 ... expected rdata
+       0x00000001, seen 0x00000000``).
+   * - 3
+     - ``test=reset_compute`` reads each counter once at each ``axi_clk``
+       offset of a reset, after one drawn event, so ``TRIGGER_COUNT`` fell
+       from 1 only where that event had bit 0 set (8 of 11 offsets with the
+       committed case, the two around the clearing edge among them).
+     - The counters are cleared at the first edge in reset, the 3rd after
+       the pin is sampled low (Resets).
+     - Fixed. Every trial sends an event with bit 0 set, and the run fails
+       if it finds none.
+     - A copy that clears ``TRIGGER_COUNT`` one edge late fails
+       ``test=reset_compute`` with either bench (``expected rdata
+       0x00000000, seen 0x00000001``). With the search inverted the run
+       fails with ``no event with bit 0 set``.
+   * - 4
+     - ``HALTED`` is predicted at every ``clk`` edge and compared where a
+       ``STATUS`` read or a table access is taken, at ``axi_clk`` edges.
+     - ``HALTED`` is a ``clk`` flip-flop that the AXI side samples (Resets).
+     - Kept. No port shows it at the other edges.
+     - ``test=axi``, ``test=tables``, ``test=reset_compute``
+   * - 5
+     - The ``HALTED`` rule has no term for a beat accepted at the edge
+       before.
+     - It is one of the conditions that load ``HALTED`` with 1 (Registers).
+     - Kept. Any beat but beat 47 leaves the beat count off 0, and beat 47
+       opens the pipeline window, so the term is implied.
+     - all twelve
+   * - 6
+     - An event is in the pipeline until 55 edges after its last beat, from
+       the expected edge of its word and not from the strobe seen.
+     - Until the edge after the one that loads its ``trig_word_valid_o``
+       (Registers), which is edge 53 (Latency).
+     - Kept. Every strobe must come at exactly that edge, so the two cannot
+       differ in a run that passes.
+     - all twelve
+   * - 7
+     - The counters count the strobes seen and bit 0 of the words seen.
+     - Trigger words sent, and those with bit 0 set (Registers).
+     - Kept. Each strobe must belong to an event due at that edge and each
+       word must equal the expected one, so the counts agree in a run that
+       passes.
+     - all twelve
+   * - 8
+     - Inside or at a boundary is judged from the beat count after the edge,
+       and ``RUN``, room and pending accesses from the state before it, so
+       the edge that accepts beat 0 loads ``fe_ready_o`` with 1.
+     - ``fe_ready_o`` is 1 after beat 0 is accepted and is loaded from the
+       state before the edge (Front-end stream).
+     - Kept. The interface's own cases need this reading. A beat 0 taken at
+       c + 1 after ``RUN`` is cleared must be followed by the rest of its
+       event, and events come every 48 cycles.
+     - ``test=axi``, ``test=workload``
+   * - 9
+     - ``fe_ready_o`` and ``HALTED`` are held at 0 from the 2nd ``clk`` edge
+       after the pin is sampled low through the 2nd after it is sampled
+       high.
+     - Both are loaded with 0 at every edge from L + 2 through H + 2 and by
+       their rules from H + 3 (Front-end stream, Registers). The rules used
+       to say "out of reset", which against "in reset" from the 3rd edge
+       gave their normal values at L + 2.
+     - Closed. The RTL clears both with ``reset_early`` or ``reset``, which
+       is what the bench holds. The interface was corrected (review row
+       VR-3).
+     - ``test=reset_compute``. Copies that clear ``HALTED`` with ``reset``
+       alone (rule at L + 2) or ``reset_early`` alone (rule at H + 2) fail
+       it (``expected rdata 0x00000000, seen 0x00000001``), and one that
+       clears ``fe_ready_o`` with ``reset`` alone fails it and
+       ``test=reset_both`` (``fe_ready_o 1, expected 0``).
+   * - 10
+     - In test mode every effect of a reset pin holds from the edge that
+       samples it low to the edge before the one that samples it high.
+     - Every effect in the Resets table applies at each edge that samples
+       the pin low, and the readies, ``fe_ready_o`` and ``HALTED`` follow
+       their rules from the first edge that samples it high (Resets).
+     - Closed. In test mode ``reset_early`` and ``reset`` are both the
+       inverted pin. The interface was completed.
+     - ``test=reset_both`` (``fe_ready_o``, the readies and ``RUN`` around
+       each test-mode reset). A copy whose test-mode ``reset_early`` comes
+       one edge late fails it (``fe_ready_o 0, expected 1``). ``HALTED``,
+       the counters and the trigger outputs are not exercised at these
+       edges, since no run reads ``STATUS`` or sends events across a
+       test-mode reset.
+   * - 11
+     - ``RUN`` is 0 after the edge that clears the AXI readies, whatever a
+       write taken at that edge carries.
+     - A ``CTRL`` write taken at that edge leaves ``RUN`` at 0, and only the
+       other registers return to their reset values one edge later
+       (Resets).
+     - Closed. The RTL loads ``RUN`` with 0 on ``reset_early`` or
+       ``reset`` ahead of any write. The interface was corrected (review
+       row VR-3). ``test=reset_table`` now writes ``RUN`` = 1 at every
+       offset around an AXI reset alone, with the block halted, and fails
+       unless one such write is taken at the edge that clears the readies.
+     - ``test=reset_table``. A copy whose ``RUN`` takes a ``CTRL`` write at
+       that edge passed all twelve runs before and now fails it
+       (``fe_ready_o 1, expected 0 (boundary with RUN at 0)``).
+   * - 12
+     - A table read taken at the edge that clears the AXI readies counts as
+       pending.
+     - It has no lasting effect (Resets).
+     - Kept. ``RUN`` is cleared at the same edge and the readies stay 0
+       until after the read's window ends, so no port can differ.
+     - none
+   * - 13
+     - A table write is pending until the edge that loads its response.
+     - The same (Front-end stream).
+     - Kept. No run can check it, because a table write needs ``HALTED`` at
+       1, so ``RUN`` is 0, and only a later write can set ``RUN``. The RTL
+       keeps ``table_pending`` one ``axi_clk`` edge longer, which no port
+       shows.
+     - none
+   * - 14
+     - The front end drops ``fe_valid_i`` from the edge after ``rst_ni`` is
+       sampled low, so no beat is offered at the 1st or 2nd edge after it,
+       although ``fe_ready_o`` can still be 1 there.
+     - A beat offered there is accepted while ``fe_ready_o`` is 1 and is
+       lost with the cut event. It gives no readout word or trigger output
+       and does not count toward the next event (Front-end stream).
+     - Closed. The RTL takes such a beat into its beat count and lanes, and
+       ``reset`` clears both from the 3rd edge. The interface was
+       completed. After its other trials, ``test=reset_compute`` lets the
+       front end go on offering beats at the 1st and 2nd edges of six
+       resets in traffic, moves the model's beat count with each beat
+       taken there, and fails unless beats are taken at both edges.
+     - ``test=reset_compute``. Two copies passed all twelve runs before and
+       now fail it. One keeps ``fe_ready_o`` open at the 2nd edge when a beat
+       is taken there (``fe_ready_o 1, expected 0 (compute reset)``). The
+       other clears the beat count only at the 2nd edge and lets a beat
+       taken there win, so the beat counts toward the next event
+       (``readout word 0: expected 0x00340006, seen 0x004701eb``).
+
+Counter wrap
+~~~~~~~~~~~~
+
+No run comes near 2^32 trigger words, so the wrap of ``EVENT_COUNT`` and
+``TRIGGER_COUNT`` is proved on the trigger unit, which holds both counters
+(``tests/formal/counter-wrap.sby``, in ``make proofs``). The proof is at unit
+level. The AXI slave returns ``event_count`` and ``trigger_count`` unchanged,
+and the bench checks that path at every counter read.
+
+The unit's inputs are free at every edge and its flops start at any value,
+so the proof covers every count, 2^32 - 1 included, and it assumes nothing.
+At every edge it asserts that a compute reset clears both counters, that
+they change only at an edge that loads ``trig_word_valid_o`` with 1, and
+that there ``EVENT_COUNT`` grows by one and ``TRIGGER_COUNT`` by bit 0 of
+``trig_word_o``, modulo 2^32. Two further assertions name the wrap itself:
+from 2^32 - 1 the next count is 0. The step after the wrap, from 0 to 1, is
+the general rule again. It runs on ``abc pdr``, with any failing trace
+replayed on z3 (``aigsmt z3``), and passes in about 1 s
+(``make proof-counter-wrap``).
+
+The proof was seen to fail on mutated copies of ``caltrg_trigger`` under
+``build/``, run with ``sby -f`` and not kept. Each failed in under 1 s with a
+trace of two steps that starts at the count named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Copy
+     - Result
+   * - ``EVENT_COUNT`` saturates at 2^32 - 1
+     - FAIL at step 1, the +1 rule and the wrap of ``EVENT_COUNT``
+   * - ``TRIGGER_COUNT`` goes from 2^32 - 1 to 1, skipping 0
+     - FAIL at step 1, the +1 rule and the wrap of ``TRIGGER_COUNT``
+   * - ``TRIGGER_COUNT`` saturates at 2^32 - 1
+     - FAIL at step 1, the same two assertions
+   * - ``EVENT_COUNT`` goes from 0 to 2
+     - FAIL at step 1, the +1 rule
 
 Failure checks
 --------------
@@ -961,3 +1204,110 @@ reset.
 Gate-level simulation of the synthesized and final netlists, equivalence
 and the four-state, scan-shift and power scripts on the final layout are
 part of ``make signoff``. Their results are in the run records in ``runs/``.
+
+Release 1.6
+-----------
+
+Release 1.6 makes bits 1 and 4 of the trigger word subsets of bit 0
+(*Interface of CALTRG*, Trigger word). Its RTL, model, cases and bench are
+release 1.5's with ``eco/trigger_subset.patch`` applied, and they are
+checked on that copy with ``signoff/caltrg_metal.toml`` (*CALTRG design
+specification*, Metal-only revision). The patch changes the bench in three
+places:
+
+- The four unit-table events of ``test=corners`` expect bit 4 clear where
+  bit 0 is clear (``0xFDF9016C``, ``0x0002007F``, ``0xFFFD006C``,
+  ``0x0205006C``, from the patched model).
+- Where ``THRESHOLD_LOW`` is 0xFFFFFF at an event's copy edge, the bench
+  clears bits 0, 1 and 4 of the expected word. Where it is 0, bit 0 is set
+  and bits 1 and 4 are those of the case word, which is only known when the
+  case word has bit 0 set. The copy-edge trials of ``test=config`` therefore
+  draw such events, and any other event fails the run.
+- The case folder is ``CALTRG_CASES``, by default ``tests/cases/``, because
+  sign-off runs the bench in the project root and the patched cases lie in
+  the copy.
+
+The generator adds three ``corners`` events on a shower in cone:
+``THRESHOLD_HIGH`` one below the tower sum with ``THRESHOLD_LOW`` one above
+it (word bits 4, 1 and 0 all clear), at it (all set), and the two thresholds
+in the normal order (bits 4 and 0 set). With release 1.5's RTL the patched
+bench fails nine of its twelve runs (*Release 1.6 function on a patched
+copy*, in ``runs/``), and with the patched RTL it passes all twelve.
+
+Mutants of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+The six draws of the Mutants section were run on the patched copy:
+
+.. code-block:: text
+
+   make eco-mutants NUM_CORES=6
+   signoff run signoff/caltrg_metal.toml --only design,bench,coverage,mutants -j 6 --seed N --out build/signoff/metal-sN
+
+The default draw of release 1.5 was run beside it with ``make mutants
+NUM_CORES=6``.
+
+Every draw passed both bars with coverage at 100% of lines and branches
+(one excluded line), and every draw left exactly the survivors of release
+1.5 (the Mutants section, whose RTL and bench are those of release 1.5). The
+default draw of release 1.5 gave the same 28 of 30, 19 of 20 and survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 26 24
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+     - Release 1.5, all and control
+   * - default
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 13, 20, 95
+     - 28 of 30, 19 of 20
+   * - seed 1
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+     - 5, 99
+     - 29 of 30, 19 of 20
+   * - seed 2
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 0, 12, 27
+     - 27 of 30, 20 of 20
+   * - seed 3
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - 0, 9, 21, 91, 108
+     - 27 of 30, 18 of 20
+   * - seed 4
+     - 28 of 30 (93.3%)
+     - 20 of 20 (100%)
+     - 8, 18
+     - 28 of 30, 20 of 20
+   * - seed 5
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - 10, 108, 109
+     - 29 of 30, 18 of 20
+
+No survivor is new, so the revision needs no new test. The answers of the
+Mutants section stand, and seed 4's 8 and seed 5's 10 lie in the trigger
+unit that the patch changes. ``held_energy[0]`` now also feeds bit 4, and
+its stored bit still reads right after the even number of edges that the
+spacing rule gives, so we ran both trigger-unit proofs again on the copy,
+where their scripts read the patched ``caltrg_trigger.sv``:
+
+.. code-block:: text
+
+   cd build/eco/source/tests/formal && sby -f seed4-8.sby -d ../../../formal/seed4-8
+   SBY [../../../formal/seed4-8] DONE (PASS, rc=0)        (2 s)
+   SBY [../../../formal/seed5-10] DONE (PASS, rc=0)       (2 s)
+
+No draw placed a mutant on either new AND gate. The old RTL is itself the
+mutant that drops both, and ``make eco-bench-old`` shows the bench failing on
+each bit alone: on bit 1 in the ``config`` events and on bit 4 in the
+``random`` and ``corners`` events. The gating bench and the other proofs
+were not run on the copy, because the patch touches neither the gates nor
+the units that they cover.

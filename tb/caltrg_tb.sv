@@ -345,6 +345,10 @@ module caltrg_tb;
   bit fe_junk = 1'b0;
   int fe_hold_beat = -1;
 
+  // A front end that goes on offering beats at the 1st and 2nd edges after rst_ni is sampled low
+  bit fe_through_reset = 1'b0;
+  int beats_lost_in_reset [2];
+
   // Events admitted, by serial number
   int serial_next = 0;
   int event_case [SERIALS];
@@ -581,6 +585,15 @@ module caltrg_tb;
 
   function automatic void front_end_edge();
     fe_taken = fe_valid_i && prev_fe_ready;
+
+    // A beat taken at the 1st or 2nd edge after rst_ni is sampled low is lost with the cut event.
+    // It still moves the block's beat count, which fe_ready_o at the 1st edge is loaded from.
+    if (fe_taken && !compute_direct && clk_edge > compute_low_edge && clk_edge <= compute_low_edge + 2) begin
+      cut_beat = (cut_beat + 1) % BEATS;
+      beats_lost_in_reset[clk_edge - compute_low_edge - 1]++;
+      return;
+    end
+
     if (!fe_taken) begin
       if (measure_interval && fe_valid_i && fe_beat == 0 && last_admit_in_stream >= 0) boundary_refusals++;
       return;
@@ -1219,7 +1232,7 @@ module caltrg_tb;
 
   function automatic void front_end_drive();
     bit offer;
-    if (!rst_ni) begin
+    if (!rst_ni && !(fe_through_reset && !compute_direct && clk_edge < compute_low_edge + 2)) begin
       fe_valid_i = 1'b0;
       fe_data_i = '0;
       return;
@@ -1819,6 +1832,8 @@ module caltrg_tb;
     int reads_after_word;
     int reads_next_edge;
     int reads_before_word;
+    int trigger_reads_at_word;
+    int trigger_reads_next_edge;
     int offer;
     logic [12:0] address;
     logic [31:0] data;
@@ -1981,7 +1996,8 @@ module caltrg_tb;
     rready_mode = 1;
 
     // Counters read at the edge that loads a trigger word, which returns the count without that event,
-    // and at the edges after it. Beat 0 is held so that pairs of events alternate their axi_clk phase.
+    // and at the edges after it. Beat 0 is held so that pairs of events alternate their axi_clk phase,
+    // and the counter read swaps every four events, so that each counter meets every position.
     load_tables();
     events.delete();
     for (int i = 0; i < 10; i++) events.push_back(i % case_events);
@@ -2003,6 +2019,8 @@ module caltrg_tb;
     reads_after_word = 0;
     reads_next_edge = 0;
     reads_before_word = 0;
+    trigger_reads_at_word = 0;
+    trigger_reads_next_edge = 0;
     while (!stream_drained()) begin
       found = -1;
       foreach (word_queue[i]) begin
@@ -2020,7 +2038,12 @@ module caltrg_tb;
       end else begin
         target = reads_next_edge <= reads_before_word ? word_edge + 1 : word_edge - 1;
       end
-      read_at(handled % 2 == 0 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT, target, id_read);
+      address = handled % 2 == (handled / 4) % 2 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT;
+      if (address == ADDR_TRIGGER_COUNT && word_queue[found].word[0]) begin
+        if (target == word_edge) trigger_reads_at_word++;
+        if (target == word_edge + 1) trigger_reads_next_edge++;
+      end
+      read_at(address, target, id_read);
       check_placed(id_read, target);
       if (target == word_edge) reads_at_word++;
       if (target == word_edge + 2) reads_after_word++;
@@ -2033,6 +2056,10 @@ module caltrg_tb;
     if (reads_at_word == 0 || reads_after_word == 0 || reads_next_edge == 0) begin
       fail($sformatf("counter reads: %0d at the edge of a trigger word, %0d at the axi_clk edge after it, %0d at the clk edge after it",
                      reads_at_word, reads_after_word, reads_next_edge));
+    end
+    if (trigger_reads_at_word == 0 || trigger_reads_next_edge == 0) begin
+      fail($sformatf("TRIGGER_COUNT reads of a word with bit 0 set: %0d at its edge, %0d at the clk edge after it",
+                     trigger_reads_at_word, trigger_reads_next_edge));
     end
     read_check(ADDR_EVENT_COUNT);
     read_check(ADDR_TRIGGER_COUNT);
@@ -2344,7 +2371,8 @@ module caltrg_tb;
   endtask
 
   // A write that a reset meets at a given clk offset from its start
-  task automatic write_under_reset(input int which, input bit to_table, input int offset, input int data_delay = 0);
+  task automatic write_under_reset(input int which, input bit to_table, input int offset, input int data_delay = 0,
+                                  input bit to_ctrl = 1'b0);
     int id;
     int entry;
     logic [12:0] address;
@@ -2353,9 +2381,9 @@ module caltrg_tb;
       entry = random_below(TABLE_ENTRIES);
       address = table_address(entry);
     end else begin
-      address = 13'(4 * random_range(2, 6));
+      address = to_ctrl ? ADDR_CTRL : 13'(4 * random_range(2, 6));
     end
-    data = random_word();
+    data = to_ctrl ? 32'h1 : random_word();
 
     // A write whose halves are two or more axi_clk edges apart gets the master that drops its requests
     // when the pin falls, so that its data are never offered into the reset.
@@ -2418,6 +2446,7 @@ module caltrg_tb;
   task automatic run_reset_table();
     int events [$];
     int length;
+    int ctrl_in_reset;
     load_tables();
     axi_delay_max = 0;
     bready_mode = 0;
@@ -2466,6 +2495,18 @@ module caltrg_tb;
     if (events.size() > 8) events = events[0:7];
     start_stream(events, 1'b1);
     finish_stream(400 * events.size() + 4000);
+
+    // RUN written to 1 around an AXI reset alone, while halted. A write taken at the edge that clears
+    // the readies leaves RUN at 0, so fe_ready_o stays 0.
+    write_word(ADDR_CTRL, 32'h0);
+    wait_halted();
+    ctrl_in_reset = taken_in_reset[0][1];
+    for (int offset = -6; offset <= length + 2; offset++) begin
+      write_under_reset(1, 1'b0, offset, 0, 1'b1);
+      write_word(ADDR_CTRL, 32'h0);
+      wait_halted();
+    end
+    if (taken_in_reset[0][1] == ctrl_in_reset) fail("no CTRL write taken at the edge that clears the AXI readies");
   endtask
 
   task automatic run_config();
@@ -2570,15 +2611,18 @@ module caltrg_tb;
     read_check(ADDR_TRIGGER_COUNT);
 
     // STATUS and the counters read at each axi_clk edge around a compute reset at minimum length,
-    // with RUN at 0 and one event counted before it
+    // with RUN at 0 and one event counted before it. The event has bit 0 set, so that both counters
+    // fall from 1.
     fe_stall_percent = 0;
     readout_stall_percent = 0;
     rready_mode = 0;
     for (int trial = 0; trial < 3 * (COMPUTE_RESET_MIN + 7); trial++) begin
       events.delete();
       events.push_back(random_below(case_events));
+      for (int i = 0; i < case_events && !case_word[events[0]][0]; i++) events[0] = (events[0] + 1) % case_events;
       start_stream(events, 1'b0);
       finish_stream(4000);
+      if (trigger_counter == 0) fail("no event with bit 0 set before the compute reset");
       write_word(ADDR_CTRL, 32'h0);
       wait_halted();
       address = trial % 3 == 0 ? ADDR_STATUS : trial % 3 == 1 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT;
@@ -2595,6 +2639,23 @@ module caltrg_tb;
       check_placed(id, target);
     end
     rready_mode = 1;
+
+    // Beats offered at the 1st and 2nd edges after rst_ni is sampled low are taken while fe_ready_o
+    // is 1, and nothing of them may reach the readout or the trigger outputs
+    fe_through_reset = 1'b1;
+    all_events(events);
+    start_stream(events, 1'b1);
+    for (int i = 0; i < 6; i++) begin
+      ticks(random_range(20, 160));
+      if (fe_pos >= send_list.size()) break;
+      compute_reset_in_traffic(COMPUTE_RESET_MIN);
+    end
+    fe_through_reset = 1'b0;
+    finish_stream(400 * events.size() + 4000);
+    if (beats_lost_in_reset[0] == 0 || beats_lost_in_reset[1] == 0) begin
+      fail($sformatf("beats taken at the 1st and 2nd edges after rst_ni was sampled low: %0d and %0d",
+                     beats_lost_in_reset[0], beats_lost_in_reset[1]));
+    end
   endtask
 
   // AXI reset: the first access after it reads CTRL, which must be 0
@@ -2605,6 +2666,10 @@ module caltrg_tb;
     read_start(ADDR_CTRL, 0, id);
     wait_done(id, 400);
     wait_out_of_reset();
+
+    // With RUN cleared by the reset, HALTED rises once the pipeline has drained
+    wait_halted();
+    read_check(ADDR_STATUS);
     writer_pause = 1'b0;
   endtask
 

@@ -79,5 +79,10 @@ names = ["s_axil_araddr_i[0]", "s_axil_araddr_i[1]", "s_axil_awaddr_i[0]", "s_ax
 reason = "every register and table word is 32 bits wide, so the byte offset of the address is ignored, as the interface specifies"
 
 # Layout ECO
-# [frozen] against release 1.5's routed database and the revision's own goals
-# belong here, beside the layout scripts in eco/.
+# The start is the rebuilt release 1.5 database, which make metal first holds
+# to the release's fingerprint. The layout stage rewires Metal1 to Metal4
+# alone, so every layer from Via4 up must stay as released.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/caltrg/base/6_final.odb"
+keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]

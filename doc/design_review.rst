@@ -504,11 +504,11 @@ test or run record that covers each row, or says that none does.
        1.4). With ``THRESHOLD_LOW`` = 0xBE1D, ``THRESHOLD_HIGH`` = 0xBE1B and
        ``T`` = 0xBE1C (the patched ``corners`` case), word bits 1:0 become 00
        while ``trig_energy_o`` stays 10.
-     - Open. One spare OR2 on ``trigger/_0706_`` with the inverted low
-       comparison (``trigger/_0227_``) gates both loads, or the two D pins
-       are gated each with its own bit 0. The layout stage should find the
-       net from the D pins of ``held_energy[1]`` and ``trig_energy_o[1]``,
-       not by name.
+     - The layout stage finds each register's data net from its D pin and
+       checks whether ``trig_energy_o[1]``'s fan-in holds the gated net.
+       Since it does not, that D input gets its own spare AND2 with
+       ``energy_bits[0]``, so the revision uses three AND2 spares
+       (*Metal-only ECO of release 1.6*).
      - revision sign-off, checks ``equiv`` (next state of
        ``trig_energy_o[1]``) and ``gatesim`` (the patched ``corners`` case
        with ``THRESHOLD_HIGH`` below ``THRESHOLD_LOW``)
@@ -567,9 +567,11 @@ test or run record that covers each row, or says that none does.
        the new bit-0 net of about 720 µm must cross. The router moves
        neighbouring wires whatever their wire type, so a plain incremental
        route can change Metal5 and fail ``frozen``.
-     - Open. The layout stage routes the changed nets on Metal1 to Metal4
-       with every other net held as special wiring, as the closing notes of
-       the sign-off command describe for ECOs.
+     - The layout stage routes the changed nets on Metal2 to Metal4 (Metal1
+       only at pin access) in a scratch session where every other net is
+       held as special wiring, and copies their routes into the patched
+       database. ``eco/compare_wiring.py`` finds every untouched net as
+       routed, and ``eco/compare_layers.py`` no difference from Via4 up.
      - revision sign-off, check ``frozen`` (``layers``)
    * - ER-11
      - low

@@ -468,9 +468,11 @@ Metal-only revision
 Release 1.5 is frozen for tape-out. Release 1.6 changes its function by a
 metal-only ECO on release 1.5's routed database: bits 1 and 4 of the trigger
 word become subsets of bit 0 (*Interface of CALTRG*, Trigger word). At gate
-level this is two AND gates. One gates the ``energy_bits[1]`` net, which
-feeds both ``held_energy[1]`` and ``trig_energy_o[1]``, with the low
-comparison ``energy_bits[0]``. The other gates the D input of
+level this is three AND gates from the spares. In release 1.5's netlist the
+comparator's ``energy_bits[1]`` net feeds only ``held_energy[1]``, and
+``trig_energy_o[1]`` reads the comparison's other polarity, so one AND gates
+``energy_bits[1]`` with ``energy_bits[0]`` and another gates the D input of
+``trig_energy_o[1]`` with ``energy_bits[0]``. The third gates the D input of
 ``trig_word_o[4]`` with the D input of ``trig_word_o[0]``. No register,
 strobe or latency changes.
 
@@ -517,3 +519,19 @@ CI runs the revision's model tests, checks its cases against its generator
 (``make eco-mutants``). ``make eco-bench-old`` runs the revision's bench and
 cases on release 1.5's RTL and passes only when the bench fails there, which
 shows that the bench tells the two rules apart.
+
+The layout stage (``make metal``, ``eco/eco.mk``) starts from the rebuilt
+release 1.5 database and first holds it to the release's committed
+fingerprint (``eco/release-1.5.fingerprint.gz``) on every instance and every
+GDS layer, and stops on a difference. It then finds the three registers and
+their data nets by query, connects the nearest free spare AND2 for each, and
+routes only the nets whose pins changed, on Metal2 to Metal4, in a scratch
+session where every other net is held as special wiring. Their routes are
+copied into the patched database, a spare diode is connected where a new
+net breaks the antenna rule, and the flow's final steps write the revision
+as the flow variant ``metal``. No cell is added, moved or resized, so every
+layer under Metal1 stays as released, and every layer from Via4 up is held
+as well. ``make masks`` compares the revision's GDS with the fingerprint and
+with the rebuilt release layer by layer, lists the masks to remake and fails
+on any layer under Metal1. *Metal-only ECO of release 1.6* in ``runs/``
+records the stage's steps and figures.

@@ -66,3 +66,45 @@ metal-check:
 	python3 $(METAL_SCRIPTS)/compare_layers.py --base $(FLOW_RESULTS)/6_final.gds --eco $(METAL_RESULTS)/6_final.gds \
 	  | tee $(METAL_REPORTS)/metal_layers.txt
 	grep -v "^-\|^Group\|^$$" $(METAL_REPORTS)/metal_modes.txt
+
+# Sign-off of the revision
+# The own scripts read the revision's layout, the release's placement, which
+# a metal-only change keeps, the patched copy's synthesis and the release's
+# scan chains.
+METAL_OWN := build/own-metal
+METAL_OWN_RESULTS := $(METAL_OWN)/results
+METAL_SYNTH := build/eco/flow/results/ihp-sg13g2/caltrg/base/1_2_yosys.v
+METAL_OWN_MAKE = $(MAKE) --no-print-directory OWN_RESULTS=$(METAL_OWN_RESULTS) OWN_REPORTS=$(FLOW_REPORTS) \
+  OWN_WORK=$(METAL_OWN)
+
+.PHONY: signoff signoff-metal metal-own-results
+metal-own-results:
+	rm -rf $(METAL_OWN_RESULTS)
+	mkdir -p $(METAL_OWN_RESULTS)
+	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef 6_1_fill_slow.spef; do \
+	  ln -s $(METAL_RESULTS)/$$file $(METAL_OWN_RESULTS)/$$file || exit 1; \
+	done
+	ln -s $(FLOW_RESULTS)/3_place.odb $(METAL_OWN_RESULTS)/3_place.odb
+	ln -s $(abspath $(METAL_SYNTH)) $(METAL_OWN_RESULTS)/1_2_yosys.v
+
+signoff-metal: $(FLOW_STAMPS)/eco.done
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory metal
+	cd $(FLOW_ROOT); status=0; \
+	signoff run signoff/caltrg_metal.toml -j 6 || status=1; \
+	$(MAKE) --no-print-directory metal-own-results || status=1; \
+	$(METAL_OWN_MAKE) own-checks || status=1; \
+	$(METAL_OWN_MAKE) own-clock-power || status=1; \
+	$(MAKE) --no-print-directory masks || status=1; \
+	exit $$status
+
+# Both releases from one clean checkout: the release's sign-off runs beside
+# the revision's stage and sign-off, and its output follows at the end.
+signoff: $(FLOW_STAMPS)/eco.done
+	cd $(FLOW_ROOT); status=0; \
+	$(MAKE) --no-print-directory signoff-release > build/signoff-release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; \
+	wait $$release || status=1; \
+	cat build/signoff-release.log; \
+	echo "release 1.5 and revision sign-off: $$( [ $$status = 0 ] && echo passed || echo failed)"; \
+	exit $$status

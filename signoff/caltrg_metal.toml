@@ -86,3 +86,13 @@ reason = "every register and table word is 32 bits wide, so the byte offset of t
 start = "build/flow/results/ihp-sg13g2/caltrg/base/6_final.odb"
 keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "release 1.6 is the metal-only revision of release 1.5: spare cells are reconnected and only the changed nets are rerouted, on Metal2 to Metal4"
+
+# Targets of the revision
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.40
+
+[[goal]]
+figure = "cells_added"
+max = 0

@@ -108,3 +108,9 @@ signoff: $(FLOW_STAMPS)/eco.done
 	cat build/signoff-release.log; \
 	echo "release 1.5 and revision sign-off: $$( [ $$status = 0 ] && echo passed || echo failed)"; \
 	exit $$status
+
+# Hand-off views of the revision, built and checked as the release's are
+.PHONY: views-metal
+views-metal:
+	$(MAKE) --no-print-directory views FLOW_RESULTS=$(METAL_RESULTS) FLOW_VIEWS=$(FLOW_ROOT)/build/views-metal \
+	  FLOW_VIEWS_WORK=$(FLOW_WORK)/views-metal

@@ -67,7 +67,8 @@ Bench runs
    * - ``test=reset_both``
      - both resets at minimum length, alone and together, from a random
        state and at each offset of a transfer between the clocks, table reads
-       started during the resets, and the test-mode bypass (SR-1)
+       started during the resets, and the test-mode bypass with ``STATUS``,
+       the counters and the trigger outputs around its resets (SR-1)
    * - ``test=corners``
      - saturation and arithmetic corners of the ``corners`` case
 
@@ -1030,10 +1031,19 @@ rst_ni was sampled low: 0 and 0``.
        inverted pin. The interface was completed.
      - ``test=reset_both`` (``fe_ready_o``, the readies and ``RUN`` around
        each test-mode reset). A copy whose test-mode ``reset_early`` comes
-       one edge late fails it (``fe_ready_o 0, expected 1``). ``HALTED``,
-       the counters and the trigger outputs are not exercised at these
-       edges, since no run reads ``STATUS`` or sends events across a
-       test-mode reset.
+       one edge late fails it (``fe_ready_o 0, expected 1``). At its end the
+       run reads ``STATUS`` and both counters at every ``axi_clk`` edge from
+       two before to two after a test-mode ``rst_ni`` that follows an event
+       with bit 0 set, places such a reset from two edges before to one
+       after the energy strobe and the trigger word of an event in flight,
+       counts one event after it, and reads ``STATUS`` and the counters
+       after three test-mode AXI resets. A copy whose trigger unit takes the
+       synchronizer's reset in test mode fails it (``expected rdata
+       0x00000000, seen 0x00000001`` and ``a trigger strobe high in compute
+       reset``). On the unchanged RTL ``make function NUM_CORES=2`` passes
+       with it (bench 16 of 16 items in 89 s). The readout sink holds off
+       during those resets, since the bench does not model a word taken at
+       the edge that samples the pin low.
    * - 11
      - ``RUN`` is 0 after the edge that clears the AXI readies, whatever a
        write taken at that edge carries.

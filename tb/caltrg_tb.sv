@@ -2780,6 +2780,91 @@ module caltrg_tb;
     read_check(address);
   endtask
 
+  // Test-mode resets around counted events, with the pins acting at the edges that sample them
+  task automatic test_mode_resets();
+    int events [$];
+    int marked;
+    int low_edge;
+    int target;
+    int id;
+    logic [12:0] address;
+    test_mode_i = 1'b1;
+    ticks(4);
+    marked = 0;
+    for (int i = 0; i < case_events && !case_word[marked][0]; i++) marked = (marked + 1) % case_events;
+    events.push_back(marked);
+
+    // STATUS and both counters at each axi_clk edge from two before rst_ni is sampled low to two
+    // after it is sampled high, with RUN at 0 and an event with bit 0 counted before
+    for (int trial = 0; trial < 3 * (COMPUTE_RESET_MIN + 5); trial++) begin
+      start_stream(events, 1'b0);
+      finish_stream(4000);
+      if (trigger_counter == 0) fail("no event with bit 0 set before the test-mode compute reset");
+      write_word(ADDR_CTRL, 32'h0);
+      wait_halted();
+      address = trial % 3 == 0 ? ADDR_STATUS : trial % 3 == 1 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT;
+      low_edge = clk_edge + 8;
+      if (!is_axi_edge(low_edge - 2 + trial / 3)) low_edge++;
+      target = low_edge - 2 + trial / 3;
+      while (clk_edge < target + 2 || clk_edge < low_edge + COMPUTE_RESET_MIN) begin
+        if (clk_edge == target - 4) read_start(address, 0, id);
+        if (clk_edge == low_edge - 1) rst_ni = 1'b0;
+        if (clk_edge == low_edge - 1 + COMPUTE_RESET_MIN) rst_ni = 1'b1;
+        @(tick);
+      end
+      if (compute_low_edge != low_edge) fail($sformatf("test-mode rst_ni meant to be sampled low at clk edge %0d", low_edge));
+      wait_out_of_reset();
+      check_placed(id, target);
+    end
+
+    // A test-mode compute reset from two edges before to one after the energy strobe and the
+    // trigger word of an event in flight, with RUN at 1. The sink holds the readout, because the
+    // bench does not model a word taken at the edge that samples the pin low.
+    readout_hold = 1'b1;
+    for (int trial = 0; trial < 8; trial++) begin
+      start_stream(events, 1'b0);
+      while (word_queue.size() == 0) @(tick);
+      low_edge = word_queue[0].last_edge + (trial < 4 ? ENERGY_LATENCY : WORD_LATENCY) + trial % 4 - 2;
+      while (clk_edge < low_edge - 1) @(tick);
+      pulse_compute_reset(COMPUTE_RESET_MIN);
+      if (compute_low_edge != low_edge) fail($sformatf("test-mode rst_ni meant to be sampled low at clk edge %0d", low_edge));
+      wait_out_of_reset();
+      finish_stream(4000);
+      read_check(ADDR_EVENT_COUNT);
+      read_check(ADDR_TRIGGER_COUNT);
+    end
+    readout_hold = 1'b0;
+
+    // First event after a test-mode compute reset
+    pulse_compute_reset(COMPUTE_RESET_MIN);
+    wait_out_of_reset();
+    start_stream(events, 1'b0);
+    finish_stream(4000);
+    if (event_counter != 1 || trigger_counter != 1) begin
+      fail($sformatf("counts %0d and %0d after one event with bit 0 set that follows a test-mode reset",
+                     event_counter, trigger_counter));
+    end
+    read_check(ADDR_EVENT_COUNT);
+    read_check(ADDR_TRIGGER_COUNT);
+
+    // Test-mode AXI resets keep the counters and clear RUN, so HALTED rises
+    for (int trial = 0; trial < 3; trial++) begin
+      if (!run_bit()) write_word(ADDR_CTRL, 32'h1);
+      ticks(8);
+      address = trial == 0 ? ADDR_STATUS : trial == 1 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT;
+      pulse_axi_reset(AXI_RESET_MIN);
+      read_start(address, 0, id);
+      wait_done(id, 400);
+      wait_out_of_reset();
+      read_check(ADDR_STATUS);
+    end
+
+    writer_on = 1'b0;
+    wait_halted();
+    test_mode_i = 1'b0;
+    ticks(4);
+  endtask
+
   task automatic run_reset_both();
     int events [$];
     int length;
@@ -2841,6 +2926,7 @@ module caltrg_tb;
     test_mode_i = 1'b0;
     ticks(4);
     read_tables();
+    test_mode_resets();
   endtask
 
   // Directed events on unit tables

@@ -62,7 +62,7 @@ index 2baee2e..098abd3 100644
    // Strobes
    always_ff @(posedge clk) begin
 diff --git a/tb/caltrg_tb.sv b/tb/caltrg_tb.sv
-index 63941a6..d0fa79c 100644
+index 2d23de9..e4907a5 100644
 --- a/tb/caltrg_tb.sv
 +++ b/tb/caltrg_tb.sv
 @@ -1,6 +1,12 @@
@@ -135,7 +135,7 @@ index 63941a6..d0fa79c 100644
        send_list = events;
        fe_pos = 0;
        fe_beat = 0;
-@@ -2851,7 +2873,7 @@ module caltrg_tb;
+@@ -2937,7 +2959,7 @@ module caltrg_tb;
    // exactly 16 (Q8.8) in both views, which any error in the sums moves to another Q3.4 step.
    localparam logic [31:0] UNIT_TABLE_WORD = 32'h1000_0000;
    localparam int UNIT_EVENTS = 4;

@@ -15,7 +15,7 @@ IR-2 and found them sound. Rows CG-1 and CG-2 come from the review of the
 clock-gate arrangement of release 1.2, and rows CG-3 to CG-8 from the review
 of the balance below the gates and the ungated lanes of release 1.3. The
 plan was fixed after each review.
-Rows VR-1 to VR-3 came up when the bench was made to check every outcome
+Rows VR-1 to VR-4 came up when the bench was made to check every outcome
 at the edge that the interface gives, and record where the interface itself
 was corrected. Rows ER-1 to ER-11 come from a review of the spare cells of
 release 1.5 and of the metal-only change of release 1.6, made with the
@@ -426,6 +426,25 @@ test or run record that covers each row, or says that none does.
      - ``test=reset_compute`` (``HALTED`` read at every edge of a reset,
        beats offered at the 1st and 2nd edges), ``test=reset_table``
        (``RUN`` written around an AXI reset), ``test=reset_both`` (test mode)
+   * - VR-4
+     - low
+     - The test-mode note on the Resets section said that the AXI readies
+       follow their rules from the first edge that samples ``axi_rst_ni``
+       high, so that a request is taken one edge after it. The RTL loads the
+       readies only where the AXI clock gate is open, and after a test-mode
+       AXI reset the gate is shut until the master holds a request. A read
+       first held at the edge after the pin is sampled high was taken two
+       ``clk`` edges later than the note gave. The note also did not say
+       whether a readout word is taken at the edge that samples ``rst_ni``
+       low.
+     - Corrected in the interface: the readies rise at the first
+       ``axi_clk`` edge from the one that samples the pin high at which a
+       request valid is 1, and the request is taken at the next edge. A
+       readout word offered before the edge that samples ``rst_ni`` low is
+       taken there as the next word of its event, which completes the text.
+       The RTL is unchanged.
+     - ``test=reset_both`` (test mode, reads after an AXI reset and the
+       readout sink free around a compute reset)
 
    * - ER-1
      - medium

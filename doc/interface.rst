@@ -656,7 +656,22 @@ In test mode (``test_mode_i`` = 1) both synchronizers are bypassed and the
 pins act as synchronous resets directly. Every effect in the table above,
 the first effect included, then applies at each edge that samples the pin
 low, from the first such edge through the last, which is the last edge in
-reset. ``CTRL`` and the other registers are cleared at the same edges. The
-AXI readies, ``fe_ready_o`` and ``HALTED`` are loaded by their rules from the
-first edge that samples the pin high, so the first transfer at a port of
-that domain is accepted one edge after it.
+reset. ``CTRL`` and the other registers are cleared at the same edges.
+
+In test mode the first edge that samples ``rst_ni`` low loads
+``rd_valid_o`` with 0, but a readout word offered before that edge is still
+taken there when ``rd_ready_i`` is 1. That word is the next word of its
+event in stream order and is not lost. The words of the event not yet taken
+are lost with the event. ``fe_ready_o`` and ``HALTED`` are loaded by their
+rules from the first edge that samples ``rst_ni`` high, so with ``RUN`` at 1
+the first beat is accepted one edge after it.
+
+After a test-mode AXI reset no response is due and no table access is
+pending, so the AXI slave's clock gate, which the pin holds open while it is
+low, is shut from the first edge that samples ``axi_rst_ni`` high until the
+master holds a request. The readies are loaded by their rules at the first
+``axi_clk`` edge, from that edge on, at which ``awvalid``, ``wvalid`` or
+``arvalid`` is 1, and they stay 0 until then. The first request is taken at
+the next ``axi_clk`` edge. A request first held at the edge that samples the
+pin high is therefore taken one edge after it, and a request first held at
+the edge after it is taken two edges after it.

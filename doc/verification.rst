@@ -1025,10 +1025,15 @@ rst_ni was sampled low: 0 and 0``.
      - In test mode every effect of a reset pin holds from the edge that
        samples it low to the edge before the one that samples it high.
      - Every effect in the Resets table applies at each edge that samples
-       the pin low, and the readies, ``fe_ready_o`` and ``HALTED`` follow
-       their rules from the first edge that samples it high (Resets).
+       the pin low, and a readout word offered before the first such edge
+       is still taken there. ``fe_ready_o`` and ``HALTED`` follow their
+       rules from the first edge that samples the pin high. The AXI readies
+       rise at the first ``axi_clk`` edge from that one on at which the
+       master holds a request (Resets).
      - Closed. In test mode ``reset_early`` and ``reset`` are both the
-       inverted pin. The interface was completed.
+       inverted pin, and only the pin holds the AXI clock gate open. The
+       interface was completed, and corrected for the readies (review row
+       VR-4).
      - ``test=reset_both`` (``fe_ready_o``, the readies and ``RUN`` around
        each test-mode reset). A copy whose test-mode ``reset_early`` comes
        one edge late fails it (``fe_ready_o 0, expected 1``). At its end the
@@ -1040,10 +1045,24 @@ rst_ni was sampled low: 0 and 0``.
        after three test-mode AXI resets. A copy whose trigger unit takes the
        synchronizer's reset in test mode fails it (``expected rdata
        0x00000000, seen 0x00000001`` and ``a trigger strobe high in compute
-       reset``). On the unchanged RTL ``make function NUM_CORES=2`` passes
-       with it (bench 16 of 16 items in 89 s). The readout sink holds off
-       during those resets, since the bench does not model a word taken at
-       the edge that samples the pin low.
+       reset``). During the resets around the strobes the readout sink is
+       free, and the model takes a word at the edge that samples ``rst_ni``
+       low as the next word of its event, since the RTL clears
+       ``rd_valid_o`` only at that edge. The run fails unless such a word is
+       taken in one of them. After each test-mode AXI reset a read is first
+       held at the 1st, 2nd or 3rd ``axi_clk`` edge after the one that
+       samples the pin high and must be taken at the next edge, because the
+       AXI clock gate stays shut until the master holds a request. A copy
+       whose AXI clock gate is held open in test mode fails it (``read 2932
+       at 0x0004 (taken at clk edge 31553) was meant to be taken at clk edge
+       31555``, once for each of the three reads). A copy whose readout
+       keeps ``rd_valid_o`` up after a word taken at a reset edge fails it
+       in the four trials that take a word at the edge that samples
+       ``rst_ni`` low (``rd_valid_o high while the compute reset holds
+       it``). A copy of the bench whose sink holds off in those trials
+       fails with ``no readout word taken at the edge that samples
+       test-mode rst_ni low``. On the unchanged RTL ``make function
+       NUM_CORES=2`` passes with it (bench 16 of 16 items in 94 s).
    * - 11
      - ``RUN`` is 0 after the edge that clears the AXI readies, whatever a
        write taken at that edge carries.

@@ -632,8 +632,9 @@ module caltrg_tb;
     rd_taken = rd_ready_i && prev_rd_valid;
     if (!rd_taken) return;
 
-    // No word may leave while the compute logic is in reset
-    if (compute_in_reset(clk_edge)) begin
+    // No word may leave while the compute logic is in reset. In test mode the edge that samples the
+    // pin low clears rd_valid_o and still takes the word offered before it.
+    if (compute_in_reset(clk_edge) && !(compute_direct && clk_edge == compute_low_edge)) begin
       fail($sformatf("readout word 0x%08h taken at a clk edge in compute reset", prev_rd_data));
       return;
     end
@@ -2786,6 +2787,8 @@ module caltrg_tb;
     int marked;
     int low_edge;
     int target;
+    int high_edge;
+    int taken_at_low;
     int id;
     logic [12:0] address;
     test_mode_i = 1'b1;
@@ -2818,22 +2821,25 @@ module caltrg_tb;
     end
 
     // A test-mode compute reset from two edges before to one after the energy strobe and the
-    // trigger word of an event in flight, with RUN at 1. The sink holds the readout, because the
-    // bench does not model a word taken at the edge that samples the pin low.
-    readout_hold = 1'b1;
+    // trigger word of an event in flight, with RUN at 1 and the sink free
+    taken_at_low = 0;
     for (int trial = 0; trial < 8; trial++) begin
       start_stream(events, 1'b0);
       while (word_queue.size() == 0) @(tick);
       low_edge = word_queue[0].last_edge + (trial < 4 ? ENERGY_LATENCY : WORD_LATENCY) + trial % 4 - 2;
       while (clk_edge < low_edge - 1) @(tick);
-      pulse_compute_reset(COMPUTE_RESET_MIN);
+      rst_ni = 1'b0;
+      @(tick);
+      if (rd_taken) taken_at_low++;
+      ticks(COMPUTE_RESET_MIN - 1);
+      rst_ni = 1'b1;
       if (compute_low_edge != low_edge) fail($sformatf("test-mode rst_ni meant to be sampled low at clk edge %0d", low_edge));
       wait_out_of_reset();
       finish_stream(4000);
       read_check(ADDR_EVENT_COUNT);
       read_check(ADDR_TRIGGER_COUNT);
     end
-    readout_hold = 1'b0;
+    if (taken_at_low == 0) fail("no readout word taken at the edge that samples test-mode rst_ni low");
 
     // First event after a test-mode compute reset
     pulse_compute_reset(COMPUTE_RESET_MIN);
@@ -2847,14 +2853,25 @@ module caltrg_tb;
     read_check(ADDR_EVENT_COUNT);
     read_check(ADDR_TRIGGER_COUNT);
 
-    // Test-mode AXI resets keep the counters and clear RUN, so HALTED rises
+    // Test-mode AXI resets keep the counters and clear RUN, so HALTED rises. The slave's clock gate
+    // is shut once the pin is sampled high, so the readies rise only at the first edge at which
+    // the master holds a request, and that request is taken at the next axi_clk edge.
     for (int trial = 0; trial < 3; trial++) begin
       if (!run_bit()) write_word(ADDR_CTRL, 32'h1);
       ticks(8);
       address = trial == 0 ? ADDR_STATUS : trial == 1 ? ADDR_EVENT_COUNT : ADDR_TRIGGER_COUNT;
-      pulse_axi_reset(AXI_RESET_MIN);
-      read_start(address, 0, id);
-      wait_done(id, 400);
+      low_edge = clk_edge + 4;
+      if (!is_axi_edge(low_edge)) low_edge++;
+      high_edge = low_edge + 2 * AXI_RESET_MIN;
+      target = high_edge + 2 + 2 * trial;
+      while (clk_edge < high_edge - 1) begin
+        if (clk_edge == low_edge - 1) axi_rst_ni = 1'b0;
+        @(tick);
+      end
+      axi_rst_ni = 1'b1;
+      if (axi_low_edge != axi_edge - AXI_RESET_MIN + 1) fail($sformatf("test-mode axi_rst_ni meant to be sampled low at clk edge %0d", low_edge));
+      read_at(address, target, id);
+      check_placed(id, target + 2);
       wait_out_of_reset();
       read_check(ADDR_STATUS);
     end

@@ -1061,7 +1061,8 @@ rst_ni was sampled low: 0 and 0``.
        ``rst_ni`` low (``rd_valid_o high while the compute reset holds
        it``). A copy of the bench whose sink holds off in those trials
        fails with ``no readout word taken at the edge that samples
-       test-mode rst_ni low``. On the unchanged RTL ``make function
+       test-mode rst_ni low``. Both copies of the RTL pass ``test=reset_both``
+       on the bench as it stood before. On the unchanged RTL ``make function
        NUM_CORES=2`` passes with it (bench 16 of 16 items in 94 s).
    * - 11
      - ``RUN`` is 0 after the edge that clears the AXI readies, whatever a

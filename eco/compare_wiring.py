@@ -42,11 +42,24 @@ def sections(path):
 
 
 def route(text):
-    """The routing of a NETS statement, from ROUTED on."""
+    """The routing of a NETS statement, from ROUTED on.
+
+    The scratch route carries the changed nets' non-default rule, whose
+    TAPER marks leave the database with the rule, so they are left out.
+    """
     tokens = text.rstrip(";").split()
     if "ROUTED" not in tokens:
         return []
-    return tokens[tokens.index("ROUTED"):]
+    kept = []
+    skip = False
+    for token in tokens[tokens.index("ROUTED"):]:
+        if skip:
+            skip = False
+        elif token == "TAPERRULE":
+            skip = True
+        elif token != "TAPER":
+            kept.append(token)
+    return kept
 
 
 def upper_layers(tokens):

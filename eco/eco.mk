@@ -61,9 +61,9 @@ metal-check:
 	done
 	env CALTRG_ODB=$(METAL_RESULTS)/6_final.odb CALTRG_SPEF=$(METAL_RESULTS)/6_1_fill CALTRG_SDC=$(FLOW_SDC) \
 	  CALTRG_ECO_WORK=$(METAL_WORK) $(METAL_LATE) run RUN_SCRIPT=$(METAL_SCRIPTS)/metal_report.tcl RUN_LOG_NAME_STEM=7_6_report
-	python3 $(METAL_SCRIPTS)/compare_wiring.py --base $(METAL_WORK)/base.def --eco $(METAL_RESULTS)/6_final.def \
+	set -o pipefail; python3 $(METAL_SCRIPTS)/compare_wiring.py --base $(METAL_WORK)/base.def --eco $(METAL_RESULTS)/6_final.def \
 	  --routed $(METAL_WORK)/routed.def --touched $(METAL_WORK)/touched.txt | tee $(METAL_REPORTS)/metal_wiring.txt
-	python3 $(METAL_SCRIPTS)/compare_layers.py --base $(FLOW_RESULTS)/6_final.gds --eco $(METAL_RESULTS)/6_final.gds \
+	set -o pipefail; python3 $(METAL_SCRIPTS)/compare_layers.py --base $(FLOW_RESULTS)/6_final.gds --eco $(METAL_RESULTS)/6_final.gds \
 	  | tee $(METAL_REPORTS)/metal_layers.txt
 	grep -v "^-\|^Group\|^$$" $(METAL_REPORTS)/metal_modes.txt
 

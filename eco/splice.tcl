@@ -27,7 +27,8 @@ close $file
 
 # A DEF route is a list of paths. Each opens with ROUTED or NEW and a layer,
 # then points, where * repeats the last coordinate, with a via name or a
-# RECT patch after a point.
+# RECT patch after a point. TAPER marks a path at the default rule, which is
+# the only rule of the wire in the database.
 proc encode_route { net tokens } {
   global tech block
   set encoder [odb::dbWireEncoder]
@@ -66,6 +67,12 @@ proc encode_route { net tokens } {
         lassign [lrange $tokens [expr { $index + 2 }] [expr { $index + 5 }]] x1 y1 x2 y2
         $encoder addRect $x1 $y1 $x2 $y2
         incr index 6
+      }
+      TAPER {
+        continue
+      }
+      TAPERRULE {
+        incr index
       }
       + {
         break

@@ -62,7 +62,7 @@ index 2baee2e..098abd3 100644
    // Strobes
    always_ff @(posedge clk) begin
 diff --git a/tb/caltrg_tb.sv b/tb/caltrg_tb.sv
-index 2d23de9..e4907a5 100644
+index 106bae8..381dc8e 100644
 --- a/tb/caltrg_tb.sv
 +++ b/tb/caltrg_tb.sv
 @@ -1,6 +1,12 @@
@@ -109,7 +109,7 @@ index 2d23de9..e4907a5 100644
      pipeline_free_edge = clk_edge + WORD_LATENCY + 2;
      energy_queue.push_back(item);
      word_queue.push_back(item);
-@@ -2511,6 +2530,7 @@ module caltrg_tb;
+@@ -2512,6 +2531,7 @@ module caltrg_tb;
  
    task automatic run_config();
      int events [$];
@@ -117,7 +117,7 @@ index 2d23de9..e4907a5 100644
      int target;
      int offset;
      int id;
-@@ -2524,6 +2544,7 @@ module caltrg_tb;
+@@ -2525,6 +2545,7 @@ module caltrg_tb;
  
      // A THRESHOLD_LOW write that takes effect from two edges before to two edges after the one that
      // accepts beat 0. The values 0 and 0xFFFFFF fix bit 0 of the word, so the copy edge shows in it.
@@ -125,7 +125,7 @@ index 2d23de9..e4907a5 100644
      axi_delay_max = 0;
      bready_mode = 0;
      write_word(ADDR_CTRL, 32'h0);
-@@ -2531,7 +2552,8 @@ module caltrg_tb;
+@@ -2532,7 +2553,8 @@ module caltrg_tb;
      for (int trial = 0; trial < 10; trial++) begin
        offset = trial % 5 - 2;
        events.delete();
@@ -135,7 +135,7 @@ index 2d23de9..e4907a5 100644
        send_list = events;
        fe_pos = 0;
        fe_beat = 0;
-@@ -2937,7 +2959,7 @@ module caltrg_tb;
+@@ -2954,7 +2976,7 @@ module caltrg_tb;
    // exactly 16 (Q8.8) in both views, which any error in the sums moves to another Q3.4 step.
    localparam logic [31:0] UNIT_TABLE_WORD = 32'h1000_0000;
    localparam int UNIT_EVENTS = 4;

@@ -134,6 +134,44 @@ removed, resized and moved 0, nets rerouted 12, layers from Via4 up and
 Via1 to Via3 as the masks to remake (Metal1 and Via1 with 3 shapes more
 each, from the new pin vias).
 
+Spacing to held wires
+---------------------
+
+The full sign-off run of the revision on that result failed ``routing`` on
+two Metal2 spacing violations between new and held wires, which the
+scratch session's router had not reported:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 400 s
+           fail rules/Metal_Spacing/Metal2: 2 in .../routing/violations.txt: metal_eco_energy_high and net4537 at 860.640 685.625 um, metal_eco_energy_strobe and moments/net10818 at 850.560 639.845 um
+
+A first guess was the width of held wires: a held wire becomes separate
+boxes, so the router reads each at its own width and keeps the narrow-wire
+spacing (0.21 um on Metal2). The changed nets got a non-default rule of
+twice the spacing in the scratch session (``create_ndr -spacing {*2}``), and
+the splice learned the ``TAPER`` keyword that such routes carry, but the next
+run had six violations, five of them on Metal2:
+
+.. code-block:: text
+
+   fail rules/Metal_Spacing/Metal2: 5 in .../routing/violations.txt: fit/_13232_ and trigger/_0031_ at 1255.680 672.212 um, metal_eco_energy_high and net11487 at 857.760 699.485 um, metal_eco_energy_strobe and moments/net10818 at 850.560 639.845 um and 2 more
+   fail rules/Metal_Spacing/Metal4: 1 in .../routing/violations.txt: metal_eco_energy_strobe and net9199 at 855.840 685.675 um
+
+The first of them sits on a patch of the held net, ``NEW Metal2 ( 1255680
+671580 ) RECT ( -100 0 100 570 )`` in release 1.5's DEF. The path iterator
+that turns a route into special wires returns the route's segments and vias
+but no ``RECT`` patch, so the router never saw the patches. The scratch
+session now reads every held net's patches from the DEF text and holds them
+too. The double spacing stays, as margin for the merged width.
+
+With the rule in place, ``eco/compare_wiring.py`` found every changed net
+"different from its scratch route", because the scratch routes carry
+``TAPER`` marks that the database leaves out. The stage had gone on, since
+the check's exit status was lost in a pipe to ``tee``. The comparison now
+leaves the marks out, and the recipe keeps the status (``set -o
+pipefail``).
+
 Release 1.4 with stand-in spares
 --------------------------------
 

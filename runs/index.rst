@@ -221,6 +221,26 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - 0
      - 41,712 at synthesis
      - 624,067
+   * - :doc:`release-1.5` (candidate build of commit 9586a06)
+     - GDS, whole sign-off ``SIGNOFF PASS`` (its ``record`` check read the
+       figures that a ``--record`` run beside it had just written); the own
+       scan-shift check failed on the spares and was fixed
+     - +0.714
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 41,712 at synthesis
+     - 644,056
+   * - :doc:`release-1.5` (release 1.5, build of commit 9c21fa5)
+     - GDS, whole sign-off and ``--release``, both ``SIGNOFF PASS``
+     - +0.714
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 41,712 at synthesis
+     - 644,056
    * - :doc:`eco-function` (release 1.6's patched copy, commit b5b1cf6)
      - synthesis, and ``design``, ``bench``, ``coverage``, ``mutants``
      - not timed
@@ -249,8 +269,9 @@ the frozen RTL*).
 RTL freeze is at commit 1257aa0. One RTL change followed it, with a report as
 its reason: each lane's own beat-index register (review row IR-3, commit
 61a8eca). The outline is frozen with the RTL (die 1,567.20 x 990.36 um, core
-1,547.04 x 967.68 um). ``runs/signoff.csv`` holds the figures of release
-1.4, written by ``signoff run --record`` on the database of the candidate
-build of commit 5a77093, whose flow files are the release's, and the release
+1,547.04 x 967.68 um). ``runs/signoff.csv`` holds the figures of release 1.5 (rows ``caltrg``),
+written by ``signoff run --record`` on the database of the candidate build
+of commit 9586a06, whose flow files are the release's, and the release
 build's sign-off runs compared with it and passed the record check with the
-same figures to the last digit.
+same figures to the last digit. Its rows ``caltrg_metal`` hold the figures of
+release 1.6, written the same way on the candidate's revision.

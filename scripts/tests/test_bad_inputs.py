@@ -161,8 +161,14 @@ write_db {{{bad}}}
 @pytest.mark.parametrize('fault', ['missing', 'untied'])
 def test_spare_cells_broken_group(tmp_path, fault):
     bad = tmp_path / f'{fault}.odb'
-    edit = ('odb::dbInst_destroy [$block findInst spare_0_and2]' if fault == 'missing' else
-            '[[$block findInst spare_0_xor2] findITerm B] disconnect')
+    # Spare gates are dont_touch, which odb enforces on edits too
+    gate = 'spare_0_and2' if fault == 'missing' else 'spare_0_xor2'
+    edit = (f'set gate [$block findInst {gate}]\n$gate setDoNotTouch 0\n'
+            'foreach iterm [$gate getITerms] {\n'
+            '  if { [$iterm getNet] ne "NULL" } { [$iterm getNet] setDoNotTouch 0 }\n'
+            '}\n' +
+            ('odb::dbInst_destroy $gate' if fault == 'missing' else
+             '[$gate findITerm B] disconnect\n$gate setDoNotTouch 1'))
     openroad_tcl(f"""
 read_db {{{latest_database()}}}
 set block [ord::get_db_block]

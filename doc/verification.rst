@@ -1063,7 +1063,11 @@ rst_ni was sampled low: 0 and 0``.
        fails with ``no readout word taken at the edge that samples
        test-mode rst_ni low``. Both copies of the RTL pass ``test=reset_both``
        on the bench as it stood before. On the unchanged RTL ``make function
-       NUM_CORES=2`` passes with it (bench 16 of 16 items in 94 s).
+       NUM_CORES=2`` passes with it (bench 16 of 16 items in 94 s). One
+       stated case stays open: no run holds an AXI request across the edge
+       that samples a test-mode ``axi_rst_ni`` high, because the bench's
+       master drops its valids while the pin is low, so the interface's
+       "taken one edge later" for such a request is not simulated.
    * - 11
      - ``RUN`` is 0 after the edge that clears the AXI readies, whatever a
        write taken at that edge carries.

@@ -87,7 +87,7 @@ metal-own-results:
 	ln -s $(FLOW_RESULTS)/3_place.odb $(METAL_OWN_RESULTS)/3_place.odb
 	ln -s $(abspath $(METAL_SYNTH)) $(METAL_OWN_RESULTS)/1_2_yosys.v
 
-signoff-metal: $(FLOW_STAMPS)/eco.done
+signoff-metal: $(SIGNOFF_BUILT)
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory metal
 	cd $(FLOW_ROOT); status=0; \
@@ -99,11 +99,14 @@ signoff-metal: $(FLOW_STAMPS)/eco.done
 	exit $$status
 
 # Both releases from one clean checkout: the release's sign-off runs beside
-# the revision's stage and sign-off, and its output follows at the end.
+# the revision's stage and sign-off, and its output follows at the end. The
+# two sub-makes leave the flow's stamps alone (SIGNOFF_BUILT empty), because
+# both rewrite the stages' digest files when they check them, and in a first
+# trial one of them then rebuilt the whole flow from synthesis.
 signoff: $(FLOW_STAMPS)/eco.done
 	cd $(FLOW_ROOT); status=0; \
-	$(MAKE) --no-print-directory signoff-release > build/signoff-release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-metal || status=1; \
+	$(MAKE) --no-print-directory signoff-release SIGNOFF_BUILT= > build/signoff-release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-metal SIGNOFF_BUILT= || status=1; \
 	wait $$release || status=1; \
 	cat build/signoff-release.log; \
 	echo "release 1.5 and revision sign-off: $$( [ $$status = 0 ] && echo passed || echo failed)"; \

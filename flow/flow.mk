@@ -243,7 +243,8 @@ views-check:
 # target fails if any of them did. make signoff (eco/eco.mk) runs it beside
 # the sign-off of the metal-only revision.
 .PHONY: signoff-release
-signoff-release: $(FLOW_STAMPS)/eco.done
+SIGNOFF_BUILT ?= $(FLOW_STAMPS)/eco.done
+signoff-release: $(SIGNOFF_BUILT)
 	cd $(FLOW_ROOT); status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

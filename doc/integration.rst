@@ -209,9 +209,9 @@ the ports, the pins, the outline and the clock tree.
 
 Every cell stands where release 1.5 placed it, and no cell was added,
 removed or resized, so the masks under Metal1 are release 1.5's. Three spare
-AND2 cells (``spare_47_and2``, ``spare_48_and2`` and ``spare_72_and2``) and
-one spare diode (``spare_72_diode1``) were connected, and 12 nets were
-routed again on Metal2 to Metal4. The masks to remake are Metal1 to Metal4
+AND2 cells (``spare_47_and2``, ``spare_48_and2`` and ``spare_72_and2``) were
+connected, and 11 nets were routed again on Metal2 to Metal4, with Metal1
+and Via1 only where the new routes reach the pins. The masks to remake are Metal1 to Metal4
 and Via1 to Via3, as ``make masks`` lists them. Via4 and every layer above it
 are release 1.5's. The other 78 groups remain whole, and groups 47, 48 and
 72 keep every other kind. The hand-off views of release 1.6 replace those of

@@ -1268,6 +1268,11 @@ in the normal order (bits 4 and 0 set). With release 1.5's RTL the patched
 bench fails nine of its twelve runs (*Release 1.6 function on a patched
 copy*, in ``runs/``), and with the patched RTL it passes all twelve.
 
+In the release 1.6 build the revision's sign-off ran the patched bench on
+the revision's netlists as well (``gatesim`` 24 of 24), ``equiv`` compared
+the netlist with the patched copy's synthesis and ``rtl`` with the patched
+RTL (*Release 1.6* in ``runs/``).
+
 Mutants of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -260,6 +260,16 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - 0 on the changed nets
      - 7 cells reconnected
      - not reported
+   * - :doc:`release-1.6` (release 1.6, build of commit 8c498a5)
+     - revision's GDS, whole sign-off of both configurations and
+       ``--release`` of the revision, ``SIGNOFF PASS``
+     - +0.714
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 41,708 at synthesis (patched copy)
+     - 644,056
 
 Slack, hold and area of the rows from the working build on are sign-off's,
 on the extracted final database; the working build's sign-off also passed 27 other checks and

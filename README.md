@@ -17,41 +17,48 @@ readout.
 
 ## Status
 
-**Signed off.** Release 1.4 is the build of commit e5012a4, made in one
-`make signoff` from a clean checkout of that commit (8 threads), with
-`signoff run signoff/caltrg.toml --release` on the same database. Both ended
-in `SIGNOFF PASS`, and every own script passed. `signoff/pending` is empty.
-Records: *Release 1.4* and *Clock leaf sizing on fresh estimates*, in
-`runs/`, and *Verification of CALTRG* in `doc/`. The sign-off
-command's `lock` check does not apply to a checkout outside the project's
-folder and was run on its own in the project (pass). Releases 1.3 (commit
-aeb887a), 1.2 (commit e0c3efe) and 1.1 (commit ea78f6c) were signed off as
-well, and release 1.0 (commit 96285f6) was not; their records stay in
-`runs/`.
+**Signed off.**
+Release 1.6 is the metal-only revision of release 1.5: bits 1 and 4 of the
+trigger word become subsets of bit 0 (*Interface of CALTRG*, Trigger word),
+made with three spare AND2 cells and new wires on Metal1 to Metal4, with
+every cell where release 1.5 placed it and every layer from Via4 up as
+released. Release 1.6 is the build of commit 8c498a5, made in one `make
+signoff` from a clean checkout of that commit (8 threads), which rebuilds
+release 1.5, signs it off, holds it to its committed fingerprint, makes the
+change and signs off the revision, with `signoff run
+signoff/caltrg_metal.toml --release` on the same database. Release 1.5 is
+the build of commit 9c21fa5, made the same way with `signoff run
+signoff/caltrg.toml --release`. Records: *Release 1.6*, *Release 1.5*,
+*Metal-only ECO of release 1.6* and *Release 1.6 function on a patched copy*
+in `runs/`, and *Verification of CALTRG* in `doc/`. `signoff/pending` is
+empty. Releases 1.4 (commit e5012a4), 1.3, 1.2 and 1.1 were signed off as
+well; their records stay in `runs/`.
 
-Release 1.4 closes the verification of the interface. The bench now checks
-every outcome at the edge that *Interface of CALTRG* gives: `fe_ready_o` at
-every edge (where it must be 1 as well as 0), `HALTED` and both counters at
-the edge at which they change, every AXI answer at its own edge, and each
-table memory cycle at its `clk` edge in the gating bench. Every row of the
-interface's contention table names a run that checks it at its edge. Every
-survivor of the mutant check's default draw and seeds 1 to 5 has an answer: a
-bench check, a gating-bench check on a committed patch, or a formal proof
-with its premises checked by the gating bench. Working the cases through
-corrected the interface on the rise of `HALTED` and stated the memory
-cycle's edge (review rows VR-1 and VR-2). The RTL is unchanged.
+Release 1.5 puts 81 groups of 16 spare cells into the layout after global
+placement, 8 of them in the register-file fence, so that every logic cell
+lies within 100 um of a group (*CALTRG design specification*, Floorplan,
+Spare cells). It also repairs setup up to +0.45 ns at global route and in
+the ECO, where the antenna diodes are seen, which takes setup from +0.127 to
++0.714 ns. The bench gained the checks that an independent reading of its
+admission and `HALTED` model asked for, the interface states four reset
+outcomes that it had left open (review row VR-3), test-mode resets are
+checked for `HALTED`, the counters and the trigger outputs, and `make
+proofs` proves the counters' wrap at 2^32.
 
-The clock tree's leaf sizing now reads fresh estimates after each cell swap,
-which narrows the `clk` spread from 0.512 to 0.417 ns. The routed setup
-margin fell from +0.505 to +0.127 ns on one net (see Open).
+Release 1.6's RTL, model, cases and bench are release 1.5's with
+`eco/trigger_subset.patch` applied to a copy, so `rtl/`, the flow and
+`signoff/caltrg.toml` stay release 1.5's and `make` rebuilds release 1.5's
+database. The revision's bench fails on release 1.5's RTL (9 of 12 runs,
+*Release 1.6 function on a patched copy*) and passes on the patched RTL and
+both netlists.
 
-The RTL is frozen at commit 1257aa0, with one later change that a report
-called for (each lane's own beat-index register, review row IR-3). The
-outline is fixed with it: die 1,567.20 x 990.36 um (1,552,092 um2, within the
-locked goal of 1,552,093), core 1,547.04 x 967.68 um.
+The RTL of release 1.5 is frozen at commit 1257aa0, with one later change
+that a report called for (each lane's own beat-index register, review row
+IR-3). The outline is fixed with it: die 1,567.20 x 990.36 um (1,552,092
+um2, within the locked goal of 1,552,093), core 1,547.04 x 967.68 um.
 
-All rows: release 1.4 (build of commit e5012a4), record *Release 1.4*,
-unless a row says otherwise.
+All rows: release 1.6 (build of commit 8c498a5), record *Release 1.6*, unless
+a row says otherwise. Release 1.5's own figures are in *Release 1.5*.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,76 +67,83 @@ unless a row says otherwise.
 | Trigger-word latency | at most 72 cycles | 53 in every run | `bench` |
 | Bench on RTL and both netlists | every run passes | pass (`bench` 16 of 16, `gatesim` 24 of 24) | `bench`, `gatesim` |
 | Bench runs, together | under 40 s | about 1 s of simulation for the twelve runs | `bench` |
-| Places where the bench checks less than the interface (release 1.4) | none but those listed with a reason | 1 listed (the counters' wrap at 2^32, which no run can reach); 18 rows closed, covering the 3 earlier weaknesses, the contention rows and the 19 places of an independent reading | *Verification of CALTRG* |
-| Contention-table rows with no run or a partial one (release 1.4) | none | none, each row names its run | *Interface of CALTRG* |
-| Mutant survivors without an answer, default draw and seeds 1 to 5 (release 1.4) | none | none: 18 survivors, 5 answered by gating patches and 13 by 11 proofs; 5 mutants that the release 1.3 bench missed in seeds 4 and 5 are now caught by new bench checks | `mutants`, `make gating-mutants`, `make proofs` |
+| New bench check of bits 1 and 4 (release 1.6) | fails on release 1.5's RTL, passes on the patched RTL and both netlists | fails 9 of 12 runs on release 1.5's RTL (`make eco-bench-old`), passes on the patched RTL and both netlists | `bench`, `gatesim`, *Release 1.6 function on a patched copy* |
+| Places where the bench checks less than the interface | none | 1 listed: an AXI request already held at the edge that samples a test-mode `axi_rst_ni` high, which the interface states and no run drives (release 1.4: 1, the counters' wrap, now proved); the 14 items of an independent reading of the admission and `HALTED` model are closed | *Verification of CALTRG* |
+| Contention-table rows with no run or a partial one | none | none, each row names its run | *Interface of CALTRG* |
+| Mutant survivors without an answer, default draw and seeds 1 to 5 | none | none: the same 18 survivors on release 1.5 and on release 1.6's patched RTL, 5 answered by gating patches and 13 by proofs | `mutants`, `make gating-mutants`, `make proofs` |
 | Coverage | 90% of lines and branches | 100% of lines and branches (one listed exclusion) | `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (default draw, as in release 1.3) | `mutants` |
-| Setup, slow corner, func | met | +0.127 ns (one antenna-loaded net in the register file; release 1.3: +0.505) | `slack` |
-| Hold, fast corner, func and shift | met | +0.099 ns (release 1.3: +0.099) | `slack` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (default draw, release 1.5 and 1.6) | `mutants` |
+| Spare cells | 1 to 3% of the block's cells, in groups with every kind of the plan | 81 groups of 16 (8 in the register-file fence), 1,296 cells, 2.62% of 49,416; release 1.6 used 3 AND2 | `spare_cells.py` |
+| Farthest logic cell from a spare group, Manhattan | at most 100 um | 93.7 um placed, 95.7 um final | `spare_cells.py` |
+| Setup, slow corner, func | at least +0.40 ns | +0.714 ns (release 1.5: +0.714; release 1.4: +0.127) | `slack`, `goals` |
+| Hold, fast corner, func and shift | met | +0.083 ns (release 1.5: +0.083) | `slack` |
 | Setup and hold, shift | met | met | `slack` |
+| `frozen` against release 1.5 | base layers, pins, outline, ports, clock tree, and Metal5 and above unchanged | pass: 0 cells added, removed, resized or moved, 11 nets rerouted, Via4 to TopMetal1 unchanged | `frozen` |
+| Layers that differ from release 1.5's GDS | metal and via layers only, fewer is better | Metal1 to Metal4 and Via1 to Via3, by `make masks` on the candidate revision; Via4 and above unchanged (`frozen`) | `make masks` |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | `electrical` |
-| Idle standard-cell power, typical, `test=idle` | at most 1.2 mW (release 1.3) | 0.986 mW, 0.830 mW at slow (release 1.3: 0.999) | `clock_power.py`, `layout_power.py` |
-| Average standard-cell power at 10 and 50 kHz, typical | below release 1.1's 1.97 and 2.55 mW (release 1.3) | 1.09 and 1.48 mW (release 1.3: 1.10 and 1.49) | `clock_power.py` |
-| Clock-network power, typical, `test=workload` | at most 10.0 mW | 7.84 mW (release 1.3: 7.65), of which 0.89 mW still runs in idle | `power` (`clock_power_mw`); parts by `clock_power.py` |
-| Idle standard-cell power over sustained | at most 15% | 3.4% at typical and slow (0.986 of 29.4 mW), zero-delay activity of the routed netlist; 2.0% with the SRAMs (estimate) | `layout_power.py` |
-| `clk` mean insertion delay at slow | no worse than release 1.2's 2.026 ns (release 1.3); 2.0 ns (release 1.2) | 1.774 ns (release 1.3: 1.776) | `slack` (`clock_latency_ns`) |
-| `clk` arrival spread at slow | no worse than release 1.2's 0.705 ns (release 1.3); 0.35 ns (release 1.2) | 0.417 ns: met against 0.705, missed against 0.35 (release 1.3: 0.512) | `slack` (`clock_skew_ns`) |
-| Gap between the domains' mean arrivals | within ±0.1 ns | +0.040 ns slow, +0.010 ns fast (release 1.3: +0.041, +0.013) | `slack` (`clock_arrival_*`) |
-| Clock-pin slew at typical | at most 150 ps | 102 ps (release 1.3: 112) | `clocks` |
-| Static IR drop | 2.5% per rail | 0.04% (0.52 mV), every TopMetal1 pin fed as an ideal supply | `ir` |
+| Idle standard-cell power, typical, `test=idle` | at most 1.2 mW | 0.991 mW, 0.836 mW at slow (release 1.5; the revision changes no clock gate) | `clock_power.py`, `layout_power.py` |
+| Average standard-cell power at 10 and 50 kHz, typical | below release 1.1's 1.97 and 2.55 mW | 1.09 and 1.49 mW (release 1.5) | `clock_power.py` |
+| Clock-network power, typical, `test=workload` | at most 10.0 mW | 7.80 mW (release 1.5: 7.80) | `power` (`clock_power_mw`); parts by `clock_power.py` |
+| Idle standard-cell power over sustained | at most 15% | 3.4% at typical and slow, zero-delay activity of the routed netlist; 2.0% with the SRAMs (estimate) | `layout_power.py` |
+| `clk` mean insertion delay at slow | no worse than release 1.2's 2.026 ns | 1.783 ns (release 1.4: 1.774) | `slack` (`clock_latency_ns`) |
+| `clk` arrival spread at slow | no worse than release 1.2's 0.705 ns; 0.35 ns (release 1.2) | 0.426 ns (own script 0.417; release 1.4: 0.417): met against 0.705, missed against 0.35 | `slack` (`clock_skew_ns`) |
+| Gap between the domains' mean arrivals | within ±0.1 ns | +0.017 ns slow, +0.009 ns fast (release 1.4: +0.040, +0.010) | `clock_skew.py` |
+| Clock-pin slew at typical | at most 150 ps | 100 ps (release 1.4: 102) | `clocks` |
+| Static IR drop | 2.5% per rail | 0.04% (0.48 mV), every TopMetal1 pin fed as an ideal supply | `ir` |
 | Power, sustained load | reported | 50.8 mW at typical on `test=workload` | `power` |
 | DRC | clean | 0 (the kit's deck; density not checked) | `drc` |
 | LVS, routing, antennas | clean | pass | `lvs`, `routing`, `antenna` |
 | Die area | at most 1,552,093 um2 | 1,552,092 um2 | `goals` |
-| Cells at first synthesis | about 31,000 planned, at most 62,000 | 41,712 (size check at most 1.5 times planned: pass) | `size` |
-| Starting utilization | 53% at 1.6:1 | 52.7% (61.5% after routing) | `utilization.py` |
+| Cells at first synthesis | about 31,000 planned, at most 62,000 | 41,708 (release 1.5: 41,712; size check at most 1.5 times planned: pass) | `size` |
+| Starting utilization | 53% at 1.6:1 | 52.7% (62.9% after routing, spares included) | `utilization.py` |
 | Register-file region | under 15% of the core | 6.13% | `regfile_region.py` |
 | TopMetal2 | none in the block | none | `top_metal2.py` |
-| Scan | 8 chains, no clock mixing | 8 chains, 3,580 flops (481 or 482 on each of 7 `clk` chains, 209 on `axi_clk`), shifted through | `scan_shift.py` |
-| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built; LEF check pass; models within 2.5 ps of the block | `make views`, *Hand-off views* |
+| Scan | 8 chains, no clock mixing | 8 chains, 3,580 flops (481 or 482 on each of 7 `clk` chains, 209 on `axi_clk`), shifted through; the 81 spare flip-flops stay out | `scan_shift.py` |
+| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built from the revision (`make views-metal`); LEF check pass; models within 2.6 ps of the routed revision | `make views-metal`, *Hand-off views* |
 
 ### Closed
 
-- The bench checks each case at its edge. It keeps the state that the
-  block's flip-flops load from and expects `fe_ready_o` and `HALTED` after
-  every edge, reads the counters at the edge that counts and the edges after
-  it, and holds every AXI answer to its edge. New cases ride in the twelve
-  runs: a table write and read of different words at one edge, a table write
-  under both resets, `HALTED` changing between a write's address and data,
-  the first table access that `HALTED` allows after `RUN` is cleared, `RUN`
-  cleared by a write at a boundary with beat 0 one edge later, requests at
-  the first two edges of an AXI reset, and the copy edge of a register write
-  at beat 0. An independent reading of the bench against the interface found
-  19 places, and the notes list each with the run that now checks it.
-- The gating bench holds each table memory cycle to its `clk` edge, so a
-  cycle one edge early or late fails (seed 2's mutant 0). `make
-  gating-mutants`, in CI, applies the five committed mutant patches to a copy
-  of the RTL and expects the gating bench to fail on each.
-- `make proofs` (outside CI) proves eleven survivors equivalent with SBY and
-  `abc pdr`, on the whole block or on the units that hold them. Their
-  premises are checks of the gating bench.
-- The leaf sizing of the clock tree estimates the swapped cell's nets again
-  before it reads a slew or an arrival. The balance and the clock power
-  report each walk their trees in one function, with the same results to the
-  last byte on release 1.3's inputs (*Clock leaf sizing with fresh
-  estimates*).
-- Everything closed in release 1.3 stays closed.
+- Spare cells: 81 groups with the plan's mix, placed FIRM after global
+  placement on a lattice that follows the floorplan, with the register-file
+  fence's own 8 groups in its group. Gates and ties are `dont_touch`, the
+  flip-flops free. The flow's placement and scan checks pass over the spare
+  flip-flops, and the sign-off command needed no entry for them.
+- Setup margin: release 1.4's `crystal_odd[4]` collected five diodes after
+  the last timing repair. Setup is now repaired up to +0.45 ns at global
+  route and in the ECO, where the diodes are seen, and the worst path is a
+  lane-to-register-file path at +0.714 ns (*Release 1.5*).
+- The shipped layout's fingerprint, `eco/release-1.5.fingerprint.gz`
+  (written by `make fingerprint` from release 1.5's build, every instance and
+  every GDS layer's hash), holds any rebuild of release 1.5 to the shipped
+  layout on every layer. The release build reproduced the candidate's
+  fingerprint to the last hash.
+- The metal-only revision: the layout stage (`make metal`) checks the
+  fingerprint, connects spares found by query, routes only the changed nets
+  with every other wire held, and writes the flow variant `metal`. `make
+  masks` lists the masks to remake and fails on any layer under Metal1.
+- The bench: an independent reading of its admission, `HALTED` and counter
+  model against the interface gave 14 items, all closed (three bench fixes,
+  four interface statements, test-mode resets checked for `HALTED`, the
+  counters, the trigger outputs, the readout word at the reset edge and the
+  first AXI transfer after it). `make proofs` proves the counters' wrap at
+  2^32, and the proofs of seed 1's mutant 5 and seed 2's mutant 12 share one
+  premise block.
+- Everything closed in release 1.4 stays closed.
 
 ### Open
 
-- Routed setup is +0.127 ns, down from +0.505 ns. The new leaf sizes moved
-  the hold buffers and routes, and the antenna repair gave the register-file
-  net `crystal_odd[4]`, driven by a `sg13g2_nand2_1`, five diodes instead of
-  two. The next worst path has +0.487 ns. A stronger driver on that net was
-  not tried in this release.
 - `clk` arrival spread 0.417 ns at slow against the original target of
-  0.35 ns (review row CG-5).
+  0.35 ns (review row CG-5), as in release 1.4.
 - Holding the scan-enable net during placement flattens the placer's timing
   weights (review row CG-3).
-- The counters' wrap at 2^32 is not simulated, and the proofs' premises are
-  checked in simulation only. The verification notes list the limits of each
-  answer.
+- The cause of the register-file fence's legalizer failure (DPL-0017 in the
+  ECO's locked legalization) is not known.
+- One stated case is not driven by any run: an AXI request already held at
+  the edge that samples a test-mode `axi_rst_ni` high. The proofs' premises
+  are checked in simulation only.
+- A spare flip-flop used by a later ECO stays out of scan, so faults in its
+  input cone are not observed through scan (*CALTRG design specification*,
+  Spare cells).
 
 ## Using it
 

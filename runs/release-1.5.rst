@@ -199,6 +199,16 @@ every layer passed:
 ``views-check`` passed: the LEF check and the Liberty models within 2.6 ps
 of the routed block.
 
+``make own-checks-faults`` ran every own script's fault test against this
+build afterwards: 37 of 40 passed. The two spare-cell tests failed in their
+own edit scripts, because odb refuses to remove or rewire a ``dont_touch``
+cell or net (ODB-0362, ODB-0372). They now clear the flag first, and both
+pass on this build. The idle-power test (gates held open by a tie cell)
+failed with ``Error: power_workload.tcl, 9 stoll`` in OpenSTA's
+``read_vcd`` on the faulty netlist's VCD, while the check itself reads the
+real netlist's VCD and passes. Its cause was not found, and the test stays
+in as a listed miss.
+
 Figures
 -------
 

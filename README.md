@@ -41,9 +41,12 @@ Spare cells). It also repairs setup up to +0.45 ns at global route and in
 the ECO, where the antenna diodes are seen, which takes setup from +0.127 to
 +0.714 ns. The bench gained the checks that an independent reading of its
 admission and `HALTED` model asked for, the interface states four reset
-outcomes that it had left open (review row VR-3), test-mode resets are
-checked for `HALTED`, the counters and the trigger outputs, and `make
-proofs` proves the counters' wrap at 2^32.
+outcomes that it had left open (review row VR-3), and `make proofs` proves
+the counters' wrap at 2^32. After release 1.5's build the bench also came to
+check test-mode resets for `HALTED`, the counters, the trigger outputs, the
+readout word at the reset edge and the first AXI transfer after it, and the
+interface was corrected there (review row VR-4). The release 1.6 build
+signed off release 1.5 again with that bench.
 
 Release 1.6's RTL, model, cases and bench are release 1.5's with
 `eco/trigger_subset.patch` applied to a copy, so `rtl/`, the flow and

@@ -144,6 +144,12 @@ a row says otherwise. Release 1.5's own figures are in *Release 1.5*.
 - One stated case is not driven by any run: an AXI request already held at
   the edge that samples a test-mode `axi_rst_ni` high. The proofs' premises
   are checked in simulation only.
+- The idle-power fault test (`make own-checks-faults`) fails with a crash
+  in OpenSTA's VCD reader on the faulty netlist's VCD (*Release 1.5*). The
+  check itself passes; the test stays in as a listed miss.
+- Putting the antenna repair ahead of the timing repair at global route
+  stops with EST-0104 in this OpenROAD, so the diodes still come last there
+  and their load is repaired in the ECO.
 - A spare flip-flop used by a later ECO stays out of scan, so faults in its
   input cone are not observed through scan (*CALTRG design specification*,
   Spare cells).

@@ -74,7 +74,7 @@ metal-check:
 METAL_OWN := build/own-metal
 METAL_OWN_RESULTS := $(METAL_OWN)/results
 METAL_SYNTH := build/eco/flow/results/ihp-sg13g2/caltrg/base/1_2_yosys.v
-METAL_OWN_MAKE = $(MAKE) --no-print-directory OWN_RESULTS=$(METAL_OWN_RESULTS) OWN_REPORTS=$(FLOW_REPORTS) \
+METAL_OWN_MAKE = $(MAKE) --no-print-directory OWN_RESULTS=$(METAL_OWN_RESULTS) OWN_REPORTS=$(FLOW_REPORTS) OWN_BENCH_SOURCE=build/eco/source \
   OWN_WORK=$(METAL_OWN)
 
 .PHONY: signoff signoff-metal metal-own-results

@@ -262,7 +262,9 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - not reported
    * - :doc:`release-1.6` (release 1.6, build of commit 8c498a5)
      - revision's GDS, whole sign-off of both configurations and
-       ``--release`` of the revision, ``SIGNOFF PASS``
+       ``--release`` of the revision, ``SIGNOFF PASS``; three own power
+       scripts of the revision failed to run (release 1.5's bench), passed
+       in a run after the fix
      - +0.714
      - 0
      - +0.083

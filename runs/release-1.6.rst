@@ -105,7 +105,51 @@ of the routed revision).
 with the patched RTL, and ``gatesim`` ran the patched bench on both
 netlists (24 of 24).
 
-``make signoff`` of this commit: see the closing lines below.
+``make signoff`` took 6,229 s. Both sign-off runs ended in ``SIGNOFF
+PASS`` (release 1.5: 29 passed; the revision: 30 passed), and every own
+script of release 1.5 passed, with its clock power report. On the revision,
+three own scripts could not run, so ``make signoff`` failed:
+
+.. code-block:: text
+
+   scan shift: PASS 8 chains, 3580 flops, each pattern out after exactly its chain length (481/482/481/482/481/482/482/209), chains 0-6 on clk and 7 on axi_clk
+   reset unknowns: PASS none unknown in 666 samples of 10 control outputs from 55.0 ns, 1_2_yosys.v
+   idle power: FAIL (cannot run: the workload run fails on the netlist (log build/own-metal/idle_power/workload.log))
+   layout power: FAIL (cannot run: the workload run fails on the routed netlist (log build/own-metal/layout_power/workload.log))
+   utilization: PASS start 52.7% (target 53% +/- 2), placed 60.7%, final 62.9% (about 62% expected, +0.9 points)
+   clock skew: PASS clk slow 1.61-2.03 ns (spread 0.418); axi_clk slow 1.58-1.84 ns (spread 0.252); gap slow -0.003 ns; clk fast 0.70-0.88 ns (spread 0.178); axi_clk fast 0.67-0.78 ns (spread 0.112); gap fast +0.018 ns, one nominal extraction at both corners
+   register-file region: PASS 6.13% of the core (limit 15%), 2313 cells, 0 outside
+   TopMetal2: PASS GDS caltrg: 0 shapes on TopMetal2 or TopVia2; database: 0 (pins 0, supply 0, signal 0, obstructions 0, masters 0)
+   spare cells: PASS final: 1296 spare cells in 81 groups (8 in the fence), 2.62% of 49416 cells, 3 used, farthest logic cell 95.7 um (input_stage/clkdelay_9211081); 0 problems
+   clock slew limit: PASS 0 clock-path slew limits in 2 SDC files
+   clock power: FAIL (cannot run: build/own-metal/layout_power holds no layout_power.py reports: run it first (make own-layout-power))
+   masks: PASS 7 masks to remake (Metal1, Metal2, Metal3, Metal4, Via1, Via2, Via3), 0 front-end layers differ; report build/masks/report.txt
+
+The idle-power, layout-power and clock-power scripts simulate the bench on
+the netlist to get its activity, and they took release 1.5's bench and
+cases, which expect the old bit 4 on the revision's netlist:
+
+.. code-block:: text
+
+   FAIL 39188.8 ns, clk edge 5389: event 13 (case event 13): trig_word_o expected 0xee0d967c, seen 0xee0d966c (differing bits 0x00000010)
+
+After the build they take the bench and cases from the patched copy when
+``OWN_BENCH_SOURCE`` names it, as the revision's own checks in
+``eco/eco.mk`` now do. The three scripts ran again with it on this build's
+revision, outside ``make signoff``:
+
+.. code-block:: text
+
+   idle power: PASS 3.4% (idle 0.991 mW of 29.400 mW in standard cells, limit 15%; 2.0% with the SRAMs)
+   layout power: PASS typ 3.4%, slow 3.4% of the workload in standard cells (limit 15%, zero-delay activity)
+   clock power: PASS clock network cells at typical: workload 7.80 mW, idle 0.90 mW (1127 cells); idle standard cells typ 0.991 mW, slow 0.836 mW
+
+The mask report of the build:
+
+.. code-block:: text
+
+   masks: PASS 7 masks to remake (Metal1, Metal2, Metal3, Metal4, Via1, Via2, Via3), 0 front-end layers differ; report build/masks/report.txt
+
 
 Figures
 -------

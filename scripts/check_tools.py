@@ -18,6 +18,13 @@ SRAM_DIR = PDK_ROOT / 'ihp-sg13g2/libs.ref/sg13g2_sram'
 CELL_VERILOG = PDK_ROOT / 'ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog'
 THREADS = int(os.environ.get('OWN_THREADS', '4'))
 
+# The bench and its cases. A metal-only revision's own scripts take them from
+# its patched copy (OWN_BENCH_SOURCE=build/eco/source), since the revision's
+# netlist follows the patched rule.
+BENCH_SOURCE = Path(os.environ.get('OWN_BENCH_SOURCE', '.'))
+BENCH = ROOT / BENCH_SOURCE / 'tb/caltrg_tb.sv'
+BENCH_DEFINES = ([f'-DCALTRG_CASES="{BENCH_SOURCE}/tests/cases/"'] if str(BENCH_SOURCE) != '.' else [])
+
 LIBERTY = {
     'slow': [PLATFORM / 'lib/sg13g2_stdcell_slow_1p08V_125C.lib', SRAM_DIR / f'lib/{SRAM}_slow_1p08V_125C.lib'],
     'fast': [PLATFORM / 'lib/sg13g2_stdcell_fast_1p32V_m40C.lib', SRAM_DIR / f'lib/{SRAM}_fast_1p32V_m55C.lib'],
@@ -121,6 +128,7 @@ def verilator(top, sources, folder, trace=False, timeout=3600):
                '-DFUNCTIONAL', '--timescale', '1ns/1ps', '-O1', '-CFLAGS', '-O0']
     if trace:
         command.append('--trace')
+    command += BENCH_DEFINES
     command += sources
     run(command, folder / 'verilator.log', timeout=timeout)
     return need(objects / f'V{top}', 'simulation program')

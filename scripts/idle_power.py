@@ -4,7 +4,7 @@
 import argparse
 import re
 
-from check_tools import (LIBERTY, PLATFORM, RESULTS, ROOT, CannotRun, cell_models, figures, main_guard, need, openroad,
+from check_tools import (BENCH, LIBERTY, PLATFORM, RESULTS, ROOT, CannotRun, cell_models, figures, main_guard, need, openroad,
                          run, tcl_path, verdict, verilator, work_folder)
 
 LIMIT_PCT = 15.0
@@ -110,7 +110,7 @@ def check(arguments):
     # Gate-level bench
     models = cell_models(folder)
     models[0] = trace_ports_only(models[0])
-    sources = [*models, netlist, ROOT / 'tb/caltrg_tb.sv', ROOT / 'tests/power_dump_tb.sv']
+    sources = [*models, netlist, BENCH, ROOT / 'tests/power_dump_tb.sv']
     program = verilator('power_dump_tb', sources, folder, trace=True)
 
     # Windows from plain runs, then a VCD of each

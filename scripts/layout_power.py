@@ -6,7 +6,7 @@ import re
 import time
 from collections import Counter
 
-from check_tools import (LIBERTY, RESULTS, ROOT, CannotRun, cell_models, figures, main_guard, need, openroad, run,
+from check_tools import (BENCH, LIBERTY, RESULTS, ROOT, CannotRun, cell_models, figures, main_guard, need, openroad, run,
                          tcl_path, verdict, verilator, work_folder)
 from idle_power import annotation, trace_ports_only
 
@@ -150,7 +150,7 @@ def simulate(folder, netlist, overrides):
         if program is None:
             models = cell_models(folder)
             models[0] = trace_ports_only(models[0])
-            program = verilator('power_dump_tb', [*models, netlist, ROOT / 'tb/caltrg_tb.sv',
+            program = verilator('power_dump_tb', [*models, netlist, BENCH,
                                                   ROOT / 'tests/power_dump_tb.sv'], folder, trace=True)
 
         log = run([program, f'+test={name}'], folder / f'{name}.log', cwd=ROOT)

@@ -17,7 +17,8 @@ readout.
 
 ## Status
 
-**Signed off.**
+**Release 1.5 is signed off. Release 1.6 passed the sign-off command, and
+three of its own scripts passed only in a run after its build** (see below).
 Release 1.6 is the metal-only revision of release 1.5: bits 1 and 4 of the
 trigger word become subsets of bit 0 (*Interface of CALTRG*, Trigger word),
 made with three spare AND2 cells and new wires on Metal1 to Metal4, with
@@ -31,7 +32,16 @@ the build of commit 9c21fa5, made the same way with `signoff run
 signoff/caltrg.toml --release`. Records: *Release 1.6*, *Release 1.5*,
 *Metal-only ECO of release 1.6* and *Release 1.6 function on a patched copy*
 in `runs/`, and *Verification of CALTRG* in `doc/`. `signoff/pending` is
-empty. Releases 1.4 (commit e5012a4), 1.3, 1.2 and 1.1 were signed off as
+empty.
+
+In release 1.6's `make signoff` both sign-off runs ended in `SIGNOFF PASS`
+(release 1.5 rebuilt: 29 passed; the revision: 30 passed), as did the
+revision's `--release` run, and every own script of release 1.5 passed. On
+the revision the idle-power, layout-power and clock-power scripts could not
+run, because they simulated release 1.5's bench on the revision's netlist,
+so that `make signoff` failed. The scripts now take the patched copy's bench
+for the revision (`OWN_BENCH_SOURCE`), and run again on that build's
+revision they passed. A whole `make signoff` of the fixed commit has not run. Releases 1.4 (commit e5012a4), 1.3, 1.2 and 1.1 were signed off as
 well; their records stay in `runs/`.
 
 Release 1.5 puts 81 groups of 16 spare cells into the layout after global
@@ -82,10 +92,10 @@ a row says otherwise. Release 1.5's own figures are in *Release 1.5*.
 | Hold, fast corner, func and shift | met | +0.083 ns (release 1.5: +0.083) | `slack` |
 | Setup and hold, shift | met | met | `slack` |
 | `frozen` against release 1.5 | base layers, pins, outline, ports, clock tree, and Metal5 and above unchanged | pass: 0 cells added, removed, resized or moved, 11 nets rerouted, Via4 to TopMetal1 unchanged | `frozen` |
-| Layers that differ from release 1.5's GDS | metal and via layers only, fewer is better | Metal1 to Metal4 and Via1 to Via3, by `make masks` on the candidate revision; Via4 and above unchanged (`frozen`) | `make masks` |
+| Layers that differ from release 1.5's GDS | metal and via layers only, fewer is better | 7: Metal1 to Metal4 and Via1 to Via3 (`make masks` pass, 0 front-end layers differ); Via4 and above unchanged (`frozen`) | `make masks` |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | `electrical` |
-| Idle standard-cell power, typical, `test=idle` | at most 1.2 mW | 0.991 mW, 0.836 mW at slow (release 1.5; the revision changes no clock gate) | `clock_power.py`, `layout_power.py` |
-| Average standard-cell power at 10 and 50 kHz, typical | below release 1.1's 1.97 and 2.55 mW | 1.09 and 1.49 mW (release 1.5) | `clock_power.py` |
+| Idle standard-cell power, typical, `test=idle` | at most 1.2 mW | 0.991 mW, 0.836 mW at slow (run after the build, see Status) | `clock_power.py`, `layout_power.py` |
+| Average standard-cell power at 10 and 50 kHz, typical | below release 1.1's 1.97 and 2.55 mW | 1.09 and 1.49 mW (run after the build, see Status) | `clock_power.py` |
 | Clock-network power, typical, `test=workload` | at most 10.0 mW | 7.80 mW (release 1.5: 7.80) | `power` (`clock_power_mw`); parts by `clock_power.py` |
 | Idle standard-cell power over sustained | at most 15% | 3.4% at typical and slow, zero-delay activity of the routed netlist; 2.0% with the SRAMs (estimate) | `layout_power.py` |
 | `clk` mean insertion delay at slow | no worse than release 1.2's 2.026 ns | 1.783 ns (release 1.4: 1.774) | `slack` (`clock_latency_ns`) |

@@ -54,12 +54,10 @@ proof-%: FORCE
 FORCE:
 
 include flow/flow.mk
-include eco/eco.mk
 include scripts/checks.mk
-include eco/function.mk
 
 # Landing checks
-ci: model cases-check gating gating-mutants mutants eco-model eco-mutants ci-place
+ci: model cases-check gating gating-mutants mutants ci-place
 
 clean:
 	rm -rf build/*

@@ -1,4 +1,5 @@
-# Release 1.6: metal-only ECO on release 1.5's routed database, included from the top Makefile
+# Release 1.6: metal-only ECO on release 1.5's routed database. The top Makefile no longer
+# includes it. It runs from a checkout of commit c83ddc0, whose Makefile does.
 
 METAL_SCRIPTS := $(FLOW_ROOT)/eco
 METAL_THREADS := 4

@@ -1,4 +1,5 @@
-# Release 1.6 function: the patch on a copy of release 1.5's sources, its synthesis and its checks
+# Release 1.6 function: the patch on a copy of release 1.5's sources, its synthesis and its
+# checks. It runs from a checkout of commit c83ddc0, whose sources are release 1.5's.
 
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/source

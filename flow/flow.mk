@@ -238,13 +238,11 @@ views-check:
 	python3 $(FLOW_ROOT)/scripts/view_timing_check.py --views $(FLOW_VIEWS) --work $(FLOW_VIEWS_WORK) \
 	  --script $(FLOW_DIR)/view_timing.tcl --slow-libs "$(FLOW_SLOW_LIBS)" --fast-libs "$(FLOW_FAST_LIBS)"
 
-# Sign-off of the release from synthesis, then the project's own checks and
-# the clock power report. Each runs whatever the others' verdicts, and the
-# target fails if any of them did. make signoff (eco/eco.mk) runs it beside
-# the sign-off of the metal-only revision.
-.PHONY: signoff-release
-SIGNOFF_BUILT ?= $(FLOW_STAMPS)/eco.done
-signoff-release: $(SIGNOFF_BUILT)
+# Sign-off from synthesis, then the project's own checks and the clock power
+# report. Each runs whatever the others' verdicts, and the target fails if
+# any of them did.
+.PHONY: signoff
+signoff: $(FLOW_STAMPS)/eco.done
 	cd $(FLOW_ROOT); status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

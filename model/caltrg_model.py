@@ -307,10 +307,13 @@ def run_event(beats, tables, config=None):
     layers = layer_results(energies)
     weights, views = fit_event(layers, layer_threshold)
 
+    # Bits 1 and 4 are subsets of bit 0, whatever the two thresholds are set to
     total = layers["T"]
-    energy_bits = int(total >= threshold_low) | (int(total >= threshold_high) << 1)
+    low = total >= threshold_low
+    high = low and total >= threshold_high
+    energy_bits = int(low) | (int(high) << 1)
     both_valid = views["x"]["valid"] and views["y"]["valid"]
-    in_cone = both_valid and all(abs(views[v]["slope"]) <= slope_limit for v in VIEWS)
+    in_cone = low and both_valid and all(abs(views[v]["slope"]) <= slope_limit for v in VIEWS)
     layer_count = sum(1 for w in layers["W"] if w >= layer_threshold)
 
     fields = {

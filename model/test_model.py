@@ -280,6 +280,16 @@ def test_energy_thresholds_inclusive():
     assert word & 0x3 == 0b00
 
 
+def test_high_and_in_cone_need_the_low_bit():
+    beats = event_from_energies(split(build_shower()))
+    total = m.run_event(beats, flat_tables(), {})["T"]
+    scan = {"threshold_high": total - 1, "slope_limit": 0xFFFF}
+    assert m.run_event(beats, flat_tables(), dict(scan, threshold_low=total + 1))["word"] & 0x13 == 0
+    assert m.run_event(beats, flat_tables(), dict(scan, threshold_low=total))["word"] & 0x13 == 0x13
+    word = m.run_event(beats, flat_tables(), {"threshold_low": total, "threshold_high": total + 1, "slope_limit": 0xFFFF})["word"]
+    assert word & 0x13 == 0x11
+
+
 def test_in_cone_limit_inclusive():
     beats = event_from_energies(split(build_shower()))
     result = m.run_event(beats, flat_tables(), {})

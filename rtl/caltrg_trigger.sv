@@ -42,7 +42,7 @@ module caltrg_trigger
   logic [1:0] energy_bits;
 
   assign energy_bits[0] = {1'b0, tower_sum} >= tower_threshold_low;
-  assign energy_bits[1] = {1'b0, tower_sum} >= tower_threshold_high;
+  assign energy_bits[1] = energy_bits[0] && ({1'b0, tower_sum} >= tower_threshold_high);
 
   // Held until the word
   logic [1:0] held_energy;
@@ -62,7 +62,7 @@ module caltrg_trigger
   logic [31:0] word;
 
   assign word = {slope_y_q34, slope_x_q34, layer_count, held_peak_crystal, held_peak_layer,
-                 contained, in_cone, view_valid, held_energy};
+                 contained, in_cone && held_energy[0], view_valid, held_energy};
 
   // Strobes
   always_ff @(posedge clk) begin

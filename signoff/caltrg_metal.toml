@@ -1,7 +1,8 @@
 include = "signoff/caltrg.limits.toml"
 
 # Release 1.6, the metal-only revision of release 1.5. The function comes from
-# the patched copy that make eco-source writes.
+# the patched copy that make eco-source writes. It runs from a checkout of
+# commit c83ddc0, where rtl/ holds release 1.5's sources.
 design = "$design_file"
 
 # Equivalence and gate simulation at this size run past the default time-outs

@@ -1,6 +1,12 @@
 `timescale 1ns/1ps
 
 // Self-checking top-level testbench of CALTRG
+
+// Case folder, relative to the folder that the bench runs in
+`ifndef CALTRG_CASES
+`define CALTRG_CASES "tests/cases/"
+`endif
+
 module caltrg_tb;
 
   // Event shape, map and timing
@@ -491,7 +497,7 @@ module caltrg_tb;
 
   task automatic load_case(input string name);
     string directory;
-    directory = {"tests/cases/", name, "/"};
+    directory = {`CALTRG_CASES, name, "/"};
     case_count[0] = '0;
     foreach (case_table[i]) case_table[i] = SENTINEL;
     foreach (case_config[i]) case_config[i] = SENTINEL;
@@ -576,7 +582,20 @@ module caltrg_tb;
     item.serial = fe_serial;
     item.last_edge = clk_edge;
     item.word = case_word[send_list[fe_pos]];
-    if (event_low_bit[fe_serial % SERIALS] >= 0) item.word[0] = event_low_bit[fe_serial % SERIALS][0];
+
+    // Bits 1 and 4 are subsets of bit 0. Once THRESHOLD_LOW sets bit 0, they are known only where the
+    // case word has bit 0 too.
+    if (event_low_bit[fe_serial % SERIALS] == 0) begin
+      item.word[0] = 1'b0;
+      item.word[1] = 1'b0;
+      item.word[4] = 1'b0;
+    end else if (event_low_bit[fe_serial % SERIALS] == 1) begin
+      if (!item.word[0]) begin
+        fail($sformatf("case event %0d has bit 0 clear, so its bits 1 and 4 under THRESHOLD_LOW 0 are unknown",
+                       send_list[fe_pos]));
+      end
+      item.word[0] = 1'b1;
+    end
     pipeline_free_edge = clk_edge + WORD_LATENCY + 2;
     energy_queue.push_back(item);
     word_queue.push_back(item);
@@ -2512,6 +2531,7 @@ module caltrg_tb;
 
   task automatic run_config();
     int events [$];
+    int chosen;
     int target;
     int offset;
     int id;
@@ -2525,6 +2545,7 @@ module caltrg_tb;
 
     // A THRESHOLD_LOW write that takes effect from two edges before to two edges after the one that
     // accepts beat 0. The values 0 and 0xFFFFFF fix bit 0 of the word, so the copy edge shows in it.
+    // Events whose case word has bit 0 set also show it in bits 1 and 4.
     axi_delay_max = 0;
     bready_mode = 0;
     write_word(ADDR_CTRL, 32'h0);
@@ -2532,7 +2553,8 @@ module caltrg_tb;
     for (int trial = 0; trial < 10; trial++) begin
       offset = trial % 5 - 2;
       events.delete();
-      events.push_back(random_below(case_events));
+      do chosen = random_below(case_events); while (!case_word[chosen][0]);
+      events.push_back(chosen);
       send_list = events;
       fe_pos = 0;
       fe_beat = 0;
@@ -2954,7 +2976,7 @@ module caltrg_tb;
   // exactly 16 (Q8.8) in both views, which any error in the sums moves to another Q3.4 step.
   localparam logic [31:0] UNIT_TABLE_WORD = 32'h1000_0000;
   localparam int UNIT_EVENTS = 4;
-  localparam logic [31:0] UNIT_WORDS [UNIT_EVENTS] = '{32'hFDF9_017C, 32'h0002_007F, 32'hFFFD_007C, 32'h0205_007C};
+  localparam logic [31:0] UNIT_WORDS [UNIT_EVENTS] = '{32'hFDF9_016C, 32'h0002_007F, 32'hFFFD_006C, 32'h0205_006C};
 
   function automatic void set_end(input int index, input int layer, input int crystal, input int side,
                                   input logic [47:0] adcs);

@@ -537,6 +537,16 @@ def make_corners():
         adc = c.shower(80000.0, lines=lines, start=-1.5)
         c.add(adc, check=lambda r: fields(r)["valid_x"] and not (fields(r)["contained_x"] and fields(r)["contained_y"]))
 
+    # Threshold scan with THRESHOLD_HIGH below THRESHOLD_LOW, on a shower in cone: bits 1 and 4 need bit 0
+    adc = c.shower(60000.0, lines=((5.0, 0.3), (6.0, -0.2)), start=-1.5)
+    total = c.run(adc)["T"]
+    scan = {"threshold_high": total - 1, "slope_limit": 0xFFFF}
+    c.add(adc, dict(scan, threshold_low=total + 1),
+          check=lambda r: fields(r)["energy"] == 0b00 and both(r, "valid") == (True, True) and not fields(r)["in_cone"])
+    c.add(adc, dict(scan, threshold_low=total), check=lambda r: fields(r)["energy"] == 0b11 and fields(r)["in_cone"])
+    c.add(adc, {"threshold_low": total, "threshold_high": total + 1, "slope_limit": 0xFFFF},
+          check=lambda r: fields(r)["energy"] == 0b01 and fields(r)["in_cone"])
+
     return c.tables, c.configs, c.events
 
 

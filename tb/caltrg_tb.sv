@@ -2451,6 +2451,44 @@ module caltrg_tb;
     read_check(table_address(entry));
   endtask
 
+  // A table write and a table read taken at one axi_clk edge, offset axi_clk edges from the first
+  // edge that samples axi_rst_ni low. The pin stays low for the minimum length, and both words are
+  // read back afterwards.
+  task automatic table_pair_around_axi_reset(input int offset, input int write_entry, input int read_entry,
+                                             input logic [31:0] data, input logic [3:0] strobes);
+    int id_write;
+    int id_read;
+    int low_edge;
+    int target;
+    int errors_before;
+    errors_before = errors;
+    low_edge = axi_edge_from(clk_edge + 10);
+    target = low_edge + 2 * offset;
+    while (clk_edge < low_edge + 2 * AXI_RESET_MIN) begin
+      if (clk_edge == target - 4) begin
+        write_start(table_address(write_entry), data, strobes, 0, 0, id_write);
+        read_start(table_address(read_entry), 0, id_read);
+      end
+      if (clk_edge == low_edge - 1) axi_rst_ni = 1'b0;
+      if (clk_edge == low_edge - 1 + 2 * AXI_RESET_MIN) axi_rst_ni = 1'b1;
+      @(tick);
+      if (clk_edge == low_edge && !axi_reset_began) begin
+        fail($sformatf("axi_rst_ni meant to be sampled low at clk edge %0d", low_edge));
+      end
+    end
+    wait_out_of_reset();
+    check_placed(id_write, target);
+    check_placed(id_read, target);
+    expect_outcome(id_write, OKAY, 0);
+    expect_outcome(id_read, OKAY, 0);
+    read_check(table_address(write_entry));
+    if (read_entry != write_entry) read_check(table_address(read_entry));
+    if (errors != errors_before) begin
+      note($sformatf("the failures above follow a table write and read taken at clk edge %0d, %0d axi_clk edges from axi_rst_ni sampled low at clk edge %0d, test mode %b",
+                     target, offset, low_edge, test_mode_i));
+    end
+  endtask
+
   task automatic measure_access(input bit is_write, input bit to_table, output int length);
     int id;
     int start;
@@ -2467,6 +2505,9 @@ module caltrg_tb;
     int events [$];
     int length;
     int ctrl_in_reset;
+    int write_entry;
+    int read_entry;
+    int lane;
     load_tables();
     axi_delay_max = 0;
     bready_mode = 0;
@@ -2527,6 +2568,32 @@ module caltrg_tb;
       wait_halted();
     end
     if (taken_in_reset[0][1] == ctrl_in_reset) fail("no CTRL write taken at the edge that clears the AXI readies");
+
+    // Table write and table read taken together at the last two axi_clk edges before an AXI reset
+    // alone and at the edge that first samples the pin low, in test mode and in functional mode.
+    // In test mode the readies are cleared at that edge itself.
+    test_mode_i = 1'b1;
+    ticks(4);
+    table_pair_around_axi_reset(-1, 34, TABLE_WORDS + 34, 32'h5AA5_A55A, 4'hF);
+    for (int mode = 1; mode >= 0; mode--) begin
+      test_mode_i = mode[0];
+      ticks(4);
+      for (int offset = -2; offset <= 0; offset++) begin
+        for (int pairing = 0; pairing < 3; pairing++) begin
+          write_entry = random_below(TABLE_ENTRIES);
+          lane = write_entry / TABLE_WORDS;
+          case (pairing)
+            0: read_entry = ((lane + random_range(1, 3)) % 4) * TABLE_WORDS + write_entry % TABLE_WORDS;
+            1: read_entry = write_entry;
+            default: read_entry = lane * TABLE_WORDS + (write_entry % TABLE_WORDS + random_range(1, TABLE_WORDS - 1)) % TABLE_WORDS;
+          endcase
+          table_pair_around_axi_reset(offset, write_entry, read_entry, ~table_value[write_entry],
+                                      pairing == 2 ? 4'(random_range(1, 14)) : 4'hF);
+        end
+      end
+    end
+    test_mode_i = 1'b0;
+    ticks(4);
   endtask
 
   task automatic run_config();
@@ -2602,12 +2669,94 @@ module caltrg_tb;
     wait_done(id, 400);
   endtask
 
+  // A table write and a table read taken at one axi_clk edge, offset clk edges from the edge that
+  // samples rst_ni low, with the pin low for the given number of clk cycles. Once HALTED reads 1
+  // again, the write's lane is read at another word (probe_entry, if any) and written at a third,
+  // and every word involved is read back.
+  task automatic table_pair_around_compute_reset(input int offset, input int length, input int write_entry,
+                                                 input int read_entry, input logic [31:0] data,
+                                                 input logic [3:0] strobes, input int next_entry,
+                                                 input logic [31:0] next_data, input int probe_entry);
+    int id_write;
+    int id_read;
+    int low_edge;
+    int target;
+    int errors_before;
+    logic [1:0] resp;
+    errors_before = errors;
+    low_edge = clk_edge + 10;
+    if (!is_axi_edge(low_edge + offset)) low_edge++;
+    target = low_edge + offset;
+    while (clk_edge < target + 8 || clk_edge < low_edge + length) begin
+      if (clk_edge == target - 4) begin
+        write_start(table_address(write_entry), data, strobes, 0, 0, id_write);
+        read_start(table_address(read_entry), 0, id_read);
+      end
+      if (clk_edge == low_edge - 1) rst_ni = 1'b0;
+      if (clk_edge == low_edge - 1 + length) rst_ni = 1'b1;
+      @(tick);
+    end
+    if (compute_low_edge != low_edge) fail($sformatf("rst_ni meant to be sampled low at clk edge %0d", low_edge));
+    wait_out_of_reset();
+    check_placed(id_write, target);
+    check_placed(id_read, target);
+
+    // HALTED is loaded with 0 from the 2nd edge after rst_ni is sampled low, in test mode from that
+    // edge itself, and a table access taken there is still judged by the old value
+    resp = offset <= (test_mode_i ? 0 : 2) ? OKAY : SLVERR;
+    expect_outcome(id_write, resp, 0);
+    expect_outcome(id_read, resp, 0);
+
+    // Next accesses in the lane
+    wait_halted();
+    read_check(ADDR_STATUS);
+    if (probe_entry >= 0) read_check(table_address(probe_entry));
+    write_word(table_address(next_entry), next_data);
+    read_check(table_address(next_entry));
+    read_check(table_address(next_entry));
+    read_check(table_address(write_entry));
+    if (read_entry != write_entry) read_check(table_address(read_entry));
+    if (errors != errors_before) begin
+      note($sformatf("the failures above follow a table write and read taken at clk edge %0d, %0d clk edges from rst_ni sampled low at clk edge %0d, low for %0d cycles, test mode %b",
+                     target, offset, low_edge, length, test_mode_i));
+    end
+  endtask
+
+  // The same with words drawn at random in one lane. The read goes to the written word, to another
+  // word of its lane or to another lane.
+  task automatic random_pair_around_compute_reset(input int offset, input int length, input int lane,
+                                                  input int pairing, input bit probe);
+    int write_entry;
+    int read_entry;
+    int next_entry;
+    int probe_entry;
+    logic [3:0] strobes;
+    write_entry = lane * TABLE_WORDS + random_below(TABLE_WORDS);
+    case (pairing)
+      0: read_entry = write_entry;
+      1: read_entry = lane * TABLE_WORDS + (write_entry % TABLE_WORDS + random_range(1, TABLE_WORDS - 1)) % TABLE_WORDS;
+      default: read_entry = ((lane + random_range(1, 3)) % 4) * TABLE_WORDS + random_below(TABLE_WORDS);
+    endcase
+    do next_entry = lane * TABLE_WORDS + random_below(TABLE_WORDS);
+    while (next_entry == write_entry || next_entry == read_entry);
+    probe_entry = -1;
+    if (probe) begin
+      do probe_entry = lane * TABLE_WORDS + random_below(TABLE_WORDS);
+      while (probe_entry == write_entry || probe_entry == read_entry || probe_entry == next_entry);
+    end
+    strobes = chance(25) ? 4'(random_range(1, 14)) : 4'hF;
+    table_pair_around_compute_reset(offset, length, write_entry, read_entry, ~table_value[write_entry], strobes,
+                                    next_entry, ~table_value[next_entry], probe_entry);
+  endtask
+
   task automatic run_reset_compute();
     int events [$];
     int low_edge;
     int target;
     int id;
     logic [12:0] address;
+    int trial;
+    int last_offset;
     load_tables();
     all_events(events);
     readout_stall_percent = 20;
@@ -2679,6 +2828,35 @@ module caltrg_tb;
       fail($sformatf("beats taken at the 1st and 2nd edges after rst_ni was sampled low: %0d and %0d",
                      beats_lost_in_reset[0], beats_lost_in_reset[1]));
     end
+
+    // Table write and table read taken together around a compute reset, with RUN at 0
+    write_word(ADDR_CTRL, 32'h0);
+    wait_halted();
+    axi_delay_max = 0;
+    bready_mode = 0;
+    rready_mode = 0;
+    table_pair_around_compute_reset(0, COMPUTE_RESET_MIN, 2 * TABLE_WORDS + 180, 2 * TABLE_WORDS + 180, 32'hA5A5_5A5A,
+                                    4'hF, 2 * TABLE_WORDS + 39, 32'h3C3C_C3E4, -1);
+
+    // The write taken beside the read has its memory cycle at the 5th clk edge after the pair, and
+    // its request ends at the 6th. last_offset puts that 6th edge at the last edge in reset, which
+    // is the 2nd edge after rst_ni is sampled high, or in test mode the last edge that samples it low.
+    trial = 0;
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode_i = mode[0];
+      ticks(4);
+      for (int length = COMPUTE_RESET_MIN; length <= COMPUTE_RESET_MIN + 2; length++) begin
+        last_offset = mode == 0 ? length - 4 : length - 7;
+        for (int offset = -3; offset <= 3; offset++) begin
+          random_pair_around_compute_reset(offset, length, trial % 4, trial % 3, 1'b0);
+          trial++;
+        end
+        random_pair_around_compute_reset(last_offset, length, trial % 4, trial % 3, 1'b1);
+        trial++;
+      end
+    end
+    test_mode_i = 1'b0;
+    ticks(4);
   endtask
 
   // AXI reset: the first access after it reads CTRL, which must be 0

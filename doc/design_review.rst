@@ -234,12 +234,17 @@ test or run record that covers each row, or says that none does.
      - If the compute reset cleared a calibration memory's inputs, a table
        read accepted just as a long ``rst_ni`` starts would answer before its
        memory cycle.
-     - The table request, its one-shot and the capture register are not
-       cleared by ``rst_ni``, and the memory's gate is open during reset, so
-       the access completes within its four ``axi_clk`` edges. The interface
+     - The table request, its one-shot, the lane's busy flag and the
+       capture register are not cleared by ``rst_ni``, and the memory's gate
+       is open during reset and at the edge after every edge that sees a
+       request. The access completes within its four ``axi_clk`` edges, and
+       the one-shot is disarmed before the lane's next access. The interface
        states it.
      - ``test=reset_both`` (a table read at every ``clk`` offset of each
-       reset); ``test=reset_table`` covers table writes the same way
+       reset); ``test=reset_table`` covers table writes the same way;
+       ``test=reset_compute`` takes a table write and read together at every
+       ``clk`` offset from three before to three after the reset's first
+       edge, then writes and reads the lane again
    * - RV-5
      - low
      - ``fe_ready_o`` is a flip-flop, so it can still be 1 in the cycle after

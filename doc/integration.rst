@@ -195,34 +195,31 @@ and their outputs open, so the chip's LVS and timing see them as ordinary
 cells that do nothing. *CALTRG design specification* (Floorplan, Spare
 cells) gives the mix, the placement and how an ECO uses them.
 
-Release 1.6, the metal-only revision
-------------------------------------
+Releases 1.6 and 1.7
+--------------------
 
 Release 1.6 is release 1.5 with one change of function made in the metal
 layers alone. Bit 1 of the trigger word and of ``trig_energy_o``, and bit 4
-of the trigger word, are now subsets of bit 0 (*Interface of CALTRG*,
-Trigger word). With ``THRESHOLD_HIGH`` programmed below ``THRESHOLD_LOW``,
-as a threshold scan does, release 1.5 raised bit 1 without bit 0 and bit 4
-below the low threshold, and release 1.6 does not. The other fields, the
-trigger counter, the strobes and the latencies are unchanged, and so are
-the ports, the pins, the outline and the clock tree.
+of the trigger word, are subsets of bit 0 (*Interface of CALTRG*, Trigger
+word). With ``THRESHOLD_HIGH`` programmed below ``THRESHOLD_LOW``, as a
+threshold scan does, release 1.5 raised bit 1 without bit 0 and bit 4 below
+the low threshold, and release 1.6 does not. The other fields, the trigger
+counter, the strobes and the latencies are unchanged. Its masks under Metal1
+are release 1.5's, and it remade Metal1 to Metal4 and Via1 to Via3.
 
-Every cell stands where release 1.5 placed it, and no cell was added,
-removed or resized, so the masks under Metal1 are release 1.5's. Three spare
-AND2 cells (``spare_47_and2``, ``spare_48_and2`` and ``spare_72_and2``) were
-connected, and 11 nets were routed again on Metal2 to Metal4, with Metal1
-and Via1 only where the new routes reach the pins. The masks to remake are Metal1 to Metal4
-and Via1 to Via3, as ``make masks`` lists them. Via4 and every layer above it
-are release 1.5's. The other 78 groups remain whole, and groups 47, 48 and
-72 keep every other kind. The hand-off views of release 1.6 replace those of
-release 1.5 (the GDS, netlist, SPEF and Liberty change; the LEF does not).
+Release 1.7 keeps release 1.6's function and repairs two losses of
+calibration-table accesses around resets, which releases 1.5 and 1.6 share.
+After a compute reset that ended just as a table write deferred behind a
+read was finishing, the lane's next table access got no memory cycle though
+it was answered OKAY. In test mode an AXI reset whose first low edge came one
+edge after a write and a read were taken together dropped the write. Both
+accesses are now performed as *Interface of CALTRG* (Resets) states. Nothing
+else that is seen at the ports changes.
 
-A later change runs through the same stage. Its function goes into a patch
-in ``eco/`` against release 1.5's sources, as ``eco/trigger_subset.patch``
-does, and its gates into ``eco/metal_eco.tcl``, which finds the registers by
-name and their nets by query and takes the nearest free spares of the kinds
-it needs. ``make signoff`` then rebuilds release 1.5, holds it to its
-fingerprint, makes the change and signs off both.
+Release 1.7 is laid out again from synthesis, so every mask differs from
+release 1.6's and every hand-off view replaces its predecessor. The outline,
+the ports, the pin placement and the power grid follow the same scripts as
+before, and the spare cells are placed by the same rules.
 
 What was not checked
 --------------------

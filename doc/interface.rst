@@ -230,8 +230,8 @@ Trigger word
 ``trig_energy_o`` equals bits 1:0 of the same event's word.
 
 The trigger logic downstream of the block takes bits 1 and 4 as subsets of
-bit 0. Release 1.6, the metal-only revision of release 1.5, makes them so.
-Release 1.5 and earlier releases compare without bit 0, so a threshold scan
+bit 0. Release 1.6 and later releases make them so. Release 1.5 and
+earlier releases compare without bit 0, so a threshold scan
 that programs ``THRESHOLD_HIGH`` below ``THRESHOLD_LOW`` can raise bit 1
 alone, and an event in cone below ``THRESHOLD_LOW`` still sets bit 4.
 
@@ -241,7 +241,7 @@ alone, and an event in cone below ``THRESHOLD_LOW`` still sets bit 4.
 
    * - Bit
      - Release 1.5 and earlier
-     - Release 1.6
+     - Release 1.6 and later
    * - 1
      - ``T ≥ THRESHOLD_HIGH``
      - ``T ≥ THRESHOLD_HIGH`` and bit 0
@@ -249,13 +249,13 @@ alone, and an event in cone below ``THRESHOLD_LOW`` still sets bit 4.
      - both views valid and ``|slope| ≤ SLOPE_LIMIT`` in both
      - the same, and bit 0
 
-Both releases compare with the event's own copies of the registers.
-Everything else is the same in both releases: the other fields,
+Every release compares with the event's own copies of the registers.
+Everything else is the same in every release: the other fields,
 ``trig_energy_o`` (bits 1:0 of the word), ``TRIGGER_COUNT`` (words with bit 0
 set), the strobes and the latencies. For example, with ``THRESHOLD_LOW`` = 0x8000,
 ``THRESHOLD_HIGH`` = 0x4000 and ``T`` = 0x6000, bits 1:0 are 10 in release
-1.5 and 00 in release 1.6. With ``THRESHOLD_HIGH`` at or above
-``THRESHOLD_LOW`` bit 1 is the same in both, while bit 4 differs for every
+1.5 and 00 from release 1.6. With ``THRESHOLD_HIGH`` at or above
+``THRESHOLD_LOW`` bit 1 is the same in every release, while bit 4 differs for every
 event in cone whose ``T`` lies below ``THRESHOLD_LOW``.
 
 Latency
@@ -614,11 +614,12 @@ performed. Notes on each reset alone:
   readout word offered before that edge can still be taken at it. The
   event builder must observe ``rst_ni`` and discard a partial event that it
   holds, or it would join the rest of the next event to it. A table access
-  accepted before the compute reset completes (its memory cycle is not cut,
-  because the table request, its one-shot and the capture register are not
-  cleared by ``rst_ni`` and the memory's gate is open during the reset),
-  while ``HALTED`` reads 0 during the reset, so a new table access gets
-  SLVERR. The AXI side goes on serving requests, and the counters are
+  accepted before the compute reset completes with its own memory cycle, and
+  so does the lane's next one. The table request, the lane's one-shot and
+  busy flag and the capture register are not cleared by ``rst_ni``, and the
+  memory's gate is open during the reset and at the edge after every edge
+  that sees a request. ``HALTED`` reads 0 during the reset, so a new table
+  access gets SLVERR. The AXI side goes on serving requests, and the counters are
   cleared at the first edge in reset.
 * ``axi_rst_ni`` alone: ``RUN`` is cleared one ``axi_clk`` edge before the
   thresholds and limits return to their reset values, so ``fe_ready_o`` has
@@ -650,7 +651,12 @@ table write's address from its data and takes a table write's address and
 data at the 1st and 2nd edges of an AXI reset. ``test=reset_table`` also
 writes ``RUN`` = 1 at every offset around an AXI reset alone, and
 ``test=reset_compute`` lets the front end offer beats at the 1st and 2nd
-edges after ``rst_ni`` is sampled low.
+edges after ``rst_ni`` is sampled low. ``test=reset_compute`` also takes a
+table write and a table read together at every ``clk`` edge from three
+before to three after ``rst_ni`` is sampled low, with the pin low for 4, 5
+and 6 cycles in both modes, and then writes and reads another word of the
+write's lane. ``test=reset_table`` takes such a pair two, one and zero
+``axi_clk`` edges before ``axi_rst_ni`` is first sampled low, in both modes.
 
 In test mode (``test_mode_i`` = 1) both synchronizers are bypassed and the
 pins act as synchronous resets directly. Every effect in the table above,

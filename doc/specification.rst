@@ -462,76 +462,36 @@ database. ``make signoff`` rebuilds the block from a clean checkout to GDS
 and runs the command and the scripts. Every target still missed is listed in
 signoff/pending with its figure until it is met.
 
-Metal-only revision
--------------------
+Metal-only changes
+------------------
 
-Release 1.5 is frozen for tape-out. Release 1.6 changes its function by a
-metal-only ECO on release 1.5's routed database: bits 1 and 4 of the trigger
-word become subsets of bit 0 (*Interface of CALTRG*, Trigger word). At gate
-level this is three AND gates from the spares. In release 1.5's netlist the
-comparator's ``energy_bits[1]`` net feeds only ``held_energy[1]``, and
-``trig_energy_o[1]`` reads the comparison's other polarity, so one AND gates
-``energy_bits[1]`` with ``energy_bits[0]`` and another gates the D input of
-``trig_energy_o[1]`` with ``energy_bits[0]``. The third gates the D input of
-``trig_word_o[4]`` with the D input of ``trig_word_o[0]``. No register,
-strobe or latency changes.
+A change of function after a release can be made in the metal layers alone,
+with the spare cells. Release 1.6 was made so from release 1.5: bits 1 and 4
+of the trigger word became subsets of bit 0 (*Interface of CALTRG*, Trigger
+word), with three spare AND2 cells and 11 nets routed again on Metal1 to
+Metal4, while every cell and every layer from Via4 up stayed as released
+(*Metal-only ECO of release 1.6* in ``runs/``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 39 39
+Release 1.7 is laid out again from synthesis. Its RTL carries release 1.6's
+function and two repairs of table accesses around resets (*Interface of
+CALTRG*, Resets), so its layout does not derive from release 1.5's and the
+release 1.6 ECO does not apply to it. That ECO stays in ``eco/`` and runs
+from a checkout of commit c83ddc0, whose ``rtl/`` holds release 1.5's
+sources and whose Makefile includes ``eco/eco.mk`` and ``eco/function.mk``.
+There the change to the RTL, the model, the cases and the bench is one patch,
+``eco/trigger_subset.patch``, which ``make eco-source`` applies to a copy of
+the sources, and ``signoff/caltrg_metal.toml`` signs off the revision with
+the same locked limits and a ``[frozen]`` table.
 
-   * -
-     - Release 1.5
-     - Release 1.6
-   * - bits 1 and 4
-     - compared without bit 0
-     - subsets of bit 0
-   * - RTL, model, cases, bench
-     - ``rtl/``, ``model/``, ``tests/cases/``, ``tb/`` as they stand
-     - the same with ``eco/trigger_subset.patch`` applied
-   * - synthesis
-     - ``make synth``
-     - ``make eco-synth``
-   * - sign-off configuration
-     - ``signoff/caltrg.toml``
-     - ``signoff/caltrg_metal.toml``, with the same locked limits
-
-Release 1.5's RTL and scripts stay as they are, so that make rebuilds its
-database. The change to the RTL, the reference model, the generated cases and
-the bench is therefore kept as one patch, and ``make eco-source`` applies it
-to a copy of the sources in ``build/eco/source``. The copy starts from an
-empty folder each time, and a hunk that does not apply exactly fails the
-target. The copy gets its own ``design.json`` (written by
-``eco/source_design.py``), because sign-off reads every path in it from the
-project root and runs the bench there. Its paths point
-into the copy, and the bench is given the copy's case folder
-(``CALTRG_CASES``). ``make eco-synth`` runs the flow's own synthesis on the
-copy (its RTL list is given to the flow on the command line, so the flow's
-files stay those of release 1.5) in
-``build/eco/flow``, and that netlist is the revision's reference for
-equivalence. To change the revision, apply the patch to a checkout, edit,
-regenerate the cases with the patched ``tests/gen_cases.py``, write the
-patch again with ``git diff`` from the repository root, and check out the
-release's files again.
-
-CI runs the revision's model tests, checks its cases against its generator
-(``make eco-model``) and runs its bench, coverage and mutants
-(``make eco-mutants``). ``make eco-bench-old`` runs the revision's bench and
-cases on release 1.5's RTL and passes only when the bench fails there, which
-shows that the bench tells the two rules apart.
-
-The layout stage (``make metal``, ``eco/eco.mk``) starts from the rebuilt
-release 1.5 database and first holds it to the release's committed
-fingerprint (``eco/release-1.5.fingerprint.gz``) on every instance and every
-GDS layer, and stops on a difference. It then finds the three registers and
-their data nets by query, connects the nearest free spare AND2 for each, and
-routes only the nets whose pins changed, on Metal2 to Metal4, in a scratch
-session where every other net is held as special wiring. Their routes are
-copied into the patched database, a spare diode is connected where a new
-net breaks the antenna rule, and the flow's final steps write the revision
-as the flow variant ``metal``. No cell is added, moved or resized, so every
-layer under Metal1 stays as released, and every layer from Via4 up is held
-as well. ``make masks`` compares the revision's GDS with the fingerprint and
-with the rebuilt release layer by layer, lists the masks to remake and fails
-on any layer under Metal1. *Metal-only ECO of release 1.6* in ``runs/``
-records the stage's steps and figures.
+The layout stage of that ECO (``make metal``) starts from the rebuilt release
+database and holds it to the release's committed fingerprint
+(``eco/release-1.5.fingerprint.gz``) on every instance and every GDS layer.
+It then finds the changed registers and their data nets by query, connects
+the nearest free spares of the kinds needed, and routes only the nets whose
+pins changed, on Metal2 to Metal4, with every other net held as special
+wiring. A spare diode is connected where a new net breaks the antenna rule.
+``make masks`` compares the revision's GDS with the fingerprint and the
+rebuilt release layer by layer and fails on any layer under Metal1. A
+metal-only change of a later release needs that release's own fingerprint,
+which ``make fingerprint`` writes from its build into the file that
+``OWN_FINGERPRINT`` names.

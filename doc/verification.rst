@@ -49,7 +49,9 @@ Bench runs
        write and of a register write, with requests taken up to the edge that
        clears the readies, a write whose data an AXI reset cuts off, a compute
        reset between a table write's address and data, then all 768 words
-       read back (DR-3, RV-4, RV-6)
+       read back, and a table write and read taken together two, one and
+       zero ``axi_clk`` edges before an AXI reset, in test and functional
+       mode (DR-3, RV-4, RV-6)
    * - ``test=config``
      - thresholds and limits written inside events, each event judged with
        its own copies, and a ``THRESHOLD_LOW`` write taking effect from two
@@ -59,7 +61,11 @@ Bench runs
        readout model dropping its partial event, beat 0 taken one edge after
        the first edge out of reset, an access in the first cycle after the
        reset, and ``STATUS`` and both counters read at every ``axi_clk`` edge
-       around a reset that follows an event with bit 0 set (DR-6, SR-5)
+       around a reset that follows an event with bit 0 set, and a table
+       write and read taken together from three ``clk`` edges before to three
+       after ``rst_ni`` is sampled low, for resets of 4, 5 and 6 cycles in
+       test and functional mode, each followed by another write and read of
+       the lane (DR-6, SR-5, RV-4)
    * - ``test=reset_axi``
      - ``axi_rst_ni`` in mid-traffic and at an event boundary with
        ``fe_ready_o`` high, and ``STATUS`` once ``HALTED`` has risen after

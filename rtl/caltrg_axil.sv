@@ -223,6 +223,7 @@ module caltrg_axil
   // falls, because the lane only serves a request that it has seen rise.
   logic       table_reset;
   logic       reset_late;
+  logic       reset_later;
   logic       table_busy;
   logic       read_table_take;
   logic       write_table_now;
@@ -255,13 +256,16 @@ module caltrg_axil
   assign read_collect_next = (table_busy & ~table_write & ~table_reset) ? table_req : 4'd0;
   assign write_deferred_next = ~table_reset & ~deferred_start & (write_deferred | (write_table_start & read_table_take));
 
-  // A write accepted just before the reset takes effect still reaches its
-  // memory, so the sequence is cleared one edge after the rest of the slave.
+  // A table write accepted before the reset still reaches its memory, also
+  // one deferred behind a read. That write can start at the edge after the
+  // readies are cleared, which in test mode is already the second edge in
+  // reset, so the sequence is cleared only from the third.
   always_ff @(posedge clock) begin
     reset_late <= reset;
+    reset_later <= reset_late;
   end
 
-  assign table_reset = reset & reset_late;
+  assign table_reset = reset & reset_late & reset_later;
 
   // Pending outlasts the request by one edge, so admission stays closed until
   // the lane has seen the request fall.

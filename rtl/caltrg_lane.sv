@@ -106,12 +106,11 @@ module caltrg_lane
     table_taken <= table_req;
   end
 
+  // Busy has no reset either. It keeps the gate open for the edge after each
+  // request edge, which is the edge that disarms the one-shot, and a reset
+  // that removed that edge would leave the next request without its cycle.
   always_ff @(posedge sram_clk) begin
-    if (reset) begin
-      sram_busy <= 1'b0;
-    end else begin
-      sram_busy <= beat_valid | table_req;
-    end
+    sram_busy <= beat_valid | table_req;
   end
 
   // Stage valids

@@ -265,9 +265,26 @@ if { $worst > $::env(CALTRG_SPARE_LIMIT) } {
 
 # Rows and the tap cells on them
 set row_orients [dict create]
+set row_spans [dict create]
 foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
   dict set row_orients $row_y [$row getOrient]
+  set box [$row getBBox]
+  dict lappend row_spans $row_y [list [$box xMin] [$box xMax]]
+}
+
+proc row_covers { y x0 x1 } {
+  global row_spans
+  if { ![dict exists $row_spans $y] } {
+    return 0
+  }
+  foreach span [dict get $row_spans $y] {
+    lassign $span span_x0 span_x1
+    if { $span_x0 <= $x0 && $span_x1 >= $x1 } {
+      return 1
+    }
+  }
+  return 0
 }
 set fixed [dict create]
 foreach inst [$block getInsts] {
@@ -316,9 +333,22 @@ foreach site $sites {
   lassign $site x y fenced
   set prefix spare_$count
   set left [expr { $core_x0_dbu + round(($x - $group_width / 2 - $core_x0) / $site_width) * $site_dbu }]
-  set bottom [expr { $core_y0_dbu + round(($y - $row_height - $core_y0) / $row_height) * $row_dbu }]
-  if { ![dict exists $row_orients $bottom] || ![dict exists $row_orients [expr { $bottom + $row_dbu }]] } {
-    utl::error FLW 933 "spare group $count at $x $y has no two rows"
+
+  # The nearest two rows that both run under the whole group. A group pushed
+  # off an SRAM's halo can round into it, where rows stand only between the
+  # macros, and a row of that height elsewhere does not make the site legal.
+  set nearest [expr { $core_y0_dbu + round(($y - $row_height - $core_y0) / $row_height) * $row_dbu }]
+  set right [expr { $left + $group_dbu }]
+  set bottom ""
+  foreach step { 0 1 -1 2 -2 } {
+    set lower [expr { $nearest + $step * $row_dbu }]
+    if { [row_covers $lower $left $right] && [row_covers [expr { $lower + $row_dbu }] $left $right] } {
+      set bottom $lower
+      break
+    }
+  }
+  if { $bottom eq "" } {
+    utl::error FLW 933 "spare group $count at $x $y has no two rows under it"
   }
   set cursor $left
   set row_y $bottom
@@ -338,6 +368,9 @@ foreach site $sites {
     }
     set inst [odb::dbInst_create $block $master ${prefix}_$kind]
     set cursor [place_spare $inst $cursor $row_y]
+    if { ![row_covers $row_y [expr { $cursor - [$master getWidth] }] $cursor] } {
+      utl::error FLW 935 "spare ${prefix}_$kind at $x $y lies off its row"
+    }
     lappend group_insts $inst
     foreach iterm [$inst getITerms] {
       if { [$iterm isInputSignal] } {

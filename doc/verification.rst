@@ -214,8 +214,10 @@ it and the mutant patches below ahead of the mutants.
 Mutant patches
 ~~~~~~~~~~~~~~
 
-The survivors of sign-off's mutant check that only the gating bench can see
-are kept as patches in ``tests/cases/mutants``. ``make gating-mutants`` copies
+The survivors of sign-off's mutant check that only the gating bench could
+see are kept as patches in ``tests/cases/mutants``. Two of them, default 13
+and seed 4's 18, are now caught by the sign-off bench as well, and their
+patches stay. ``make gating-mutants`` copies
 ``rtl/`` to ``build/gating-mutants/NAME/``, applies each ``*.patch`` there with
 ``patch -p1`` and runs ``tb/gating.py --rtl`` on the copy with ``-j 2``. It
 prints one line per patch, and a patch passes when at least one run ends in
@@ -236,8 +238,8 @@ through the ``LANE`` parameter (``LANE == 2 ? mutated : original``).
      - default draw 13: ``axi_gate.enable`` stuck at 1 (pin ``GATE`` of the
        gate cell, patched at the instance's ``enable``)
      - AXI gate, in all twelve runs
-   * - ``default-20-lane-2-read-strobe``
-     - default draw 20: ``table_strobe & !table_write`` stuck at 1 in lane
+   * - ``default-19-lane-2-read-strobe``
+     - default draw 19: ``table_strobe & !table_write`` stuck at 1 in lane
        2's ``sram_read`` (``caltrg_lane.sv`` line 78)
      - strobe pairs (read strobe without the enable), in all twelve runs
    * - ``seed-2-00-lane-2-table-taken``
@@ -249,12 +251,15 @@ through the ``LANE`` parameter (``LANE == 2 ? mutated : original``).
      - seed 3, 9: ``compute_reset_early`` stuck at 1 in
        ``compute_resetting``, which holds every compute gate open
      - idle gates, in all twelve runs
+   * - ``seed-4-18-axi-gate-table-pending``
+     - seed 4, 18: ``table_pending`` stuck at 1 in the AXI gate enable
+     - AXI gate, in all twelve runs
 
 The places come from ``mutants/mutants.csv`` of
 ``signoff run signoff/caltrg.toml --only design,bench,coverage,mutants -j 2``
-with the default draw, ``--seed 2`` and ``--seed 3``, which listed the same
-survivors as the Mutants section below. The four patches together take
-about 2 minutes (29 to 31 s each at ``-j 2``), so ``make ci`` runs
+with the default draw and seeds 2 to 4 on earlier RTL. The places of
+default 19, seed 2's 0 and seed 3's 9 are those of the Mutants section
+below. The five patches together take about 2 minutes (29 to 31 s each at ``-j 2``), so ``make ci`` runs
 ``gating-mutants`` after ``gating``.
 
 Seed 2's mutant 0 is the test of the exact table-cycle rule. With its patch
@@ -292,16 +297,20 @@ Mutants
 -------
 
 Sign-off's mutant check counts the sign-off bench alone. The figures below
-come from the six draws on the bench of commit dec5649, whose sign-off bench
-and RTL are those of the release::
+come from the six draws on the RTL and bench of commit 75f75ec, which are
+the release's::
 
-   signoff run signoff/caltrg.toml --only design,bench,coverage,mutants -j 2 --out build/signoff/default
-   signoff run signoff/caltrg.toml --only design,bench,coverage,mutants -j 2 --seed N --out build/signoff/sN
+   signoff run signoff/caltrg.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/mutants
+   signoff run signoff/caltrg.toml --only design,bench,coverage,mutants -j 6 --seed N --out build/signoff/mutants-sN
 
 with ``N`` from 1 to 5. Every run passed both bars (26 of 30 and 14 of 20),
 and coverage stayed at 100% of lines and branches with the one excluded
-line. The last column gives the same draw on the bench of release 1.3
-(commit 3e560ae, ``-j 4``), where seed 4 missed the first bar.
+line. The last column gives the same draw on the RTL and bench of release
+1.5 with release 1.6's patch. Default 13 and seed 4's 18, two mutants of
+the AXI gate's enable, no longer survive. They
+are now caught by ``test=reset_both``. Their gating patches stay in the
+gating bench. Default 19 is the former default 20, renumbered because the draw
+changed with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -311,11 +320,11 @@ line. The last column gives the same draw on the bench of release 1.3
      - All modules
      - Control logic
      - Survivors
-     - Release 1.3, all and control
+     - Release 1.6's patched copy, all and control
    * - default
-     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
      - 19 of 20 (95%)
-     - 13, 20, 95
+     - 19, 95
      - 28 of 30, 19 of 20
    * - seed 1
      - 29 of 30 (96.7%)
@@ -333,15 +342,15 @@ line. The last column gives the same draw on the bench of release 1.3
      - 0, 9, 21, 91, 108
      - 27 of 30, 18 of 20
    * - seed 4
-     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
      - 20 of 20 (100%)
-     - 8, 18
-     - 25 of 30, 20 of 20
+     - 8
+     - 28 of 30, 20 of 20
    * - seed 5
      - 29 of 30 (96.7%)
      - 18 of 20 (90%)
      - 10, 108, 109
-     - 27 of 30, 18 of 20
+     - 29 of 30, 18 of 20
 
 Each survivor has one answer, listed in this order of preference: a bench
 check that fails with the mutant applied, a check of the gating bench on a
@@ -354,12 +363,9 @@ patch of the mutant, or a proof that the block's outputs do not change.
    * - Mutant
      - Change
      - Answer
-   * - default 13
-     - AXI gate enable stuck at 1
-     - AXI gate check of the gating bench, patch ``default-13-axi-gate-enable``
-   * - default 20
+   * - default 19
      - ``table_strobe & !table_write`` stuck at 1 in lane 2's ``sram_read``
-     - strobe pairs check of the gating bench, patch ``default-20-lane-2-read-strobe``
+     - strobe pairs check of the gating bench, patch ``default-19-lane-2-read-strobe``
    * - default 95, seed 1 99
      - ``layer_valid && layer_first`` inverted as the load condition of ``parked_s``
      - proof ``default-95`` on the fit unit
@@ -390,9 +396,6 @@ patch of the mutant, or a proof that the block's outputs do not change.
    * - seed 4 8
      - ``held_energy[0]`` inverted at its flop output
      - proof ``seed4-8`` on the trigger unit, word-spacing check of the gating bench
-   * - seed 4 18
-     - ``table_pending`` stuck at 1 in the AXI gate enable
-     - AXI gate check of the gating bench, patch ``seed-4-18-axi-gate-table-pending``
    * - seed 5 10
      - ``held_peak_crystal[0]`` inverted at its flop output
      - proof ``seed5-10`` on the trigger unit, word-spacing check of the gating bench
@@ -1245,114 +1248,53 @@ Gate-level simulation of the synthesized and final netlists, equivalence
 and the four-state, scan-shift and power scripts on the final layout are
 part of ``make signoff``. Their results are in the run records in ``runs/``.
 
-Release 1.6
------------
+Trigger-word subsets
+--------------------
 
-Release 1.6 makes bits 1 and 4 of the trigger word subsets of bit 0
-(*Interface of CALTRG*, Trigger word). Its RTL, model, cases and bench are
-release 1.5's with ``eco/trigger_subset.patch`` applied, and they are
-checked on that copy with ``signoff/caltrg_metal.toml`` (*CALTRG design
-specification*, Metal-only revision). The patch changes the bench in three
+From release 1.6 bits 1 and 4 of the trigger word are subsets of bit 0
+(*Interface of CALTRG*, Trigger word). The bench checks the rule in three
 places:
 
 - The four unit-table events of ``test=corners`` expect bit 4 clear where
   bit 0 is clear (``0xFDF9016C``, ``0x0002007F``, ``0xFFFD006C``,
-  ``0x0205006C``, from the patched model).
+  ``0x0205006C``, from the model).
 - Where ``THRESHOLD_LOW`` is 0xFFFFFF at an event's copy edge, the bench
   clears bits 0, 1 and 4 of the expected word. Where it is 0, bit 0 is set
   and bits 1 and 4 are those of the case word, which is only known when the
   case word has bit 0 set. The copy-edge trials of ``test=config`` therefore
   draw such events, and any other event fails the run.
-- The case folder is ``CALTRG_CASES``, by default ``tests/cases/``, because
-  sign-off runs the bench in the project root and the patched cases lie in
-  the copy.
+- The generator adds three ``corners`` events on a shower in cone:
+  ``THRESHOLD_HIGH`` one below the tower sum with ``THRESHOLD_LOW`` one above
+  it (word bits 4, 1 and 0 all clear), at it (all set), and the two
+  thresholds in the normal order (bits 4 and 0 set).
 
-The generator adds three ``corners`` events on a shower in cone:
-``THRESHOLD_HIGH`` one below the tower sum with ``THRESHOLD_LOW`` one above
-it (word bits 4, 1 and 0 all clear), at it (all set), and the two thresholds
-in the normal order (bits 4 and 0 set). With release 1.5's RTL the patched
-bench fails nine of its twelve runs (*Release 1.6 function on a patched
-copy*, in ``runs/``), and with the patched RTL it passes all twelve.
+The case folder is ``CALTRG_CASES``, by default ``tests/cases/``, so that
+the own scripts can run a copy's bench on its own cases. With release 1.5's
+RTL this bench fails nine of its twelve runs (*Release 1.6 function on a
+patched copy*, in ``runs/``).
 
-In the release 1.6 build the revision's sign-off ran the patched bench on
-the revision's netlists as well (``gatesim`` 24 of 24), ``equiv`` compared
-the netlist with the patched copy's synthesis and ``rtl`` with the patched
-RTL (*Release 1.6* in ``runs/``).
+Table accesses around resets
+----------------------------
 
-Mutants of release 1.6
-~~~~~~~~~~~~~~~~~~~~~~
+Two trials hold every accepted table access to its memory cycle around a
+reset, in both modes. ``test=reset_compute`` takes a table write and a table
+read at one ``axi_clk`` edge with ``RUN`` at 0, from three ``clk`` edges
+before to three after the edge that samples ``rst_ni`` low, with the pin low
+for 4, 5 and 6 cycles. The read goes to the written word, to another word of
+its lane or to another lane, and about a quarter of the writes leave a byte
+out. Once ``HALTED`` reads 1 again, the trial writes another word of the
+write's lane, reads it twice and reads both words of the pair. Where the
+deferred write's request falls at the last edge in reset (the pair at L, L +
+1 and L + 2 for 4, 5 and 6 cycles in functional mode, at L - 3, L - 2 and
+L - 1 in test mode), one more trial reads the lane first. The first trial is
+lane 2 word 180 (0xA5A55A5A) beside a read of the same word at L of a
+4-cycle reset, then word 39 (0x3C3CC3E4).
 
-The six draws of the Mutants section were run on the patched copy:
-
-.. code-block:: text
-
-   make eco-mutants NUM_CORES=6
-   signoff run signoff/caltrg_metal.toml --only design,bench,coverage,mutants -j 6 --seed N --out build/signoff/metal-sN
-
-The default draw of release 1.5 was run beside it with ``make mutants
-NUM_CORES=6``.
-
-Every draw passed both bars with coverage at 100% of lines and branches
-(one excluded line), and every draw left exactly the survivors of release
-1.5 (the Mutants section, whose RTL and bench are those of release 1.5). The
-default draw of release 1.5 gave the same 28 of 30, 19 of 20 and survivors.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 18 18 26 24
-
-   * - Draw
-     - All modules
-     - Control logic
-     - Survivors
-     - Release 1.5, all and control
-   * - default
-     - 28 of 30 (93.3%)
-     - 19 of 20 (95%)
-     - 13, 20, 95
-     - 28 of 30, 19 of 20
-   * - seed 1
-     - 29 of 30 (96.7%)
-     - 19 of 20 (95%)
-     - 5, 99
-     - 29 of 30, 19 of 20
-   * - seed 2
-     - 27 of 30 (90%)
-     - 20 of 20 (100%)
-     - 0, 12, 27
-     - 27 of 30, 20 of 20
-   * - seed 3
-     - 27 of 30 (90%)
-     - 18 of 20 (90%)
-     - 0, 9, 21, 91, 108
-     - 27 of 30, 18 of 20
-   * - seed 4
-     - 28 of 30 (93.3%)
-     - 20 of 20 (100%)
-     - 8, 18
-     - 28 of 30, 20 of 20
-   * - seed 5
-     - 29 of 30 (96.7%)
-     - 18 of 20 (90%)
-     - 10, 108, 109
-     - 29 of 30, 18 of 20
-
-No survivor is new, so the revision needs no new test. The answers of the
-Mutants section stand, and seed 4's 8 and seed 5's 10 lie in the trigger
-unit that the patch changes. ``held_energy[0]`` now also feeds bit 4, and
-its stored bit still reads right after the even number of edges that the
-spacing rule gives, so we ran both trigger-unit proofs again on the copy,
-where their scripts read the patched ``caltrg_trigger.sv``:
-
-.. code-block:: text
-
-   cd build/eco/source/tests/formal && sby -f seed4-8.sby -d ../../../formal/seed4-8
-   SBY [../../../formal/seed4-8] DONE (PASS, rc=0)        (2 s)
-   SBY [../../../formal/seed5-10] DONE (PASS, rc=0)       (2 s)
-
-No draw placed a mutant on either new AND gate. The old RTL is itself the
-mutant that drops both, and ``make eco-bench-old`` shows the bench failing on
-each bit alone: on bit 1 in the ``config`` events and on bit 4 in the
-``random`` and ``corners`` events. The gating bench and the other proofs
-were not run on the copy, because the patch touches neither the gates nor
-the units that they cover.
+``test=reset_table`` takes such a pair two, one and zero ``axi_clk`` edges
+before ``axi_rst_ni`` is first sampled low, under an AXI reset of minimum
+length, in test and functional mode, and reads both words back. Its first
+trial is lane 0 word 34 (0x5AA5A55A) beside a read of lane 1 word 34 one
+edge before a test-mode reset. Every response and word read is judged by
+the bench's model, which performs every table access answered OKAY and every
+accepted table write. On the RTL of commit 1d4e82e, which is release 1.6's,
+the trials fail in both runs (*Release 1.7* in ``runs/``).

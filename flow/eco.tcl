@@ -116,6 +116,40 @@ if { $round == 1 } {
 read_extracted $results/$source
 step_done open
 
+# Root chain of axi_clk on the routed trees
+# The tree stage sizes the chain on placement estimates and leaves clk 0.2 ns
+# behind axi_clk there for what routing takes off clk. That shift was 0.18 to
+# 0.21 ns in earlier builds but 0.08 ns in the first layout of release 1.7,
+# which left clk 0.103 ns behind at slow. Where the slow gap is more than
+# 0.05 ns off, the chain's first cell, which drives only the next one, takes
+# whichever of the tree stage's cells brings the gap nearest to zero.
+if { $mode eq "caltrg_func" } {
+  set port_net [[$block findBTerm axi_clk_i] getNet]
+  set first ""
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isInputSignal] && [string match axi_clock_delay_* [[$iterm getInst] getName]] } {
+      set first [$iterm getInst]
+    }
+  }
+  set gap [expr { [mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow] }]
+  puts [format "axi_clk root chain: clk - axi_clk %+.3f ns slow on extracted parasitics" $gap]
+  if { $first ne "" && abs($gap) > 0.05 } {
+    set cell [get_cells [$first getName]]
+    set best [list [[$first getMaster] getName] $gap]
+    foreach master { sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 } {
+      replace_cell $cell $master
+      set trial [expr { [mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow] }]
+      if { abs($trial) < abs([lindex $best 1]) } {
+        set best [list $master $trial]
+      }
+    }
+    replace_cell $cell [lindex $best 0]
+    puts [format "axi_clk root chain: %s takes %s, clk - axi_clk %+.3f ns slow, %+.3f ns fast" \
+      [$first getName] [lindex $best 0] [lindex $best 1] \
+      [expr { [mean_clock_arrival clk fast] - [mean_clock_arrival axi_clk fast] }]]
+  }
+}
+
 # Hold delay cells go in with a margin of 0.1 ns, because a trial of this
 # ECO lost 95 ps of hold between the estimates of the rerouted nets and their
 # extraction. The shift pass takes a small margin of 0.03 ns: its delay cells

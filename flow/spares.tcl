@@ -110,7 +110,11 @@ proc free_point { x y } {
 # Groups stand on a diamond lattice: rows every pitch, and along each row
 # every two pitches, shifted by one pitch from row to row. Every point of the
 # core is then within one pitch, Manhattan, of a lattice point. Rows and
-# columns start on the core's edges, so the edges are covered as well.
+# columns start on the core's bottom and left edges and run one pitch past
+# its top and right edges, and a point outside is moved onto the edge, so
+# every edge is covered like the middle. With the last row inside the core,
+# a clock buffer of the fit unit that the tree put on the top edge was
+# 103.2 um from every group, in a strip that no placed cell had needed.
 lassign $::env(CALTRG_SPARE_PITCH) pitch_x pitch_y
 set reach $::env(CALTRG_SPARE_REACH)
 set half_x [expr { $group_width / 2 + 1 }]
@@ -137,9 +141,9 @@ proc add_site { x y fenced spacing } {
 # step below adds where they are needed.
 lappend obstacles $fence
 set sites {}
-for { set row 0 } { $core_y0 + $row * $pitch_y <= $core_y1 + $pitch_y / 2 } { incr row } {
+for { set row 0 } { $core_y0 + $row * $pitch_y < $core_y1 + $pitch_y } { incr row } {
   set y [expr { $core_y0 + $row * $pitch_y }]
-  for { set x [expr { $core_x0 + ($row % 2) * $pitch_x }] } { $x <= $core_x1 + $pitch_x / 2 } \
+  for { set x [expr { $core_x0 + ($row % 2) * $pitch_x }] } { $x < $core_x1 + $pitch_x } \
     { set x [expr { $x + 2 * $pitch_x }] } {
     set x [expr { min(max($x, $core_x0 + $half_x), $core_x1 - $half_x) }]
     set y [expr { min(max($y, $core_y0 + $half_y), $core_y1 - $half_y) }]

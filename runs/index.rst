@@ -278,12 +278,14 @@ on the extracted final database; the working build's sign-off also passed 27 oth
 failed ``gatesim`` on a bench fault that was then fixed (see *Closure on
 the frozen RTL*).
 
-RTL freeze is at commit 1257aa0. One RTL change followed it, with a report as
-its reason: each lane's own beat-index register (review row IR-3, commit
-61a8eca). The outline is frozen with the RTL (die 1,567.20 x 990.36 um, core
-1,547.04 x 967.68 um). ``runs/signoff.csv`` holds the figures of release 1.5 (rows ``caltrg``),
-written by ``signoff run --record`` on the database of the candidate build
-of commit 9586a06, whose flow files are the release's, and the release
-build's sign-off runs compared with it and passed the record check with the
-same figures to the last digit. Its rows ``caltrg_metal`` hold the figures of
-release 1.6, written the same way on the candidate's revision.
+RTL freeze is at commit 1257aa0. Three RTL changes followed it, each with a
+report as its reason: each lane's own beat-index register (review row IR-3,
+commit 61a8eca), the trigger-word subsets of release 1.6 (commit 1d4e82e)
+and the table-access repairs of release 1.7 (commit 75f75ec). The outline is
+frozen with the RTL (die 1,567.20 x 990.36 um, core 1,547.04 x 967.68 um).
+``runs/signoff.csv`` holds the figures of release 1.7 (rows ``caltrg``),
+written by ``signoff run --record`` on the database of the third candidate
+layout of release 1.7, whose flow files are the release's and whose RTL
+differs from it only in the wording of one comment. Its rows
+``caltrg_metal`` hold the figures of release 1.6, written the same way on
+the revision of the release 1.5 candidate.

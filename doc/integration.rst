@@ -114,10 +114,10 @@ beat taken as beat 0, and every later event would straddle two real events.
 
 The event builder must observe ``rst_ni`` as well. A compute reset loses the
 events that wait in the readout buffer and cuts the event that is being read.
-When ``rst_ni`` is asserted the builder must discard the partial event that it
-holds, that is, every word received since the last ``rd_last_o``. Otherwise
-it joins the start of that event to the rest of the next one. The trigger
-outputs of the events still in the pipeline are lost as well.
+When ``rst_ni`` is released, the builder discards every word received since
+the last ``rd_last_o``. Otherwise it joins the start of that event to the
+rest of the next one. The trigger outputs of the events still in the
+pipeline are lost as well.
 
 Test mode
 ---------

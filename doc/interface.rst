@@ -112,7 +112,8 @@ toward the event that starts after the reset.
 
 * Inside an event (after beat 0 is accepted and until beat 47 is accepted)
   ``fe_ready_o`` is 1, so the front end may send at any rate and the block
-  never stalls it.
+  never stalls it. The edge that accepts beat 47 loads ``fe_ready_o`` by the
+  boundary rule below.
 * At an event boundary ``fe_ready_o`` is 1 exactly when ``CTRL.RUN`` is 1, the
   readout buffer has room for a whole event and no table access is pending.
   A table access is pending from the ``axi_clk`` edge that takes it until the
@@ -195,7 +196,7 @@ from −1 to −16 give a Q3.4 field of −1.
 A valid view is contained when the fitted line ``x(z) = intercept + slope·z``
 (exact, in Q8.8) lies within ``−128 ≤ x(z) ≤ 2944`` (−0.5 to 11.5 crystal
 pitches) at the view's first and last layer: ``z`` = 0 and 6 in the x view,
-1 and 7 in the y view.
+1 and 7 in the y view. An invalid view is not contained.
 
 Trigger word
 ------------
@@ -460,11 +461,12 @@ edge that takes its address. Requests taken at different edges take effect
 in the order of those edges, so a read taken between a write's address and
 its data returns the old value.
 
-A table access holds off every channel. From the edge that takes it until the
-edge that loads its response, every ready is 0, so two table accesses never
-overlap in a memory. The master can first take a response at the following
-``axi_clk`` edge, counted from the edge that takes the request (for a write,
-the edge at which it is complete):
+A table access holds off every channel. From the edge that takes it through
+the edge before the one that loads its response, every ready is loaded with
+0. At the response edge the readies follow their usual rules. Two table
+accesses therefore never overlap in a memory. The master can first take a
+response at the following ``axi_clk`` edge, counted from the edge that takes
+the request (for a write, the edge at which it is complete):
 
 .. list-table::
    :header-rows: 1
@@ -595,9 +597,11 @@ well as its release, happens at a clock edge of its own domain.
      - ``fe_ready_o``, ``rd_valid_o`` and the strobes 0
      - ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` 0
 
-No port accepts a transfer while the logic behind it is in reset. The AXI
-readies may be loaded with 1 at the last edge in reset, so that a transfer
-can be accepted at the first edge out of reset. ``fe_ready_o`` and
+No port accepts a transfer while the logic behind it is in reset. A reset
+may be asserted again at any time after its release. The later pulse's
+effects then take precedence over the rules for leaving the earlier one.
+The AXI readies may be loaded with 1 at the last edge in reset, so that a
+transfer can be accepted at the first edge out of reset. ``fe_ready_o`` and
 ``HALTED`` are loaded from the state before the first edge out of reset, so
 with ``RUN`` at 1 ``fe_ready_o`` is 1 from that edge and the first beat is
 accepted one edge later. A transfer at the 2nd edge after the pin is sampled
@@ -612,9 +616,10 @@ performed. Notes on each reset alone:
   the reset is lost, with any words of it not yet read. A trigger result
   loaded up to the 2nd edge after the pin is sampled low still appears, and a
   readout word offered before that edge can still be taken at it. The
-  event builder must observe ``rst_ni`` and discard a partial event that it
-  holds, or it would join the rest of the next event to it. A table access
-  accepted before the compute reset completes with its own memory cycle, and
+  event builder must observe ``rst_ni``. When ``rst_ni`` is released, the
+  builder discards every word received since the last ``rd_last_o``, or it
+  would join the rest of the next event to it. A table access accepted
+  before the compute reset completes with its own memory cycle, and
   so does the lane's next one. The table request, the lane's one-shot and
   busy flag and the capture register are not cleared by ``rst_ni``, and the
   memory's gate is open during the reset and at the edge after every edge
@@ -662,7 +667,9 @@ In test mode (``test_mode_i`` = 1) both synchronizers are bypassed and the
 pins act as synchronous resets directly. Every effect in the table above,
 the first effect included, then applies at each edge that samples the pin
 low, from the first such edge through the last, which is the last edge in
-reset. ``CTRL`` and the other registers are cleared at the same edges.
+reset. ``CTRL`` and the other registers are cleared at the same edges. A
+register write taken at the first edge that samples ``axi_rst_ni`` low is not
+performed, while a table write completed there is.
 
 In test mode the first edge that samples ``rst_ni`` low loads
 ``rd_valid_o`` with 0, but a readout word offered before that edge is still

@@ -35,6 +35,14 @@ read were taken together dropped the write. Both trials now in the bench
 on release 1.7's. The spare-cell script also keeps every group on rows that
 run under its whole footprint, which the new placement needed.
 
+The interface and the integration notes also state six outcomes that they
+had left to the reader: `fe_ready_o` at the edge that accepts beat 47, the
+containment bit of an invalid view, the readies at a table access's
+response edge, when the event builder discards a cut event, a register
+write at the first edge of a test-mode AXI reset, and a reset asserted
+again soon after its release. The block already behaved so, and no function
+changed.
+
 Release 1.6 was the metal-only revision of release 1.5, made with three
 spare AND2 cells. Its sign-off command runs passed, and three of its own
 power scripts passed only in a run after its build (*Release 1.6*). The

@@ -272,7 +272,54 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - 0
      - 41,708 at synthesis (patched copy)
      - 644,056
-
+   * - :doc:`release-1.7` (first layout, RTL of commit 75f75ec)
+     - detailed placement, stopped (DPL-0033, spare cells off their rows)
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - not routed
+     - 41,763 at synthesis
+     - not reported
+   * - :doc:`release-1.7` (second layout)
+     - GDS, whole sign-off ``SIGNOFF PASS``; own checks missed the spare
+       distance (103.2 um) and the domain gap (+0.103 ns)
+     - +0.539
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 41,763 at synthesis
+     - 647,579
+   * - :doc:`release-1.7` (third layout, the candidate)
+     - GDS, whole sign-off ``SIGNOFF PASS`` (29 passed), every own script passes
+     - +0.543
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 41,763 at synthesis
+     - 648,880
+   * - :doc:`release-1.7` (release 1.7, build of commit 83d5389)
+     - GDS, whole sign-off and ``--release``, both ``SIGNOFF PASS``, every
+       own script passes
+     - +0.543
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 41,763 at synthesis
+     - 648,880
+   * - :doc:`release-1.7` (release 1.8, build of commit c206654, documents only)
+     - GDS, whole sign-off and ``--release``, both ``SIGNOFF PASS``, every
+       own script passes
+     - +0.543
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 41,763 at synthesis
+     - 648,880
 Slack, hold and area of the rows from the working build on are sign-off's,
 on the extracted final database; the working build's sign-off also passed 27 other checks and
 failed ``gatesim`` on a bench fault that was then fixed (see *Closure on

@@ -17,11 +17,13 @@ readout.
 
 ## Status
 
-**Release 1.7 is not yet signed off.** Its release build, one `make
-signoff` from a clean checkout of this commit with `signoff run
-signoff/caltrg.toml --release` on the same database, has not ended. The
-figures below come from the third candidate layout, whose flow files are
-this commit's (*Release 1.7* in `runs/`). `signoff/pending` is empty.
+**Releases 1.7 and 1.8 are signed off.** Release 1.7 is the build of
+commit 83d5389, and release 1.8, which changes only the documents, is the build
+of commit c206654. Each was made in one `make signoff` from a clean checkout of
+its commit (8 threads), with `signoff run signoff/caltrg.toml --release` on
+the same database and `make views`, and the two layouts are the same to the
+last figure. Records: *Release 1.7* in `runs/` and *Verification of CALTRG*
+in `doc/`. `signoff/pending` is empty.
 
 Release 1.7 is laid out again from synthesis. Its RTL carries release 1.6's
 function, in which bits 1 and 4 of the trigger word are subsets of bit 0
@@ -32,8 +34,10 @@ the lane's one-shot armed, so the lane's next table access got no memory
 cycle. A test-mode AXI reset first sampled one edge after a table write and
 read were taken together dropped the write. Both trials now in the bench
 (`test=reset_compute`, `test=reset_table`) fail on release 1.6's RTL and pass
-on release 1.7's. The spare-cell script also keeps every group on rows that
-run under its whole footprint, which the new placement needed.
+on release 1.7's. The new layout also needed three changes of the flow:
+spare groups stand on rows that run under their whole footprint, the spare
+lattice reaches the core's top and right edges, and the ECO sets the
+`axi_clk` root chain on extracted parasitics (*Release 1.7*).
 
 The interface and the integration notes also state six outcomes that they
 had left to the reader: `fe_ready_o` at the edge that accepts beat 47, the
@@ -59,8 +63,8 @@ release 1.7. The outline is fixed with the RTL freeze: die 1,567.20 x 990.36
 um (1,552,092 um2, within the locked goal of 1,552,093), core 1,547.04 x
 967.68 um.
 
-All rows: the third candidate layout of release 1.7, record *Release 1.7*,
-unless a row says otherwise.
+All rows: release 1.7 (build of commit 83d5389) and release 1.8 (build of commit
+c206654), record *Release 1.7*, unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,17 +85,17 @@ unless a row says otherwise.
 | Hold, fast corner, func and shift | met | +0.094 ns (release 1.5 and 1.6: +0.083) | `slack` |
 | Setup and hold, shift | met | met | `slack` |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over | `electrical` |
-| Idle standard-cell power, typical, `test=idle` | at most 1.2 mW | 1.009 mW | `idle_power.py`, `clock_power.py` |
-| Average standard-cell power at 10 and 50 kHz, typical | below release 1.1's 1.97 and 2.55 mW | not yet read | `clock_power.py` |
-| Clock-network power, typical, `test=workload` | at most 10.0 mW | not yet read | `power` (`clock_power_mw`); parts by `clock_power.py` |
+| Idle standard-cell power, typical, `test=idle` | at most 1.2 mW | 1.009 mW (1.012 mW by parts, 0.858 mW at slow) | `idle_power.py`, `clock_power.py` |
+| Average standard-cell power at 10 and 50 kHz, typical | below release 1.1's 1.97 and 2.55 mW | 1.11 and 1.51 mW (release 1.5: 1.09 and 1.49) | `clock_power.py` |
+| Clock-network power, typical, `test=workload` | at most 10.0 mW | 7.75 mW (release 1.5: 7.80) | `power` (`clock_power_mw`); parts by `clock_power.py` |
 | Idle standard-cell power over sustained | at most 15% | 3.4% at typical, 3.5% at slow, zero-delay activity of the routed netlist; 2.0% with the SRAMs (estimate) | `layout_power.py` |
-| `clk` mean insertion delay at slow | no worse than release 1.2's 2.026 ns | not yet read | `slack` (`clock_latency_ns`) |
-| `clk` arrival spread at slow | no worse than release 1.2's 0.705 ns; 0.35 ns (release 1.2) | not yet read (own script 0.526; release 1.5: 0.417): met against 0.705, missed against 0.35 | `slack` (`clock_skew_ns`) |
-| Gap between the domains' mean arrivals | within ±0.1 ns | −0.020 ns slow, +0.012 ns fast | `clock_skew.py` |
-| Clock-pin slew at typical | at most 150 ps | not yet read | `clocks` |
-| Static IR drop | 2.5% per rail | not yet read, every TopMetal1 pin fed as an ideal supply | `ir` |
+| `clk` mean insertion delay at slow | no worse than release 1.2's 2.026 ns | 1.849 ns (release 1.5: 1.783) | `slack` (`clock_latency_ns`) |
+| `clk` arrival spread at slow | no worse than release 1.2's 0.705 ns; 0.35 ns (release 1.2) | 0.539 ns (own script 0.526; release 1.5: 0.426 and 0.417): met against 0.705, missed against 0.35 | `slack` (`clock_skew_ns`) |
+| Gap between the domains' mean arrivals | within ±0.1 ns | −0.020 ns slow, +0.012 ns fast (sign-off's means: +0.004 at both) | `clock_skew.py`, `clocks` |
+| Clock-pin slew at typical | at most 150 ps | 110 ps (release 1.5: 100) | `clocks` |
+| Static IR drop | 2.5% per rail | 0.034% (0.41 mV), every TopMetal1 pin fed as an ideal supply | `ir` |
 | Power, sustained load | reported | 50.9 mW at typical on `test=workload` | `power` |
-| DRC | clean | not yet read | `drc` |
+| DRC | clean | 0 (the kit's deck; density not checked) | `drc` |
 | LVS, routing, antennas | clean | pass | `lvs`, `routing`, `antenna` |
 | Die area | at most 1,552,093 um2 | 1,552,092 um2 | `goals` |
 | Cells at first synthesis | about 31,000 planned, at most 62,000 | 41,763 (release 1.5: 41,712; size check at most 1.5 times planned: pass) | `size` |
@@ -99,7 +103,7 @@ unless a row says otherwise.
 | Register-file region | under 15% of the core | 6.13% | `regfile_region.py` |
 | TopMetal2 | none in the block | none | `top_metal2.py` |
 | Scan | 8 chains, no clock mixing | 8 chains, 3,581 flops (481 or 482 on each of 7 `clk` chains, 210 on `axi_clk`), shifted through; the 88 spare flip-flops stay out | `scan_shift.py` |
-| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | not yet read | `make views`, *Hand-off views* |
+| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built from the release database (`make views`); LEF check pass; models within 2.9 ps of the routed block | `make views`, *Hand-off views* |
 
 ### Closed
 
@@ -112,9 +116,14 @@ unless a row says otherwise.
   review row RV-4 now hold, and they name the new trials.
 - Spare cells: 81 groups with the plan's mix, placed FIRM after global
   placement on a lattice that follows the floorplan, with the register-file
-  fence's own 8 groups in its group. Each group now stands on two rows that
-  run under its whole footprint. Gates and ties are `dont_touch`, the
-  flip-flops free.
+  fence's own 8 groups in its group. The lattice reaches the core's top and
+  right edges, where the tree places buffers that no placed cell needed a
+  group for, and each group stands on two rows that run under its whole
+  footprint. Gates and ties are `dont_touch`, the flip-flops free.
+- Domain gap: the ECO measures the gap between the domains' mean arrivals
+  on extracted parasitics and resizes the first cell of the `axi_clk` root
+  chain where it is more than 0.05 ns off, since the tree stage's allowance
+  for routing varied from 0.08 to 0.21 ns between builds.
 - Setup margin: setup is repaired up to +0.45 ns at global route and in the
   ECO, where the antenna diodes are seen (+0.543 ns at sign-off).
 - Release 1.6's metal-only revision, with its fingerprint, layout stage and
@@ -159,7 +168,7 @@ It runs the model's unit tests, checks that the committed cases are what
 mutant patches on it (`make gating-mutants`), runs
 `signoff run signoff/caltrg.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through global placement with the placement, floorplan and
-scan checks, and runs the early sign-off on the placed database.
+scan checks, and runs the early sign-off on the placed database. The last CI run that was timed, at release 1.6, took 20 minutes on 6 threads (`NUM_CORES=6 FLOW_CORES=6`), about 4 of them for checks that have since left CI.
 
 Other targets: `make function` (RTL and bench only), `make proofs` (the
 equivalence proofs of mutant survivors and the counters' wrap, outside CI),
@@ -171,9 +180,9 @@ with their checks), `make pictures` (the layout pictures in `runs/`) and
 own-clock-power` (the standard cells' idle and sustained power by part and
 the average over the trigger rate, a report that reads the runs of `make
 own-layout-power`). `flow/report_trunk.tcl` lists the free clock trunk's
-cells and routed length. From a clean checkout `make final` takes about
-75 minutes on 8 threads, and the sign-off run with the own
-scripts about 45 minutes more.
+cells and routed length. In release 1.7's third candidate `make final` took 74 minutes on 8 threads
+from synthesis, and the sign-off run with the own scripts 57 minutes more,
+on a machine that ran other jobs.
 
 `make fingerprint` writes a release's layout fingerprint (every instance
 with its master, place and orientation, the die and core, and a hash of each

@@ -128,7 +128,7 @@ puts "Nets to route: [dict size $touched]"
 # Changed nets on Metal2 to Metal4
 # Metal5 and above stay exactly as released, so the new wires stop at Metal4.
 source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] .. flow route_layers.tcl]
+source [file join [file dirname [info script]] .. flow route_capacity.tcl]
 set_routing_layers -signal Metal2-Metal4
 set drc_report $work/route_drc.rpt
 

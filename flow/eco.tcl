@@ -92,7 +92,7 @@ foreach net [$block getNets] {
 # The global router's layers and capacities are session settings, so they
 # are set again as the route stage set them.
 source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] route_layers.tcl]
+source [file join [file dirname [info script]] route_capacity.tcl]
 remove_fillers
 global_route -start_incremental
 
@@ -347,6 +347,11 @@ if { $mode eq "caltrg_func" } {
   report_eco "After repair, changed nets estimated" eco_${mode}_buffered
 }
 
+# Buffers and delay cells that repair put at SRAM pins get diodes of their
+# own, which the legalization below places with the other new cells
+source [file join [file dirname [info script]] macro_diodes.tcl]
+caltrg_macro_diodes 100
+
 # Only new and resized cells are legalized. The rest stay where they were
 # routed, so that their wires remain valid. Where a resized cell finds no
 # room among locked neighbours (DPL-0017), the legalizer may move those too.
@@ -483,6 +488,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+caltrg_report_macro_diodes
 step_done detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -118,9 +118,10 @@ FLOW_VIEWS := $(FLOW_ROOT)/build/views
 FLOW_FINAL := $(FLOW_RESULTS)/6_final.odb
 FLOW_CTS_INPUTS := $(addprefix $(FLOW_DIR)/,cts_prepare.tcl cts_repair.tcl clock_fanout.tcl clock_balance.tcl shift_hold.tcl groups.tcl \
   group_buffers.tcl clock_tree.mk) $(FLOW_ROOT)/constraints/caltrg_shift.sdc
-FLOW_GRT_INPUTS := $(addprefix $(FLOW_DIR)/,route_layers.tcl route_repair.tcl groups.tcl group_buffers.tcl)
+FLOW_GRT_INPUTS := $(addprefix $(FLOW_DIR)/,route_layers.tcl route_capacity.tcl macro_diodes.tcl route_repair.tcl groups.tcl \
+  group_buffers.tcl)
 FLOW_ECO_INPUTS := $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl spef.tcl groups.tcl group_buffers.tcl \
-  route_layers.tcl fastroute.tcl) $(FLOW_ROOT)/constraints/caltrg_shift.sdc
+  route_capacity.tcl macro_diodes.tcl fastroute.tcl) $(FLOW_ROOT)/constraints/caltrg_shift.sdc
 $(eval $(call flow_digest,cts,$(FLOW_CTS_INPUTS)))
 $(eval $(call flow_digest,grt,$(FLOW_GRT_INPUTS)))
 $(eval $(call flow_digest,eco,$(FLOW_ECO_INPUTS)))

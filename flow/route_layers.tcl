@@ -1,9 +1,12 @@
-# Global routing capacity by layer
+# Before global routing
 
-# Metal2 and Metal3 carry most of the pin access, and a crowded Metal2 slows
-# the detailed router most, so the lower layers keep more room in reserve.
-# These are set here, not in FASTROUTE_TCL, because the placer reads that one
-# and would inflate the cells by the same amounts.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source [file join [file dirname [info script]] route_capacity.tcl]
+
+# SRAM antenna diodes
+# Supplies first, then the legalizer puts each diode on the nearest free site
+source [file join [file dirname [info script]] macro_diodes.tcl]
+caltrg_macro_diodes 25
+global_connect
+detailed_placement
+check_placement -verbose
+caltrg_report_macro_diodes

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] groups.tcl]
 source [file join [file dirname [info script]] group_buffers.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 proc caltrg_legalize_on_routes { report } {
   caltrg_join_groups
@@ -29,6 +30,10 @@ global_route -start_incremental
 set ::env(SETUP_SLACK_MARGIN) $::env(CALTRG_SETUP_MARGIN)
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Buffers that the repair put at SRAM pins get diodes of their own
+caltrg_macro_diodes 100
+global_connect
 caltrg_legalize_on_routes congestion_repair_timing.rpt
 
 puts "After repair on the global routes"
@@ -46,3 +51,4 @@ repair_antennas -iterations 5 -ratio_margin $::env(CALTRG_ANTENNA_MARGIN)
 
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+caltrg_report_macro_diodes

@@ -241,12 +241,16 @@ views-check:
 
 # Sign-off from synthesis, then the project's own checks and the clock power
 # report. Each runs whatever the others' verdicts, and the target fails if
-# any of them did.
+# any of them did. The GDS antenna check runs beside the sign-off command
+# with 4 threads, and its output follows the other checks.
 .PHONY: signoff
 signoff: $(FLOW_STAMPS)/eco.done
-	cd $(FLOW_ROOT); status=0; \
+	cd $(FLOW_ROOT); status=0; mkdir -p build/own; \
+	OWN_THREADS=4 $(MAKE) --no-print-directory own-gds-antennas > build/own/gds_antennas.txt 2>&1 & antennas=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out gds-antennas,$(OWN_CHECKS))" || status=1; \
+	wait $$antennas; antenna_status=$$?; cat build/own/gds_antennas.txt; \
+	if [ $$antenna_status != 0 ]; then echo "own check failed: gds-antennas"; status=1; fi; \
 	$(MAKE) --no-print-directory own-clock-power || status=1; \
 	exit $$status
 

@@ -5,7 +5,7 @@ OWN_RESULTS ?= build/flow/results/ihp-sg13g2/caltrg/base
 OWN_REPORTS ?= build/flow/reports/ihp-sg13g2/caltrg/base
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS := scan-shift reset-unknowns idle-power layout-power utilization clock-skew regfile-region top-metal2 spare-cells \
-  clock-slew-limit
+  clock-slew-limit gds-antennas
 
 .PHONY: own-checks own-checks-selftest own-checks-faults own-clock-power $(addprefix own-,$(OWN_CHECKS))
 
@@ -49,6 +49,11 @@ own-top-metal2:
 
 own-clock-slew-limit:
 	$(OWN_PYTHON) scripts/clock_slew_limit.py
+
+# The kit's deck, made strict, on the whole GDS. It takes over half an hour,
+# so make signoff runs it beside the sign-off command.
+own-gds-antennas:
+	$(OWN_PYTHON) scripts/gds_antennas.py --gds $(OWN_RESULTS)/6_final.gds --odb $(OWN_RESULTS)/6_final.odb
 
 # A report, not a check, so it stays out of OWN_CHECKS. It exits non-zero
 # only when it cannot measure. It reads the reports and VCDs of

@@ -120,6 +120,31 @@ def test_top_metal2_in_database(tmp_path, kind):
                             '--odb', small_database(tmp_path / 'bad.odb', kind), work=tmp_path), rf'{kind} 1')
 
 
+def antenna_gds(path, diode):
+    """A gate whose Metal1 wire is 277 times its area, with or without a diode on the wire."""
+    klayout = pytest.importorskip('klayout.db')
+    layout = klayout.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell('caltrg')
+    shapes = [((1, 0), (0, 0, 2, 0.5)), ((5, 0), (0.9, -0.3, 1.03, 1.2)), ((6, 0), (0.88, 0.9, 1.04, 1.06)),
+              ((8, 0), (0.8, 0.8, 60.8, 1.1))]
+    if diode:
+        shapes += [((1, 0), (60, 2, 61, 3)), ((6, 0), (60.4, 2.4, 60.56, 2.56)), ((8, 0), (60.3, 0.8, 60.7, 2.7))]
+    for layer, box in shapes:
+        top.shapes(layout.layer(*layer)).insert(klayout.DBox(*box))
+    layout.write(str(path))
+    return path
+
+
+def test_gds_antennas_long_wire(tmp_path):
+    database = small_database(tmp_path / 'clean.odb')
+    code, line = run_script('gds_antennas.py', '--gds', antenna_gds(tmp_path / 'diode.gds', True), '--odb', database,
+                            '--threads', '2', work=tmp_path)
+    assert code == 0, line
+    assert_fails(run_script('gds_antennas.py', '--gds', antenna_gds(tmp_path / 'bare.gds', False), '--odb', database,
+                            '--threads', '2', work=tmp_path), r'1 gates over a cumulative ratio limit \(highest metal ratio 276\.9')
+
+
 def test_reset_unknowns_lost_reset(tmp_path):
     text = flow_file('1_2_yosys.v').read_text()
 

@@ -36,7 +36,7 @@ gating-mutants:
 	$(PYTHON) tests/gating_mutants.py --out build/gating-mutants -j 2
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(NUM_CORES) --out build/signoff/mutants
 
 # Equivalence proofs of the mutant survivors that neither a port nor a gate enable shows, and the
 # counters' wrap. They run outside CI, and a proof that fails, errs or times out fails the target.

@@ -66,3 +66,9 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each resp
 what = "unread_input"
 names = ["s_axil_araddr_i[0]", "s_axil_araddr_i[1]", "s_axil_awaddr_i[0]", "s_axil_awaddr_i[1]"]
 reason = "every register and table word is 32 bits wide, so the byte offset of the address is ignored, as the interface specifies"
+
+# Two equal crystals inside one group of four are rare in random events, so
+# the corner events tie every pair of a group, and this fault must fail them
+[[fault]]
+patch = "tests/faults/peak-tie-high-pair.patch"
+fails = "bench"

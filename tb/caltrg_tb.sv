@@ -12,6 +12,7 @@ module caltrg_tb;
   // Event shape, map and timing
   localparam int BEATS = 48;
   localparam int MAX_EVENTS = 64;
+  localparam int UNIT_EVENTS = 4;
   localparam int TABLE_WORDS = 192;
   localparam int TABLE_ENTRIES = 768;
   localparam int CONFIG_WORDS = 5;
@@ -152,13 +153,15 @@ module caltrg_tb;
   );
 
   // Case files from the reference model
+  // The unit-table events of test=corners are stored after the case's own events, so every
+  // array keeps room for them beyond MAX_EVENTS.
   int          case_events;
   logic [31:0] case_count [0:0];
   logic [31:0] case_table [0:TABLE_ENTRIES-1];
-  logic [31:0] case_config [0:MAX_EVENTS*CONFIG_WORDS-1];
-  logic [191:0] case_beat [0:MAX_EVENTS*BEATS-1];
-  logic [31:0] case_word [0:MAX_EVENTS-1];
-  logic [31:0] case_readout [0:MAX_EVENTS*BEATS-1];
+  logic [31:0] case_config [0:(MAX_EVENTS+UNIT_EVENTS)*CONFIG_WORDS-1];
+  logic [191:0] case_beat [0:(MAX_EVENTS+UNIT_EVENTS)*BEATS-1];
+  logic [31:0] case_word [0:MAX_EVENTS+UNIT_EVENTS-1];
+  logic [31:0] case_readout [0:(MAX_EVENTS+UNIT_EVENTS)*BEATS-1];
 
   // Failures and tracing
   int errors = 0;
@@ -3153,7 +3156,6 @@ module caltrg_tb;
   // plus end, views whose slope is -1 (Q8.8), which truncation alone puts there, and a slope of
   // exactly 16 (Q8.8) in both views, which any error in the sums moves to another Q3.4 step.
   localparam logic [31:0] UNIT_TABLE_WORD = 32'h1000_0000;
-  localparam int UNIT_EVENTS = 4;
   localparam logic [31:0] UNIT_WORDS [UNIT_EVENTS] = '{32'hFDF9_016C, 32'h0002_007F, 32'hFFFD_006C, 32'h0205_006C};
 
   function automatic void set_end(input int index, input int layer, input int crystal, input int side,

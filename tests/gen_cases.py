@@ -322,6 +322,28 @@ def line_event(corners, x_points, y_points):
     return adc
 
 
+def group_tie_event(corners, z, tied, energy):
+    """Crystals tied at energy in one group of four of layer z, every other crystal below them."""
+    adc = blank_event()
+    first = tied[0] - tied[0] % 4
+    for crystal in range(first, first + 4):
+        corners.exact.set_crystal(adc, z, crystal, energy if crystal in tied else energy - 1 - crystal % 4)
+
+    # One count below the tie in the layers before and after, and in the next group
+    for other in (z - 1, z + 1):
+        if 0 <= other < m.LAYERS:
+            corners.exact.set_crystal(adc, other, tied[0], energy - 1)
+    corners.exact.set_crystal(adc, z, (first + 5) % m.CRYSTALS, energy - 1)
+    return adc
+
+
+def tie_on_top(result, z, tied):
+    energies = result["E"]
+    highest = max(max(row) for row in energies)
+    holders = [(layer, i) for layer in range(m.LAYERS) for i in range(m.CRYSTALS) if energies[layer][i] == highest]
+    return holders == [(z, i) for i in tied]
+
+
 def exact(result, view):
     fit = result["views"][view]
     return fit["Ns"] % fit["D"] == 0 and fit["Ni"] % fit["D"] == 0
@@ -439,6 +461,17 @@ def make_corners():
     adc[0][9] = [[m.ADC_MAX] * 4, [m.ADC_MAX] * 4]
     adc[0][4] = [[m.ADC_MAX] * 4, [m.ADC_MAX] * 4]
     c.add(adc, check=lambda r: peak(r) == (0, 4))
+
+    # Peak ties inside one group of four, for each pairing of the pair and group comparators
+    c.add(group_tie_event(c, 1, (8, 9), 2400), check=lambda r: peak(r) == (1, 8) and tie_on_top(r, 1, (8, 9)))
+    c.add(group_tie_event(c, 3, (2, 3), 3100), check=lambda r: peak(r) == (3, 2) and tie_on_top(r, 3, (2, 3)))
+    c.add(group_tie_event(c, 6, (10, 11), 1900), check=lambda r: peak(r) == (6, 10) and tie_on_top(r, 6, (10, 11)))
+    c.add(group_tie_event(c, 5, (4, 6), 2750), check=lambda r: peak(r) == (5, 4) and tie_on_top(r, 5, (4, 6)))
+    c.add(group_tie_event(c, 0, (8, 11), 3600), check=lambda r: peak(r) == (0, 8) and tie_on_top(r, 0, (8, 11)))
+    c.add(group_tie_event(c, 6, (5, 6), 2200), check=lambda r: peak(r) == (6, 5) and tie_on_top(r, 6, (5, 6)))
+    c.add(group_tie_event(c, 7, (1, 3), 2900), check=lambda r: peak(r) == (7, 1) and tie_on_top(r, 7, (1, 3)))
+    c.add(group_tie_event(c, 2, (4, 5, 6, 7), 2600),
+          check=lambda r: peak(r) == (2, 4) and tie_on_top(r, 2, (4, 5, 6, 7)))
 
     # Peak in the last crystal of the last layer
     adc = c.shower(20000.0, lines=((2.0, 0.0), (11.0, 0.0)), start=2.0, depth=5.0)

@@ -76,7 +76,16 @@ Bench runs
        started during the resets, and the test-mode bypass with ``STATUS``,
        the counters and the trigger outputs around its resets (SR-1)
    * - ``test=corners``
-     - saturation and arithmetic corners of the ``corners`` case
+     - saturation and arithmetic corners of the ``corners`` case, and peak
+       ties across layers, across groups of four and inside one group
+
+The in-group peak ties of ``corners`` put the highest energy on two crystals
+of one group of four, for every pairing of offsets (0 and 1, 2 and 3, 0 and 2,
+0 and 3, 1 and 2, 1 and 3) in layers 0, 1, 3, 5, 6 and 7, and on all four
+crystals of group 1 in layer 2. Every other crystal of these events is lower,
+so the pair and group comparators of the layer-sum unit alone decide the
+peak, which must be the lower crystal index (*Interface of CALTRG*, section
+Layer and tower results).
 
 Edges checked
 -------------

@@ -314,8 +314,10 @@ the release's::
 
 with ``N`` from 1 to 5. Every run passed both bars (26 of 30 and 14 of 20),
 and coverage stayed at 100% of lines and branches with the one excluded
-line. The last column gives the same draw on the RTL and bench of release
-1.5 with release 1.6's patch. Default 13 and seed 4's 18, two mutants of
+line. The same six commands on the bench and cases of commit 19ea37e,
+whose ``corners`` case adds the in-group peak ties, gave the same figures
+and the same survivors. The last column gives the same draw on the RTL and
+bench of release 1.5 with release 1.6's patch. Default 13 and seed 4's 18, two mutants of
 the AXI gate's enable, no longer survive. They
 are now caught by ``test=reset_both``. Their gating patches stay in the
 gating bench. Default 19 is the former default 20, renumbered because the draw

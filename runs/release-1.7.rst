@@ -392,3 +392,57 @@ so the bench caught them before. In the other eight runs they fail on event
 26 or 27 of the ``random`` case, the two events with every range saturated.
 The gating bench passed all twelve runs with the new case (``python3
 tb/gating.py --out build/gating -j 2``).
+
+``make cases-check`` and ``make model`` (29 tests) passed on the new case.
+The six mutant draws of *Verification of CALTRG*, section Mutants, were
+run again on the RTL, bench and cases of commit 19ea37e, two at a time
+with ``-j 6`` each, with the commands given there and ``--out build/signoff/mutants`` and
+``build/signoff/mutants-sN``. Each passed both bars, and coverage stayed at
+100% of lines and branches. Figures and survivors are those of the draws on
+75f75ec:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 26 14
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+     - Time (s)
+   * - default
+     - 29 of 30
+     - 19 of 20
+     - 19, 95
+     - 501
+   * - seed 1
+     - 29 of 30
+     - 19 of 20
+     - 5, 99
+     - 517
+   * - seed 2
+     - 27 of 30
+     - 20 of 20
+     - 0, 12, 27
+     - 514
+   * - seed 3
+     - 27 of 30
+     - 18 of 20
+     - 0, 9, 21, 91, 108
+     - 552
+   * - seed 4
+     - 29 of 30
+     - 20 of 20
+     - 8
+     - 485
+   * - seed 5
+     - 29 of 30
+     - 18 of 20
+     - 10, 108, 109
+     - 533
+
+Every survivor reports the change that its listed answer covers, so the
+answers stand. ``make gating-mutants`` caught all five patches with the new
+bench (242 to 270 s each at ``-j 2`` on a loaded machine). Gate-level
+simulation of the new bench on release 1.7's netlists, ``make proofs`` and
+the layout checks were not run. The RTL and the flow are unchanged.

@@ -76,7 +76,16 @@ Bench runs
        started during the resets, and the test-mode bypass with ``STATUS``,
        the counters and the trigger outputs around its resets (SR-1)
    * - ``test=corners``
-     - saturation and arithmetic corners of the ``corners`` case
+     - saturation and arithmetic corners of the ``corners`` case, and peak
+       ties across layers, across groups of four and inside one group
+
+The in-group peak ties of ``corners`` put the highest energy on two crystals
+of one group of four, for every pairing of offsets (0 and 1, 2 and 3, 0 and 2,
+0 and 3, 1 and 2, 1 and 3) in layers 0, 1, 3, 5, 6 and 7, and on all four
+crystals of group 1 in layer 2. Every other crystal of these events is lower,
+so the pair and group comparators of the layer-sum unit alone decide the
+peak, which must be the lower crystal index (*Interface of CALTRG*, section
+Layer and tower results).
 
 Edges checked
 -------------
@@ -305,8 +314,10 @@ the release's::
 
 with ``N`` from 1 to 5. Every run passed both bars (26 of 30 and 14 of 20),
 and coverage stayed at 100% of lines and branches with the one excluded
-line. The last column gives the same draw on the RTL and bench of release
-1.5 with release 1.6's patch. Default 13 and seed 4's 18, two mutants of
+line. The same six commands on the bench and cases of commit 19ea37e,
+whose ``corners`` case adds the in-group peak ties, gave the same figures
+and the same survivors. The last column gives the same draw on the RTL and
+bench of release 1.5 with release 1.6's patch. Default 13 and seed 4's 18, two mutants of
 the AXI gate's enable, no longer survive. They
 are now caught by ``test=reset_both``. Their gating patches stay in the
 gating bench. Default 19 is the former default 20, renumbered because the draw

@@ -266,6 +266,16 @@ TopMetal2, which belongs to the chip. Signal routing stays on Metal5 and
 below. Because the SRAMs block Metal1 to Metal4, signals cross them only on
 Metal5 between the straps.
 
+The flow's antenna check knows an SRAM only by the figures of its LEF, while
+in the GDS the metal and gates inside the SRAM count as well, and a routed
+SRAM input can then exceed the limit of 200 although the flow's check
+passes. Before global routing each SRAM
+input therefore gets an ``sg13g2_antennanp`` in the first rows outside the
+halo in front of its pin, and each gate that an SRAM output drives gets one
+beside it. The repairs at global route and in the ECO can put a buffer
+between a pin and its diode, so after each of them a pin or load whose net
+has no diode within 100 µm gets a new one.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -453,12 +463,15 @@ measure: a scan shift simulation through every chain, a four-state Icarus
 run in which no control output is unknown after reset, the idle power ratio,
 the register-file region, the floorplan and scan targets (utilization,
 keep-outs, pin sides, macro orientation, chains and routing layers), clock
-skew and insertion delay, and the absence of TopMetal2.
+skew and insertion delay, the absence of TopMetal2, and the antenna ratios of
+the whole GDS. The last runs the kit's antenna deck with two changes: a
+diffusion protects a net only at the layers that join it, and the metal and
+gates inside the SRAMs count as drawn.
 
 Sign-off is ``signoff run signoff/caltrg.toml``, with the targets of the
 specification in the locked limits. CI runs the lock, design and bench checks,
-and the flow through global placement with an early sign-off on the placed
-database. ``make signoff`` rebuilds the block from a clean checkout to GDS
+the mutants and the planted faults of tests/faults, and the flow through
+global placement with an early sign-off on the placed database. ``make signoff`` rebuilds the block from a clean checkout to GDS
 and runs the command and the scripts. Every target still missed is listed in
 signoff/pending with its figure until it is met.
 

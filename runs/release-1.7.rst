@@ -315,134 +315,3 @@ The ``--release`` run on the same database:
 Every own script printed the line of release 1.7 above, figure for figure,
 and ``make views`` passed ``views-check`` with models within 2.9 ps.
 
-Peak ties inside a group of four
---------------------------------
-
-The ``corners`` case tied the peak across layers and across groups of four,
-but never between two crystals of one group. The pair and group comparators
-of ``caltrg_layer_sum`` therefore never met equal inputs where they decide
-the peak, and a copy of the RTL with ``read_data[3] >= read_data[2]`` at
-line 54 passed every bench run. Commit 19ea37e adds eight ``corners`` events
-that tie the highest energy inside one group (*Verification of CALTRG*,
-section Bench runs). The RTL is release 1.7's.
-
-The first run on the unchanged RTL failed after the new events:
-
-.. code-block:: text
-
-   fail run/test=corners: BENCH FAIL, after: FAIL 90536.4 ns, clk edge 12450: event 64 (case event 64) readout word 0: expected 0x100dcf3c, seen 0x1ef1035d
-
-The bench stores its four unit-table events after the case's own, in arrays
-sized for ``MAX_EVENTS`` (64) events, and the case now holds 64. The arrays
-now keep room for the unit-table events. With that the same command passed
-(``lock`` was N/A, since no locked folder stands beside the worktree):
-
-.. code-block:: text
-
-   signoff run signoff/caltrg.toml --only lock,design,bench -j 6 --out build/signoff/function
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  bench        16 of 16 items passed, 205 s
-
-Each comparator fault was then made in a copy of the worktree under
-``build/faults``, never committed, and the same command was run in the copy
-with its own ``--out``:
-
-.. code-block:: text
-
-   cd build/faults/line54
-   signoff run signoff/caltrg.toml --only lock,design,bench -j 6 --out build/signoff/fault-line54
-
-The last column is the same command on a copy that also holds the bench and
-cases of commit 02714a1, from before the new events.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 40 24
-
-   * - Fault in ``caltrg_layer_sum``
-     - With the new events
-     - Before
-   * - line 54, ``read_data[3] >= read_data[2]``
-     - ``test=corners`` fails (bench 15 of 16), case events 26 and 27
-     - passes, 16 of 16
-   * - line 53, ``read_data[1] >= read_data[0]``
-     - 9 runs fail (7 of 16), in ``test=corners`` case events 0 to 3, 25,
-       32 and 48
-     - the same 9 runs fail
-   * - line 57, ``pair_high_value >= pair_low_value``
-     - 9 runs fail (7 of 16), in ``test=corners`` case events 0 to 3, 28
-       to 32 and 48
-     - the same 9 runs fail
-
-The failing lines of ``test=corners`` with the line 54 fault, and the first
-failing line with each of the other two:
-
-.. code-block:: text
-
-   line 54: FAIL 43566.6 ns, clk edge 5991: event 26 (case event 26): trig_word_o expected 0x0000c9a5, seen 0x0000cda5 (differing bits 0x00000400)
-   line 54: FAIL 43915.6 ns, clk edge 6039: event 27 (case event 27): trig_word_o expected 0x0000eb49, seen 0x0000ef49 (differing bits 0x00000400)
-   line 53: FAIL 34491.1 ns, clk edge 4743: event 0 (case event 0): trig_word_o expected 0x00000000, seen 0x00000400 (differing bits 0x00000400)
-   line 57: FAIL 34491.1 ns, clk edge 4743: event 0 (case event 0): trig_word_o expected 0x00000000, seen 0x00000800 (differing bits 0x00000800)
-
-Case events 26 and 27 tie crystals 2 and 3 of layer 3 and crystals 10 and 11
-of layer 6, and the fault reports the higher crystal of each pair. The
-faults at lines 53 and 57 also show when every crystal of the peak's group
-is equal, as in the empty event (peak crystal 0) and the saturated events,
-so the bench caught them before. In the other eight runs they fail on event
-26 or 27 of the ``random`` case, the two events with every range saturated.
-The gating bench passed all twelve runs with the new case (``python3
-tb/gating.py --out build/gating -j 2``).
-
-``make cases-check`` and ``make model`` (29 tests) passed on the new case.
-The six mutant draws of *Verification of CALTRG*, section Mutants, were
-run again on the RTL, bench and cases of commit 19ea37e, two at a time
-with ``-j 6`` each, with the commands given there and ``--out build/signoff/mutants`` and
-``build/signoff/mutants-sN``. Each passed both bars, and coverage stayed at
-100% of lines and branches. Figures and survivors are those of the draws on
-75f75ec:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 22 22 26 14
-
-   * - Draw
-     - All modules
-     - Control logic
-     - Survivors
-     - Time (s)
-   * - default
-     - 29 of 30
-     - 19 of 20
-     - 19, 95
-     - 501
-   * - seed 1
-     - 29 of 30
-     - 19 of 20
-     - 5, 99
-     - 517
-   * - seed 2
-     - 27 of 30
-     - 20 of 20
-     - 0, 12, 27
-     - 514
-   * - seed 3
-     - 27 of 30
-     - 18 of 20
-     - 0, 9, 21, 91, 108
-     - 552
-   * - seed 4
-     - 29 of 30
-     - 20 of 20
-     - 8
-     - 485
-   * - seed 5
-     - 29 of 30
-     - 18 of 20
-     - 10, 108, 109
-     - 533
-
-Every survivor reports the change that its listed answer covers, so the
-answers stand. ``make gating-mutants`` caught all five patches with the new
-bench (242 to 270 s each at ``-j 2`` on a loaded machine). Gate-level
-simulation of the new bench on release 1.7's netlists, ``make proofs`` and
-the layout checks were not run. The RTL and the flow are unchanged.

@@ -32,10 +32,10 @@ def latest_database():
     return flow_file('6_final.odb', '5_route.odb', '4_cts.odb', '3_place.odb')
 
 
-def run_script(script, *arguments, work):
+def run_script(script, *arguments, work, timeout=900):
     environment = dict(os.environ, OWN_WORK=str(work))
     result = subprocess.run([sys.executable, SCRIPTS / script, *map(str, arguments)], capture_output=True, text=True,
-                            cwd=ROOT, env=environment, timeout=900)
+                            cwd=ROOT, env=environment, timeout=timeout)
     verdicts = [line for line in result.stdout.splitlines() if re.match(r'^[\w -]+: (PASS|FAIL) ', line)]
     assert verdicts, result.stdout + result.stderr
     return result.returncode, verdicts[-1]
@@ -143,6 +143,53 @@ def test_gds_antennas_long_wire(tmp_path):
     assert code == 0, line
     assert_fails(run_script('gds_antennas.py', '--gds', antenna_gds(tmp_path / 'bare.gds', False), '--odb', database,
                             '--threads', '2', work=tmp_path), r'1 gates over a cumulative ratio limit \(highest metal ratio 276\.9')
+
+
+SRAM_DIODES = """
+import odb
+import sys
+
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+with open(sys.argv[2], 'w') as output:
+    for inst in db.getChip().getBlock().getInsts():
+        if inst.getName().startswith('sram_diode_'):
+            box = inst.getBBox()
+            output.write(f'{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\\n')
+"""
+
+
+@pytest.mark.slow
+def test_gds_antennas_without_sram_diodes(tmp_path):
+    """The final GDS with the diodes at the SRAMs taken out."""
+    import klayout.db as klayout
+    database = flow_file('6_final.odb')
+    script = tmp_path / 'sram_diodes.py'
+    script.write_text(SRAM_DIODES)
+    listing = tmp_path / 'sram_diodes.txt'
+    subprocess.run(['openroad', '-python', '-exit', '-no_splash', script, database, listing], check=True,
+                   capture_output=True, timeout=600)
+    boxes = {tuple(map(int, line.split())) for line in listing.read_text().splitlines()}
+    assert boxes, 'no SRAM diodes in the database'
+
+    # Both the database and the GDS count in nanometres
+    layout = klayout.Layout()
+    layout.read(str(flow_file('6_final.gds')))
+    assert round(layout.dbu * 1e6) == 1000
+    top = layout.top_cell()
+    diode = layout.cell('sg13g2_antennanp')
+    removed = 0
+    for inst in list(top.each_inst()):
+        if inst.cell_index == diode.cell_index():
+            box = inst.trans * klayout.Box(0, 0, 1440, 3780)
+            if (box.left, box.bottom, box.right, box.top) in boxes:
+                inst.delete()
+                removed += 1
+    assert removed == len(boxes), f'{removed} of {len(boxes)} SRAM diodes found in the GDS'
+    bare = tmp_path / 'bare.gds'
+    layout.write(str(bare))
+    assert_fails(run_script('gds_antennas.py', '--gds', bare, '--odb', database, work=tmp_path, timeout=3600),
+                 r'[1-9]\d* gates over a cumulative ratio limit')
 
 
 def test_reset_unknowns_lost_reset(tmp_path):

@@ -85,7 +85,10 @@ of one group of four, for every pairing of offsets (0 and 1, 2 and 3, 0 and 2,
 crystals of group 1 in layer 2. Every other crystal of these events is lower,
 so the pair and group comparators of the layer-sum unit alone decide the
 peak, which must be the lower crystal index (*Interface of CALTRG*, section
-Layer and tower results).
+Layer and tower results). Sign-off's ``faults`` check, which CI runs, plants
+``tests/faults/peak-tie-high-pair.patch`` in a copy of the project, in which
+the upper pair takes crystal 3 over an equal crystal 2, and passes only when
+the bench fails on it (``test=corners`` fails at case events 26 and 27).
 
 Edges checked
 -------------

@@ -320,6 +320,26 @@ reported by the flow, without the six SRAMs (296,931 um2).
      - 0
      - 41,763 at synthesis
      - 648,880
+   * - :doc:`release-1.9` (candidate, SRAM diodes)
+     - GDS; recorded checks pass (size, placement, bench, parasitics, slack,
+       routing, power, constrained, exceptions); ``gds_antennas.py`` passes
+     - +0.638
+     - 0
+     - +0.099
+     - 0
+     - 0 by the router, the kit's deck not run
+     - 41,763 at synthesis
+     - 654,581
+   * - :doc:`release-1.9` (release 1.9, build of commit 4ba2a78)
+     - GDS, whole sign-off and ``--release``, both ``SIGNOFF PASS`` (30
+       passed), every own script passes, ``gds_antennas.py`` 0 items
+     - +0.638
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 41,763 at synthesis
+     - 654,581
 Slack, hold and area of the rows from the working build on are sign-off's,
 on the extracted final database; the working build's sign-off also passed 27 other checks and
 failed ``gatesim`` on a bench fault that was then fixed (see *Closure on
